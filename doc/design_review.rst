@@ -1,0 +1,121 @@
+olf design review
+=================
+
+The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
+plan. They worked concrete cases through it (ordinary operation, limits and mode changes, budgets) and reported only
+faults they could show. The plan was then fixed. Each row names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - P field picture, Cb block of macroblock x inter with a 4x8 transform, x+1 inter, PQUANT 12. The subblock
+       edge at chroma column 4 must follow the block edge at column 8 of step x+1 and writes column 3, but chroma
+       columns up to 3 had already been sent with step x (203 sent where 204 is right).
+     - serious
+     - Within each loop-filter direction all 8x8 edges come before subblock edges. Chroma leaves one macroblock late
+       in both directions, and the left bank holds all eight chroma columns.
+     - model self-test (step model against picture model) and the bench case o1_pattern
+   * - O2
+     - P field picture, 8x4 transform in block 2 with the lower subblock coded. The subblock edge at line 12 must
+       read line 15 after the edge at line 16 and writes line 11, which had already been sent.
+     - serious
+     - Eight luma lines stay open, and a field picture uses both parity buffers for its one field. The plan derives
+       the open depth of field-transformed macroblocks and reports the one pattern that needs more (deviation D2).
+     - bench cases o2_pattern, frame_mixed and field_pair, and the D2 derivation in the plan
+   * - O3
+     - 1920-pixel picture, po_ready low for the first eight cycles of step 6. With two left-column banks the filter
+       overwrites columns that step 5's tile still needs.
+     - serious
+     - The final tile is copied into a tile register, and the copy waits until the write-back has sent the previous
+       tile, so the window is never reused early.
+     - bench run with output backpressure at every step phase
+   * - O4
+     - Intra overlap edge where reconstruction clipped a sample: unclamped 228, 262, 148, 148 gives 218, 238, 172,
+       158, and the clamped input 228, 255, 148, 148 gives 218, 232, 171, 158.
+     - serious
+     - None within the interface: the input is 8-bit and the memory list is fixed. The plan states the condition
+       as deviation D1, and the README lists it as open.
+     - model self-test case that shows the difference
+   * - O5
+     - Step (x, y) filters edges of macroblock (x-1, y-1), whose flag-store word was overwritten in step x-1.
+     - minor
+     - The edge decoder keeps the word read in the previous step as the above-left word.
+     - bench case corner_above_left
+   * - O6, L2
+     - The first step of a row and the row-end flush send eight real pixels in a 16-pixel beat. At 2048 pixels po_x
+       cannot name column -8, and the flush beat writes past the picture.
+     - serious
+     - po_keep marks the real halves and po_x names the first real column.
+     - bench checks of every beat's po_keep and po_x, widths 1, 120 and 128
+   * - O7
+     - LANES = 6 splits a segment across two issue cycles, so three lines miss their decision.
+     - minor
+     - A segment is never split.
+     - bench at LANES = 6, 8 and 12 (tb/run_lanes.sh)
+   * - O8
+     - "P4 and Q4 written" names the wrong pixel under a P and Q naming.
+     - minor
+     - The standard's names are used: P1 to P8, P4 and P5 written.
+     - reference model
+   * - L1
+     - A top field followed by its bottom field, or a width change between pictures: one configuration copy serves
+       both the new picture's input and the old picture's flushes. After a core reset alone, the next picture runs
+       with the reset configuration.
+     - serious
+     - The core asks for a copy of CONFIG at each first macroblock of a picture, and the copy travels with the
+       picture through every step and flush. A status bit and an interrupt say when the next values may be written.
+     - bench runs with a field pair, a geometry change, and a core reset alone followed by a picture with no
+       register writes
+   * - L3
+     - AHB-Lite transfer on the first hclk edge after hresetn rises: a reset synchronizer would hold the register
+       block two more cycles and drop the write with OKAY.
+     - serious
+     - The register block uses hresetn directly as a synchronous reset, timed like the other AHB inputs.
+       hreadyout is 1 and hresp OKAY during the reset.
+     - bench access in the first cycle after hresetn, and the AHB port budget on hresetn in the SDC
+   * - L4
+     - Registers with an asynchronous reset map to DFFASRHQNx1, which has no scan version, so the control logic
+       would stay off the chains.
+     - serious
+     - Registers reset synchronously through D. Only synchronizer flops use DFFASRHQNx1, and they stay off the
+       chains.
+     - chain check in the floorplan check script, and the scan shift simulation (first full pass)
+   * - L5
+     - Width of one macroblock: step (0, y+1) reads the above lines before row y's open lines are written.
+     - serious
+     - Steps never overlap, and each step finishes its row-buffer writes before the next step reads.
+     - bench case width1 with output backpressure
+   * - B1
+     - IR drop with feed only at the M7 strap ends on the north and south edges: about 27 mV (3.9%) with 10 mW of
+       logic against a 21 mV limit.
+     - serious
+     - The grid is fed on every outline edge, at the M7 and M6 strap ends, which computes to 1.5 to 1.9% with 20 mW.
+     - sign-off IR analysis with those sources, and the strap-share check (first full pass)
+   * - B2
+     - The second chroma row buffer's 523 pins face its neighbour's back, and a 15-um channel shared by two pin edges
+       holds 892 tracks for 1,046 wires.
+     - serious
+     - Channels of 15 um for one pin edge and 31 um for two. The chroma pair stands pin to pin around a 31-um hub.
+     - global-route congestion map and overflow
+   * - B3
+     - The plan counts at most 192 lane lines per macroblock, while the requirements' figures imply about 1,024
+       lane-cycles.
+     - serious
+     - No change to the target. The plan derives the exact step length, and the bench measures it.
+     - bench workload run (FIGURE cycles_per_mb), and the bench at LANES = 6 and 12
+   * - B4
+     - About 7,000 hold buffers on the 1,421 macro inputs are missing from the area budget.
+     - minor
+     - Added to the area budget (about 500 um2, 1.4 points of utilization). LANES is chosen on synthesized
+       instances.
+     - cell and area count after clock tree and hold repair (first full pass)
