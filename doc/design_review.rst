@@ -119,3 +119,102 @@ First review
      - Added to the area budget (about 500 um2, 1.4 points of utilization). LANES is chosen on synthesized
        instances.
      - cell and area count after clock tree and hold repair (first full pass)
+
+Review of the window architecture
+---------------------------------
+
+The first implementation plan replaced the plan's store-based transpose registers by a register window with a tile
+register, so it was reviewed again in the same way, by a reader with only the requirements and the revised plan. The
+reader simulated the step schedule against a picture-order filter on random pictures from 1x1 to 6x5 macroblocks and
+found it sound for progressive and field pictures. The faults below were found in the rules for interlaced frame
+pictures and in the control plan. The rules for interlaced frame pictures were checked against the filter order of a
+widely used open VC-1 decoder, since the standard's own conformance material is not available to the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - I frame picture, frame macroblocks, intra with overlap: the plan smoothed the horizontal edge at line 8, and
+       a column 0, 0, 0, 8 became 1, 1, 0, 7. Horizontal edges of interlaced frame pictures are not smoothed.
+     - serious
+     - Horizontal overlap (pass P2) is off in frame pictures.
+     - model self-test, bench case intra_overlap
+   * - R2
+     - Frame picture, two frame macroblocks. The edge at line 16 changed lines 15 and 16 where the standard filters
+       within each parity and changes lines 14 to 17. Vertical segments were grouped by frame line instead of by
+       parity. The field-stride subblock edge at line 12 then reaches 12 lines above the next row.
+     - serious
+     - Every horizontal edge of a frame picture is filtered within each parity, in spatial order, and vertical
+       segments are four lines of one parity. The line-12 subblock edge and the chroma line-4 subblock edge of P and
+       B frame pictures need P1 and P2 from lines that the row buffers do not hold. olf filters them with A1 taken
+       equal to A2 (deviation D3), which replaces deviation D2.
+     - model self-test with the D3 demonstration, bench case frame_mixed
+   * - R3
+     - B field picture, inter block with a coded 8x4 subblock: the edge at line 4 must be filtered, but the plan had
+       no subblock edges in B pictures. Frame P and B pictures filter every 8x8 edge.
+     - serious
+     - One enable table per picture type and structure.
+     - model self-test, bench cases frame_mixed and geometry_change
+   * - R4
+     - Field-transformed intra macroblock, internal vertical overlap edge, frame line 2, pixels 0, 0, 0, 4: the plan
+       rounded by field line and gave 0, 1, 0, 4 where 1, 0, 0, 3 is right.
+     - serious
+     - Overlap rounding follows the parity of the frame line.
+     - model self-test
+   * - R5
+     - Requirement 7 had no defined quantity: a pixel written by P1 is first read by P3 seven cycles later at 8 lanes.
+     - serious
+     - The limit is defined as the turnaround from an overlap write into the window to the first loop-filter read of
+       that pixel when the dependent line is issued next, and the plan budgets it.
+     - step-length derivation in the plan, routed-netlist measurement (first full pass)
+   * - R6
+     - Pictures 2x1, 1x1, 2x1 with CONFIG written late: the core copied the old CONFIG, took the next picture's first
+       macroblock into the old picture and misframed every picture after it.
+     - serious
+     - A copy is answered only after CONFIG has been written since the last copy, or for the first request after a
+       core reset. STATUS.cfg_waiting shows the stall.
+     - bench runs with back-to-back pictures and a late CONFIG write
+   * - R7
+     - rst_n pulse while an event transfer is open: the core's acknowledge synchronizer, reset to 0, passed the old
+       acknowledge and the next event was lost.
+     - minor
+     - The clk-side acknowledge synchronizers are set to 1 by the core reset, so a transfer starts only after the
+       acknowledge has been seen low.
+     - bench run with a core reset in mid-traffic
+   * - R8
+     - hresetn asserted asynchronously during an ERROR response would leave hreadyout low for part of a cycle.
+     - minor
+     - None in the design: the fabric must assert and release hresetn synchronously to hclk, as the integration
+       notes say.
+     - integration notes
+   * - R9
+     - Write CONFIG, then read it back-to-back: the read returned the old value.
+     - minor
+     - The read data is forwarded from hwdata when the addresses meet.
+     - bench register run
+   * - R10
+     - LANES = 6 leaves two lanes idle in loop-filter passes, since a segment is never split.
+     - minor
+     - None: LANES = 8 is used, and the step length at 6 is given in the plan.
+     - tb/run_lanes.sh
+   * - R11
+     - Field picture of 65 macroblock rows: po_y of the last line is 2079, which does not fit in 11 bits.
+     - minor
+     - Field pictures are at most 64 rows high, as the interface says.
+     - interface specification
+   * - R12
+     - IRQ_STATUS[2] cleared in the cycle a new input error arrives: ERR_INFO kept the error already read.
+     - minor
+     - ERR_INFO takes the new error when a clear and a new error meet.
+     - bench malformed-input run
+   * - R13
+     - po_data from a wide tile multiplexer would leave about 445 ps against the 470 ps output budget.
+     - minor
+     - Every po_* output comes from a flop, and pi_ready and po_ready have port budgets.
+     - sign-off timing at the ports

@@ -162,7 +162,7 @@ Side-band word
      - block b, for b = 0 to 5 (0 to 3 the luma blocks top-left, top-right, bottom-left, bottom-right, 4 Cb, 5 Cr):
        bit 0 intra, bits 2:1 transform type (0 8x8, 1 8x4, 2 4x8, 3 4x4), bits 6:3 coded subblocks (bit 3 top-left
        quadrant, bit 4 top-right, bit 5 bottom-left, bit 6 bottom-right of the 8x8 block), bit 7 mvd_left (motion
-       vector differs from the block on the left), bit 8 mvd_top (differs from the block above)
+       vector or reference field differs from the block on the left), bit 8 mvd_top (differs from the block above)
    * - [63:62]
      - reserved, ignored
 
@@ -188,7 +188,7 @@ and po_chroma high.
 
 po_y counts lines of the frame. In a field picture, field line n is sent as po_y = 2n + bottom, where bottom is
 the picture's field parity, so the frame-store writer can interleave fields without knowing the structure. A field
-picture can therefore be at most 64 macroblock rows high.
+picture can therefore be at most 64 macroblock rows high. For a taller one po_y carries the low 11 bits.
 
 po_last marks the last chroma beat of step (W, H), which ends the picture. Every pixel of the picture is sent exactly
 once. As an example, a picture of 2 by 1 macroblocks gives these steps and beats:
@@ -236,9 +236,8 @@ Registers
 ---------
 
 The register block is an AHB-Lite slave on hclk with 32-bit registers at word addresses. OKAY transfers have no
-wait state. A write takes effect at the end of its data phase. hrdata comes from a flop loaded at the end of the
-read's address phase, so a read whose address phase coincides with the data phase of a write to the same register
-returns the value from before the write.
+wait state. A write takes effect at the end of its data phase. A read whose address phase coincides with the data
+phase of a write to the same register returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +259,8 @@ returns the value from before the write.
    * - 0x008
      - STATUS
      - RO
-     - [0] cfg_free: the core has copied CONFIG since it was last written (1 after hresetn). [1] cfg_waiting: the
-       core has asked for a copy and not yet received it. [31:16] pictures completed, counting modulo 65536
+     - [0] cfg_free: CONFIG has not been written since the core last copied it (1 after hresetn). [1]
+       cfg_waiting: the core has asked for a copy and not yet received it. [31:16] pictures completed, counting modulo 65536
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -285,12 +284,15 @@ OKAY with no effect. An address phase is only taken when hready is high.
 Configuration per picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Software writes CONFIG for the next picture. When the core reaches the first macroblock of a picture it asks the
-register block for a copy of CONFIG and holds the macroblock until the copy arrives. The register block copies
-CONFIG, sets STATUS.cfg_free and IRQ_STATUS.cfg_taken, and hands the copy over. From then on software may write
-CONFIG for the following picture. The copy travels with the picture's data through every step and flush, so
-pictures of different size, structure or parity follow each other freely. If software does not write CONFIG
-again, the next picture uses the same values.
+Software writes CONFIG for each picture. When the core reaches the first macroblock of a picture it asks the
+register block for a copy of CONFIG and holds the macroblock until the copy arrives. The register block answers only
+once CONFIG has been written since the last copy (STATUS.cfg_free is 0), so a late write stalls the input instead of
+misframing the pictures that follow. It copies CONFIG, sets STATUS.cfg_free and IRQ_STATUS.cfg_taken, and hands the
+copy over. From then on software may write CONFIG for the following picture. The copy travels with the picture's
+data through every step and flush, so pictures of different size, structure or parity follow each other freely.
+
+The first request after a core reset alone is answered with CONFIG as it stands, written or not, because the
+picture that the reset interrupted had already taken its copy. While a request waits, STATUS.cfg_waiting is 1.
 
 The copy crosses from hclk to clk with a four-phase request and acknowledge, each through a two-flop synchronizer,
 with the copied word held stable while the acknowledge is high. Events cross back from clk to hclk the same way:
@@ -322,6 +324,8 @@ Where requests meet
      - the bit stays set, so no event is lost
    * - several input errors before one event transfer
      - ERR_INFO keeps the first. IRQ_STATUS[2] is set once
+   * - IRQ_STATUS[2] cleared in the cycle a new input error arrives
+     - IRQ_STATUS[2] stays set and ERR_INFO takes the new error
    * - an input beat while both current stores hold macroblocks the core has not read
      - pi_ready is low until the core releases a store
    * - the core finishes a step while the write-back still sends the previous tile (po_ready low)
@@ -352,13 +356,14 @@ transfer.
      - The core, input and write-back return to idle. pi_ready and po_valid are low from the first clk edge of the
        reset. The picture in progress and the stored macroblocks are dropped, and collected events are dropped. The
        core's request for a configuration copy is withdrawn and the register block drops its acknowledge. The
-       registers keep their values
+       core's acknowledge synchronizers are set by the reset, so it starts a new transfer only after it has seen
+       the acknowledge low. The registers keep their values
      - pi_ready and po_valid stay low while the synchronized reset is held. A beat offered then is not taken and
        must be held by the source. The first macroblock after the reset must start a picture, and it gets a fresh
        copy of CONFIG as written before the reset
    * - hresetn low, in mid-traffic
      - The register block resets: CONFIG, IRQ_STATUS, IRQ_ENABLE, ERR_INFO and the picture count are 0,
        STATUS.cfg_free is 1, irq is low. hreadyout is 1 and hresp OKAY throughout. Transfers are not taken. The
-       core keeps filtering and sending the current picture. A copy request open during the reset is answered after
-       it, with the register values at that time
+       core keeps filtering and sending the current picture. A copy request open during the reset waits until
+       software writes CONFIG after it. hresetn must be asserted and released synchronously to hclk
      - an address phase on the first hclk edge after hresetn rises is taken normally

@@ -1,0 +1,337 @@
+olf plan
+========
+
+olf is the VC-1 overlap-smoothing and loop-filter unit of a multi-standard video decoder. It takes reconstructed
+4:2:0 8-bit macroblocks of interlaced frame and field pictures, up to 2048 pixels wide, applies conditional overlap
+smoothing and the in-loop deblocking filter of SMPTE 421M (sections 8.5 and 8.6), and streams the filtered pixels to
+the frame-store writer. One copy sits in each of the four decode engines. It is built flat on ASAP7 with a
+seven-layer metal stack (M1 to M7), at 1.06 GHz on the core clock, with an AHB-Lite register block on a 400 MHz
+fabric clock. The ports, the beat order and the registers are in doc/interface.rst.
+
+Processing order
+----------------
+
+The standard defines both filters over the whole picture, in this order:
+
+1. overlap smoothing on vertical block edges (a horizontal filter),
+2. overlap smoothing on horizontal block edges,
+3. the loop filter on horizontal edges, every 8x8 block edge of the picture before any subblock edge,
+4. the loop filter on vertical edges, again 8x8 block edges before subblock edges.
+
+Luma and the two chroma planes are filtered independently. Edges on the picture boundary are never filtered.
+
+We filter one macroblock per step in raster order, and get the picture order back by keeping open whatever a later
+macroblock can still change. Take luma first. The loop filter reads four pixels on each side of an edge and writes
+one, and a subblock edge inside a block must wait for the 8x8 edges around it. The subblock edge at line 12 of a
+macroblock reads lines 8 to 15, and line 15 is written by the 8x8 edge at line 16, which belongs to the macroblock
+below. So the lower eight lines of a macroblock row stay open until the step of the row below, and the vertical
+edges of those lines are filtered there, after all horizontal edges that touch them. Columns work the same way, with
+one more twist: overlap smoothing of the next macroblock's vertical edge at column 16 changes columns 14 and 15, and
+horizontal filtering of those columns must come after it. So luma columns 8 to 15 of a macroblock stay open until the
+next step. For chroma the 8x8 block is the whole macroblock, and the same rules keep all eight chroma lines and
+columns open, so chroma leaves one macroblock late in both directions.
+
+The window
+~~~~~~~~~~
+
+Each step works on a window of registers. For step (x, y) the luma window holds lines 16y-8 to 16y+15 (rows 0 to
+23) and columns 16x-8 to 16x+15 (columns 0 to 23), and each chroma window holds lines 8y-8 to 8y+7 and columns 8x-8
+to 8x+7 (rows and columns 0 to 15). At the start of the step:
+
+* columns 0 to 7 (the left bank) are the rightmost columns of the previous step's window, after its filtering,
+* rows 0 to 7 of the other columns are the open lines of macroblock (x, y-1), read from the row buffers,
+* the rest is macroblock (x, y), read from the current-macroblock store.
+
+The step then runs six passes. A pass finishes, for every pixel it writes, before the next pass reads that pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - pass
+     - filter
+     - luma edges and lines
+     - chroma edges and lines
+   * - P1
+     - overlap, vertical edges
+     - columns 8 and 16, rows 8 to 23
+     - column 8, rows 8 to 15
+   * - P2
+     - overlap, horizontal edges
+     - rows 8 and 16, columns 4 to 19
+     - row 8, columns 4 to 11
+   * - P3
+     - loop filter, horizontal 8x8 edges
+     - rows 8 and 16, columns 4 to 19
+     - row 8, columns 4 to 11
+   * - P4
+     - loop filter, horizontal subblock edges
+     - rows 4 and 12, columns 4 to 19
+     - row 4, columns 4 to 11
+   * - P5
+     - loop filter, vertical 8x8 edges
+     - columns 8 and 16, rows 0 to 15
+     - column 8, rows 0 to 7
+   * - P6
+     - loop filter, vertical subblock edges
+     - columns 4 and 12, rows 0 to 15
+     - column 4, rows 0 to 7
+
+Columns 4 to 7 belong to macroblock x-1 and rows 0 to 7 to the row above. The macroblock that holds a pixel decides
+its block, its quadrant and whether it is field-transformed. A worked check of the order: P5 at column 16 reads
+columns 12 to 19, whose horizontal edges P3 and P4 have just finished. Columns 20 to 23 are not read by any loop
+filter pass, because overlap smoothing at the next macroblock's column 24 can still change columns 22 and 23.
+
+After P6 the luma rows 0 to 15 and columns 0 to 15 are final. They form the output tile, together with chroma rows 0
+to 7 and columns 0 to 7, which is the chroma of macroblock (x-1, y-1). The tile is copied in one cycle into the
+write-back's tile register, which sends it while the next step is filtered. Luma rows 16 to 23 and chroma rows 8 to
+15 are final for this row once no later step of the row can reach them. For luma that is true of columns 0 to 7 at
+the end of the step and of columns 8 to 15 at the end of the next step, so a bottom carry register keeps rows 16 to
+23 of columns 8 to 15 for one step, and step (x, y) writes the sixteen luma columns of macroblock x-1 into the row
+buffers. Chroma rows 8 to 15 of columns 0 to 7 are macroblock x-1's chroma and are written in the same step.
+Finally columns 16 to 23 (chroma 8 to 15) move to columns 0 to 7 for the next step.
+
+Flushes
+~~~~~~~
+
+Step (W, y) at the end of a row consumes no macroblock. Its window holds only the left bank, and it runs the passes
+for columns 4 to 7: overlap and loop filter on the horizontal edges, and the subblock edge at column 4. Its tile is
+the last eight columns of the row. Steps (x, H) after the last row read only the row buffers. They run the
+horizontal subblock edge at row 4 and the vertical edges on rows 0 to 7, and send the last eight lines of the
+picture with the last row's chroma. Edges that would reach outside the picture are disabled.
+
+Interlaced frame pictures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame picture that olf receives is an interlaced frame. Its two fields are filtered apart wherever lines meet
+across a horizontal edge, and the order of the edges is the spatial one:
+
+* horizontal edges are not smoothed, so P2 is off,
+* every horizontal loop-filter edge, luma and chroma, is filtered within each parity. An edge at line L for parity p
+  takes P1 to P4 from lines L-8+p, L-6+p, L-4+p and L-2+p, and P5 to P8 from lines L+p to L+6+p,
+* horizontal edges are filtered from top to bottom, subblock and 8x8 edges in their spatial order,
+* vertical edges are filtered in segments of four lines of one parity inside each group of eight rows.
+
+A frame macroblock has horizontal edges at its lines 0 (its top), 4 (a subblock edge for 8x4 and 4x4 transforms), 8
+and 12 (again a subblock edge). A field-transformed macroblock holds field lines in its blocks: blocks 0 and 1 carry the
+even lines, blocks 2 and 3 the odd lines. It has its top edge and a subblock edge at field line 4 of each parity,
+which for parity p lies between frame lines 6+p and 8+p. In window rows, step (x, y) of a frame picture filters these
+horizontal edges in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - window row
+     - luma
+     - chroma
+   * - 4
+     - subblock edge at line 12 of the frame macroblock above (deviation D3)
+     - subblock edge at line 4 of the macroblock above (deviation D3)
+   * - 8
+     - top edge of macroblock (x, y)
+     - top edge of macroblock (x, y)
+   * - 12
+     - subblock edge at line 4 of a frame macroblock
+     - none
+   * - 16
+     - edge at line 8 of a frame macroblock, or the field-line-4 subblock edge of a field-transformed one (rows 8+p to
+       22+p)
+     - none
+
+The subblock edge at line 12 of a frame macroblock reads lines 4 to 19 in field stride, so it can only run in the step
+of the row below, and at that time it still needs lines 4 to 7 of its own macroblock before vertical filtering. That
+is twelve open lines per column, and the row buffers hold eight. The chroma subblock edge at line 4 has the same
+reach. We filter both in the next row's step, in their place in the order, and take A1 equal to A2, so P1 and P2 are
+not read. The result differs from the standard only where A1 would have been the smaller of the two and changed the
+decision or the correction. This is deviation D3. Holding four more lines per column would take two more 256x256
+row buffers and about 1,800 more window flops, which the memory list does not give.
+
+Vertical overlap edges are smoothed on all sixteen lines, also between a field-transformed and a frame macroblock,
+because the window is in frame order and the two sides of each line are neighbours in the picture. Chroma is never
+field-transformed.
+
+A field picture is filtered like a progressive picture of field lines, with 8x8 edges before subblock edges in each
+direction, as described above.
+
+Filters
+-------
+
+Overlap smoothing
+~~~~~~~~~~~~~~~~~
+
+One overlap line holds four pixels a, b | c, d across the edge. With k the line's index along the edge inside the
+macroblock (the frame line for a vertical edge in a frame picture, the field line in a field picture, the column for a
+horizontal edge), the rounding pair is (r0, r1) = (4, 3) for even k and (3, 4) for odd k, and
+
+.. code-block:: none
+
+   y0 = (7a + d + r0) >> 3
+   y1 = (-a + 7b + c + d + r1) >> 3
+   y2 = (a + b + 7c - d + r0) >> 3
+   y3 = (a + 7d + r1) >> 3
+
+with an arithmetic shift and each result clamped to 0..255. An edge is smoothed when both blocks are intra and both
+macroblocks have their overlap flag set.
+
+The standard smooths the inverse-transform output before the final clamp, while olf receives clamped 8-bit samples.
+Because each row of the matrix sums to 8, smoothing the samples gives the same result as smoothing the residuals
+whenever reconstruction did not clip. Where it clipped a sample within two pixels of a smoothed edge, the lost value
+cannot be recovered. For example, the unclamped line 228, 262, 148, 148 smooths to 218, 238, 172, 158, while the
+delivered line 228, 255, 148, 148 gives 218, 232, 171, 158. This is deviation D1. Closing it needs about two more
+bits per pixel on the input and about 16 kbit more row storage, which the interface and the memory list do not give.
+
+Loop filter
+~~~~~~~~~~~
+
+A loop-filter line holds P1 to P8, with the edge between P4 and P5. PQ is the quant of the macroblock that holds P5.
+
+.. code-block:: none
+
+   a0 = (2(P3 - P6) - 5(P4 - P5) + 4) >> 3
+   A0 = |a0|
+   if A0 < PQ:
+       A1 = |(2(P1 - P4) - 5(P2 - P3) + 4) >> 3|
+       A2 = |(2(P5 - P8) - 5(P6 - P7) + 4) >> 3|
+       A3 = min(A1, A2)
+       if A3 < A0:
+           C = |P4 - P5| >> 1
+           if C != 0:                       the line passes
+               m = min((5(A0 - A3)) >> 3, C)
+               if a0 >= 0 and P4 < P5:  P4 += m, P5 -= m
+               if a0 < 0 and P4 > P5:   P4 -= m, P5 += m
+
+Lines are grouped in segments of four along the edge, aligned to four. The third line of a segment is filtered
+first, and the other three are filtered only if it passes. olf issues a whole segment in one cycle, registers the
+third line's result once and hands it to the other three lanes.
+
+Edge enables
+~~~~~~~~~~~~
+
+Enables are evaluated per segment, at its third line, from the side-band words of the macroblocks on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - picture
+     - 8x8 block edge
+     - subblock edge
+   * - I, BI (frame or field)
+     - always
+     - none
+   * - P field
+     - either block intra, motion vector of B differs across the edge, or the quadrant of A holding P4 or the quadrant
+       of B holding P5 coded
+     - transform splits the block, and either quadrant next to the edge coded
+   * - B field
+     - always
+     - transform splits the block, and either quadrant next to the edge coded
+   * - P or B frame
+     - always
+     - transform splits the block
+
+A is the block on the P side and B the block on the Q side. mvd_left serves vertical edges and mvd_top horizontal
+ones, and the source also sets them when the two blocks use different reference fields. An intra block has no
+subblock edges. A pixel (r, c) of a frame macroblock is in block (c >= 8) + 2(r >= 8) and quadrant row r mod 8 >= 4.
+In a field-transformed macroblock it is in block (c >= 8) + 2(r mod 2), with field line f = r / 2 and quadrant row
+f >= 4. The quadrant column is c mod 8 >= 4. PQ is the quant of the macroblock that holds P5.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - unit
+     - module
+     - function
+   * - pixel input
+     - olf_in
+     - registered ready, beat count, side-band capture, fills the free current-macroblock store with two 64-bit
+       words per beat
+   * - edge-pattern decoder
+     - olf_edge
+     - picture, row and step sequencing with the flushes, the configuration request per picture, the flag store,
+       the edge enables of every line and segment, and the issue schedule of the six passes
+   * - row-buffer access
+     - olf_rowbuf
+     - the four row buffers split by parity (by line half in a field picture), registered read data
+   * - transpose arrays
+     - olf_xpose
+     - the luma and chroma windows with their left bank, edge-aligned lane access, the bottom carry and the tile
+       copy
+   * - filter lanes
+     - olf_lane
+     - LANES copies. One overlap line or one loop-filter line per cycle, three stages for a loop-filter line and two
+       for overlap
+   * - write-back
+     - olf_wb
+     - the tile register and the output beats, sent while the next step is filtered
+   * - register block
+     - olf_regs
+     - AHB-Lite slave on hclk with the configuration and event handshakes
+
+The memories, the clock gate and the synchronizers sit behind wrappers: olf_ram_rowbuf, olf_ram_flags,
+olf_rf_current, olf_clock_gate, olf_sync and olf_reset_sync.
+
+The window registers are the transpose arrays. A lane reads a line along or across the window at an edge position,
+and because edges sit only at a few fixed rows and columns, the read and write multiplexers stay small. Note that
+the final tile goes into a tile register of its own instead of back into the current store. The store then only
+buffers input, and the tile register (3,072 bits) buys a step with no serial write-back phase.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - instances
+     - macro
+     - organisation and use per step
+   * - u_rowbuf_luma_p0, u_rowbuf_luma_p1
+     - fakeram7_256x256
+     - word = two luma lines of one macroblock column, address = 2 mbx + line pair. Frame picture: p0 holds the
+       even open lines, p1 the odd. Field picture: p0 the upper four, p1 the lower four. Two reads and two writes
+   * - u_rowbuf_chroma_p0, u_rowbuf_chroma_p1
+     - fakeram7_256x256
+     - word = two chroma lines, each 8 Cb then 8 Cr pixels, the same mapping. Two reads and two writes
+   * - u_flags
+     - fakeram7_128x64
+     - the side-band word of the macroblock above, one word per column. One read and one write. The word read in
+       the previous step is kept as the above-left word
+   * - u_current0, u_current1
+     - fakeregfile_64x64
+     - one macroblock in 48 words (luma row r half h at 2r + h, chroma line r Cb at 32 + 2r and Cr at 33 + 2r),
+       used as ping-pong. 48 writes from the input, 48 reads into the window
+
+Step length
+-----------
+
+TO BE FILLED FROM THE RTL
+
+Clocks, resets and modes
+------------------------
+
+clk runs at 943 ps and hclk at 2.5 ns, asynchronous to each other. The only crossings are the configuration copy
+(hclk to clk) and the events (clk to hclk), both four-phase handshakes with a held word, and each request and
+acknowledge crosses through a two-flop synchronizer. Every crossing is bounded by set_max_delay of one core period
+(943 ps) with the clock latencies ignored.
+
+rst_n is asserted asynchronously and released through olf_reset_sync. hresetn is already synchronous to hclk, as
+AHB-Lite requires, and the register block uses it directly as a synchronous reset, timed like the other AHB inputs.
+The scan library has no flop with an asynchronous reset, so every register resets synchronously through its D
+input. Only the synchronizer flops use DFFASRHQNx1, and they stay off the scan chains. What each reset does alone
+is tabled in doc/interface.rst.
+
+Mode func carries the functional timing. Mode shift holds scan_en and test_mode at 1 and runs both clocks at 10 ns.
+Scan uses 16 chains, 15 on clk and one on hclk, balanced within each domain and stitched by placement. test_mode
+bypasses the reset synchronizer. Clock gates are ICG cells behind olf_clock_gate with their test enable on scan_en.
+Memories are not written while scan_en is high.
+
+Floorplan
+---------
+
+TO BE FILLED FROM THE FLOW
