@@ -1,0 +1,1456 @@
+// Top-level testbench of olf, checked against the case files in tests/cases
+`timescale 1ns / 1ps
+
+module olf_tb;
+
+  // Sizes and limits
+  localparam int IN_DEPTH = 1 << 17;
+  localparam int OUT_DEPTH = 1 << 17;
+  localparam int MAX_PICTURES = 64;
+  localparam int MAX_ENTRIES = 128;
+  localparam int MAX_FAULTS = 8;
+  localparam int MAX_FAILURES = 10;
+  localparam int STALL_LIMIT = 20000;
+  localparam int SWEEP_OFFSETS = 144;
+  localparam int SWEEP_WINDOWS = 8;
+  localparam int BATCH_SIZE = 8;
+  localparam int BEATS_PER_MB = 24;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_ERR_INFO = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_4601;
+  localparam logic [31:0] CONFIG_MASK = 32'h0033_7F7F;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_0007;
+  localparam logic [31:0] ALL = 32'hFFFF_FFFF;
+  localparam logic [31:0] CFG_TAKEN = 32'h1;
+  localparam logic [31:0] PICTURE_DONE = 32'h2;
+  localparam logic [31:0] INPUT_ERROR = 32'h4;
+
+  // AHB-Lite codes
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'b010;
+
+  // Output ready policies
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_SWEEP = 2;
+
+  // Input faults
+  localparam int FAULT_FIRST_EXTRA = 1;
+  localparam int FAULT_FIRST_MISSING = 2;
+  localparam int FAULT_PICTURE_MISSING = 3;
+  localparam int FAULT_PICTURE_INSIDE = 4;
+
+  // Inputs change this long after the edge that decides them, so the design never samples a value
+  // written in the same time step, whatever the simulator's order of processes.
+  localparam real DRIVE_DELAY = 0.1;
+
+  // Clocks
+  real clk_period = 0.943;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    string text;
+    real high;
+    if ($value$plusargs("period_ns=%s", text))
+      clk_period = text.atoreal();
+    high = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  // hclk runs at 2.5 ns with an odd offset so that its edges drift against clk.
+  initial begin
+    #(0.37);
+    forever begin
+      #(1.25) hclk = 1'b1;
+      #(1.25) hclk = 1'b0;
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic pi_valid = 1'b0;
+  logic pi_ready;
+  logic [127:0] pi_data = '0;
+  logic pi_first = 1'b0;
+  logic [63:0] pi_side = '0;
+  logic po_valid;
+  logic po_ready = 1'b0;
+  logic [127:0] po_data;
+  logic [1:0] po_keep;
+  logic [10:0] po_x;
+  logic [10:0] po_y;
+  logic po_chroma;
+  logic po_last;
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = WORD;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic irq;
+  logic [15:0] scan_out;
+
+  olf dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pi_valid  (pi_valid),
+    .pi_ready  (pi_ready),
+    .pi_data   (pi_data),
+    .pi_first  (pi_first),
+    .pi_side   (pi_side),
+    .po_valid  (po_valid),
+    .po_ready  (po_ready),
+    .po_data   (po_data),
+    .po_keep   (po_keep),
+    .po_x      (po_x),
+    .po_y      (po_y),
+    .po_chroma (po_chroma),
+    .po_last   (po_last),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .irq       (irq),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (16'h0000),
+    .scan_out  (scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_dir = "tests/cases";
+  int seed = 1;
+  int valid_percent = 100;
+  int ready_percent = 100;
+  logic [31:0] in_random = 32'h1;
+  logic [31:0] out_random = 32'h2;
+  longint cycle_limit = 100000;
+
+  // Verdict
+  int failures = 0;
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("FAIL at %t: %s", $realtime, message);
+    if (failures >= MAX_FAILURES)
+      finish_run();
+  endtask
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Cycle counters
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  // Case data
+  logic [191:0] in_words [IN_DEPTH];
+  logic [191:0] out_words [OUT_DEPTH];
+  int in_fill = 0;
+  int out_fill = 0;
+
+  int picture_count = 0;
+  string picture_label [MAX_PICTURES];
+  logic [31:0] picture_config [MAX_PICTURES];
+  int picture_width [MAX_PICTURES];
+  int picture_height [MAX_PICTURES];
+  int picture_in_base [MAX_PICTURES];
+  int picture_in_beats [MAX_PICTURES];
+  int picture_out_base [MAX_PICTURES];
+  int picture_out_beats [MAX_PICTURES];
+
+  task automatic load_case(input string name, output int first, output int count);
+    string path;
+    string line;
+    int fd;
+    int in_beats;
+    int out_beats;
+    int first_number;
+    int second_number;
+    logic [31:0] config_word;
+    int mb_count;
+    int in_sum;
+    int out_start;
+    int out_index;
+    int picture;
+
+    first = picture_count;
+    count = 0;
+
+    // Beat counts
+    path = {case_dir, "/", name, ".count"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    in_beats = -1;
+    out_beats = -1;
+    while ($fgets(line, fd) > 0) begin
+      if (in_beats < 0 && $sscanf(line, "%d %d", first_number, second_number) == 2) begin
+        in_beats = first_number;
+        out_beats = second_number;
+      end
+    end
+    $fclose(fd);
+    if (in_beats <= 0 || out_beats <= 0) begin
+      fail($sformatf("%s holds no beat counts", path));
+      return;
+    end
+    if (in_fill + in_beats > IN_DEPTH || out_fill + out_beats > OUT_DEPTH) begin
+      fail($sformatf("case %s does not fit the bench memories", name));
+      return;
+    end
+
+    // One line per picture
+    path = {case_dir, "/", name, ".cfg"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    in_sum = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%h %d", config_word, mb_count) == 2) begin
+        if (picture_count >= MAX_PICTURES) begin
+          fail("too many pictures for the bench tables");
+          $fclose(fd);
+          return;
+        end
+        picture = picture_count;
+        picture_label[picture] = $sformatf("%s#%0d", name, count);
+        picture_config[picture] = config_word;
+        picture_width[picture] = int'(config_word[6:0]) + 1;
+        picture_height[picture] = int'(config_word[14:8]) + 1;
+        picture_in_base[picture] = in_fill + in_sum;
+        picture_in_beats[picture] = mb_count * BEATS_PER_MB;
+        if (mb_count != picture_width[picture] * picture_height[picture])
+          fail($sformatf("%s: CONFIG %08h does not give %0d macroblocks", picture_label[picture], config_word, mb_count));
+        in_sum += mb_count * BEATS_PER_MB;
+        picture_count++;
+        count++;
+      end
+    end
+    $fclose(fd);
+    if (count == 0 || in_sum != in_beats) begin
+      fail($sformatf("%s lists %0d input beats, %s.count says %0d", path, in_sum, name, in_beats));
+      return;
+    end
+
+    // Beats, split into pictures at po_last
+    $readmemh({case_dir, "/", name, ".in.hex"}, in_words, in_fill, in_fill + in_beats - 1);
+    $readmemh({case_dir, "/", name, ".out.hex"}, out_words, out_fill, out_fill + out_beats - 1);
+    out_start = out_fill;
+    picture = first;
+    for (out_index = out_fill; out_index < out_fill + out_beats; out_index++) begin
+      if ($isunknown(out_words[out_index])) begin
+        fail($sformatf("%s.out.hex has fewer than %0d words", name, out_beats));
+        return;
+      end
+      if (out_words[out_index][129]) begin
+        if (picture < first + count) begin
+          picture_out_base[picture] = out_start;
+          picture_out_beats[picture] = out_index + 1 - out_start;
+        end
+        picture++;
+        out_start = out_index + 1;
+      end
+    end
+    if (picture != first + count || out_start != out_fill + out_beats) begin
+      fail($sformatf("%s.out.hex ends %0d pictures with po_last, %s.cfg lists %0d", name, picture - first, name, count));
+      return;
+    end
+    for (int index = in_fill; index < in_fill + in_beats; index++) begin
+      if ($isunknown(in_words[index])) begin
+        fail($sformatf("%s.in.hex has fewer than %0d words", name, in_beats));
+        return;
+      end
+    end
+    in_fill += in_beats;
+    out_fill += out_beats;
+  endtask
+
+  function automatic int macroblocks(input int picture);
+    return picture_width[picture] * picture_height[picture];
+  endfunction
+
+  function automatic int smallest_picture(input int first, input int count, input int minimum);
+    int best;
+    best = -1;
+    for (int picture = first; picture < first + count; picture++) begin
+      if (macroblocks(picture) >= minimum && (best < 0 || macroblocks(picture) < macroblocks(best)))
+        best = picture;
+    end
+    return best;
+  endfunction
+
+  // Schedule of pictures sent in this run
+  int entry_count = 0;
+  int entry_picture [MAX_ENTRIES];
+  bit entry_writes_config [MAX_ENTRIES];
+  int entry_ready_mode [MAX_ENTRIES];
+  bit config_ready [MAX_ENTRIES];
+
+  task automatic add_entry(input int picture, input bit writes_config, input int ready_mode);
+    if (picture < 0) begin
+      fail("no suitable picture in the case files for this run");
+      return;
+    end
+    if (entry_count >= MAX_ENTRIES) begin
+      fail("schedule too long");
+      return;
+    end
+    entry_picture[entry_count] = picture;
+    entry_writes_config[entry_count] = writes_config;
+    entry_ready_mode[entry_count] = ready_mode;
+    config_ready[entry_count] = 1'b0;
+    entry_count++;
+  endtask
+
+  // Cases read by this run, all loaded before it starts
+  localparam int MAX_CASES = 8;
+  int case_total = 0;
+  string case_name [MAX_CASES];
+  int case_first [MAX_CASES];
+  int case_count [MAX_CASES];
+
+  task automatic plan_cases();
+    case (test_name)
+      "workload": case_name[0] = "workload";
+      "stalls", "sweep": begin
+        case_name[0] = "frame_mixed";
+        case_name[1] = "field_pair";
+      end
+      "pictures": begin
+        case_name[0] = "field_pair";
+        case_name[1] = "geometry_change";
+      end
+      "core_reset", "input_errors": case_name[0] = "frame_mixed";
+      "bus_reset": begin
+        case_name[0] = "frame_mixed";
+        case_name[1] = "geometry_change";
+      end
+      "registers": case_name[0] = "width1";
+      "widths": begin
+        case_name[0] = "width1";
+        case_name[1] = "width128";
+      end
+      "patterns": begin
+        case_name[0] = "o1_pattern";
+        case_name[1] = "o2_pattern";
+        case_name[2] = "corner_above_left";
+        case_name[3] = "intra_overlap";
+      end
+      default: ;
+    endcase
+    while (case_total < MAX_CASES && case_name[case_total] != "")
+      case_total++;
+  endtask
+
+  function automatic int case_named(input string name);
+    for (int index = 0; index < case_total; index++) begin
+      if (case_name[index] == name)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_of(input string name);
+    return case_named(name) < 0 ? 0 : case_first[case_named(name)];
+  endfunction
+
+  function automatic int count_of(input string name);
+    return case_named(name) < 0 ? 0 : case_count[case_named(name)];
+  endfunction
+
+  task automatic add_case(input string name, input int ready_mode);
+    for (int picture = first_of(name); picture < first_of(name) + count_of(name); picture++)
+      add_entry(picture, 1'b1, ready_mode);
+  endtask
+
+  // Input faults
+  int fault_count = 0;
+  int fault_entry [MAX_FAULTS];
+  int fault_kind [MAX_FAULTS];
+  int fault_mb [MAX_FAULTS];
+  int fault_beat [MAX_FAULTS];
+
+  task automatic add_fault(input int entry, input int kind, input int mb, input int beat);
+    fault_entry[fault_count] = entry;
+    fault_kind[fault_count] = kind;
+    fault_mb[fault_count] = mb;
+    fault_beat[fault_count] = beat;
+    fault_count++;
+  endtask
+
+  // Core reset
+  longint core_reset_begin = 0;
+  longint core_reset_end = 12;
+  int restart_entry = 0;
+
+  function automatic bit core_reset_held(input longint at);
+    return at >= core_reset_begin && at < core_reset_end;
+  endfunction
+
+  // Edges at which the ports must show the reset state; the first edges after rst_n falls are left out
+  // because the reset takes effect through the synchronizer.
+  function automatic bit core_reset_visible(input longint at);
+    return at >= core_reset_begin + 3 && at <= core_reset_end + 1;
+  endfunction
+
+  always @(posedge clk)
+    rst_n <= #(DRIVE_DELAY) !core_reset_held(cycle);
+
+  // Pixel input
+  int in_entry = 0;
+  int in_beat = 0;
+  longint in_progress = 0;
+  longint in_first_cycle = -1;
+
+  always @(posedge clk) begin
+    int entry;
+    int beat;
+    int picture;
+    logic [191:0] word;
+    logic first;
+    logic [63:0] side;
+    bit offer;
+
+    entry = in_entry;
+    beat = in_beat;
+
+    if (pi_valid === 1'b1 && pi_ready === 1'b1) begin
+      if (in_first_cycle < 0)
+        in_first_cycle <= cycle;
+      in_progress <= cycle;
+      beat++;
+      if (beat == picture_in_beats[entry_picture[entry]]) begin
+        entry++;
+        beat = 0;
+      end
+    end
+
+    if (cycle == core_reset_begin && cycle != 0) begin
+      entry = restart_entry;
+      beat = 0;
+    end
+    in_entry <= entry;
+    in_beat <= beat;
+
+    if (core_reset_held(cycle)) begin
+      pi_valid <= #(DRIVE_DELAY) 1'b0;
+    end else if (pi_valid === 1'b1 && pi_ready !== 1'b1) begin
+      // beat not taken: hold it
+    end else begin
+      offer = entry < entry_count && config_ready[entry];
+      if (offer && valid_percent < 100) begin
+        in_random = next_random(in_random);
+        offer = (in_random % 100) < valid_percent;
+      end
+      if (offer) begin
+        picture = entry_picture[entry];
+        word = in_words[picture_in_base[picture] + beat];
+        first = (beat % BEATS_PER_MB) == 0;
+        side = word[191:128];
+        for (int index = 0; index < fault_count; index++) begin
+          if (fault_entry[index] == entry && fault_mb[index] == beat / BEATS_PER_MB) begin
+            case (fault_kind[index])
+              FAULT_FIRST_EXTRA: if (beat % BEATS_PER_MB == fault_beat[index]) first = 1'b1;
+              FAULT_FIRST_MISSING: if (beat % BEATS_PER_MB == 0) first = 1'b0;
+              FAULT_PICTURE_MISSING: if (beat % BEATS_PER_MB == 0) side[7] = 1'b0;
+              FAULT_PICTURE_INSIDE: if (beat % BEATS_PER_MB == 0) side[7] = 1'b1;
+              default: ;
+            endcase
+          end
+        end
+        pi_valid <= #(DRIVE_DELAY) 1'b1;
+        pi_data <= #(DRIVE_DELAY) word[127:0];
+        pi_side <= #(DRIVE_DELAY) side;
+        pi_first <= #(DRIVE_DELAY) first;
+      end else begin
+        pi_valid <= #(DRIVE_DELAY) 1'b0;
+      end
+    end
+  end
+
+  // Pixel output
+  int out_entry = 0;
+  int out_beat = 0;
+  longint out_progress = 0;
+  longint out_last_cycle = 0;
+  bit held_valid = 1'b0;
+  logic [153:0] held_word = '0;
+  bit previous_luma = 1'b0;
+  logic [10:0] previous_x = '0;
+  logic [1:0] previous_keep = '0;
+  int tiles = 0;
+  longint x0_tile_cycle [4];
+  int x0_tiles = 0;
+  longint window_begin [SWEEP_WINDOWS];
+  longint window_end [SWEEP_WINDOWS];
+
+  initial begin
+    for (int index = 0; index < SWEEP_WINDOWS; index++) begin
+      window_begin[index] = 0;
+      window_end[index] = 0;
+    end
+    for (int index = 0; index < 4; index++)
+      x0_tile_cycle[index] = 0;
+  end
+
+  function automatic bit in_window(input longint at);
+    for (int index = 0; index < SWEEP_WINDOWS; index++) begin
+      if (at >= window_begin[index] && at < window_end[index])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string describe(input logic [153:0] word);
+    return $sformatf("data=%032h keep=%b x=%0d y=%0d chroma=%b last=%b",
+                     word[127:0], word[131:130], word[142:132], word[153:143], word[128], word[129]);
+  endfunction
+
+  always @(posedge clk) begin
+    logic [153:0] seen;
+    logic [153:0] expected;
+    int entry;
+    int beat;
+    int picture;
+    int mode;
+    int slot;
+    bit tile_start;
+
+    seen = {po_y, po_x, po_keep, po_last, po_chroma, po_data};
+    entry = out_entry;
+    beat = out_beat;
+
+    if (core_reset_visible(cycle) && (pi_ready !== 1'b0 || po_valid !== 1'b0))
+      fail($sformatf("core in reset: expected pi_ready=0 po_valid=0, seen pi_ready=%b po_valid=%b", pi_ready, po_valid));
+
+    if (cycle > 3 && scan_out !== 16'h0000)
+      fail($sformatf("scan_out must stay 0 outside scan, seen %04h", scan_out));
+
+    if (cycle > core_reset_end + 1 && ($isunknown(po_valid) || $isunknown(pi_ready)))
+      fail($sformatf("unknown handshake output: pi_ready=%b po_valid=%b", pi_ready, po_valid));
+
+    if (held_valid && !(cycle >= core_reset_begin && cycle <= core_reset_end + 1)) begin
+      if (po_valid !== 1'b1)
+        fail($sformatf("po_valid fell before the beat was taken (%s)", describe(held_word)));
+      else if (seen !== held_word)
+        fail($sformatf("beat changed while po_ready was low: expected %s, seen %s", describe(held_word), describe(seen)));
+    end
+    held_valid <= po_valid === 1'b1 && po_ready !== 1'b1;
+    held_word <= seen;
+
+    if (po_valid === 1'b1 && po_ready === 1'b1) begin
+      out_progress <= cycle;
+      if (entry >= entry_count) begin
+        fail($sformatf("extra output beat after the last expected one: %s", describe(seen)));
+      end else begin
+        picture = entry_picture[entry];
+        expected = out_words[picture_out_base[picture] + beat][153:0];
+        if (seen !== expected)
+          fail($sformatf("%s beat %0d: expected %s, seen %s", picture_label[picture], beat, describe(expected), describe(seen)));
+
+        tile_start = !po_chroma && (beat == 0 || !previous_luma || po_x != previous_x || po_keep != previous_keep);
+        previous_luma <= !po_chroma;
+        previous_x <= po_x;
+        previous_keep <= po_keep;
+        if (tile_start) begin
+          if (entry == 0 && po_keep == 2'b10) begin
+            if (x0_tiles < 4)
+              x0_tile_cycle[x0_tiles] <= cycle;
+            x0_tiles <= x0_tiles + 1;
+          end
+          if (entry_ready_mode[entry] == READY_SWEEP) begin
+            slot = tiles % SWEEP_WINDOWS;
+            window_begin[slot] <= cycle + (tiles * 11) % SWEEP_OFFSETS;
+            window_end[slot] <= cycle + (tiles * 11) % SWEEP_OFFSETS + 6 + 9 * (tiles % 5);
+          end
+          tiles <= tiles + 1;
+        end
+
+        beat++;
+        if (beat == picture_out_beats[picture]) begin
+          entry++;
+          beat = 0;
+          out_last_cycle <= cycle;
+        end
+      end
+    end
+
+    if (cycle == core_reset_begin && cycle != 0) begin
+      entry = restart_entry;
+      beat = 0;
+    end
+    out_entry <= entry;
+    out_beat <= beat;
+
+    if (core_reset_held(cycle)) begin
+      po_ready <= #(DRIVE_DELAY) 1'b0;
+    end else begin
+      mode = entry < entry_count ? entry_ready_mode[entry] : READY_ALWAYS;
+      case (mode)
+        READY_RANDOM: begin
+          out_random = next_random(out_random);
+          po_ready <= #(DRIVE_DELAY) (out_random % 100) < ready_percent;
+        end
+        READY_SWEEP: po_ready <= #(DRIVE_DELAY) !in_window(cycle);
+        default: po_ready <= #(DRIVE_DELAY) 1'b1;
+      endcase
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    longint progress;
+    progress = in_progress > out_progress ? in_progress : out_progress;
+    if (progress < core_reset_end)
+      progress = core_reset_end;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (out_entry < entry_count && config_ready[out_entry] && cycle - progress > STALL_LIMIT) begin
+      fail($sformatf("no pixel beat for %0d cycles with %s beat %0d outstanding",
+                     STALL_LIMIT, picture_label[entry_picture[out_entry]], out_beat));
+      finish_run();
+    end
+  end
+
+  // AHB reset and the other slave on the bus
+  longint bus_reset_begin = 0;
+  longint bus_reset_end = 6;
+
+  always @(posedge hclk)
+    hresetn <= #(DRIVE_DELAY) !(hcycle >= bus_reset_begin && hcycle < bus_reset_end);
+
+  always @(posedge hclk) begin
+    if (hcycle >= bus_reset_begin + 2 && hcycle <= bus_reset_end) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hresetn low: expected hreadyout=1 hresp=0, seen hreadyout=%b hresp=%b", hreadyout, hresp));
+      if (hcycle >= bus_reset_begin + 3 && irq !== 1'b0)
+        fail($sformatf("hresetn low: expected irq=0, seen %b", irq));
+    end
+  end
+
+  // A second slave with wait states, so that olf sees hready low in its own address phase.
+  int other_wait_states = 3;
+  logic other_data_phase = 1'b0;
+  int other_count = 0;
+  logic other_ready;
+  logic hresp_seen;
+  logic [31:0] hrdata_seen;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      other_data_phase <= 1'b0;
+      other_count <= 0;
+    end else if (hready === 1'b1) begin
+      other_data_phase <= hsel === 1'b0 && htrans[1];
+      other_count <= other_wait_states;
+    end else if (other_data_phase && other_count > 0) begin
+      other_count <= other_count - 1;
+    end
+  end
+
+  assign other_ready = !(other_data_phase && other_count > 0);
+  assign hready = other_data_phase ? other_ready : hreadyout;
+  assign hresp_seen = other_data_phase ? 1'b0 : hresp;
+  assign hrdata_seen = other_data_phase ? 32'h0 : hrdata;
+
+  // AHB master: a batch of transfers with each address phase beside the previous data phase
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  trans;
+    logic        write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  ahb_request_t batch_request [BATCH_SIZE];
+  logic [31:0] batch_rdata [BATCH_SIZE];
+  int batch_waits [BATCH_SIZE];
+  logic batch_error_wait [BATCH_SIZE];
+  logic batch_error [BATCH_SIZE];
+  bit batch_olf_stalled;
+
+  function automatic ahb_request_t request(input logic select, input logic [1:0] trans, input logic write,
+                                           input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata);
+    ahb_request_t value;
+    value.select = select;
+    value.trans = trans;
+    value.write = write;
+    value.address = address;
+    value.size = size;
+    value.wdata = wdata;
+    return value;
+  endfunction
+
+  task automatic drive_address(input int index);
+    if (index < 0) begin
+      hsel <= #(DRIVE_DELAY) 1'b0;
+      htrans <= #(DRIVE_DELAY) IDLE;
+      haddr <= #(DRIVE_DELAY) 12'h000;
+      hwrite <= #(DRIVE_DELAY) 1'b0;
+      hsize <= #(DRIVE_DELAY) WORD;
+    end else begin
+      hsel <= #(DRIVE_DELAY) batch_request[index].select;
+      htrans <= #(DRIVE_DELAY) batch_request[index].trans;
+      haddr <= #(DRIVE_DELAY) batch_request[index].address;
+      hwrite <= #(DRIVE_DELAY) batch_request[index].write;
+      hsize <= #(DRIVE_DELAY) batch_request[index].size;
+    end
+  endtask
+
+  // One process runs every batch; callers only post the count and wait. This keeps the bus loop out of
+  // each call site, which would otherwise be copied into the caller by the simulator's compiler.
+  int batch_count = 0;
+  event batch_start;
+  event batch_finish;
+
+  task automatic run_batch(input int count);
+    batch_count = count;
+    -> batch_start;
+    @(batch_finish);
+  endtask
+
+  initial begin
+    int address;
+    int data;
+    int stalls;
+    forever begin
+      @(batch_start);
+      for (int index = 0; index < batch_count; index++) begin
+        batch_rdata[index] = 'x;
+        batch_waits[index] = 0;
+        batch_error_wait[index] = 1'b0;
+        batch_error[index] = 1'b0;
+      end
+      batch_olf_stalled = 1'b0;
+      address = batch_count > 0 ? 0 : -1;
+      data = -1;
+      stalls = 0;
+      drive_address(address);
+      while (address >= 0 || data >= 0) begin
+        @(posedge hclk);
+        if (hready === 1'b1) begin
+          if (data >= 0) begin
+            batch_rdata[data] = hrdata_seen;
+            batch_error[data] = hresp_seen;
+          end
+          data = address;
+          address = (address >= 0 && address + 1 < batch_count) ? address + 1 : -1;
+          drive_address(address);
+          hwdata <= #(DRIVE_DELAY) data >= 0 ? batch_request[data].wdata : 32'hDEAD_BEEF;
+          stalls = 0;
+        end else begin
+          if (data >= 0) begin
+            batch_waits[data]++;
+            if (hresp_seen === 1'b1)
+              batch_error_wait[data] = 1'b1;
+          end
+          if (other_data_phase && hreadyout !== 1'b1)
+            batch_olf_stalled = 1'b1;
+          stalls++;
+          if (stalls > 64) begin
+            fail("AHB transfer never completed");
+            finish_run();
+          end
+        end
+      end
+      -> batch_finish;
+    end
+  end
+
+  function automatic string response_text(input int index);
+    return $sformatf("%0d wait cycles, hresp %b in the wait, hresp %b at the end",
+                     batch_waits[index], batch_error_wait[index], batch_error[index]);
+  endfunction
+
+  task automatic check_okay(input int index, input string label);
+    if (batch_waits[index] != 0 || batch_error[index] !== 1'b0)
+      fail($sformatf("%s: expected OKAY with no wait state, seen %s", label, response_text(index)));
+  endtask
+
+  task automatic check_error(input int index, input string label);
+    if (batch_waits[index] != 1 || batch_error_wait[index] !== 1'b1 || batch_error[index] !== 1'b1)
+      fail($sformatf("%s: expected the two-cycle ERROR response, seen %s", label, response_text(index)));
+  endtask
+
+  // Register accesses, also run by one process
+  localparam int OPERATION_WRITE = 0;
+  localparam int OPERATION_READ = 1;
+  localparam int OPERATION_EXPECT = 2;
+  localparam int OPERATION_POLL = 3;
+
+  int operation_kind = 0;
+  logic [11:0] operation_address = '0;
+  logic [31:0] operation_data = '0;
+  logic [31:0] operation_mask = '0;
+  logic [31:0] operation_value = '0;
+  string operation_label = "";
+  event operation_start;
+  event operation_finish;
+
+  task automatic register_operation(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                    input logic [31:0] mask, input string label);
+    operation_kind = kind;
+    operation_address = address;
+    operation_data = data;
+    operation_mask = mask;
+    operation_label = label;
+    -> operation_start;
+    @(operation_finish);
+  endtask
+
+  initial begin
+    longint start;
+    longint progress;
+    bit done;
+    forever begin
+      @(operation_start);
+      start = cycle;
+      done = 1'b0;
+      while (!done) begin
+        batch_request[0] = request(1'b1, NONSEQ, operation_kind == OPERATION_WRITE, operation_address, WORD, operation_data);
+        run_batch(1);
+        if (operation_kind == OPERATION_WRITE)
+          check_okay(0, $sformatf("write of %08h to %03h", operation_data, operation_address));
+        else
+          check_okay(0, $sformatf("read of %03h", operation_address));
+        operation_value = batch_rdata[0];
+        done = 1'b1;
+        if (operation_kind == OPERATION_EXPECT && (operation_value & operation_mask) !== (operation_data & operation_mask))
+          fail($sformatf("%s: register %03h expected %08h under mask %08h, seen %08h",
+                         operation_label, operation_address, operation_data, operation_mask, operation_value));
+
+        // Polling goes on while pixels move and gives up after a stall as long as the watchdog's
+        if (operation_kind == OPERATION_POLL && (operation_value & operation_mask) !== (operation_data & operation_mask)) begin
+          done = 1'b0;
+          progress = in_progress > out_progress ? in_progress : out_progress;
+          if (progress < start)
+            progress = start;
+          if (cycle - progress > STALL_LIMIT) begin
+            fail($sformatf("%s: register %03h never reached %08h under mask %08h (last %08h)",
+                           operation_label, operation_address, operation_data, operation_mask, operation_value));
+            finish_run();
+          end
+          repeat (4) @(posedge hclk);
+        end
+      end
+      -> operation_finish;
+    end
+  end
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    register_operation(OPERATION_WRITE, address, data, 32'h0, "");
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    register_operation(OPERATION_READ, address, 32'h0, 32'h0, "");
+    data = operation_value;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string label);
+    register_operation(OPERATION_EXPECT, address, expected, mask, label);
+  endtask
+
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask,
+                               input logic [31:0] expected, input string label);
+    register_operation(OPERATION_POLL, address, expected, mask, label);
+  endtask
+
+  task automatic expect_irq(input logic expected, input string label);
+    if (irq !== expected)
+      fail($sformatf("%s: expected irq=%b, seen %b", label, expected, irq));
+  endtask
+
+  task automatic wait_outputs(input int entries);
+    while (out_entry < entries)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_released();
+    while (cycle <= core_reset_end + 2 || hcycle <= bus_reset_end)
+      @(posedge hclk);
+  endtask
+
+  // Software side of one picture
+  task automatic configure_now(input int entry);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    expect_register(ADDR_STATUS, 32'h0, 32'h3, "STATUS after a CONFIG write, before the copy");
+    config_ready[entry] = 1'b1;
+  endtask
+
+  task automatic configure(input int entry);
+    wait_register(ADDR_STATUS, 32'h1, 32'h1, $sformatf("cfg_free before the CONFIG write for %s", picture_label[entry_picture[entry]]));
+    configure_now(entry);
+  endtask
+
+  task automatic take_config(input int entry, input bit clear);
+    wait_register(ADDR_IRQ_STATUS, CFG_TAKEN, CFG_TAKEN, $sformatf("cfg_taken for %s", picture_label[entry_picture[entry]]));
+    expect_register(ADDR_STATUS, 32'h1, 32'h1, "STATUS.cfg_free after cfg_taken");
+    if (clear)
+      write_register(ADDR_IRQ_STATUS, CFG_TAKEN);
+  endtask
+
+  task automatic expect_pictures_done(input int count, input string label);
+    wait_register(ADDR_STATUS, 32'hFFFF_0000, count << 16, label);
+  endtask
+
+  task automatic run_schedule();
+    for (int entry = 0; entry < entry_count; entry++) begin
+      if (entry_writes_config[entry]) begin
+        configure(entry);
+        take_config(entry, 1'b1);
+      end else begin
+        config_ready[entry] = 1'b1;
+      end
+    end
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed");
+    expect_register(ADDR_IRQ_STATUS, PICTURE_DONE, PICTURE_DONE | INPUT_ERROR, "IRQ_STATUS after the last picture");
+  endtask
+
+  function automatic longint work_cycles();
+    longint total;
+    total = 0;
+    for (int entry = 0; entry < entry_count; entry++)
+      total += 1000 * longint'(macroblocks(entry_picture[entry])) + 4000;
+    return total + 50000;
+  endfunction
+
+  // Runs
+
+  task automatic test_workload();
+    add_case("workload", READY_ALWAYS);
+    if (failures > 0)
+      return;
+    if (picture_height[entry_picture[0]] < 2) begin
+      fail("the workload picture needs two macroblock rows for the row-steady figure");
+      return;
+    end
+    cycle_limit = work_cycles();
+    wait_released();
+    run_schedule();
+    if (x0_tiles < 3) begin
+      fail($sformatf("no cycles_per_mb figure: only %0d first-column tiles seen", x0_tiles));
+      return;
+    end
+    $display("FIGURE cycles_per_mb %0.2f",
+             real'(x0_tile_cycle[2] - x0_tile_cycle[1]) / real'(picture_width[entry_picture[0]]));
+    $display("FIGURE cycles %0d", out_last_cycle - in_first_cycle);
+  endtask
+
+  task automatic test_stalls();
+    valid_percent = 60;
+    ready_percent = 55;
+    add_case("frame_mixed", READY_RANDOM);
+    add_case("field_pair", READY_RANDOM);
+    if (failures > 0)
+      return;
+    cycle_limit = 3 * work_cycles();
+    wait_released();
+    run_schedule();
+  endtask
+
+  task automatic test_pictures();
+    add_case("field_pair", READY_ALWAYS);
+    add_case("geometry_change", READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = work_cycles();
+    wait_released();
+    run_schedule();
+    expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, "no input error on a clean stream");
+  endtask
+
+  task automatic test_sweep();
+    int frame_first;
+    int frame_count;
+    int field_first;
+    int field_count;
+    int frame_picture;
+    int field_picture;
+    int sweep_tiles;
+    frame_first = first_of("frame_mixed");
+    frame_count = count_of("frame_mixed");
+    field_first = first_of("field_pair");
+    field_count = count_of("field_pair");
+    frame_picture = smallest_picture(frame_first, frame_count, 4);
+    field_picture = smallest_picture(field_first, field_count, 4);
+    if (frame_picture < 0 || field_picture < 0) begin
+      fail("no picture of four or more macroblocks for the backpressure sweep");
+      return;
+    end
+    sweep_tiles = 0;
+    while (sweep_tiles < SWEEP_OFFSETS + 10 && entry_count + 2 <= MAX_ENTRIES) begin
+      add_entry(frame_picture, 1'b1, READY_SWEEP);
+      add_entry(field_picture, 1'b1, READY_SWEEP);
+      sweep_tiles += (picture_width[frame_picture] + 1) * (picture_height[frame_picture] + 1);
+      sweep_tiles += (picture_width[field_picture] + 1) * (picture_height[field_picture] + 1);
+    end
+    cycle_limit = 2 * work_cycles();
+    wait_released();
+    run_schedule();
+    if (tiles < SWEEP_OFFSETS)
+      fail($sformatf("backpressure sweep covered %0d tiles, fewer than %0d offsets", tiles, SWEEP_OFFSETS));
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    int count;
+    int picture;
+    logic [31:0] value;
+    first = first_of("frame_mixed");
+    count = count_of("frame_mixed");
+    picture = smallest_picture(first, count, 4);
+    add_entry(picture, 1'b1, READY_ALWAYS);
+    add_entry(picture, 1'b0, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = 2 * work_cycles();
+    restart_entry = 1;
+    wait_released();
+
+    configure(0);
+    take_config(0, 1'b1);
+    write_register(ADDR_IRQ_ENABLE, CFG_TAKEN | PICTURE_DONE);
+    while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 2))
+      @(posedge clk);
+    core_reset_begin = cycle + 3;
+    core_reset_end = core_reset_begin + 10;
+    config_ready[1] = 1'b1;
+
+    // Register traffic goes on while the core is in reset; nothing is written once it leaves reset
+    while (cycle < core_reset_end) begin
+      value = (cycle % 2 == 0) ? PICTURE_DONE : CFG_TAKEN | PICTURE_DONE;
+      write_register(ADDR_IRQ_ENABLE, value);
+      expect_register(ADDR_IRQ_ENABLE, value, ALL, "IRQ_ENABLE written during the core reset");
+    end
+    while (cycle <= core_reset_end + 20) begin
+      expect_register(ADDR_ID, ID_VALUE, ALL, "ID after the core reset");
+      expect_register(ADDR_CONFIG, picture_config[picture], ALL, "CONFIG kept through the core reset");
+    end
+    expect_register(ADDR_STATUS, 32'h1, 32'hFFFF_0001, "STATUS after the core reset: no picture completed");
+
+    // The restarted picture takes a fresh copy of the unchanged CONFIG
+    take_config(1, 1'b0);
+    wait_outputs(entry_count);
+    expect_pictures_done(1, "pictures completed after the core reset");
+    expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after the restarted picture");
+  endtask
+
+  task automatic test_bus_reset();
+    int frame_first;
+    int frame_count;
+    int geometry_first;
+    int geometry_count;
+    int picture;
+    int next_picture;
+    longint edge_index;
+    frame_first = first_of("frame_mixed");
+    frame_count = count_of("frame_mixed");
+    geometry_first = first_of("geometry_change");
+    geometry_count = count_of("geometry_change");
+    picture = smallest_picture(frame_first, frame_count, 4);
+    next_picture = geometry_first;
+    for (int candidate = geometry_first; candidate < geometry_first + geometry_count; candidate++) begin
+      if (picture >= 0 && picture_config[candidate] != picture_config[picture]) begin
+        next_picture = candidate;
+        break;
+      end
+    end
+    add_entry(picture, 1'b1, READY_ALWAYS);
+    add_entry(next_picture, 1'b0, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = 2 * work_cycles();
+    wait_released();
+
+    write_register(ADDR_IRQ_ENABLE, IRQ_MASK);
+    configure(0);
+    take_config(0, 1'b0);
+    expect_irq(1'b1, "cfg_taken enabled");
+    while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 4))
+      @(posedge clk);
+
+    // First pulse lands in the first cycle of an ERROR response
+    @(posedge hclk);
+    bus_reset_begin = hcycle + 1;
+    bus_reset_end = hcycle + 6;
+    batch_request[0] = request(1'b1, NONSEQ, 1'b0, 12'h018, WORD, 32'h0);
+    drive_address(0);
+    @(posedge hclk);
+    drive_address(-1);
+    while (hcycle < bus_reset_end)
+      @(posedge hclk);
+    expect_register(ADDR_CONFIG, 32'h0, ALL, "CONFIG after hresetn");
+    expect_register(ADDR_STATUS, 32'h1, ALL, "STATUS after hresetn");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, ALL, "IRQ_STATUS after hresetn");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, ALL, "IRQ_ENABLE after hresetn");
+    expect_register(ADDR_ERR_INFO, 32'h0, ALL, "ERR_INFO after hresetn");
+    expect_register(ADDR_ID, ID_VALUE, ALL, "ID after hresetn");
+    expect_irq(1'b0, "after hresetn");
+
+    // Second pulse, then a write on the first edge after hresetn rises
+    while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 2))
+      @(posedge clk);
+    @(posedge hclk);
+    bus_reset_begin = hcycle + 1;
+    bus_reset_end = hcycle + 5;
+    while (hcycle != bus_reset_end)
+      @(posedge hclk);
+    write_register(ADDR_CONFIG, picture_config[next_picture]);
+    expect_register(ADDR_CONFIG, picture_config[next_picture], CONFIG_MASK, "CONFIG written on the first edge after hresetn");
+    expect_register(ADDR_STATUS, 32'h0, ALL, "STATUS after hresetn and a CONFIG write");
+
+    // The core finishes its picture with its own copy, then takes the new CONFIG
+    config_ready[1] = 1'b1;
+    take_config(1, 1'b1);
+    wait_outputs(entry_count);
+    expect_pictures_done(2, "pictures completed after hresetn");
+  endtask
+
+  task automatic test_registers();
+    int first;
+    int count;
+    int picture;
+    logic [31:0] value;
+    first = first_of("width1");
+    count = count_of("width1");
+    picture = smallest_picture(first, count, 1);
+    add_entry(picture, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = work_cycles();
+    wait_released();
+
+    // Reset values
+    expect_register(ADDR_ID, ID_VALUE, ALL, "ID");
+    expect_register(ADDR_CONFIG, 32'h0, ALL, "CONFIG reset value");
+    expect_register(ADDR_STATUS, 32'h1, ALL, "STATUS reset value");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, ALL, "IRQ_STATUS reset value");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, ALL, "IRQ_ENABLE reset value");
+    expect_register(ADDR_ERR_INFO, 32'h0, ALL, "ERR_INFO reset value");
+    expect_irq(1'b0, "after reset");
+
+    // Read and write
+    write_register(ADDR_CONFIG, ALL);
+    expect_register(ADDR_CONFIG, CONFIG_MASK, ALL, "CONFIG written with all ones");
+    expect_register(ADDR_STATUS, 32'h0, ALL, "STATUS after a CONFIG write");
+    write_register(ADDR_CONFIG, 32'h0012_3456);
+    expect_register(ADDR_CONFIG, 32'h0012_3456 & CONFIG_MASK, ALL, "CONFIG pattern");
+    write_register(ADDR_IRQ_ENABLE, ALL);
+    expect_register(ADDR_IRQ_ENABLE, IRQ_MASK, ALL, "IRQ_ENABLE written with all ones");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, ALL, "IRQ_ENABLE cleared");
+
+    // Writes to read-only registers
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_ID, WORD, 32'h0);
+    run_batch(1);
+    check_error(0, "write to ID");
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_STATUS, WORD, ALL);
+    run_batch(1);
+    check_error(0, "write to STATUS");
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_ERR_INFO, WORD, ALL);
+    run_batch(1);
+    check_error(0, "write to ERR_INFO");
+    expect_register(ADDR_ID, ID_VALUE, ALL, "ID after a write");
+    expect_register(ADDR_STATUS, 32'h0, ALL, "STATUS after a write");
+    expect_register(ADDR_ERR_INFO, 32'h0, ALL, "ERR_INFO after a write");
+
+    // Unmapped offsets, wrong sizes, unaligned addresses
+    for (int index = 0; index < 8; index++) begin
+      logic [11:0] address;
+      case (index)
+        0: address = 12'h018;
+        1: address = 12'h01C;
+        2: address = 12'h020;
+        3: address = 12'h104;
+        4: address = 12'h804;
+        5: address = 12'hFFC;
+        6: address = 12'h005;
+        default: address = 12'h007;
+      endcase
+      batch_request[0] = request(1'b1, NONSEQ, 1'b0, address, WORD, 32'h0);
+      run_batch(1);
+      check_error(0, $sformatf("read of %03h", address));
+      batch_request[0] = request(1'b1, NONSEQ, 1'b1, address, WORD, 32'h0000_0101);
+      run_batch(1);
+      check_error(0, $sformatf("write to %03h", address));
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == WORD)
+        continue;
+      batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_CONFIG, 3'(size), 32'h0000_0101);
+      run_batch(1);
+      check_error(0, $sformatf("CONFIG write with hsize %0d", size));
+      batch_request[0] = request(1'b1, NONSEQ, 1'b0, ADDR_CONFIG, 3'(size), 32'h0);
+      run_batch(1);
+      check_error(0, $sformatf("CONFIG read with hsize %0d", size));
+    end
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, 12'h006, WORD, 32'h0000_0202);
+    run_batch(1);
+    check_error(0, "write to 006");
+    expect_register(ADDR_CONFIG, 32'h0012_3456 & CONFIG_MASK, ALL, "CONFIG after ERROR transfers");
+
+    // IDLE and BUSY, another slave, and hready low from that slave
+    other_wait_states = 3;
+    batch_request[0] = request(1'b1, IDLE, 1'b1, ADDR_CONFIG, WORD, 32'h0000_0303);
+    batch_request[1] = request(1'b1, BUSY, 1'b1, ADDR_CONFIG, WORD, 32'h0000_0404);
+    batch_request[2] = request(1'b0, NONSEQ, 1'b1, ADDR_CONFIG, WORD, 32'h0000_0505);
+    batch_request[3] = request(1'b1, NONSEQ, 1'b1, ADDR_CONFIG, WORD, 32'h0001_0606);
+    batch_request[4] = request(1'b1, NONSEQ, 1'b0, ADDR_CONFIG, WORD, 32'h0);
+    run_batch(5);
+    check_okay(0, "IDLE transfer");
+    check_okay(1, "BUSY transfer");
+    if (batch_waits[2] != 3)
+      fail($sformatf("other slave: expected 3 wait states, seen %0d", batch_waits[2]));
+    if (batch_olf_stalled)
+      fail("hreadyout fell while another slave held the bus");
+    check_okay(3, "CONFIG write held by hready low");
+    check_okay(4, "CONFIG read after the write");
+    // The pipelined read sees the value before the write in the same cycle
+    if (batch_rdata[4] !== (32'h0012_3456 & CONFIG_MASK))
+      fail($sformatf("read beside a write: expected the old CONFIG %08h, seen %08h", 32'h0012_3456 & CONFIG_MASK, batch_rdata[4]));
+    expect_register(ADDR_CONFIG, 32'h0001_0606, ALL, "CONFIG written once after hready low");
+
+    // ERROR followed at once by a write, and back-to-back reads
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_STATUS, WORD, ALL);
+    batch_request[1] = request(1'b1, NONSEQ, 1'b1, ADDR_CONFIG, WORD, 32'h0000_0707);
+    batch_request[2] = request(1'b1, NONSEQ, 1'b0, ADDR_ID, WORD, 32'h0);
+    batch_request[3] = request(1'b1, NONSEQ, 1'b0, ADDR_CONFIG, WORD, 32'h0);
+    batch_request[4] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_ENABLE, WORD, 32'h0);
+    batch_request[5] = request(1'b1, NONSEQ, 1'b0, ADDR_CONFIG, WORD, 32'h0);
+    run_batch(6);
+    check_error(0, "write to STATUS before a pipelined write");
+    for (int index = 1; index < 6; index++)
+      check_okay(index, $sformatf("pipelined transfer %0d", index));
+    if (batch_rdata[2] !== ID_VALUE || batch_rdata[3] !== 32'h0000_0707 || batch_rdata[4] !== 32'h0 || batch_rdata[5] !== 32'h0000_0707)
+      fail($sformatf("back-to-back reads: expected %08h 00000707 00000000 00000707, seen %08h %08h %08h %08h",
+                     ID_VALUE, batch_rdata[2], batch_rdata[3], batch_rdata[4], batch_rdata[5]));
+
+    // A picture raises cfg_taken and picture_done
+    configure_now(0);
+    wait_register(ADDR_IRQ_STATUS, CFG_TAKEN, CFG_TAKEN, "cfg_taken");
+    wait_outputs(1);
+    expect_pictures_done(1, "pictures completed");
+    expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after a picture");
+    expect_register(ADDR_STATUS, 32'h0001_0001, ALL, "STATUS after a picture");
+    expect_register(ADDR_ERR_INFO, 32'h0, ALL, "ERR_INFO after a clean picture");
+    expect_irq(1'b0, "all causes masked");
+
+    // Enables and write-one-to-clear
+    write_register(ADDR_IRQ_ENABLE, PICTURE_DONE);
+    read_register(ADDR_ID, value);
+    expect_irq(1'b1, "picture_done enabled");
+    write_register(ADDR_IRQ_ENABLE, INPUT_ERROR);
+    read_register(ADDR_ID, value);
+    expect_irq(1'b0, "only input_error enabled");
+    write_register(ADDR_IRQ_ENABLE, CFG_TAKEN);
+    read_register(ADDR_ID, value);
+    expect_irq(1'b1, "cfg_taken enabled");
+    write_register(ADDR_IRQ_STATUS, 32'h0);
+    expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after writing zeros");
+    write_register(ADDR_IRQ_STATUS, PICTURE_DONE | INPUT_ERROR);
+    expect_register(ADDR_IRQ_STATUS, CFG_TAKEN, ALL, "IRQ_STATUS after clearing picture_done");
+    expect_irq(1'b1, "cfg_taken still pending");
+    write_register(ADDR_IRQ_STATUS, CFG_TAKEN);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, ALL, "IRQ_STATUS after clearing cfg_taken");
+    expect_irq(1'b0, "no cause pending");
+    expect_register(ADDR_STATUS, 32'h0001_0001, ALL, "STATUS after the interrupt tests");
+  endtask
+
+  task automatic test_widths();
+    int first;
+    int count;
+    first = first_of("width1");
+    count = count_of("width1");
+    for (int picture = first; picture < first + count; picture++)
+      add_entry(picture, 1'b1, READY_SWEEP);
+    ready_percent = 80;
+    add_case("width128", READY_RANDOM);
+    if (failures > 0)
+      return;
+    cycle_limit = 2 * work_cycles();
+    wait_released();
+    run_schedule();
+  endtask
+
+  task automatic check_input_error(input int entry, input logic [1:0] code, input int mb, input string label);
+    int picture;
+    logic [31:0] expected;
+    picture = entry_picture[entry];
+    expected = {9'h0, 7'(mb / picture_width[picture]), 1'b0, 7'(mb % picture_width[picture]), 6'h0, code};
+    wait_outputs(entry + 1);
+    expect_pictures_done(entry + 1, $sformatf("pictures completed after %s", label));
+    if (code == 2'd0) begin
+      expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, label);
+      expect_irq(1'b0, label);
+    end else begin
+      expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, label);
+      expect_register(ADDR_ERR_INFO, expected, ALL, label);
+      expect_irq(1'b1, label);
+      write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+      expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, $sformatf("%s, cleared", label));
+      expect_irq(1'b0, $sformatf("%s, cleared", label));
+    end
+  endtask
+
+  task automatic test_input_errors();
+    int first;
+    int count;
+    int picture;
+    int last_mb;
+    first = first_of("frame_mixed");
+    count = count_of("frame_mixed");
+    picture = smallest_picture(first, count, 4);
+    for (int entry = 0; entry < 5; entry++)
+      add_entry(picture, entry != 3, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    last_mb = macroblocks(picture) - 1;
+    add_fault(0, FAULT_FIRST_EXTRA, 1, 5);
+    add_fault(0, FAULT_PICTURE_INSIDE, 2, 0);
+    add_fault(1, FAULT_FIRST_MISSING, 2, 0);
+    add_fault(1, FAULT_FIRST_EXTRA, 3, 19);
+    add_fault(2, FAULT_PICTURE_INSIDE, last_mb, 0);
+    add_fault(3, FAULT_PICTURE_MISSING, 0, 0);
+    cycle_limit = 2 * work_cycles();
+    wait_released();
+    write_register(ADDR_IRQ_ENABLE, INPUT_ERROR);
+
+    // Each picture runs alone so that its error is read before the next one starts
+    for (int entry = 0; entry < entry_count; entry++) begin
+      if (entry_writes_config[entry]) begin
+        configure(entry);
+        take_config(entry, 1'b1);
+      end else begin
+        config_ready[entry] = 1'b1;
+      end
+      case (entry)
+        0: check_input_error(entry, 2'd1, 1, "pi_first on beat 5, then first_of_picture inside");
+        1: check_input_error(entry, 2'd1, 2, "pi_first missing on beat 0");
+        2: check_input_error(entry, 2'd3, last_mb, "first_of_picture on the last macroblock");
+        3: check_input_error(entry, 2'd2, 0, "first_of_picture missing");
+        default: check_input_error(entry, 2'd0, 0, "clean picture");
+      endcase
+    end
+  endtask
+
+  task automatic test_patterns();
+    valid_percent = 85;
+    ready_percent = 80;
+    add_case("o1_pattern", READY_RANDOM);
+    add_case("o2_pattern", READY_RANDOM);
+    add_case("corner_above_left", READY_RANDOM);
+    add_case("intra_overlap", READY_RANDOM);
+    if (failures > 0)
+      return;
+    cycle_limit = 2 * work_cycles();
+    wait_released();
+    run_schedule();
+  endtask
+
+  // Main sequence
+  initial begin
+    string text;
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", text))
+      case_dir = text;
+    in_random = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0001);
+    out_random = 32'h85EB_CA6B ^ (32'(seed) * 32'h0100_0001);
+    if (in_random == 0)
+      in_random = 32'h1;
+    if (out_random == 0)
+      out_random = 32'h2;
+    $display("olf_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    plan_cases();
+    for (int index = 0; index < case_total; index++)
+      load_case(case_name[index], case_first[index], case_count[index]);
+    if (failures > 0)
+      finish_run();
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "pictures": test_pictures();
+      "sweep": test_sweep();
+      "core_reset": test_core_reset();
+      "bus_reset": test_bus_reset();
+      "registers": test_registers();
+      "widths": test_widths();
+      "input_errors": test_input_errors();
+      "patterns": test_patterns();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (failures == 0 && entry_count > 0 && out_entry != entry_count)
+      fail($sformatf("run ended with %0d of %0d pictures received", out_entry, entry_count));
+    if (failures == 0 && entry_count == 0)
+      fail("run sent no picture");
+
+    // Idle tail: nothing more may come out
+    repeat (200)
+      @(posedge clk);
+    if (pi_valid === 1'b1)
+      fail("input beats left over at the end of the run");
+    finish_run();
+  end
+
+endmodule
