@@ -1,0 +1,144 @@
+# Tool command lines and recipes for the Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+VERILATOR ?= verilator
+PNR ?= laypnr -exit -no_init
+PYTHON ?= python3
+TOOL_THREADS ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Design and bench from design.json
+DESIGN_JSON ?= design.json
+design_field = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); v = $(1); print(' '.join(v) if isinstance(v, list) else v)" 2>/dev/null)
+
+DESIGN_TOP := $(call design_field,d['top'])
+RTL_FILES := $(call design_field,d['files'])
+RTL_RESETS := $(call design_field,[d['reset']['port']] + [r['port'] for r in (d.get('more_resets') or [])])
+CLOCK_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
+BENCH_TOP := $(call design_field,d['bench']['top'])
+BENCH_FILES := $(call design_field,d['bench']['files'])
+BENCH_INCLUDES := $(call design_field,d['bench']['inc'] + d['inc'])
+BENCH_DEFINES := $(call design_field,['-D' + name for name in (d['bench'].get('defines') or [])])
+BENCH_TIMESCALE := $(call design_field,d['bench'].get('timescale') or '1ns/1ps')
+ifeq ($(origin PLUSARGS),undefined)
+PLUSARGS := $(call design_field,d['bench']['plusargs'][0])
+endif
+
+tools_inputs_missing = $(if $(DESIGN_TOP),,$(error design.json is missing or has no top))
+
+# Synthesis
+SYNTH_DIR := build/olf/synth
+SYNTH_SDC ?= constraints/olf_func.sdc
+SYNTH_VT ?= LVT
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl build/stack/asap7_tech_7m.lef build/stack/setRC.tcl
+
+# The netlist is remade only when the content of an input changes, not its date.
+$(SYNTH_DIR)/inputs.sha256: build/stack/.done tools_always
+	$(tools_inputs_missing)
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha256
+	$(GATESYN) tools/synth.tcl -top $(DESIGN_TOP) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -stack build/stack \
+	    $(addprefix -reset ,$(RTL_RESETS)) $(addprefix -vt ,$(SYNTH_VT)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/$(DESIGN_TOP).summary.txt
+
+.PHONY: synth tools_always
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+tools_always:
+
+# Equivalence
+# eqcheck refuses paths through a link (build is one) and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below. The scan outputs leave both designs.
+EQ_DIR := build/eq
+EQ_NETLIST ?= $(firstword $(wildcard build/olf/place/$(DESIGN_TOP).v) $(SYNTH_DIR)/$(DESIGN_TOP).v)
+EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,$(ASAP7_LIBS)/$(macro).lib)
+EQ_JOB_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBERTY),'$(lib)'))
+comma := ,
+
+# Takes scan_out off the netlist's port list and keeps its nets as wires.
+EQ_DROP_SCAN_OUT = perl -0777 -pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/ems; \
+    s/^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;/$$1wire$$2 scan_out;/m'
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
+	$(tools_inputs_missing)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --threads $(TOOL_THREADS) \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	$(EQ_DROP_SCAN_OUT) $(EQ_NETLIST) > $(EQ_DIR)/in/$(DESIGN_TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=free; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	    golden_x=dont_care; \
+	    echo "eqcheck: the RTL leaves values open, so an x of the reference may take any value:"; \
+	    grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; \
+	fi; \
+	sed -e "s|@LIBERTY@|$(EQ_JOB_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yml > $(EQ_DIR)/$(DESIGN_TOP).yml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config $(DESIGN_TOP).yml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; echo "eqcheck on $(EQ_NETLIST): exit $$status"; exit $$status
+
+# Simulation of the bench
+SIM_DIR := build/sim
+SIM_FILES = $(RTL_FILES) $(BENCH_FILES)
+SIM_PERIOD = +period_ns=$(CLOCK_PERIOD_NS)
+SEED ?= 1
+
+$(SIM_DIR)/files.f: $(DESIGN_JSON)
+	$(tools_inputs_missing)
+	@mkdir -p $(@D)
+	printf '%s\n' --timescale $(BENCH_TIMESCALE) $(addprefix -I,$(BENCH_INCLUDES)) $(BENCH_DEFINES) $(SIM_FILES) > $@
+
+$(SIM_DIR)/verilator/$(BENCH_TOP): $(SIM_DIR)/files.f $(SIM_FILES)
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(BENCH_TOP) --build-jobs $(TOOL_THREADS) \
+	    -Mdir $(SIM_DIR)/verilator -o $(BENCH_TOP) -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+
+.PHONY: sim-verilator sim-poppy sim-poppy-reset sim-batch
+
+# A run passes when its last line is BENCH PASS, as in sign-off. Verilator's closing report,
+# whose lines begin with a dash, is not the bench's.
+bench_passed = test "$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $(1) | tail -n 1)" = "BENCH PASS"
+
+sim-verilator: $(SIM_DIR)/verilator/$(BENCH_TOP)
+	$< $(PLUSARGS) $(SIM_PERIOD) > $(SIM_DIR)/verilator_run.log 2>&1; status=$$?; \
+	    grep -E 'BENCH|FIGURE|FAIL' $(SIM_DIR)/verilator_run.log | tail -20; \
+	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/verilator_run.log)
+
+sim-poppy: $(SIM_DIR)/files.f
+	$(POPPY) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) $(PLUSARGS) $(SIM_PERIOD) \
+	    > $(SIM_DIR)/poppy_run.log 2>&1; status=$$?; \
+	    grep -E 'BENCH|FIGURE|FAIL' $(SIM_DIR)/poppy_run.log | tail -20; \
+	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/poppy_run.log)
+
+# Four-state run from power-up: every register starts unknown and only the reset may clear it.
+XCHECK_TOP ?= reset_xcheck
+XCHECK_FILES ?= tb/reset_xcheck.sv
+sim-poppy-reset: $(SIM_DIR)/files.f
+	$(POPPY) sim -f $(SIM_DIR)/files.f $(XCHECK_FILES) --top $(XCHECK_TOP) --seed $(SEED) --threads $(TOOL_THREADS) $(SIM_PERIOD) \
+	    > $(SIM_DIR)/poppy_reset.log 2>&1; status=$$?; \
+	    grep -E 'BENCH|FAIL' $(SIM_DIR)/poppy_reset.log | tail -20; \
+	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/poppy_reset.log)
+
+# One four-state run for each line of SIM_ROWS (its plusargs), from the repository root, since
+# benches read their case files from there. Each run leaves N.log and N.status in SIM_OUT.
+sim-batch:
+	test -f "$(SIM_FILELIST)" && test -f "$(SIM_ROWS)" && test -n "$(SIM_TOP)" && test -n "$(SIM_OUT)"
+	rm -rf $(SIM_OUT)
+	mkdir -p $(SIM_OUT)
+	row=0; while IFS= read -r plusargs || [ -n "$$plusargs" ]; do \
+	    $(POPPY) sim -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SEED) --threads $(TOOL_THREADS) $$plusargs \
+	        > $(SIM_OUT)/$$row.log 2>&1; \
+	    echo $$? > $(SIM_OUT)/$$row.status; \
+	    row=$$((row + 1)); \
+	done < $(SIM_ROWS)
