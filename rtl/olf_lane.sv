@@ -1,0 +1,237 @@
+// Filter lane. A lane takes one overlap line (P3..P6) or one loop-filter line (P1..P8) per cycle from the
+// window read register. Overlap results leave after two stages, loop-filter results after three. The loop
+// filter's pass test is done in stage 2 and sent out as this lane's decision, and stage 3 applies the filter
+// only if the decision of the segment's third line, taken from its lane, is also set. On the row-4 edges of a
+// frame picture P1 and P2 are not in the window, and A1 is taken equal to A2.
+module olf_lane #(
+  parameter bit LOOP = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        line_en,
+  input  logic        loop,
+  input  logic        a1_copy,
+  input  logic        odd,
+  input  logic [4:0]  pq,
+  input  logic [63:0] pix,
+
+  input  logic        decision_in,
+  output logic        decision,
+
+  output logic        ovl_wr,
+  output logic [31:0] ovl_pix,
+  output logic        lf_wr,
+  output logic [15:0] lf_pix
+);
+
+  logic        gclk;
+  logic        active;
+  logic        ovl_v1;
+  logic        lf_v1;
+  logic        lf_v2;
+
+  logic [7:0]  p [8];
+
+  for (genvar q = 0; q < 8; q++) begin : g_pixel
+    assign p[q] = pix[8*q +: 8];
+  end
+
+  // Overlap pipeline. Stage 1 forms each output's positive part (eight times its centre pixel plus the
+  // others and the rounding) and its negative part, stage 2 subtracts, shifts and clamps to 0..255.
+  logic [11:0] plus_next [4];
+  logic [8:0]  minus_next [4];
+  logic [11:0] ovl_plus [4];
+  logic [8:0]  ovl_minus [4];
+  logic [11:0] a8;
+  logic [11:0] b8;
+  logic [11:0] c8;
+  logic [11:0] d8;
+  logic [11:0] r0;
+  logic [11:0] r1;
+
+  assign a8 = {1'b0, p[2], 3'd0};
+  assign b8 = {1'b0, p[3], 3'd0};
+  assign c8 = {1'b0, p[4], 3'd0};
+  assign d8 = {1'b0, p[5], 3'd0};
+  assign r0 = odd ? 12'd3 : 12'd4;
+  assign r1 = odd ? 12'd4 : 12'd3;
+
+  assign plus_next[0] = a8 + 12'(p[5]) + r0;
+  assign plus_next[1] = b8 + 12'(p[4]) + 12'(p[5]) + r1;
+  assign plus_next[2] = c8 + 12'(p[2]) + 12'(p[3]) + r0;
+  assign plus_next[3] = d8 + 12'(p[2]) + r1;
+  assign minus_next[0] = 9'(p[2]);
+  assign minus_next[1] = 9'(p[2]) + 9'(p[3]);
+  assign minus_next[2] = 9'(p[4]) + 9'(p[5]);
+  assign minus_next[3] = 9'(p[5]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ovl_v1 <= 1'b0;
+      ovl_wr <= 1'b0;
+    end else begin
+      ovl_v1 <= line_en & ~loop;
+      ovl_wr <= ovl_v1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int n = 0; n < 4; n++) begin
+      ovl_plus[n] <= plus_next[n];
+      ovl_minus[n] <= minus_next[n];
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_clamp
+    logic signed [12:0] sum;
+    logic signed [9:0]  scaled;
+
+    assign sum = signed'({1'b0, ovl_plus[n]}) - signed'({4'd0, ovl_minus[n]});
+    assign scaled = 10'(sum >>> 3);
+
+    always_ff @(posedge gclk) begin
+      if (scaled < 0) begin
+        ovl_pix[8*n +: 8] <= 8'd0;
+      end else if (scaled > 10'sd255) begin
+        ovl_pix[8*n +: 8] <= 8'd255;
+      end else begin
+        ovl_pix[8*n +: 8] <= scaled[7:0];
+      end
+    end
+  end
+
+  // Loop filter pipeline
+  if (LOOP) begin : g_loop
+    // Stage 1: |a0|, |a1|, |a2| and the clip value. The magnitude of a floored eighth is taken from the
+    // sum (t) or from 7 - t, both formed in parallel, so no negation follows the adder.
+    logic signed [12:0] t0;
+    logic signed [12:0] t1;
+    logic signed [12:0] t2;
+    logic signed [12:0] u0;
+    logic signed [12:0] u1;
+    logic signed [12:0] u2;
+    logic signed [12:0] x [8];
+    logic signed [8:0]  diff45;
+    logic signed [8:0]  diff54;
+
+    for (genvar q = 0; q < 8; q++) begin : g_wide
+      assign x[q] = signed'({5'd0, p[q]});
+    end
+
+    assign t0 = ((x[2] - x[5]) <<< 1) - ((x[3] - x[4]) <<< 2) - (x[3] - x[4]) + 13'sd4;
+    assign u0 = ((x[5] - x[2]) <<< 1) + ((x[3] - x[4]) <<< 2) + (x[3] - x[4]) + 13'sd3;
+    assign t1 = ((x[0] - x[3]) <<< 1) - ((x[1] - x[2]) <<< 2) - (x[1] - x[2]) + 13'sd4;
+    assign u1 = ((x[3] - x[0]) <<< 1) + ((x[1] - x[2]) <<< 2) + (x[1] - x[2]) + 13'sd3;
+    assign t2 = ((x[4] - x[7]) <<< 1) - ((x[5] - x[6]) <<< 2) - (x[5] - x[6]) + 13'sd4;
+    assign u2 = ((x[7] - x[4]) <<< 1) + ((x[5] - x[6]) <<< 2) + (x[5] - x[6]) + 13'sd3;
+    assign diff45 = signed'({1'b0, p[3]}) - signed'({1'b0, p[4]});
+    assign diff54 = signed'({1'b0, p[4]}) - signed'({1'b0, p[3]});
+
+    logic [7:0] abs0_s1;
+    logic [7:0] abs1_s1;
+    logic [7:0] abs2_s1;
+    logic [6:0] clip_s1;
+    logic       up_s1;
+    logic       down_s1;
+    logic [4:0] pq_s1;
+    logic       copy_s1;
+    logic [7:0] p4_s1;
+    logic [7:0] p5_s1;
+
+    always_ff @(posedge gclk) begin
+      abs0_s1 <= t0[12] ? u0[10:3] : t0[10:3];
+      abs1_s1 <= t1[12] ? u1[10:3] : t1[10:3];
+      abs2_s1 <= t2[12] ? u2[10:3] : t2[10:3];
+      clip_s1 <= diff45[8] ? diff54[7:1] : diff45[7:1];
+      up_s1 <= ~t0[12] & diff45[8];
+      down_s1 <= t0[12] & diff54[8];
+      pq_s1 <= pq;
+      copy_s1 <= a1_copy;
+      p4_s1 <= p[3];
+      p5_s1 <= p[4];
+    end
+
+    // Stage 2: pass test and step size. Both candidates for A3 are carried through the subtraction and
+    // the multiply by 5, and the smaller one is picked at the end. Where A1 is taken equal to A2, A3 is A2.
+    logic signed [8:0]  gap1;
+    logic signed [8:0]  gap2;
+    logic signed [11:0] five1;
+    logic signed [11:0] five2;
+    logic               first_smaller;
+    logic signed [8:0]  gap;
+    logic signed [11:0] five;
+    logic               passes;
+
+    assign gap1 = signed'({1'b0, abs0_s1}) - signed'({1'b0, abs1_s1});
+    assign gap2 = signed'({1'b0, abs0_s1}) - signed'({1'b0, abs2_s1});
+    assign five1 = (12'(gap1) <<< 2) + 12'(gap1);
+    assign five2 = (12'(gap2) <<< 2) + 12'(gap2);
+    assign first_smaller = ~copy_s1 & (abs1_s1 <= abs2_s1);
+    assign gap = first_smaller ? gap1 : gap2;
+    assign five = first_smaller ? five1 : five2;
+    assign passes = ({3'd0, pq_s1} > abs0_s1) & (gap > 9'sd0) & (clip_s1 != 7'd0);
+
+    logic [7:0] step_s2;
+    logic [6:0] clip_s2;
+    logic       pass_s2;
+    logic       up_s2;
+    logic       down_s2;
+    logic [7:0] p4_s2;
+    logic [7:0] p5_s2;
+
+    always_ff @(posedge gclk) begin
+      step_s2 <= five[10:3];
+      clip_s2 <= clip_s1;
+      pass_s2 <= passes;
+      up_s2 <= up_s1;
+      down_s2 <= down_s1;
+      p4_s2 <= p4_s1;
+      p5_s2 <= p5_s1;
+    end
+
+    // Stage 3: the correction, if this line and the segment's third line both pass
+    logic [7:0] m;
+    logic       apply;
+
+    assign m = (step_s2 < {1'b0, clip_s2}) ? step_s2 : {1'b0, clip_s2};
+    assign apply = pass_s2 & decision_in & (up_s2 | down_s2);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lf_v1 <= 1'b0;
+        lf_v2 <= 1'b0;
+        lf_wr <= 1'b0;
+      end else begin
+        lf_v1 <= line_en & loop;
+        lf_v2 <= lf_v1;
+        lf_wr <= lf_v2 & apply;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      lf_pix[7:0] <= up_s2 ? p4_s2 + m : p4_s2 - m;
+      lf_pix[15:8] <= up_s2 ? p5_s2 - m : p5_s2 + m;
+    end
+
+    assign decision = lf_v2 & pass_s2;
+  end else begin : g_no_loop
+    assign lf_v1 = 1'b0;
+    assign lf_v2 = 1'b0;
+    assign lf_wr = 1'b0;
+    assign lf_pix = 16'd0;
+    assign decision = 1'b0;
+  end
+
+  // The pipeline registers only move while a line is in flight.
+  assign active = line_en | ovl_v1 | lf_v1 | lf_v2;
+
+  olf_clock_gate u_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+endmodule
