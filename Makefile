@@ -1,0 +1,108 @@
+# olf: seven-layer stack, synthesis and layout stages, and the checks that CI runs
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export STACK_DIR := build/stack
+export RESULTS_DIR := build/olf
+export NETLIST ?= $(SYNTH_DIR)/olf.v
+export SDC ?= constraints/olf_func.sdc
+OPENROAD ?= openroad
+
+.PHONY: all stack floorplan place picture check-floorplan test-check-floorplan signoff-ci early ci clean-layout FORCE
+all: place picture check-floorplan
+
+# A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
+# inputs, and the file is rewritten only when they differ.
+define hash_inputs
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Seven-layer stack
+KIT_FILES = $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl \
+    rcx_patterns.rules KLayout/asap7.lyt KLayout/asap7.lyp)
+STACK_FILES = $(addprefix $(STACK_DIR)/,asap7_tech_7m.lef make_tracks.tcl setRC.tcl)
+
+$(STACK_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,flow/stack/make_stack.py $(KIT_FILES))
+
+$(STACK_DIR)/.done: $(STACK_DIR)/inputs.sha256
+	$(PYTHON) flow/stack/make_stack.py --platform $(PLATFORM_DIR) --out $(STACK_DIR)
+	touch $@
+
+stack: $(STACK_DIR)/.done
+
+# Layout stages
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(SDC) $(STACK_FILES)
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl $(NETLIST)
+PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan.tcl $(RESULTS_DIR)/floorplan/olf.odb
+
+$(RESULTS_DIR)/floorplan/inputs.sha256: $(STACK_DIR)/.done $(NETLIST) FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(RESULTS_DIR)/floorplan/olf.odb: $(RESULTS_DIR)/floorplan/inputs.sha256
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(RESULTS_DIR)/place/inputs.sha256: $(RESULTS_DIR)/floorplan/olf.odb FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(RESULTS_DIR)/place/olf.odb: $(RESULTS_DIR)/place/inputs.sha256
+	$(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+floorplan: $(RESULTS_DIR)/floorplan/olf.odb
+place: $(RESULTS_DIR)/place/olf.odb
+
+# Pictures of the placed design
+$(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
+	$(call hash_inputs,flow/picture.tcl $(RESULTS_DIR)/place/olf.def $(RESULTS_DIR)/place/olf_global.def)
+
+$(RESULTS_DIR)/place/olf.png: $(RESULTS_DIR)/place/picture.sha256
+	mkdir -p -m 700 $(RESULTS_DIR)/xdg
+	for stage in olf_global olf; do \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS_DIR)/xdg) PICTURE_DEF=$(@D)/$$stage.def \
+	    PICTURE_FILE=$(@D)/$$stage.png timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(@D)/picture_$$stage.log 2>&1 || { tail -5 $(@D)/picture_$$stage.log; exit 1; }; \
+	done
+
+picture: $(RESULTS_DIR)/place/olf.png
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = $(PYTHON) checks/check_floorplan.py --def $(RESULTS_DIR)/place/olf.def \
+    --settings flow/settings.tcl --lef $(STACK_DIR)/asap7_tech_7m.lef \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(foreach master,fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(master).lef)
+CHECK_MUTATIONS = utilization keepout channel pin-side orientation chains balance layers straps
+
+check-floorplan: $(RESULTS_DIR)/place/olf.odb
+	$(CHECK_FLOORPLAN)
+
+# Each mutation breaks one target in the data that the check reads, and the check must then report that target.
+test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
+	for mutation in $(CHECK_MUTATIONS); do \
+	    log=$(RESULTS_DIR)/check_floorplan_$$mutation.log; \
+	    if $(CHECK_FLOORPLAN) --mutate $$mutation > $$log 2>&1 || ! grep -q '^FAIL' $$log; then \
+	        echo "check_floorplan did not report mutation $$mutation"; tail -3 $$log; exit 1; \
+	    fi; \
+	    echo "mutation $$mutation: $$(grep '^FAIL' $$log | head -1)"; \
+	done
+
+# Sign-off checks that CI runs: the configuration and bench, then constraints and taps of the placed design
+SIGNOFF ?= signoff
+
+signoff-ci:
+	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench
+
+early: $(RESULTS_DIR)/place/olf.odb
+	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def
+
+ci: signoff-ci place check-floorplan test-check-floorplan early eqcheck
+
+clean-layout:
+	rm -rf $(RESULTS_DIR)/floorplan $(RESULTS_DIR)/place

@@ -1,0 +1,65 @@
+# Placement stage: global placement, scan chains, repair and detailed placement
+
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/floorplan/olf.odb
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set stage_dir $results_dir/place
+file mkdir $stage_dir
+set block [ord::get_db_block]
+
+# Inner corner
+# Every bus between an arm and the elbow passes the inner corner, and the congestion map at global placement shows
+# it as the hot spot. A partial blockage there thins out the cells during global placement and leaves their tracks
+# to the buses. It is removed before legalization, which counts the taps and endcaps under it as illegal.
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
+set corner [expr {$half - $core_margin}]
+set corner_low [expr {$corner - $corner_blockage_size}]
+set corner_high [expr {$corner + $corner_blockage_size}]
+set corner_blockages [list \
+  [create_blockage -region [list $corner_low $corner_low $corner $corner_high] -max_density $corner_blockage_density] \
+  [create_blockage -region [list $corner $corner_low $corner_high $corner] -max_density $corner_blockage_density]]
+
+# Global placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+write_def $stage_dir/${design_name}_global.def
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Congestion at global placement
+estimate_parasitics -placement
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion_global_placement.rpt
+
+# Scan chains
+scan_stitch_chains $stage_dir/scan_chains.txt
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+
+# Supply connections of the new cells
+global_connect
+check_supply_pins
+
+# Timing after placement
+estimate_parasitics -placement
+check_constraints
+tee -file $stage_dir/unconstrained.rpt {report_checks -unconstrained -format end -group_path_count 100000}
+tee -file $stage_dir/timing.rpt {report_worst_slack -max}
+tee -append -file $stage_dir/timing.rpt {report_tns -max}
+tee -append -file $stage_dir/timing.rpt {report_worst_slack -min}
+tee -append -file $stage_dir/timing.rpt {report_tns -min}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay max -scenes slow -group_path_count 5}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay min -scenes fast -group_path_count 5}
+report_design_area
+
+# Results
+write_db $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
+write_verilog $stage_dir/$design_name.v

@@ -1,0 +1,71 @@
+# Layout settings of olf, by stage
+
+# Design
+set design_name olf
+set thread_count 4
+set platform_dir $::env(PLATFORM_DIR)
+set stack_dir $::env(STACK_DIR)
+set results_dir $::env(RESULTS_DIR)
+
+# Technology and libraries
+set stack_tech_lef $stack_dir/asap7_tech_7m.lef
+set stack_rc_script $stack_dir/setRC.tcl
+set vt_flavours {L SL}
+set library_families {AO INVBUF OA SIMPLE SEQ}
+set corner_libraries {slow SS fast FF}
+set macro_masters {fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set target_utilization 0.53
+set site_name asap7sc7p5t
+set core_margin 2.16
+set floorplan_grid 2.16
+set edge_keepout 14.0
+set pin_channel 15.0
+set shared_channel 31.0
+set macro_halo 1.0
+set current_store_gap 16.2
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 5.4
+set macro_strap_width 0.12
+set macro_strap_spacing 0.072
+set macro_strap_pitch 2.16
+set grid_cut_pitch 0.078
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 2.16
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_layer_adjustment 0.25
+
+# Global placement
+set place_density 0.70
+set place_seed 1
+set corner_blockage_size 40.0
+set corner_blockage_density 40
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk 15 hclk 1}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band_height 10.8
+
+# Placement repair
+set slew_margin 10
+set cap_margin 10
