@@ -1,5 +1,8 @@
 # olf: seven-layer stack, synthesis and layout stages, and the checks that CI runs
 
+# The equivalence check proves the placed, scan-stitched netlist against the RTL.
+EQ_NETLIST := build/olf/place/olf.v
+
 include tools/tools.mk
 
 SHELL := bash
@@ -14,7 +17,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place picture check-floorplan test-check-floorplan signoff-ci early ci clean-layout FORCE
+.PHONY: all stack floorplan place picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -73,6 +76,16 @@ $(RESULTS_DIR)/place/olf.png: $(RESULTS_DIR)/place/picture.sha256
 
 picture: $(RESULTS_DIR)/place/olf.png
 
+# The small picture in the README, committed, made from the last placed or routed DEF
+DOC_PICTURE_DEF ?= $(RESULTS_DIR)/place/olf.def
+doc-picture: $(DOC_PICTURE_DEF)
+	mkdir -p -m 700 $(RESULTS_DIR)/xdg doc/images
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS_DIR)/xdg) PICTURE_DEF=$(DOC_PICTURE_DEF) \
+	    PICTURE_FILE=$(RESULTS_DIR)/doc_picture.png PICTURE_ONLY=1 \
+	    timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/doc_picture.log 2>&1 \
+	    || { tail -5 $(RESULTS_DIR)/doc_picture.log; exit 1; }
+	convert $(RESULTS_DIR)/doc_picture.png -resize 480x480 doc/images/olf_layout.png
+
 # Floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = $(PYTHON) checks/check_floorplan.py --def $(RESULTS_DIR)/place/olf.def \
     --settings flow/settings.tcl --lef $(STACK_DIR)/asap7_tech_7m.lef \
@@ -93,16 +106,41 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 	    echo "mutation $$mutation: $$(grep '^FAIL' $$log | head -1)"; \
 	done
 
-# Sign-off checks that CI runs: the configuration and bench, then constraints and taps of the placed design
+# Sign-off checks that CI runs: the configuration, bench and mutants, then constraints and taps of the placed design
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 
 signoff-ci:
-	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 early: $(RESULTS_DIR)/place/olf.odb
-	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def
+	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def -j $(SIGNOFF_CORES)
 
-ci: signoff-ci place check-floorplan test-check-floorplan early eqcheck
+$(RESULTS_DIR)/place/olf.v: $(RESULTS_DIR)/place/olf.odb ;
+
+model-selftest:
+	$(PYTHON) model/selftest.py
+	$(PYTHON) model/gen_cases.py --check
+
+reset-xcheck:
+	bash tb/run_xcheck.sh
+
+# Every CI step runs, and the summary counts them. A step that cannot run counts as failed.
+CI_STEPS = model-selftest signoff-ci reset-xcheck place check-floorplan test-check-floorplan eqcheck early
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; tail -3 build/ci/$$step.log; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAIL $$step"; tail -25 build/ci/$$step.log; \
+	    fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)/floorplan $(RESULTS_DIR)/place

@@ -13,8 +13,15 @@ foreach master {fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # Placement
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)
+if {[info exists ::env(PICTURE_ONLY)]} {
+  exit
+}
 
 # Estimated congestion
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
