@@ -310,7 +310,56 @@ Memories
 Step length
 -----------
 
-TO BE FILLED FROM THE RTL
+A step loads the 48 words of its macroblock from the current store at one word per cycle, luma first. The row-buffer
+read of the above lines finishes under the load, at cycle 10. The luma passes start once the rows they need are in
+(cycle 34 at LANES = 8), and the chroma passes fill the issue slots that the luma chain leaves while it waits for its
+own results. A pass waits only for the results of the pass before it that its lines read, so a frame picture's row
+and column edges follow each other with one spare cycle. The tile copy and the row-buffer write take one cycle at the
+end, and the next step starts one cycle later. Below LANES = 8 the chroma is loaded first, so that its passes use the
+idle slots during the luma load.
+
+The step lengths below are from the RTL simulation at each LANES, with input and output never limiting. The figure
+cycles_per_mb is the bench's workload run, a P field picture 120 macroblocks wide, measured over a whole row so that
+the row-end flush is averaged in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - frame step
+     - field step
+     - flush step
+     - cycles_per_mb (workload)
+   * - 6
+     - 120
+     - 118
+     - 76 to 96
+     - 118.3
+   * - 8
+     - 89
+     - 96
+     - 54 to 57
+     - 96.1
+   * - 12
+     - 87
+     - 92
+     - 50 to 56
+     - 92.1
+
+Going from 8 to 12 lanes saves little, because the 48-cycle load of the current store is serial. LANES = 8 is used.
+The picture-end flush row adds W+1 flush steps to a picture. Over a 1080-line field (34 rows of 120 macroblocks) that
+is 121 x 57 / 4,080, or 1.7 cycles per macroblock, so the sustained rate at LANES = 8 is about 98 cycles per
+macroblock against the 128 required. At a width of one macroblock each row is one step and one flush step, about 153
+cycles, and the next row's step reads the row buffers only after both have written them.
+
+Overlap to loop filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+An overlap lane takes two stages, and its result is written into the window registers in the third cycle after the
+line was issued. A loop-filter lane that reads the pixel samples the window in the next cycle. From the issue of an
+overlap line to the first loop-filter read of its pixels is therefore 4 cycles when the dependent line is issued
+next, against the limit of 6 cycles in requirement 7. The sequencer's waits are computed for every pass transition
+from the lane latency, so contention for issue slots can only add cycles, never remove them.
 
 Clocks, resets and modes
 ------------------------
@@ -334,4 +383,121 @@ Memories are not written while scan_en is high.
 Floorplan
 ---------
 
-TO BE FILLED FROM THE FLOW
+The outline is a square of side S with its northeast quarter notched for the motion-compensation reference cache.
+The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)^2. The floorplan script sums the
+netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
+so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
+(four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
+8.36 x 28 um). With the trial netlist's 12,593 um2 of cells this gives S = 254.88 um, an L core of 46,539 um2 and arms
+123 um wide (trial placement of the first full netlist, recorded in runs/). S is fixed at RTL freeze.
+
+The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
+elbow holds the input, both current stores, the window and the lanes. The current stores stand flush with the west
+edge of the elbow, pins facing in, 16.2 um apart around the clock pins. The flag store sits in the middle of the elbow
+next to the edge decoder. The luma row buffers stand back to back in the northwest arm, flush with the north edge,
+with their pin edges facing outward into a 15-um channel on the west and a 40-um channel toward the notch face on the
+east. The chroma row buffers stand in the south arm, pin to pin around a 31-um hub channel, the far one flush with the
+east edge. A 256x256 macro has all 523 signal pins on one 84-um edge on M4 and blocks M1 to M4 over its area, so a pin
+edge never faces another macro's back, and a macro is either flush with the core edge or at least 14 um from it, to
+keep taps in the short rows beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+   * - pixel input (pi_*)
+     - west, lower half of the west arm
+   * - clk, rst_n
+     - west, middle of the elbow
+   * - pixel output (po_*)
+     - south, under the elbow
+   * - AHB-Lite (h*, irq)
+     - north edge of the west arm
+   * - scan_en, test_mode, scan_in, scan_out
+     - south edge of the south arm
+
+The inner corner is where the west arm's buses turn into the elbow. The congestion map of the first global placement
+put its hot spot there, and a 40% partial placement blockage of 40 um at the corner halved the overflow, so it stays
+in the flow for global placement only (runs/ has the record).
+
+Power grid
+~~~~~~~~~~
+
+Rails are on M1. Straps run horizontally on M6 (0.288 um wide, two per 5.4 um, 17% of the M6 tracks) and vertically
+on M7 (0.544 um wide, two per 5.4 um, 25% of the M7 tracks), under the limits of 20% and 30%. M6 straps run parallel
+to the rails, so each M6 strap lies on a rail of its own net and the rails reach M7 through full via stacks. The
+macros get M5 grids joined to their M4 supply pins. The straps run to every outline edge, the notch faces included,
+and the supply pins are 1-um stubs at the strap ends on the outline. These are the points where the decoder's grid
+feeds the block, and they are the sources of the IR analysis. A grid fed over the whole length of its straps would
+hide the drop inside the block.
+
+A first estimate of the place-and-route tool's own analysis, at the slow corner with 15% activity (about 74 mW),
+read about 8% of drop in the middle of the elbow. The sign-off analysis uses the typical corner, the workload's
+activity and the stated macro powers, and it is run in the first full pass. Until then the 3% limit is an open risk.
+
+Timing budget
+~~~~~~~~~~~~~
+
+All figures are for the slow corner (SS, 0.63 V, 100 C) with LVT cells. A register-to-register stage of the core has
+one period of 943 ps, spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period of clk
+     - 943
+   * - setup uncertainty
+     - -28
+   * - setup of DFFHQNx1
+     - -15
+   * - clock to QN (about 70 ps) with the 5% late derate
+     - -74
+   * - clock-tree derate on unshared branches
+     - -10
+   * - skew between launching and capturing registers
+     - -20
+   * - logic and wire, derated
+     - 796
+   * - logic and wire at library delays (796 / 1.05)
+     - 758
+
+So a stage holds about 760 ps of cells and wire, some 20 levels of 35 ps. A macro read takes about 240 ps from clk
+with its derate, and the register behind it takes the data with no logic between, so about 630 ps remain for the
+wire from the pin edge. Macro inputs need 50 ps of setup and 50 ps of hold.
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay of the tree does not enter
+them. Every port meets a flop directly, and we allow 30 ps for a port register clocked away from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+   * - pi_valid, pi_data, pi_first, pi_side
+     - 380
+     - 943 - 380 - 28 - 15 - 30 = 490
+   * - pi_ready
+     - 380
+     - 943 - 380 - 28 - 74 - 30 = 431
+   * - po_ready
+     - 470
+     - 943 - 470 - 28 - 15 - 30 = 400
+   * - po_valid, po_data and the other outputs
+     - 470
+     - 943 - 470 - 28 - 74 - 30 = 341
+   * - AHB-Lite inputs (hclk, 2,500 ps)
+     - 1,100
+     - 2,500 - 1,100 - 28 - 15 - 30 = 1,327
+   * - hreadyout, hresp, hrdata, irq
+     - 1,100
+     - 2,500 - 1,100 - 28 - 74 - 30 = 1,268
+   * - every data port in shift (10 ns)
+     - 3,000
+     - 10,000 - 3,000 - 28 - 74 - 30 = 6,868
+
+Crossings between clk and hclk, and every path from rst_n, are bounded to 943 ps of data path with the clock
+latencies ignored.

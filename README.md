@@ -1,0 +1,66 @@
+# olf
+
+olf is the VC-1 overlap-smoothing and loop-filter block of a multi-standard video decoder. It takes reconstructed
+4:2:0 macroblocks of interlaced frame and field pictures on a 128-bit stream, applies the conditional overlap smoothing
+and the in-loop deblocking filter of SMPTE 421M, and streams the filtered pixels to the frame-store writer. It is built
+flat on ASAP7 with a seven-layer metal stack (M1 to M7) at 1.06 GHz, with an AHB-Lite register block on a 400 MHz
+fabric clock and seven SRAM macros.
+
+![Placed layout of olf](doc/images/olf_layout.png)
+
+The picture is the trial placement (made by `make doc-picture` from the placed DEF): the luma row buffers stand in
+the northwest arm, the chroma row buffers in the south arm, the current-macroblock stores on the west edge by the
+pixel input, and the northeast quarter is the notch left for the motion-compensation reference cache.
+
+## Targets and results
+
+The design is not signed off. Figures are from the trial netlist and placement of commit 768c0e5 unless the row says
+otherwise. The records of the runs are in runs/.
+
+| target | required | measured | run |
+|---|---|---|---|
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 96.1 (about 98 with the picture-end flush averaged over a 1080-line field) | bench workload run, RTL, LANES = 8 |
+| overlap write to loop-filter read | at most 6 cycles | 4 cycles by construction | derivation in doc/plan.rst; the routed-netlist measurement is not done |
+| core clock at SS with OCV | 943 ps | WNS -76.8 ps, TNS -320.5 ps after placement | runs/trial_placement.rst |
+| hold at FF | met | -12.4 ps before clock tree and hold repair | runs/trial_placement.rst |
+| cell count | about 48,000 (ceiling 96,000) | 80,277 instances at synthesis | runs/first_synthesis.rst |
+| utilization at first placement | 53% | 52.8% at the floorplan, 58.3% placed | runs/trial_placement.rst |
+| SLVT share | at most 25% | 0% at synthesis | synthesis summary |
+| M6 and M7 strap tracks | at most 20% and 30% | 17.0% and 25.1% | floorplan check |
+| static IR drop | 3% per rail | not run; the place-and-route estimate at SS reads about 8% | doc/plan.rst, power grid |
+| no shape above M7 or on V7 | none | not run (no GDS yet) | |
+| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest is not run | signoff run --only |
+
+## What is closed and open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables (doc/design_review.rst), the reference
+model and its self-test, the RTL at full size, the self-checking testbench with eleven runs, constraints for func and
+shift, the seven-layer stack script, synthesis, the floorplan and placement flow with scan insertion, and the
+equivalence check of the placed netlist.
+
+Open:
+
+* Timing at placement misses the plan's -47 ps by about 30 ps on the edge decoder's step-wide selects.
+* Placement congestion is 16 to 23% of the die over capacity, and global routing has not been run.
+* The cell count is about 1.7 times the estimate, because the transpose arrays hold the whole step window.
+* Clock trees, routing, GDS, the hand-off views and a whole sign-off run are not done.
+* Deviation D1: overlap smoothing works on clamped 8-bit input, so a sample that reconstruction clipped within two
+  pixels of a smoothed edge can give a result that differs from the standard (finding O4). Closing it needs wider input
+  samples and more row storage than the interface and memory list give.
+* Deviation D3: in P and B interlaced frame pictures, the field-stride subblock edges at luma line 12 and chroma line 4
+  need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
+  from the standard where A1 is the smaller.
+* The filter rules were checked against the project's reference model only, not against conformance bitstreams.
+
+## Building and testing
+
+The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench and mutant
+checks, the four-state reset simulation, synthesis, floorplan and placement with its guards, the floorplan check and
+its mutation test, the equivalence check of the placed netlist and the sign-off command's early check, and ends with a
+line `N passed, M failed`.
+
+Other targets: `make synth`, `make place`, `make picture`, `make check-floorplan`, `make eqcheck`, `make early`,
+`make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12.
+
+The project needs the installed tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off. Build output goes to build/.
