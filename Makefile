@@ -110,7 +110,7 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-signoff-ci:
+signoff-ci: $(STACK_DIR)/.done
 	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 early: $(RESULTS_DIR)/place/olf.odb
