@@ -60,6 +60,24 @@ module olf #(
 
   assign rst = ~rst_n_sync;
 
+  // Port reset
+  // pi_ready and po_valid must drop as soon as rst_n falls, not at the next clk edge, so that no transfer
+  // completes while the logic behind the port is in reset. A synchronizer of their own keeps the gate off the
+  // reset tree of the core, which would not meet the port budgets.
+  logic port_rst_n;
+  logic pi_ready_q;
+  logic po_valid_q;
+
+  olf_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n)
+  );
+
+  assign pi_ready = pi_ready_q & port_rst_n;
+  assign po_valid = po_valid_q & port_rst_n;
+
   // Pixel input and current stores
   logic [1:0]  cur_we;
   logic [5:0]  cur_waddr;
@@ -79,7 +97,7 @@ module olf #(
     .clk       (clk),
     .rst       (rst),
     .pi_valid  (pi_valid),
-    .pi_ready  (pi_ready),
+    .pi_ready  (pi_ready_q),
     .pi_data   (pi_data),
     .pi_first  (pi_first),
     .pi_side   (pi_side),
@@ -154,6 +172,7 @@ module olf #(
   olf_rowbuf u_rowbuf (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .rd_start        (rd_start),
     .rd_mbx          (rd_mbx),
     .rd_field        (rd_field),
@@ -423,6 +442,7 @@ module olf #(
   olf_wb u_wb (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .tile_free      (tile_free),
     .tile_load      (tile_load),
     .tile_luma      (tile_luma),
@@ -437,7 +457,7 @@ module olf #(
     .tile_chroma_x  (tile_chroma_x),
     .tile_chroma_y  (tile_chroma_y),
     .tile_last      (tile_last),
-    .po_valid       (po_valid),
+    .po_valid       (po_valid_q),
     .po_ready       (po_ready),
     .po_data        (po_data),
     .po_keep        (po_keep),

@@ -23,7 +23,6 @@ module olf_in (
 
   localparam logic [4:0] LastBeat = 5'd23;
 
-  logic        ready;
   logic        accept;
   logic        release_store;
   logic [4:0]  beat;
@@ -40,8 +39,6 @@ module olf_in (
   logic        write_store;
   logic        high_write;
 
-  // Gated because rst asserts asynchronously and pi_ready must drop before the next clock edge.
-  assign pi_ready = ready & ~rst;
   assign accept = pi_valid & pi_ready;
   assign release_store = mb_take & avail[read_store];
 
@@ -62,7 +59,7 @@ module olf_in (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready <= 1'b0;
+      pi_ready <= 1'b0;
       beat <= 5'd0;
       fill_store <= 1'b0;
       read_store <= 1'b0;
@@ -71,7 +68,7 @@ module olf_in (
       err_first <= 1'b0;
     end else begin
       // One beat every second cycle, and only into a released store
-      ready <= ~accept & ~held_next[fill_store_next];
+      pi_ready <= ~accept & ~held_next[fill_store_next];
       held <= held_next;
       fill_store <= fill_store_next;
 

@@ -57,10 +57,15 @@ module olf_regs (
   logic [31:0] read_value;
   logic        data_write;
   logic [2:0]  data_index;
+  logic        forward;
   logic        config_write;
+  logic        config_set;
+  logic [2:0]  irq_status_next;
 
   logic        cfg_req_hclk;
+  logic        cfg_first_hclk;
   logic        cfg_ack_hclk;
+  logic        cfg_waiting;
   logic        cfg_take;
   logic        evt_req_hclk;
   logic        evt_ack_hclk;
@@ -68,9 +73,9 @@ module olf_regs (
   logic        evt_apply;
   logic [17:0] evt_data;
 
-  logic [4:0]  settle;
-  logic        settled;
+  logic [5:0]  ack_hold;
   logic        cfg_req_clk;
+  logic        cfg_first;
   logic        cfg_ack_sync;
   logic        cfg_capture;
   logic [17:0] cfg_fields_clk;
@@ -79,8 +84,15 @@ module olf_regs (
   logic        evt_load;
   logic [17:0] evt_held;
 
-  assign config_value = {10'd0, config_fields[17:16], 2'd0, config_fields[15:14], 1'b0,
-                         config_fields[13:7], 1'b0, config_fields[6:0]};
+  function automatic logic [31:0] config_word(input logic [17:0] fields);
+    return {10'd0, fields[17:16], 2'd0, fields[15:14], 1'b0, fields[13:7], 1'b0, fields[6:0]};
+  endfunction
+
+  function automatic logic [17:0] config_fields_of(input logic [31:0] word);
+    return {word[21:20], word[17:16], word[14:8], word[6:0]};
+  endfunction
+
+  assign config_value = config_word(config_fields);
 
   // Address phase decode
   assign transfer = hsel & htrans[1] & hready;
@@ -89,20 +101,22 @@ module olf_regs (
   assign writable = (index == ConfigIndex) | (index == IrqStatusIndex) | (index == IrqEnableIndex);
   assign legal = known & (haddr[1:0] == 2'b00) & (hsize == 3'b010) & (~hwrite | writable);
 
+  // A read that meets the data phase of a write to the same register sees the value after the write
+  assign forward = data_write & (data_index == index);
+
   always_comb begin
     case (index)
       IdIndex:        read_value = IdValue;
-      ConfigIndex:    read_value = config_value;
-      StatusIndex:    read_value = {pictures, 14'd0, cfg_req_hclk, cfg_free};
-      IrqStatusIndex: read_value = {29'd0, irq_status};
-      IrqEnableIndex: read_value = {29'd0, irq_enable};
+      ConfigIndex:    read_value = forward ? config_word(config_fields_of(hwdata)) : config_value;
+      StatusIndex:    read_value = {pictures, 14'd0, cfg_waiting, cfg_free};
+      IrqStatusIndex: read_value = {29'd0, forward ? irq_status_next : irq_status};
+      IrqEnableIndex: read_value = {29'd0, forward ? hwdata[2:0] : irq_enable};
       ErrInfoIndex:   read_value = {9'd0, err_info[15:9], 1'b0, err_info[8:2], 6'd0, err_info[1:0]};
       default:        read_value = 32'd0;
     endcase
   end
 
-  // Bus response. Read data is taken at the end of the address phase, and a read therefore returns
-  // the value before a write whose data phase is in the same cycle.
+  // Bus response
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hreadyout <= 1'b1;
@@ -136,6 +150,9 @@ module olf_regs (
   assign irq_clear = (data_write && data_index == IrqStatusIndex) ? hwdata[2:0] : 3'b000;
   assign irq_set = {evt_apply & evt_data[1], evt_apply & evt_data[0], cfg_take};
 
+  // Setting wins over a clear in the same cycle to avoid losing an event
+  assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       config_fields <= 18'd0;
@@ -146,14 +163,13 @@ module olf_regs (
       pictures <= 16'd0;
     end else begin
       if (config_write) begin
-        config_fields <= {hwdata[21:20], hwdata[17:16], hwdata[14:8], hwdata[6:0]};
+        config_fields <= config_fields_of(hwdata);
       end
       if (data_write && data_index == IrqEnableIndex) begin
         irq_enable <= hwdata[2:0];
       end
 
-      // Setting wins over a clear in the same cycle to avoid losing an event
-      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq_status <= irq_status_next;
       irq <= |(irq_status & irq_enable);
 
       if (evt_apply && evt_data[1] && (!irq_status[2] || irq_clear[2])) begin
@@ -173,13 +189,28 @@ module olf_regs (
     .q     (cfg_req_hclk)
   );
 
-  assign cfg_take = cfg_req_hclk & ~cfg_ack_hclk;
+  olf_sync u_cfg_first_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (cfg_first),
+    .q     (cfg_first_hclk)
+  );
+
+  // A request is answered once CONFIG holds a value the core has not copied yet. The first request
+  // after a core reset is answered with CONFIG as it stands, but only once software has written it
+  // since hresetn, because the reset value is no picture's configuration.
+  assign cfg_waiting = cfg_req_hclk & ~cfg_ack_hclk;
+  assign cfg_take = cfg_waiting & (~cfg_free | (cfg_first_hclk & config_set));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       cfg_ack_hclk <= 1'b0;
       cfg_free <= 1'b1;
+      config_set <= 1'b0;
     end else begin
+      if (config_write) begin
+        config_set <= 1'b1;
+      end
       if (cfg_take) begin
         cfg_ack_hclk <= 1'b1;
       end else if (!cfg_req_hclk) begin
@@ -233,49 +264,54 @@ module olf_regs (
     end
   end
 
-  // Settling time after a core reset. The register block can still take a request that was open
-  // when rst rose for up to about three hclk periods, then hold its acknowledge until it sees the
-  // request low. We keep both acknowledges high for 32 clk cycles to stop the core from starting a
-  // new transfer, or changing a held word, before that has played out.
+  // After a core reset the register block can still take a request that was open when rst rose,
+  // for up to two hclk periods (5.3 clk periods). The acknowledge synchronizers come out of rst set,
+  // so an acknowledge that is still high keeps the core waiting. We also hold both acknowledges high
+  // for six cycles after rst, so the first low the core acts on was sampled after any such late
+  // take, even after the shortest reset (three clk edges). Without the hold, the core could load a
+  // new event word while the register block takes the old request.
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 5'd0;
-    end else if (!settled) begin
-      settle <= settle + 5'd1;
+      ack_hold <= 6'h3F;
+    end else begin
+      ack_hold <= {ack_hold[4:0], 1'b0};
     end
   end
 
-  assign settled = &settle;
-
   // Configuration handshake, clk side
-  olf_sync u_cfg_ack_sync (
+  olf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_cfg_ack_sync (
     .clk   (clk),
     .rst_n (~rst),
     .d     (cfg_ack_hclk),
     .q     (cfg_ack_sync)
   );
 
-  assign cfg_capture = settled & cfg_ack_sync & ~cfg_ack & cfg_req_clk;
+  assign cfg_capture = cfg_ack_sync & ~cfg_ack & cfg_req_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_req_clk <= 1'b0;
       cfg_ack <= 1'b1;
+      cfg_first <= 1'b1;
       cfg_fields_clk <= 18'd0;
     end else begin
       cfg_req_clk <= cfg_req & (cfg_req_clk | ~cfg_ack);
-      cfg_ack <= ~settled | cfg_ack_sync;
+      cfg_ack <= cfg_ack_sync | ack_hold[5];
       if (cfg_capture) begin
+        cfg_first <= 1'b0;
         cfg_fields_clk <= cfg_held;
       end
     end
   end
 
-  assign cfg_word = {10'd0, cfg_fields_clk[17:16], 2'd0, cfg_fields_clk[15:14], 1'b0,
-                     cfg_fields_clk[13:7], 1'b0, cfg_fields_clk[6:0]};
+  assign cfg_word = config_word(cfg_fields_clk);
 
   // Event handshake, clk side
-  olf_sync u_evt_ack_sync (
+  olf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_evt_ack_sync (
     .clk   (clk),
     .rst_n (~rst),
     .d     (evt_ack_hclk),
@@ -290,7 +326,7 @@ module olf_regs (
       evt_ack <= 1'b1;
     end else begin
       evt_req_clk <= evt_req & (evt_req_clk | ~evt_ack);
-      evt_ack <= ~settled | evt_ack_sync;
+      evt_ack <= evt_ack_sync | ack_hold[5];
     end
   end
 

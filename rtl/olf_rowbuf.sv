@@ -6,6 +6,7 @@
 module olf_rowbuf (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   input  logic          rd_start,
   input  logic [6:0]    rd_mbx,
@@ -47,12 +48,14 @@ module olf_rowbuf (
 );
 
   // Buffer index: 0 luma p0, 1 luma p1, 2 chroma p0, 3 chroma p1
-  logic [3:0]       ram_ce;
-  logic [3:0]       ram_we;
-  logic [3:0][7:0]  ram_addr;
+  logic             ram_ce;
+  logic             ram_we;
+  logic [7:0]       ram_addr;
   logic [255:0]     ram_wdata [4];
   logic [255:0]     ram_rdata [4];
   logic [255:0]     write_hold [4];
+  logic [255:0]     read_first [4];
+  logic [255:0]     read_second [4];
   logic [255:0]     read_word [4][2];
   logic [255:0]     write_frame [4][2];
   logic [255:0]     write_field [4][2];
@@ -76,6 +79,11 @@ module olf_rowbuf (
   logic             port_free;
   logic             start_write;
   logic             start_read;
+
+  logic             write_clk;
+  logic             hold_clk;
+  logic             first_clk;
+  logic             second_clk;
 
   assign ram_rdata[0] = luma_p0_rdata;
   assign ram_rdata[1] = luma_p1_rdata;
@@ -121,9 +129,9 @@ module olf_rowbuf (
       out_field <= 1'b0;
       rd_done <= 1'b0;
       wr_done <= 1'b0;
-      ram_ce <= 4'b0000;
-      ram_we <= 4'b0000;
-      ram_addr <= '0;
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+      ram_addr <= 8'd0;
     end else begin
       read_slot <= {read_slot[0], start_read};
       write_slot <= {write_slot[0], start_write};
@@ -139,18 +147,18 @@ module olf_rowbuf (
       end
 
       if (start_write) begin
-        ram_ce <= 4'b1111;
-        ram_we <= 4'b1111;
-        ram_addr <= {4{write_mbx, 1'b0}};
+        ram_ce <= 1'b1;
+        ram_we <= 1'b1;
+        ram_addr <= {write_mbx, 1'b0};
       end else if (start_read) begin
-        ram_ce <= 4'b1111;
-        ram_we <= 4'b0000;
-        ram_addr <= {4{read_mbx, 1'b0}};
+        ram_ce <= 1'b1;
+        ram_we <= 1'b0;
+        ram_addr <= {read_mbx, 1'b0};
       end else if (!port_free) begin
-        ram_addr <= ram_addr | {4{8'd1}};
+        ram_addr[0] <= 1'b1;
       end else begin
-        ram_ce <= 4'b0000;
-        ram_we <= 4'b0000;
+        ram_ce <= 1'b0;
+        ram_we <= 1'b0;
       end
     end
   end
@@ -176,49 +184,85 @@ module olf_rowbuf (
   end
 
   // Write data, sorted into buffer order when the request arrives
-  always_ff @(posedge clk) begin
+  olf_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (wr_start | write_slot[0]),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  olf_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (wr_start),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (wr_start) begin
         ram_wdata[b] <= wr_field ? write_field[b][0] : write_frame[b][0];
-        write_hold[b] <= wr_field ? write_field[b][1] : write_frame[b][1];
-      end else if (write_slot[0]) begin
+      end else begin
         ram_wdata[b] <= write_hold[b];
       end
     end
   end
 
-  // Read data straight from the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (read_out[p]) begin
-          read_word[b][p] <= ram_rdata[b];
-        end
-      end
+      write_hold[b] <= wr_field ? write_field[b][1] : write_frame[b][1];
     end
+  end
+
+  // Read data straight from the macro pins
+  olf_clock_gate u_first_gate (
+    .clk     (clk),
+    .en      (read_out[0]),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  olf_clock_gate u_second_gate (
+    .clk     (clk),
+    .en      (read_out[1]),
+    .test_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    read_first <= ram_rdata;
+  end
+
+  always_ff @(posedge second_clk) begin
+    read_second <= ram_rdata;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    assign read_word[b][0] = read_first[b];
+    assign read_word[b][1] = read_second[b];
   end
 
   assign rd_luma = out_field ? luma_field : luma_frame;
   assign rd_chroma = out_field ? chroma_field : chroma_frame;
 
-  assign luma_p0_ce = ram_ce[0];
-  assign luma_p0_we = ram_we[0];
-  assign luma_p0_addr = ram_addr[0];
+  assign luma_p0_ce = ram_ce;
+  assign luma_p0_we = ram_we;
+  assign luma_p0_addr = ram_addr;
   assign luma_p0_wdata = ram_wdata[0];
 
-  assign luma_p1_ce = ram_ce[1];
-  assign luma_p1_we = ram_we[1];
-  assign luma_p1_addr = ram_addr[1];
+  assign luma_p1_ce = ram_ce;
+  assign luma_p1_we = ram_we;
+  assign luma_p1_addr = ram_addr;
   assign luma_p1_wdata = ram_wdata[1];
 
-  assign chroma_p0_ce = ram_ce[2];
-  assign chroma_p0_we = ram_we[2];
-  assign chroma_p0_addr = ram_addr[2];
+  assign chroma_p0_ce = ram_ce;
+  assign chroma_p0_we = ram_we;
+  assign chroma_p0_addr = ram_addr;
   assign chroma_p0_wdata = ram_wdata[2];
 
-  assign chroma_p1_ce = ram_ce[3];
-  assign chroma_p1_we = ram_we[3];
-  assign chroma_p1_addr = ram_addr[3];
+  assign chroma_p1_ce = ram_ce;
+  assign chroma_p1_we = ram_we;
+  assign chroma_p1_addr = ram_addr;
   assign chroma_p1_wdata = ram_wdata[3];
 
 endmodule

@@ -1,5 +1,7 @@
 // Two-flop synchronizer
-module olf_sync (
+module olf_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -10,8 +12,8 @@ module olf_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta <= 1'b0;
-      q <= 1'b0;
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       meta <= d;
       q <= meta;

@@ -2,6 +2,7 @@
 module olf_wb (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   output logic          tile_free,
   input  logic          tile_load,
@@ -46,7 +47,8 @@ module olf_wb (
   logic         in_chroma;
   logic [10:0]  next_y;
 
-  logic         valid;
+  logic         tile_clk;
+  logic         data_clk;
   logic         load;
   logic         advance;
   logic         luma_end;
@@ -55,38 +57,30 @@ module olf_wb (
   logic [1:0]   beat_keep;
 
   assign load = tile_load & tile_free;
-  assign advance = ~tile_free & (~valid | po_ready);
+  assign advance = ~tile_free & (~po_valid | po_ready);
 
   // Tile register
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int r = 0; r < 16; r++) begin
-        luma[r] <= tile_luma[128*r +: 128];
-      end
-      for (int r = 0; r < 8; r++) begin
-        chroma[r] <= tile_chroma[128*r +: 128];
-      end
-    end
-  end
+  olf_clock_gate u_tile_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (tile_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      luma_x <= 11'd0;
-      chroma_x <= 11'd0;
-      chroma_y <= 11'd0;
-      ystep <= 1'b0;
-      keep <= 2'b00;
-      chroma_en <= 1'b0;
-      last <= 1'b0;
-    end else if (load) begin
-      luma_x <= tile_luma_x;
-      chroma_x <= tile_chroma_x;
-      chroma_y <= tile_chroma_y;
-      ystep <= tile_ystep;
-      keep <= tile_keep;
-      chroma_en <= tile_chroma_en;
-      last <= tile_last;
+  always_ff @(posedge tile_clk) begin
+    for (int r = 0; r < 16; r++) begin
+      luma[r] <= tile_luma[128*r +: 128];
     end
+    for (int r = 0; r < 8; r++) begin
+      chroma[r] <= tile_chroma[128*r +: 128];
+    end
+    luma_x <= tile_luma_x;
+    chroma_x <= tile_chroma_x;
+    chroma_y <= tile_chroma_y;
+    ystep <= tile_ystep;
+    keep <= tile_keep;
+    chroma_en <= tile_chroma_en;
+    last <= tile_last;
   end
 
   // Beat selection
@@ -139,31 +133,33 @@ module olf_wb (
   // Output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid <= 1'b0;
+      po_valid <= 1'b0;
       po_keep <= 2'b00;
       po_x <= 11'd0;
       po_y <= 11'd0;
       po_chroma <= 1'b0;
       po_last <= 1'b0;
     end else if (advance) begin
-      valid <= 1'b1;
+      po_valid <= 1'b1;
       po_keep <= beat_keep;
       po_x <= in_chroma ? chroma_x : luma_x;
       po_y <= next_y;
       po_chroma <= in_chroma;
       po_last <= last & tile_end;
     end else if (po_ready) begin
-      valid <= 1'b0;
+      po_valid <= 1'b0;
     end
   end
 
-  // Gated because rst asserts asynchronously and po_valid must drop before the next clock edge.
-  assign po_valid = valid & ~rst;
+  olf_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      po_data <= beat_data;
-    end
+  always_ff @(posedge data_clk) begin
+    po_data <= beat_data;
   end
 
   always_ff @(posedge clk) begin
