@@ -1,9 +1,9 @@
 // Edge-pattern decoder and step sequencer. A picture starts when the input holds its first MB: we fetch a
 // copy of CONFIG and then run steps (x, y) for y = 0..H and x = 0..W, the last column and row being the
-// flushes. Each step loads the MB, reads the flag store and the row buffers, decodes the side-band words
-// of the current, left, above and above-left MBs into registered enable tables, and issues the six passes
-// of luma and chroma, interleaved, to the lanes. The step ends with the tile copy, which waits for the
-// write-back, and with the row-buffer write. Picture-done and input errors go to the register block.
+// flushes. Each step loads the MB, reads the flag store and the row buffers, decodes the side-band words of
+// the current, left, above and above-left MBs into registered enable tables, and issues the filter passes
+// to the lanes, luma and chroma interleaved, in the order of the picture structure. The step ends with the
+// tile copy, which waits for the write-back, and the row-buffer write.
 module olf_edge #(
   parameter int  LANES = 8,
   localparam int GROUPS = LANES / 4,
@@ -675,8 +675,9 @@ module olf_edge #(
             assign rule = 1'b1;
           end
 
-          // A frame picture's row-4 edge needs a frame MB above, and in chroma a line 4 below the picture
-          // top. Row 16 of pass 5 is an 8x8 edge of a frame MB only.
+          // A frame picture's row-4 edge needs a frame MB above it. In chroma it starts at the third MB
+          // row, because higher up its P1 and P2 would lie above the picture, where there is no edge.
+          // Rows 12 and 16 of passes 4 and 5 are edges of a frame MB only.
           if (pass == 2 || (pass == 4 && a == 1) || pass == 5) begin : g_frame_mb
             assign layout_en[a] = complete & rule & ~fieldtx[MbQ];
           end else if (pass == 12 && a == 1) begin : g_chroma_top
@@ -703,6 +704,13 @@ module olf_edge #(
   always_ff @(posedge clk) begin
     if (state == Run && run_count == 2'd2) begin
       en_table <= en_next;
+    end
+  end
+
+  // The layout goes out two cycles before the first issue, so that the windows can take their own copies
+  // of it. The previous step has written back by now.
+  always_ff @(posedge clk) begin
+    if (state == Run && run_count == 2'd0) begin
       fieldtx_below <= fieldtx_next;
       frame <= frame_next;
     end
@@ -751,6 +759,7 @@ module olf_edge #(
   logic        issue_chroma;
   logic [6:0]  issue_slot;
   logic        filtered;
+  logic [SLOTS-1:0] slot_now;
 
   assign luma_end = luma_slot == pass_end[luma_pass][frame];
   assign chroma_end = chroma_slot == pass_end[chroma_pass][frame];
@@ -806,17 +815,25 @@ module olf_edge #(
     end
   end
 
+  // The one-hot slot leaves before its register, because the windows register it per lane. Luma and
+  // chroma slots do not overlap, so each slot decodes only its own plane's counter.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_hot
+    if (slot_pass(s) < 10) begin : g_luma
+      assign slot_hot[s] = issue_luma & (luma_slot == 7'(s));
+    end else begin : g_chroma
+      assign slot_hot[s] = issue_chroma & (chroma_slot == 7'(s));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 1'b0;
       slot_index <= 7'd0;
-      slot_hot <= '0;
+      slot_now <= '0;
     end else begin
       slot_valid <= issue_luma | issue_chroma;
       slot_index <= issue_slot;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_hot[s] <= (issue_luma | issue_chroma) & (issue_slot == 7'(s));
-      end
+      slot_now <= slot_hot;
     end
   end
 
@@ -859,8 +876,8 @@ module olf_edge #(
       line_loop <= 1'b0;
       line_a1 <= 1'b0;
     end else begin
-      line_loop <= |(slot_hot & LoopMask);
-      line_a1 <= (|(slot_hot & LumaRow4)) | (frame & (|(slot_hot & ChromaRow4)));
+      line_loop <= |(slot_now & LoopMask);
+      line_a1 <= (|(slot_now & LumaRow4)) | (frame & (|(slot_now & ChromaRow4)));
     end
   end
 
@@ -878,7 +895,7 @@ module olf_edge #(
       if (Unit < 0) begin : g_idle
         assign en_term[s] = 1'b0;
       end else begin : g_busy
-        assign en_term[s] = slot_hot[s] & en_table[en_base(Pass) + Unit];
+        assign en_term[s] = slot_now[s] & en_table[en_base(Pass) + Unit];
       end
 
       // PQ is the quant of the MB holding P5, which can depend on the layout.
@@ -889,9 +906,9 @@ module olf_edge #(
           logic select;
 
           if (pass_layouts(Pass) == 1 || pass_layouts(Pass) == 2) begin : g_fixed
-            assign select = slot_hot[s];
+            assign select = slot_now[s];
           end else begin : g_choice
-            assign select = slot_hot[s] & layout_match[(Pass == 4) ? Unit % 4 : 4][a];
+            assign select = slot_now[s] & layout_match[(Pass == 4) ? Unit % 4 : 4][a];
           end
 
           assign quant_hit[s][a] = select ? 4'(1 << Mb) : 4'd0;
@@ -920,7 +937,7 @@ module olf_edge #(
     end
 
     always_ff @(posedge clk) begin
-      line_odd[k] <= |(slot_hot & OddMask);
+      line_odd[k] <= |(slot_now & OddMask);
       line_pq[5*k +: 5] <= pq_next;
     end
   end
@@ -947,8 +964,29 @@ module olf_edge #(
     end
   end
 
-  assign tile_load = (state == Finish) & tile_free & ~write_busy;
-  assign wr_start = tile_load & exists[1];
+  // Step end. The write-back and the row buffers take tile_load and wr_start on thousands of data
+  // registers, so both come from a register one cycle ahead and meet only tile_free on the way.
+  logic        finish_next;
+  logic        busy_next;
+  logic        tile_open;
+  logic        store_open;
+
+  assign finish_next = ((state == Run) & decoded & filtered & ~loading & above_ok) |
+                       ((state == Finish) & ~tile_load);
+  assign busy_next = wr_start | (write_busy & ~wr_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_open <= 1'b0;
+      store_open <= 1'b0;
+    end else begin
+      tile_open <= finish_next & ~busy_next;
+      store_open <= finish_next & ~busy_next & exists[1];
+    end
+  end
+
+  assign tile_load = tile_open & tile_free;
+  assign wr_start = store_open & tile_free;
 
   // Picture and step sequencing
   logic        config_taken;

@@ -324,14 +324,16 @@ module olf_xpose #(
   end
 
   // Whether a line's layout is the one of this step. Pass 4 picks among three by the MB below each column
-  // group, the other passes with two layouts by the picture structure.
-  logic [2:0] layout_match [5];
-
-  for (genvar g = 0; g < 4; g++) begin : g_layout_match
-    assign layout_match[g] = {frame & fieldtx_below[g], frame & ~fieldtx_below[g], ~frame};
-  end
-
-  assign layout_match[4] = {1'b0, frame, ~frame};
+  // group, the other passes with two layouts by the picture structure. frame and fieldtx_below settle two
+  // cycles before the first slot of a step, so each lane and the write side decode their own registered
+  // copies, and no select waits for a signal that fans out across the window.
+  function automatic logic [2:0] layout_match(input logic frame_copy, input logic [3:0] below_copy,
+                                              input int source);
+    if (source == 4) begin
+      return {1'b0, frame_copy, ~frame_copy};
+    end
+    return {frame_copy & below_copy[source], frame_copy & ~below_copy[source], ~frame_copy};
+  endfunction
 
   function automatic int layout_source(input int pass, input int unit);
     return (pass == 4) ? unit % 4 : 4;
@@ -405,12 +407,69 @@ module olf_xpose #(
     end
   end
 
-  // Read side: one AND-OR multiplexer per lane, then the read register
+  // Window positions read by a lane, as a table over (slot, layout, pixel), Unread for no read
+  localparam int Unread = 4095;
+
+  function automatic logic [SLOTS*24*12-1:0] lane_reads(input int lane);
+    logic [SLOTS*24*12-1:0] reads;
+    int pass;
+    int unit;
+    int position;
+    for (int s = 0; s < SLOTS; s++) begin
+      pass = slot_pass(s);
+      unit = slot_unit(s, lane);
+      for (int a = 0; a < 3; a++) begin
+        for (int q = 0; q < 8; q++) begin
+          position = Unread;
+          if (unit >= 0 && ((pass_layouts(pass) >> a) & 1) != 0 && (pass_loop(pass) || (q >= 2 && q <= 5))) begin
+            position = line_pixel(pass, unit, lane % 4, a, q);
+            if (position < 0) begin
+              position = Unread;
+            end
+          end
+          reads[12*(24*s+8*a+q) +: 12] = 12'(position);
+        end
+      end
+    end
+    return reads;
+  endfunction
+
+  // Lines that put the same window position on the same pixel share one multiplexer input. The first
+  // such line in slot order carries the input, selected by any of them.
+  function automatic int first_reader(input logic [SLOTS*24*12-1:0] reads, input int q, input int position);
+    for (int n = 0; n < 3 * SLOTS; n++) begin
+      if (int'(reads[12*(8*n+q) +: 12]) == position) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [3*SLOTS-1:0] readers(input logic [SLOTS*24*12-1:0] reads, input int q,
+                                                 input int position);
+    logic [3*SLOTS-1:0] mask;
+    for (int n = 0; n < 3 * SLOTS; n++) begin
+      mask[n] = int'(reads[12*(8*n+q) +: 12]) == position;
+    end
+    return mask;
+  endfunction
+
+  // Read side. Each lane registers its own line selects, with the layout folded in, in the cycle the slot
+  // is issued. They drive one AND-OR multiplexer per lane in front of the read register.
   logic [63:0] read_next [LANES];
   logic        read_gclk;
 
   for (genvar k = 0; k < LANES; k++) begin : g_read
-    logic [63:0] term [SLOTS][3];
+    localparam logic [SLOTS*24*12-1:0] Reads = lane_reads(k);
+    logic               frame_copy;
+    logic [3:0]         below_copy;
+    logic [3*SLOTS-1:0] pick;
+    logic [63:0]        term [SLOTS][3];
+
+    always_ff @(posedge clk) begin
+      frame_copy <= frame;
+      below_copy <= fieldtx_below;
+    end
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       localparam int Pass = slot_pass(s);
@@ -418,29 +477,43 @@ module olf_xpose #(
 
       for (genvar a = 0; a < 3; a++) begin : g_layout
         if (Unit >= 0 && ((pass_layouts(Pass) >> a) & 1) != 0) begin : g_line
-          logic select;
-
           if (layout_fixed(Pass)) begin : g_fixed
-            assign select = slot_hot[s];
+            always_ff @(posedge clk) begin
+              pick[3*s+a] <= slot_hot[s];
+            end
           end else begin : g_choice
-            assign select = slot_hot[s] & layout_match[layout_source(Pass, Unit)][a];
+            logic [2:0] match;
+
+            assign match = layout_match(frame_copy, below_copy, layout_source(Pass, Unit));
+
+            always_ff @(posedge clk) begin
+              pick[3*s+a] <= slot_hot[s] & match[a];
+            end
           end
 
           for (genvar q = 0; q < 8; q++) begin : g_pixel
-            localparam int Position = line_pixel(Pass, Unit, k % 4, a, q);
+            localparam int Position = int'(Reads[12*(24*s+8*a+q) +: 12]);
             localparam int Plane = Position / 1024;
             localparam int Row = (Position / 32) % 32;
             localparam int Column = Position % 32;
 
-            if (Position < 0 || (!pass_loop(Pass) && (q < 2 || q > 5))) begin : g_unused
+            if (Position == Unread || first_reader(Reads, q, Position) != 3 * s + a) begin : g_unused
               assign term[s][a][8*q +: 8] = 8'd0;
-            end else if (Plane == 0) begin : g_luma
-              assign term[s][a][8*q +: 8] = select ? luma[Row][Column] : 8'd0;
-            end else begin : g_chroma
-              assign term[s][a][8*q +: 8] = select ? chroma[Plane-1][Row][Column] : 8'd0;
+            end else begin : g_used
+              localparam logic [3*SLOTS-1:0] Readers = readers(Reads, q, Position);
+              logic select;
+
+              assign select = |(pick & Readers);
+
+              if (Plane == 0) begin : g_luma
+                assign term[s][a][8*q +: 8] = select ? luma[Row][Column] : 8'd0;
+              end else begin : g_chroma
+                assign term[s][a][8*q +: 8] = select ? chroma[Plane-1][Row][Column] : 8'd0;
+              end
             end
           end
         end else begin : g_idle
+          assign pick[3*s+a] = 1'b0;
           assign term[s][a] = 64'd0;
         end
       end
@@ -465,19 +538,21 @@ module olf_xpose #(
     .gclk    (read_gclk)
   );
 
-  // Write side: the slot that issued three (overlap) or four (loop filter) cycles ago
-  logic [6:0]       slot_index1;
-  logic [6:0]       slot_index2;
-  logic [6:0]       slot_index3;
-  logic [6:0]       slot_index4;
-  logic [3:0]       slot_valid_late;
-  logic [SLOTS-1:0] write_slot;
+  // Write side. A slot's results arrive three (overlap) or four (loop filter) cycles after it was read.
+  // The write selects are registered a cycle ahead, one per slot, layout and layout source.
+  logic [6:0]         slot_index1;
+  logic [6:0]         slot_index2;
+  logic [6:0]         slot_index3;
+  logic [2:0]         slot_valid_late;
+  logic               frame_write;
+  logic [3:0]         below_write;
+  logic [15*SLOTS-1:0] put;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid_late <= 4'd0;
+      slot_valid_late <= 3'd0;
     end else begin
-      slot_valid_late <= {slot_valid_late[2:0], slot_valid};
+      slot_valid_late <= {slot_valid_late[1:0], slot_valid};
     end
   end
 
@@ -485,14 +560,56 @@ module olf_xpose #(
     slot_index1 <= slot_index;
     slot_index2 <= slot_index1;
     slot_index3 <= slot_index2;
-    slot_index4 <= slot_index3;
+    frame_write <= frame;
+    below_write <= fieldtx_below;
   end
 
+  function automatic int put_bit(input int slot, input int layout, input int source);
+    return 15 * slot + 5 * layout + source;
+  endfunction
+
+  // Whether a slot has a line with this layout source: pass 4 takes it per unit, the others from the
+  // picture structure alone
+  function automatic bit slot_source(input int slot, input int source);
+    int pass;
+    int unit;
+    pass = slot_pass(slot);
+    if (pass != 4) begin
+      return source == 4;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      unit = slot_unit(slot, lane);
+      if (unit >= 0 && unit % 4 == source) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_write_slot
-    if (pass_loop(slot_pass(s))) begin : g_loop
-      assign write_slot[s] = slot_valid_late[3] & (slot_index4 == 7'(s));
+    localparam int Pass = slot_pass(s);
+    logic due;
+
+    if (pass_loop(Pass)) begin : g_loop
+      assign due = slot_valid_late[2] & (slot_index3 == 7'(s));
     end else begin : g_overlap
-      assign write_slot[s] = slot_valid_late[2] & (slot_index3 == 7'(s));
+      assign due = slot_valid_late[1] & (slot_index2 == 7'(s));
+    end
+
+    for (genvar a = 0; a < 3; a++) begin : g_layout
+      for (genvar g = 0; g < 5; g++) begin : g_source
+        if (((pass_layouts(Pass) >> a) & 1) != 0 && slot_source(s, g)) begin : g_on
+          logic [2:0] match;
+
+          assign match = layout_fixed(Pass) ? 3'b111 : layout_match(frame_write, below_write, g);
+
+          always_ff @(posedge clk) begin
+            put[put_bit(s, a, g)] <= due & match[a];
+          end
+        end else begin : g_off
+          assign put[put_bit(s, a, g)] = 1'b0;
+        end
+      end
     end
   end
 
@@ -518,6 +635,41 @@ module olf_xpose #(
       end
     end
     return list;
+  endfunction
+
+  // Sources of a position that come from the same lane output share one input, which any of their
+  // write selects opens.
+  function automatic int source_wire(input logic [Sources*17-1:0] list, input int n);
+    int pass;
+    int unit;
+    pass = int'(list[17*n+12 +: 4]);
+    unit = int'(list[17*n+5 +: 5]);
+    return 64 * unit_lane(pass, unit, int'(list[17*n+3 +: 2])) + 8 * int'(list[17*n +: 3]) +
+           (pass_loop(pass) ? 1 : 0);
+  endfunction
+
+  function automatic bit source_first(input logic [Sources*17-1:0] list, input int n);
+    for (int m = 0; m < n; m++) begin
+      if (list[17*m+16] && source_wire(list, m) == source_wire(list, n)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [15*SLOTS-1:0] source_puts(input logic [Sources*17-1:0] list, input int n);
+    logic [15*SLOTS-1:0] mask;
+    int pass;
+    int unit;
+    mask = '0;
+    for (int m = 0; m < Sources; m++) begin
+      if (list[17*m+16] && source_wire(list, m) == source_wire(list, n)) begin
+        pass = int'(list[17*m+12 +: 4]);
+        unit = int'(list[17*m+5 +: 5]);
+        mask[put_bit(unit_slot(pass, unit), int'(list[17*m+10 +: 2]), layout_source(pass, unit))] = 1'b1;
+      end
+    end
+    return mask;
   endfunction
 
   // Whether a store word holds a position that no lane writes. Words without one need no clock gate.
@@ -585,26 +737,18 @@ module olf_xpose #(
       logic               gclk;
 
       for (genvar n = 0; n < Sources; n++) begin : g_source
-        if (List[17*n+16]) begin : g_on
+        if (List[17*n+16] && source_first(List, n)) begin : g_on
           localparam int Pass = int'(List[17*n+12 +: 4]);
-          localparam int Layout = int'(List[17*n+10 +: 2]);
           localparam int Unit = int'(List[17*n+5 +: 5]);
-          localparam int Slot = unit_slot(Pass, Unit);
           localparam int Lane = unit_lane(Pass, Unit, int'(List[17*n+3 +: 2]));
           localparam int Q = int'(List[17*n +: 3]);
-          logic layout_ok;
-
-          if (layout_fixed(Pass)) begin : g_fixed
-            assign layout_ok = 1'b1;
-          end else begin : g_choice
-            assign layout_ok = layout_match[layout_source(Pass, Unit)][Layout];
-          end
+          localparam logic [15*SLOTS-1:0] Puts = source_puts(List, n);
 
           if (pass_loop(Pass)) begin : g_loop
-            assign lane_hit[n] = write_slot[Slot] & lf_wr[Lane] & layout_ok;
+            assign lane_hit[n] = lf_wr[Lane] & (|(put & Puts));
             assign lane_value[n] = lf_pix[16*Lane + 8*(Q-3) +: 8];
           end else begin : g_overlap
-            assign lane_hit[n] = write_slot[Slot] & ovl_wr[Lane] & layout_ok;
+            assign lane_hit[n] = ovl_wr[Lane] & (|(put & Puts));
             assign lane_value[n] = ovl_pix[32*Lane + 8*(Q-2) +: 8];
           end
         end else begin : g_off
@@ -702,26 +846,18 @@ module olf_xpose #(
         logic               gclk;
 
         for (genvar n = 0; n < Sources; n++) begin : g_source
-          if (List[17*n+16]) begin : g_on
+          if (List[17*n+16] && source_first(List, n)) begin : g_on
             localparam int Pass = int'(List[17*n+12 +: 4]);
-            localparam int Layout = int'(List[17*n+10 +: 2]);
             localparam int Unit = int'(List[17*n+5 +: 5]);
-            localparam int Slot = unit_slot(Pass, Unit);
             localparam int Lane = unit_lane(Pass, Unit, int'(List[17*n+3 +: 2]));
             localparam int Q = int'(List[17*n +: 3]);
-            logic layout_ok;
-
-            if (layout_fixed(Pass)) begin : g_fixed
-              assign layout_ok = 1'b1;
-            end else begin : g_choice
-              assign layout_ok = layout_match[layout_source(Pass, Unit)][Layout];
-            end
+            localparam logic [15*SLOTS-1:0] Puts = source_puts(List, n);
 
             if (pass_loop(Pass)) begin : g_loop
-              assign lane_hit[n] = write_slot[Slot] & lf_wr[Lane] & layout_ok;
+              assign lane_hit[n] = lf_wr[Lane] & (|(put & Puts));
               assign lane_value[n] = lf_pix[16*Lane + 8*(Q-3) +: 8];
             end else begin : g_overlap
-              assign lane_hit[n] = write_slot[Slot] & ovl_wr[Lane] & layout_ok;
+              assign lane_hit[n] = ovl_wr[Lane] & (|(put & Puts));
               assign lane_value[n] = ovl_pix[32*Lane + 8*(Q-2) +: 8];
             end
           end else begin : g_off
