@@ -8,13 +8,14 @@ module olf_tb;
   localparam int OUT_DEPTH = 1 << 17;
   localparam int MAX_PICTURES = 64;
   localparam int MAX_ENTRIES = 128;
-  localparam int MAX_FAULTS = 8;
+  localparam int MAX_FAULTS = 16;
   localparam int MAX_FAILURES = 10;
   localparam int STALL_LIMIT = 20000;
   localparam int SWEEP_OFFSETS = 144;
   localparam int SWEEP_WINDOWS = 8;
-  localparam int BATCH_SIZE = 8;
+  localparam int BATCH_SIZE = 24;
   localparam int BEATS_PER_MB = 24;
+  localparam int LATE_DELAY = 400;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -336,6 +337,7 @@ module olf_tb;
   bit entry_writes_config [MAX_ENTRIES];
   int entry_ready_mode [MAX_ENTRIES];
   bit config_ready [MAX_ENTRIES];
+  bit entry_late [MAX_ENTRIES];
 
   task automatic add_entry(input int picture, input bit writes_config, input int ready_mode);
     if (picture < 0) begin
@@ -350,6 +352,7 @@ module olf_tb;
     entry_writes_config[entry_count] = writes_config;
     entry_ready_mode[entry_count] = ready_mode;
     config_ready[entry_count] = 1'b0;
+    entry_late[entry_count] = 1'b0;
     entry_count++;
   endtask
 
@@ -438,10 +441,11 @@ module olf_tb;
     return at >= core_reset_begin && at < core_reset_end;
   endfunction
 
-  // Edges at which the ports must show the reset state; the first edges after rst_n falls are left out
-  // because the reset takes effect through the synchronizer.
+  // Edges at which the ports must show the reset state. rst_n falls just after the edge numbered
+  // core_reset_begin, the flops clear on the next edge, and the bench sees that one edge later. After
+  // rst_n rises, the two synchronizer flops hold the core in reset for two more edges.
   function automatic bit core_reset_visible(input longint at);
-    return at >= core_reset_begin + 3 && at <= core_reset_end + 1;
+    return at >= core_reset_begin + 2 && at <= core_reset_end + 3;
   endfunction
 
   always @(posedge clk)
@@ -452,6 +456,10 @@ module olf_tb;
   int in_beat = 0;
   longint in_progress = 0;
   longint in_first_cycle = -1;
+  int gate_entry = -1;
+  int gate_beat = 0;
+  int gate_released = -1;
+  longint gate_accept_cycle = -1;
 
   always @(posedge clk) begin
     int entry;
@@ -469,6 +477,8 @@ module olf_tb;
       if (in_first_cycle < 0)
         in_first_cycle <= cycle;
       in_progress <= cycle;
+      if (entry == gate_entry && beat == gate_released)
+        gate_accept_cycle <= cycle;
       beat++;
       if (beat == picture_in_beats[entry_picture[entry]]) begin
         entry++;
@@ -488,7 +498,7 @@ module olf_tb;
     end else if (pi_valid === 1'b1 && pi_ready !== 1'b1) begin
       // beat not taken: hold it
     end else begin
-      offer = entry < entry_count && config_ready[entry];
+      offer = entry < entry_count && config_ready[entry] && !(entry == gate_entry && beat >= gate_beat);
       if (offer && valid_percent < 100) begin
         in_random = next_random(in_random);
         offer = (in_random % 100) < valid_percent;
@@ -948,9 +958,36 @@ module olf_tb;
     wait_register(ADDR_STATUS, 32'hFFFF_0000, count << 16, label);
   endtask
 
+  // Late CONFIG write: the picture is offered first, and the copy must wait for the write
+  task automatic configure_late(input int entry);
+    string label;
+    longint start;
+    label = picture_label[entry_picture[entry]];
+    config_ready[entry] = 1'b1;
+    while (in_entry < entry)
+      @(posedge clk);
+    wait_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("cfg_waiting for %s before its CONFIG write", label));
+    start = cycle;
+    while (cycle < start + LATE_DELAY) begin
+      expect_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("STATUS while %s waits for CONFIG", label));
+      repeat (20)
+        @(posedge hclk);
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, CFG_TAKEN, $sformatf("cfg_taken while %s waits for CONFIG", label));
+    if (in_entry != entry || in_beat > 2 * BEATS_PER_MB)
+      fail($sformatf("%s took input beyond two macroblocks with no CONFIG written (picture %0d, beat %0d)",
+                     label, in_entry, in_beat));
+    if (out_entry > entry || (out_entry == entry && out_beat > 0))
+      fail($sformatf("%s sent output before its CONFIG was written", label));
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+  endtask
+
   task automatic run_schedule();
     for (int entry = 0; entry < entry_count; entry++) begin
-      if (entry_writes_config[entry]) begin
+      if (entry_late[entry]) begin
+        configure_late(entry);
+        take_config(entry, 1'b1);
+      end else if (entry_writes_config[entry]) begin
         configure(entry);
         take_config(entry, 1'b1);
       end else begin
@@ -999,6 +1036,7 @@ module olf_tb;
     add_case("field_pair", READY_RANDOM);
     if (failures > 0)
       return;
+    entry_late[entry_count - 1] = 1'b1;
     cycle_limit = 3 * work_cycles();
     wait_released();
     run_schedule();
@@ -1009,6 +1047,10 @@ module olf_tb;
     add_case("geometry_change", READY_ALWAYS);
     if (failures > 0)
       return;
+
+    // Second field and second geometry: CONFIG written only once the picture waits for it
+    entry_late[1] = 1'b1;
+    entry_late[3] = 1'b1;
     cycle_limit = work_cycles();
     wait_released();
     run_schedule();
@@ -1066,9 +1108,11 @@ module olf_tb;
     configure(0);
     take_config(0, 1'b1);
     write_register(ADDR_IRQ_ENABLE, CFG_TAKEN | PICTURE_DONE);
-    while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 2))
+    // Reset falls inside a luma tile, with po_valid high
+    while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 2 && po_valid === 1'b1
+             && po_chroma === 1'b0 && po_y[3:0] == 4'd8))
       @(posedge clk);
-    core_reset_begin = cycle + 3;
+    core_reset_begin = cycle + 1;
     core_reset_end = core_reset_begin + 10;
     config_ready[1] = 1'b1;
 
@@ -1098,7 +1142,8 @@ module olf_tb;
     int geometry_count;
     int picture;
     int next_picture;
-    longint edge_index;
+    int last_picture;
+    longint start;
     frame_first = first_of("frame_mixed");
     frame_count = count_of("frame_mixed");
     geometry_first = first_of("geometry_change");
@@ -1111,8 +1156,15 @@ module olf_tb;
         break;
       end
     end
+    last_picture = -1;
+    for (int candidate = geometry_first; candidate < geometry_first + geometry_count; candidate++) begin
+      if (picture_config[candidate] != picture_config[next_picture]
+          && (last_picture < 0 || macroblocks(candidate) < macroblocks(last_picture)))
+        last_picture = candidate;
+    end
     add_entry(picture, 1'b1, READY_ALWAYS);
     add_entry(next_picture, 1'b0, READY_ALWAYS);
+    add_entry(last_picture, 1'b0, READY_ALWAYS);
     if (failures > 0)
       return;
     cycle_limit = 2 * work_cycles();
@@ -1158,8 +1210,30 @@ module olf_tb;
     // The core finishes its picture with its own copy, then takes the new CONFIG
     config_ready[1] = 1'b1;
     take_config(1, 1'b1);
-    wait_outputs(entry_count);
+    wait_outputs(2);
     expect_pictures_done(2, "pictures completed after hresetn");
+
+    // Third pulse while the next picture waits for a CONFIG write
+    config_ready[2] = 1'b1;
+    wait_register(ADDR_STATUS, 32'h3, 32'h3, "cfg_waiting with no CONFIG write for the third picture");
+    @(posedge hclk);
+    bus_reset_begin = hcycle + 1;
+    bus_reset_end = hcycle + 5;
+    while (hcycle <= bus_reset_end + 4)
+      @(posedge hclk);
+    start = cycle;
+    while (cycle < start + LATE_DELAY) begin
+      expect_register(ADDR_STATUS, 32'h3, ALL, "STATUS of a request waiting through hresetn");
+      repeat (20)
+        @(posedge hclk);
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, ALL, "no copy after hresetn without a CONFIG write");
+    if (out_entry != 2 || out_beat != 0)
+      fail("the picture waiting through hresetn sent output before its CONFIG was written");
+    write_register(ADDR_CONFIG, picture_config[last_picture]);
+    take_config(2, 1'b1);
+    wait_outputs(entry_count);
+    expect_pictures_done(1, "pictures completed since the third hresetn");
   endtask
 
   task automatic test_registers();
@@ -1261,10 +1335,25 @@ module olf_tb;
       fail("hreadyout fell while another slave held the bus");
     check_okay(3, "CONFIG write held by hready low");
     check_okay(4, "CONFIG read after the write");
-    // The pipelined read sees the value before the write in the same cycle
-    if (batch_rdata[4] !== (32'h0012_3456 & CONFIG_MASK))
-      fail($sformatf("read beside a write: expected the old CONFIG %08h, seen %08h", 32'h0012_3456 & CONFIG_MASK, batch_rdata[4]));
+    if (batch_rdata[4] !== 32'h0001_0606)
+      fail($sformatf("read beside a CONFIG write: expected the written value 00010606, seen %08h", batch_rdata[4]));
     expect_register(ADDR_CONFIG, 32'h0001_0606, ALL, "CONFIG written once after hready low");
+
+    // Reads beside a write to the same register see the written value
+    batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_IRQ_ENABLE, WORD, 32'h0000_0005);
+    batch_request[1] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_ENABLE, WORD, 32'h0);
+    batch_request[2] = request(1'b1, NONSEQ, 1'b1, ADDR_CONFIG, WORD, 32'h0020_1B2C);
+    batch_request[3] = request(1'b1, NONSEQ, 1'b0, ADDR_CONFIG, WORD, 32'h0);
+    batch_request[4] = request(1'b1, NONSEQ, 1'b1, ADDR_IRQ_ENABLE, WORD, 32'h0000_0002);
+    batch_request[5] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_ENABLE, WORD, 32'h0);
+    run_batch(6);
+    for (int index = 0; index < 6; index++)
+      check_okay(index, $sformatf("write and read pair, transfer %0d", index));
+    if (batch_rdata[1] !== 32'h5 || batch_rdata[3] !== 32'h0020_1B2C || batch_rdata[5] !== 32'h2)
+      fail($sformatf("reads beside writes: expected 00000005 00201b2c 00000002, seen %08h %08h %08h",
+                     batch_rdata[1], batch_rdata[3], batch_rdata[5]));
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_register(ADDR_CONFIG, 32'h0001_0606);
 
     // ERROR followed at once by a write, and back-to-back reads
     batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_STATUS, WORD, ALL);
@@ -1328,11 +1417,15 @@ module olf_tb;
     run_schedule();
   endtask
 
+  function automatic logic [31:0] error_info(input int entry, input logic [1:0] code, input int mb);
+    int width;
+    width = picture_width[entry_picture[entry]];
+    return {9'h0, 7'(mb / width), 1'b0, 7'(mb % width), 6'h0, code};
+  endfunction
+
   task automatic check_input_error(input int entry, input logic [1:0] code, input int mb, input string label);
-    int picture;
     logic [31:0] expected;
-    picture = entry_picture[entry];
-    expected = {9'h0, 7'(mb / picture_width[picture]), 1'b0, 7'(mb % picture_width[picture]), 6'h0, code};
+    expected = error_info(entry, code, mb);
     wait_outputs(entry + 1);
     expect_pictures_done(entry + 1, $sformatf("pictures completed after %s", label));
     if (code == 2'd0) begin
@@ -1348,6 +1441,135 @@ module olf_tb;
     end
   endtask
 
+  // Gated input. Every gated beat is released so that it is taken at the same phase against hclk as
+  // the first one, so that its event meets the synchronizers alike and lands in the same hclk cycle
+  // counted from the beat. The phase pattern of the two clocks repeats within a few thousand clk edges.
+  localparam int GATE_SETTLE = 300;
+  localparam int ALIGN_LIMIT = 10000;
+
+  realtime hclk_rise_time = 0.0;
+  longint align_phase = -1;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  task automatic wait_gate();
+    while (!(in_entry == gate_entry && in_beat == gate_beat))
+      @(posedge clk);
+    repeat (GATE_SETTLE)
+      @(posedge clk);
+  endtask
+
+  // Returns on the first hclk edge after the gated beat is taken
+  task automatic release_gate(input int next_beat, output longint accept_cycle);
+    longint phase;
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      phase = longint'(($realtime - hclk_rise_time) * 1000.0 + 0.5);
+      if (pi_ready === 1'b1 && (align_phase < 0 || phase == align_phase))
+        break;
+      edges++;
+      if (edges > ALIGN_LIMIT) begin
+        fail($sformatf("no clk edge at %0d ps after hclk within %0d edges", align_phase, ALIGN_LIMIT));
+        finish_run();
+      end
+    end
+    align_phase = phase;
+    accept_cycle = cycle + 2;
+    #(DRIVE_DELAY);
+    gate_released = gate_beat;
+    gate_beat = next_beat;
+    repeat (2)
+      @(posedge clk);
+    @(posedge hclk);
+  endtask
+
+  task automatic check_release(input longint accept_cycle, input string label);
+    if (gate_accept_cycle != accept_cycle)
+      fail($sformatf("%s: the gated beat was taken at clk edge %0d, not at the aligned edge %0d",
+                     label, gate_accept_cycle, accept_cycle));
+  endtask
+
+  // IRQ_STATUS[2] cleared around the hclk cycle in which a new input error arrives. Each pair of
+  // macroblocks first measures that cycle with IRQ_STATUS[2] clear (a read in address phase k sees
+  // what edge k - 1 set), then raises a second error with the bit set and clears it one cycle early,
+  // in the same cycle or one cycle late.
+  task automatic test_clear_meets_error(input int entry);
+    int first_mb [4];
+    int offset [4];
+    int arrival;
+    int clear_index;
+    int next_beat;
+    longint accept_cycle;
+    string label;
+    first_mb = '{1, 3, 6, 8};
+    offset = '{-1, 0, 1, 0};
+    for (int pair = 0; pair < 4; pair++) begin
+      add_fault(entry, FAULT_FIRST_EXTRA, first_mb[pair], 5);
+      add_fault(entry, FAULT_FIRST_EXTRA, first_mb[pair] + 1, 5);
+    end
+    gate_entry = entry;
+    gate_beat = first_mb[0] * BEATS_PER_MB + 5;
+    configure(entry);
+    take_config(entry, 1'b1);
+
+    for (int pair = 0; pair < 4; pair++) begin
+      if (offset[pair] < 0)
+        label = "clear one cycle before a new input error";
+      else if (offset[pair] == 0)
+        label = "clear in the cycle of a new input error";
+      else
+        label = "clear one cycle after a new input error";
+
+      // Arrival cycle, measured
+      wait_gate();
+      write_register(ADDR_IRQ_STATUS, INPUT_ERROR);
+      expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, $sformatf("%s: bit clear before the measurement", label));
+      release_gate((first_mb[pair] + 1) * BEATS_PER_MB + 5, accept_cycle);
+      for (int index = 0; index < BATCH_SIZE; index++)
+        batch_request[index] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_STATUS, WORD, 32'h0);
+      run_batch(BATCH_SIZE);
+      check_release(accept_cycle, label);
+      arrival = -1;
+      for (int index = BATCH_SIZE - 1; index >= 0; index--) begin
+        if (batch_rdata[index][2] === 1'b1)
+          arrival = index;
+      end
+      if (arrival < 3) begin
+        fail($sformatf("%s: input error seen at read %0d of %0d, outside the range the clear can meet",
+                       label, arrival, BATCH_SIZE));
+        return;
+      end
+      expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, first_mb[pair]), ALL, $sformatf("%s: first error", label));
+
+      // Second error, with the clear placed against the measured cycle
+      wait_gate();
+      expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, $sformatf("%s: bit set before the second error", label));
+      next_beat = pair < 3 ? first_mb[pair + 1] * BEATS_PER_MB + 5 : picture_in_beats[entry_picture[entry]];
+      release_gate(next_beat, accept_cycle);
+      clear_index = arrival - 2 + offset[pair];
+      for (int index = 0; index < clear_index + 3; index++)
+        batch_request[index] = request(1'b1, NONSEQ, index == clear_index, index == clear_index ? ADDR_IRQ_STATUS : ADDR_ID,
+                                       WORD, INPUT_ERROR);
+      run_batch(clear_index + 3);
+      check_release(accept_cycle, label);
+      repeat (40)
+        @(posedge hclk);
+      if (offset[pair] <= 0) begin
+        expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, label);
+        expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, first_mb[pair] + 1), ALL, label);
+      end else begin
+        expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, label);
+        expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, first_mb[pair]), ALL, label);
+      end
+    end
+    gate_entry = -1;
+    wait_outputs(entry + 1);
+    expect_pictures_done(entry + 1, "pictures completed after the clear and error sweep");
+  endtask
+
   task automatic test_input_errors();
     int first;
     int count;
@@ -1356,8 +1578,9 @@ module olf_tb;
     first = first_of("frame_mixed");
     count = count_of("frame_mixed");
     picture = smallest_picture(first, count, 4);
-    for (int entry = 0; entry < 5; entry++)
-      add_entry(picture, entry != 3, READY_ALWAYS);
+    for (int entry = 0; entry < 6; entry++)
+      add_entry(picture, 1'b1, READY_ALWAYS);
+    entry_late[3] = 1'b1;
     if (failures > 0)
       return;
     last_mb = macroblocks(picture) - 1;
@@ -1372,13 +1595,12 @@ module olf_tb;
     write_register(ADDR_IRQ_ENABLE, INPUT_ERROR);
 
     // Each picture runs alone so that its error is read before the next one starts
-    for (int entry = 0; entry < entry_count; entry++) begin
-      if (entry_writes_config[entry]) begin
+    for (int entry = 0; entry < 5; entry++) begin
+      if (entry_late[entry])
+        configure_late(entry);
+      else
         configure(entry);
-        take_config(entry, 1'b1);
-      end else begin
-        config_ready[entry] = 1'b1;
-      end
+      take_config(entry, 1'b1);
       case (entry)
         0: check_input_error(entry, 2'd1, 1, "pi_first on beat 5, then first_of_picture inside");
         1: check_input_error(entry, 2'd1, 2, "pi_first missing on beat 0");
@@ -1387,6 +1609,7 @@ module olf_tb;
         default: check_input_error(entry, 2'd0, 0, "clean picture");
       endcase
     end
+    test_clear_meets_error(5);
   endtask
 
   task automatic test_patterns();

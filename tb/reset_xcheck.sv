@@ -158,7 +158,7 @@ module reset_xcheck;
     end while (hreadyout !== 1'b1 && waits < 16);
   endtask
 
-  // Stimulus: a one-macroblock picture with the reset CONFIG (1x1, I picture)
+  // Stimulus: a one-macroblock I picture, CONFIG written as 0 (1x1)
   initial begin
     logic [31:0] random;
     int beat;
@@ -178,6 +178,7 @@ module reset_xcheck;
 
     transfer(1'b0, 12'h000, 32'h0);
     transfer(1'b1, 12'h010, 32'h7);
+    transfer(1'b1, 12'h004, 32'h0);
     transfer(1'b0, 12'h008, 32'h0);
 
     // Intra blocks with overlap, so that every filter path runs

@@ -22,7 +22,7 @@ last_line() {
 
 status=0
 for lanes in 6 12; do
-  work=build/tb/lanes$lanes
+  work=${LANES_WORK:-build/tb}/lanes$lanes
   rm -rf "$work"
   mkdir -p "$work"
 

@@ -9,7 +9,7 @@ if [ ! -f "$tools_mk" ]; then
   exit 2
 fi
 
-work=build/tb/xcheck
+work=${XCHECK_WORK:-build/tb/xcheck}
 rm -rf "$work"
 mkdir -p "$work"
 python3 -c "import json; d = json.load(open('design.json')); \
