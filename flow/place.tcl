@@ -40,6 +40,13 @@ scan_stitch_chains $stage_dir/scan_chains.txt
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
+
+# Setup repair on the legal placement
+# Placement leaves some long lane adders on small cells that drive spread-out loads. Resizing and buffering fixes
+# them without touching the logic, and the clock-tree stage repairs again with real clocks.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 

@@ -69,3 +69,4 @@ set scan_band_height 10.8
 # Placement repair
 set slew_margin 10
 set cap_margin 10
+set setup_repair_margin 0.0
