@@ -600,12 +600,15 @@ module olf_xpose #(
       for (genvar g = 0; g < 5; g++) begin : g_source
         if (((pass_layouts(Pass) >> a) & 1) != 0 && slot_source(s, g)) begin : g_on
           logic [2:0] match;
+          logic       put_next;
 
           assign match = layout_fixed(Pass) ? 3'b111 : layout_match(frame_write, below_write, g);
 
           always_ff @(posedge clk) begin
-            put[put_bit(s, a, g)] <= due & match[a];
+            put_next <= due & match[a];
           end
+
+          assign put[put_bit(s, a, g)] = put_next;
         end else begin : g_off
           assign put[put_bit(s, a, g)] = 1'b0;
         end
