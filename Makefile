@@ -17,7 +17,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts groute picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -62,6 +62,31 @@ $(RESULTS_DIR)/place/olf.odb: $(RESULTS_DIR)/place/inputs.sha256
 floorplan: $(RESULTS_DIR)/floorplan/olf.odb
 place: $(RESULTS_DIR)/place/olf.odb
 
+# Clock tree and global routing
+# A run that has not finished within its time is stopped, since repair that long is no longer converging.
+STAGE_TIMEOUT ?= 3600
+CTS_INPUTS = $(FLOW_COMMON) flow/cts.tcl $(RESULTS_DIR)/place/olf.odb
+GROUTE_INPUTS = $(FLOW_COMMON) flow/groute.tcl flow/congestion_picture.tcl $(RESULTS_DIR)/cts/olf.odb
+
+$(RESULTS_DIR)/cts/inputs.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(RESULTS_DIR)/cts/olf.odb: $(RESULTS_DIR)/cts/inputs.sha256
+	timeout $(STAGE_TIMEOUT) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(RESULTS_DIR)/groute/inputs.sha256: $(RESULTS_DIR)/cts/olf.odb FORCE
+	$(call hash_inputs,$(GROUTE_INPUTS))
+
+$(RESULTS_DIR)/groute/olf.odb: $(RESULTS_DIR)/groute/inputs.sha256
+	timeout $(STAGE_TIMEOUT) $(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
+	mkdir -p -m 700 $(RESULTS_DIR)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS_DIR)/xdg) PICTURE_DEF=$(@D)/olf.def \
+	    PICTURE_GUIDES=$(@D)/olf.guide PICTURE_FILE=$(@D)/congestion.png timeout 1200 $(OPENROAD) -no_init -exit \
+	    flow/congestion_picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+cts: $(RESULTS_DIR)/cts/olf.odb
+groute: $(RESULTS_DIR)/groute/olf.odb
+
 # Pictures of the placed design
 $(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
 	$(call hash_inputs,flow/picture.tcl $(RESULTS_DIR)/place/olf.def $(RESULTS_DIR)/place/olf_global.def)
@@ -84,7 +109,7 @@ doc-picture: $(DOC_PICTURE_DEF)
 	    PICTURE_FILE=$(RESULTS_DIR)/doc_picture.png PICTURE_ONLY=1 \
 	    timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/doc_picture.log 2>&1 \
 	    || { tail -5 $(RESULTS_DIR)/doc_picture.log; exit 1; }
-	convert $(RESULTS_DIR)/doc_picture.png -resize 480x480 doc/images/olf_layout.png
+	convert $(RESULTS_DIR)/doc_picture.png -resize 480x480 -colors 64 doc/images/olf_layout.png
 
 # Floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = $(PYTHON) checks/check_floorplan.py --def $(RESULTS_DIR)/place/olf.def \
@@ -106,12 +131,12 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 	    echo "mutation $$mutation: $$(grep '^FAIL' $$log | head -1)"; \
 	done
 
-# Sign-off checks that CI runs: the configuration, bench and mutants, then constraints and taps of the placed design
+# Sign-off checks that CI runs: the configuration, bench, mutants and coverage, then constraints and taps of the placed design
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 signoff-ci: $(STACK_DIR)/.done
-	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 early: $(RESULTS_DIR)/place/olf.odb
 	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def -j $(SIGNOFF_CORES)

@@ -37,7 +37,8 @@ Ports
      - out
      - 1
      - clk
-     - input beat accepted when pi_valid and pi_ready are both high. From a flop, low while the core is in reset
+     - input beat accepted when pi_valid and pi_ready are both high. A flop gated by the port reset, low while
+       the core is in reset
    * - pi_data
      - in
      - 128
@@ -237,7 +238,8 @@ Registers
 
 The register block is an AHB-Lite slave on hclk with 32-bit registers at word addresses. OKAY transfers have no
 wait state. A write takes effect at the end of its data phase. A read whose address phase coincides with the data
-phase of a write to the same register returns the written value.
+phase of a write to the same register returns the register's value after the write (for IRQ_STATUS, the cleared
+value with any event set in the same cycle).
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +355,26 @@ transfer.
      - effect
      - first cycle after release
    * - rst_n low, in mid-traffic
-     - The core, input and write-back return to idle. pi_ready and po_valid are low from the first clk edge of the
-       reset. The picture in progress and the stored macroblocks are dropped, and collected events are dropped. The
-       core's request for a configuration copy is withdrawn and the register block drops its acknowledge. The
-       core's acknowledge synchronizers are set by the reset, so it starts a new transfer only after it has seen
-       the acknowledge low. The registers keep their values
-     - pi_ready and po_valid stay low while the synchronized reset is held. A beat offered then is not taken and
-       must be held by the source. The first macroblock after the reset must start a picture, and it gets a fresh
-       copy of CONFIG as written before the reset
+     - The core, input and write-back return to idle. pi_ready and po_valid go low as rst_n falls, because a reset of
+       their own, asserted with rst_n, gates them. The picture in progress, the stored macroblocks and the collected
+       events are dropped. The core withdraws its request for a configuration copy, and the register block drops its
+       acknowledge. The core holds both acknowledges high for six clk cycles after the reset and then waits until it
+       sees them low, so a request that the register block takes late is never counted against a new transfer. The
+       registers keep their values
+     - pi_ready and po_valid stay low for two more clk edges while the reset synchronizers release. A beat offered
+       then is not taken and must be held by the source. The first macroblock after the reset must start a picture.
+       Its copy request carries a flag that marks it as the first after a core reset, so it is answered with CONFIG
+       as it stands, written since the last copy or not
    * - hresetn low, in mid-traffic
      - The register block resets: CONFIG, IRQ_STATUS, IRQ_ENABLE, ERR_INFO and the picture count are 0,
-       STATUS.cfg_free is 1, irq is low. hreadyout is 1 and hresp OKAY throughout. Transfers are not taken. The
-       core keeps filtering and sending the current picture. A copy request open during the reset waits until
-       software writes CONFIG after it. hresetn must be asserted and released synchronously to hclk
+       STATUS.cfg_free is 1, irq is low. hreadyout is 1 and hresp OKAY from the first hclk edge of the reset.
+       Transfers are not taken. The core keeps filtering and sending the current picture. A copy request open during
+       the reset waits until software writes CONFIG after it
      - an address phase on the first hclk edge after hresetn rises is taken normally
+   * - both resets, or power-up
+     - as both rows above
+     - the first copy request waits until software has written CONFIG since hresetn, even with the core reset's flag,
+       so the first picture never runs with the reset value of CONFIG
+
+hresetn must be asserted and released synchronously to hclk. The six-cycle hold after a core reset covers a register
+block that takes a request up to two hclk periods late, which holds for hclk periods up to 3 ns.

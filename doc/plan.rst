@@ -388,8 +388,9 @@ The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)
 netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
 so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
 (four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
-8.36 x 28 um). With the trial netlist's 12,593 um2 of cells this gives S = 254.88 um, an L core of 46,539 um2 and arms
-123 um wide (trial placement of the first full netlist, recorded in runs/). S is fixed at RTL freeze.
+8.36 x 28 um). With the netlist of commit cbeaba2 (11,469 um2 of cells) this gives S = 250.56 um, an L core of
+44,939 um2 and arms 121 um wide. After scan insertion and repair the placed utilization is 58.1% (runs/, place-6).
+S is fixed at RTL freeze.
 
 The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
 elbow holds the input, both current stores, the window and the lanes. The current stores stand flush with the west

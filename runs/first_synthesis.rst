@@ -37,5 +37,7 @@ step. We neither pad nor cut the design to reach a size. LANES = 8 is kept, sinc
 above it (96 against 92 cycles on the workload) and 6 lanes leave the workload at 118 cycles with two idle lanes in
 every loop-filter pass.
 
-The next RTL round gates the wide load-enable registers with clock gates instead of hold multiplexers and removes
-duplicated multiplexer terms. Its counts are in runs.csv.
+The next RTL round gated the wide load-enable registers with clock gates instead of hold multiplexers, registered
+the lane selects per lane and merged duplicate multiplexer terms. At LANES = 8 the netlist went from 80,270 to 70,139
+instances (11,469 um2 of cells, 21,056 flops, 75 clock gates), still about 1.5 times the estimate for the same
+reason. The counts are in runs.csv.

@@ -7,3 +7,6 @@ place-1,RTL of 17:20 (uncommitted),global placement,8,87243,13151,-23,,,19% of d
 place-2,RTL of 17:20 (uncommitted),global placement,8,87243,13151,-8,,,18% of die,,density 0.70 seed 1
 place-3,RTL of 17:20 (uncommitted),global placement,8,87243,13151,-105,,,19% of die,,chroma pair moved to the notch face (rejected)
 place-4,768c0e5,detailed placement,8,80277,12593,-76.8,-320.5,-12.4,23% of die,,corner blockage 40 um at 40%; density 0.70
+synth-5,cbeaba2,synthesis,8,70139,11469,-62,,,,,lane selects registered per lane; write-back and row-buffer registers clock-gated
+place-5,cbeaba2 with 65957dd,detailed placement,8,70139,11469,-173.2,-1809.3,-17.7,21% of die,,repair_design only; lane adders left on small cells
+place-6,5112534,detailed placement with setup repair,8,70139,11469,+63.3,0,-14.2,21% of die,,setup repair after legalization; 4.2% SLVT; utilization 58.1%

@@ -8,42 +8,45 @@ fabric clock and seven SRAM macros.
 
 ![Placed layout of olf](doc/images/olf_layout.png)
 
-The picture is the trial placement (made by `make doc-picture` from the placed DEF): the luma row buffers stand in
+The picture is the placed design of commit 5112534 (made by `make doc-picture` from the placed DEF): the luma row buffers stand in
 the northwest arm, the chroma row buffers in the south arm, the current-macroblock stores on the west edge by the
 pixel input, and the northeast quarter is the notch left for the motion-compensation reference cache.
 
 ## Targets and results
 
-The design is not signed off. Figures are from the trial netlist and placement of commit 768c0e5 unless the row says
-otherwise. The records of the runs are in runs/.
+The design is not signed off. Figures are from the netlist and placement of commit 5112534 (run place-6 in
+runs/runs.csv) unless the row says otherwise. The records of the runs are in runs/.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 96.1 (about 98 with the picture-end flush averaged over a 1080-line field) | bench workload run, RTL, LANES = 8 |
-| overlap write to loop-filter read | at most 6 cycles | 4 cycles by construction | derivation in doc/plan.rst; the routed-netlist measurement is not done |
-| core clock at SS with OCV | 943 ps | WNS -76.8 ps, TNS -320.5 ps after placement | runs/trial_placement.rst |
-| hold at FF | met | -12.4 ps before clock tree and hold repair | runs/trial_placement.rst |
-| cell count | about 48,000 (ceiling 96,000) | 80,277 instances at synthesis | runs/first_synthesis.rst |
-| utilization at first placement | 53% | 52.8% at the floorplan, 58.3% placed | runs/trial_placement.rst |
-| SLVT share | at most 25% | 0% at synthesis | synthesis summary |
-| M6 and M7 strap tracks | at most 20% and 30% | 17.0% and 25.1% | floorplan check |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 96.1 (about 98 with the picture-end flush averaged over a 1080-line field) | bench workload run on the RTL, LANES = 8 |
+| overlap write to loop-filter read | at most 6 cycles | 4 cycles by construction | doc/plan.rst; not yet measured on a routed netlist |
+| core clock at SS with OCV | 943 ps | WNS +63.3 ps, TNS 0 after placement | runs/placement_timing.rst |
+| hold at FF | met | -14.2 ps before clock tree and hold repair | runs/placement_timing.rst |
+| cell count | about 48,000 (ceiling 96,000) | 70,139 instances at synthesis | runs/first_synthesis.rst |
+| utilization | 53% at first placement | 52.2% at the floorplan, 58.1% placed with scan and repair | floorplan check |
+| outline | square L, notched northeast quarter | S = 250.56 um, L core 44,939 um2 | floorplan log |
+| SLVT share | at most 25% of instances | 4.2% after placement | place-6 |
+| M6 and M7 strap tracks | at most 20% and 30% | 16.9% and 25.0% | floorplan check |
+| congestion at global placement | routable | 21% of the die over capacity in the estimate | runs/placement_timing.rst |
 | static IR drop | 3% per rail | not run; the place-and-route estimate at SS reads about 8% | doc/plan.rst, power grid |
-| no shape above M7 or on V7 | none | not run (no GDS yet) | |
-| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest is not run | signoff run --only |
+| no shape above M7 or on V7 | none | not run, no GDS yet | |
+| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the early check of the placed design passes; the rest is not run | make ci |
+| bench coverage | 90% of lines and branches | 99.8% of lines (824 of 826), 98.9% of branches (351 of 355) | signoff run --only coverage, in make ci |
 
 ## What is closed and open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables (doc/design_review.rst), the reference
 model and its self-test, the RTL at full size, the self-checking testbench with eleven runs, constraints for func and
-shift, the seven-layer stack script, synthesis, the floorplan and placement flow with scan insertion, and the
-equivalence check of the placed netlist.
+shift, the seven-layer stack script, synthesis, the floorplan and placement flow with scan insertion, the
+equivalence check of the placed netlist, and placed timing at 943 ps.
 
 Open:
 
-* Timing at placement misses the plan's -47 ps by about 30 ps on the edge decoder's step-wide selects.
-* Placement congestion is 16 to 23% of the die over capacity, and global routing has not been run.
-* The cell count is about 1.7 times the estimate, because the transpose arrays hold the whole step window.
-* Clock trees, routing, GDS, the hand-off views and a whole sign-off run are not done.
+* Placement congestion: the estimate reads 21% of the die over capacity, most of the real demand over the window
+  and lanes in the middle of the elbow. Global routing has not been run.
+* The cell count is about 1.5 times the estimate, because the transpose arrays hold the whole step window.
+* Clock trees, routing, GDS, the hand-off views, the IR analysis and a whole sign-off run are not done.
 * Deviation D1: overlap smoothing works on clamped 8-bit input, so a sample that reconstruction clipped within two
   pixels of a smoothed edge can give a result that differs from the standard (finding O4). Closing it needs wider input
   samples and more row storage than the interface and memory list give.
@@ -51,11 +54,14 @@ Open:
   need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
   from the standard where A1 is the smaller.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
+* Mutants that survive the bench, with the figure within the bar: the reset synchronizer's test-mode bypass stuck
+  at 1, which no functional run reaches, and the edge decoder's store-open condition (rtl/olf_edge.sv, ~busy_next
+  stuck at 1). Both still need a better test.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench and mutant
-checks, the four-state reset simulation, synthesis, floorplan and placement with its guards, the floorplan check and
+The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench, mutant and
+coverage checks, the four-state reset simulation, synthesis, floorplan and placement with its guards, the floorplan check and
 its mutation test, the equivalence check of the placed netlist and the sign-off command's early check, and ends with a
 line `N passed, M failed`.
 
