@@ -123,7 +123,8 @@ Ports
      - in
      - 1
      -
-     - scan shift enable and test mode. Both must be 0 in functional operation
+     - scan shift enable and test mode. Both are 0 in functional operation. test_mode = 1 passes rst_n around
+       both reset synchronizers, so the core and the port gate leave reset on the first clk edge after rst_n rises
    * - scan_in[15:0], scan_out[15:0]
      - in, out
      - 16

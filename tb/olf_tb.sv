@@ -81,6 +81,7 @@ module olf_tb;
 
   // Ports
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic pi_valid = 1'b0;
   logic pi_ready;
   logic [127:0] pi_data = '0;
@@ -138,7 +139,7 @@ module olf_tb;
     .hrdata    (hrdata),
     .irq       (irq),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (16'h0000),
     .scan_out  (scan_out)
   );
@@ -444,12 +445,21 @@ module olf_tb;
   // Edges at which the ports must show the reset state. rst_n falls just after the edge numbered
   // core_reset_begin, the flops clear on the next edge, and the bench sees that one edge later. After
   // rst_n rises, the two synchronizer flops hold the core in reset for two more edges.
+  // The port reset gates pi_ready and po_valid as soon as rst_n falls, so after power-up the bench sees
+  // them low one edge after the fall. With test_mode high across the release, rst_n bypasses the
+  // synchronizers and the ports may rise one edge after rst_n does.
+  bit core_reset_in_test_mode = 1'b0;
+
   function automatic bit core_reset_visible(input longint at);
-    return at >= core_reset_begin + 2 && at <= core_reset_end + 3;
+    return at >= core_reset_begin + ((core_reset_begin == 0) ? 2 : 1)
+        && at <= core_reset_end + (core_reset_in_test_mode ? 1 : 3);
   endfunction
 
   always @(posedge clk)
     rst_n <= #(DRIVE_DELAY) !core_reset_held(cycle);
+
+  always @(posedge clk)
+    test_mode <= #(DRIVE_DELAY) core_reset_in_test_mode && cycle >= core_reset_begin && cycle < core_reset_end + 6;
 
   // Pixel input
   int in_entry = 0;
@@ -1112,6 +1122,8 @@ module olf_tb;
     while (!(out_entry == 0 && out_beat >= picture_out_beats[picture] / 2 && po_valid === 1'b1
              && po_chroma === 1'b0 && po_y[3:0] == 4'd8))
       @(posedge clk);
+    // The reset is taken in test mode, which passes rst_n around both reset synchronizers
+    core_reset_in_test_mode = 1'b1;
     core_reset_begin = cycle + 1;
     core_reset_end = core_reset_begin + 10;
     config_ready[1] = 1'b1;

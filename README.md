@@ -54,9 +54,12 @@ Open:
   need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
   from the standard where A1 is the smaller.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
-* Mutants that survive the bench, with the figure within the bar: the reset synchronizer's test-mode bypass stuck
-  at 1, which no functional run reaches, and the edge decoder's store-open condition (rtl/olf_edge.sv, ~busy_next
-  stuck at 1). Both still need a better test.
+* Mutants that survive the bench, with the mutant figures within their bars (make ci, draw of commit a0fea91): a
+  write select of the window stuck at 0 for one issue slot and layout (rtl/olf_xpose.sv, slot 38), the edge
+  decoder's enable table reloaded in every run cycle (rtl/olf_edge.sv, en_table), and its row-buffer write
+  interlock never closing (rtl/olf_edge.sv, store_open). The first needs a case that reaches that slot and layout,
+  the other two look unreachable by any input and were not proved so. The reset synchronizer's test-mode bypass,
+  a survivor of an earlier draw, is now caught by the core-reset run, which takes its reset in test mode.
 
 ## Building and testing
 
