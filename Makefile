@@ -66,7 +66,7 @@ place: $(RESULTS_DIR)/place/olf.odb
 # A run that has not finished within its time is stopped, since repair that long is no longer converging.
 STAGE_TIMEOUT ?= 3600
 CTS_INPUTS = $(FLOW_COMMON) flow/cts.tcl $(RESULTS_DIR)/place/olf.odb
-GROUTE_INPUTS = $(FLOW_COMMON) flow/groute.tcl flow/congestion_picture.tcl $(RESULTS_DIR)/cts/olf.odb
+GROUTE_INPUTS = $(FLOW_COMMON) flow/groute.tcl $(RESULTS_DIR)/cts/olf.odb
 
 $(RESULTS_DIR)/cts/inputs.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
@@ -79,13 +79,21 @@ $(RESULTS_DIR)/groute/inputs.sha256: $(RESULTS_DIR)/cts/olf.odb FORCE
 
 $(RESULTS_DIR)/groute/olf.odb: $(RESULTS_DIR)/groute/inputs.sha256
 	timeout $(STAGE_TIMEOUT) $(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
+
+# Congestion picture of the global routes
+# The viewer leaves an empty heat map with only a warning, so the picture fails on that warning.
+$(RESULTS_DIR)/groute/picture.sha256: $(RESULTS_DIR)/groute/olf.odb FORCE
+	$(call hash_inputs,flow/congestion_picture.tcl flow/settings.tcl $(RESULTS_DIR)/groute/olf.def)
+
+$(RESULTS_DIR)/groute/congestion.png: $(RESULTS_DIR)/groute/picture.sha256
 	mkdir -p -m 700 $(RESULTS_DIR)/xdg
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS_DIR)/xdg) PICTURE_DEF=$(@D)/olf.def \
-	    PICTURE_GUIDES=$(@D)/olf.guide PICTURE_FILE=$(@D)/congestion.png timeout 1200 $(OPENROAD) -no_init -exit \
-	    flow/congestion_picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	    PICTURE_FILE=$@ timeout 1800 $(OPENROAD) -no_init -exit flow/congestion_picture.tcl \
+	    > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	! grep -q 'GUI-0066' $(@D)/picture.log || { grep 'GUI-0066' $(@D)/picture.log; exit 1; }
 
 cts: $(RESULTS_DIR)/cts/olf.odb
-groute: $(RESULTS_DIR)/groute/olf.odb
+groute: $(RESULTS_DIR)/groute/olf.odb $(RESULTS_DIR)/groute/congestion.png
 
 # Pictures of the placed design
 $(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE

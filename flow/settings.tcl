@@ -70,3 +70,22 @@ set scan_band_height 10.8
 set slew_margin 10
 set cap_margin 10
 set setup_repair_margin 0.0
+
+# Clock tree
+set macro_clock_pins {clk rclk wclk}
+set register_masters {^(SDF|DFF)}
+set cts_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_macro_buffer BUFx12_ASAP7_75t_L
+set cts_macro_lead_levels 2
+set cts_max_skew 20
+set scan_enable_max_fanout 64
+
+# Timing repair after the tree
+set hold_repair_margin 0
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global routing
+set antenna_ratio_margin 30
+set picture_route_iterations 2

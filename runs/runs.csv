@@ -10,3 +10,8 @@ place-4,768c0e5,detailed placement,8,80277,12593,-76.8,-320.5,-12.4,23% of die,,
 synth-5,cbeaba2,synthesis,8,70139,11469,-62,,,,,lane selects registered per lane; write-back and row-buffer registers clock-gated
 place-5,cbeaba2 with 65957dd,detailed placement,8,70139,11469,-173.2,-1809.3,-17.7,21% of die,,repair_design only; lane adders left on small cells
 place-6,5112534,detailed placement with setup repair,8,70139,11469,+63.3,0,-14.2,21% of die,,setup repair after legalization; 4.2% SLVT; utilization 58.1%
+cts-1,5112534 with the clock-tree scripts (uncommitted),clock tree (stopped in hold repair),8,,,-177.3,-3792.7,-135.0,,,macro clock pins hung on the nearest register leaf; macros clocked up to 130 ps after their registers; hold figure before repair
+cts-2,5112534 with the clock-tree scripts (uncommitted),clock tree with repair (stopped at the scan_en check),8,,,-70.6,,-15.9,,,macro pins on a BUFx4 at the leaf's parent; hold repair stopped at its buffer limit after 18012 plain buffers
+cts-3,5112534 with the clock-tree scripts (uncommitted),clock tree with repair (stopped at the scan_en check),8,,,-69.9,,+3.2,,,macro pins on a BUFx12 two levels above the leaf; 17980 plain hold buffers; a scan_en net of 68 loads
+cts-4,5112534 with the clock-tree scripts (uncommitted),clock tree with setup and hold repair,8,98023,15537,-69.8,-69.8,+0.2,,,HB cells freed for hold repair: 11594 hold cells for 5763 ends (about 80% on scan SI hops); the miss is rst_n to po_valid; instances without taps
+groute-1,5112534 with the clock-tree scripts (uncommitted),global route,8,98023,15537,-518.4,-18796.2,-28.6,24% of die; 175409 tracks,,M2-M7 at 0.25; tightest at the inner corner (124.3 125.4) at 155%; timing on global-route parasitics; not repaired

@@ -1,0 +1,232 @@
+# Clock-tree stage: trees for clk and hclk, timing repair with propagated clocks, scan enable tree
+
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/place/olf.odb
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $results_dir/cts
+file mkdir $stage_dir
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macro clock pins off the net
+# The tree builder puts macros on a tree of their own, balanced apart from the registers. Their clock pins are taken
+# off the net here, together with the names of the registers that shared it, and are hung on the register tree once
+# it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[regexp $register_masters [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} {
+        lappend registers [[$sink getInst] getName]
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "no registers share the clock of [$inst getName]/$pin"
+    }
+    lappend macro_clocks [list [$inst getName] $pin $registers]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Clock trees
+# The platform estimates clock wires at about 51 ohm/um, well above any routing layer. The trunks are routed on M5
+# and above (19 ohm/um), so the tree is built against M5's values.
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer_cells -max_skew $cts_max_skew
+report_cts -out_file $stage_dir/cts.rpt
+
+# Macro clock pins on the register tree
+# Each pin gets a buffer of its own, hung cts_macro_lead_levels above the nearest register leaf, so the macro is
+# clocked a little ahead of its registers. The 50 ps hold of the macro inputs then costs far fewer hold buffers. A
+# pin hung on a leaf itself added 25 fF to it and clocked its macro about 65 ps after the registers at the fast corner.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry inst_name pin registers
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set leaf NULL
+  set best_distance {}
+  foreach register $registers {
+    set driver [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set leaf [$driver getInst]
+    }
+  }
+  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+    error "no register leaf found for $inst_name/$pin"
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < $cts_macro_lead_levels} {incr level} {
+    set driver [$parent_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent_net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Just outside the pin edge, legalized later
+  set macro_box [$macro getBBox]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - 2 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + $dbu}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name/$pin on macro_clock_$index from [$parent_net getName]"
+  incr index
+}
+
+# Constraints with propagated clocks
+# The port budgets refer to the mean arrival at the registers, which only exists once the tree is built, so the SDC
+# is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Tree and timing before repair
+tee -file $stage_dir/clock_tree.rpt {report_clock_skew -setup -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_skew -hold -scenes fast}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes fast}
+tee -file $stage_dir/timing_before_repair.rpt {report_worst_slack -max}
+tee -append -file $stage_dir/timing_before_repair.rpt {report_tns -max}
+tee -append -file $stage_dir/timing_before_repair.rpt {report_worst_slack -min}
+tee -append -file $stage_dir/timing_before_repair.rpt {report_tns -min}
+tee -append -file $stage_dir/timing_before_repair.rpt {report_checks -path_delay max -scenes slow -group_path_count 3}
+tee -append -file $stage_dir/timing_before_repair.rpt {report_checks -path_delay min -scenes fast -group_path_count 3}
+
+# Setup repair
+repair_timing -setup -setup_margin $setup_repair_margin
+
+# Hold repair at both corners
+# Most misses are scan-chain hops between flops on different leaves, where the SI pin sees the skew with no logic
+# in between. The platform bars the HB delay cells, and plain buffers took about three per hop, so the delay
+# cells are allowed for this repair alone.
+set cells_before_hold [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_repair_margin
+set_dont_use $hold_delay_cells
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "cts: hold repair added $hold_cells cells"
+set hold_report [open $stage_dir/hold_repair.rpt w]
+puts $hold_report "hold repair added $hold_cells cells"
+close $hold_report
+
+# Design rules
+# The repairs above leave some scan_en nets over the fanout of the tree that placement built, and the hold
+# buffers can break slew limits. scan_en has no timing in this mode, so only the fanout limit keeps its tree in shape.
+set_max_fanout $scan_enable_max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
+global_connect
+check_supply_pins
+
+# Scan enable tree
+# scan_en reaches every scan flop, the clock gates and the macro write blocks. It is walked here through its
+# buffers and inverters, and a net in the tree above the fanout limit stops the stage.
+set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_cells 0
+set tree_sinks 0
+set tree_levels 0
+set widest 0
+while {[llength $tree_nets]} {
+  incr tree_levels
+  set next_nets {}
+  foreach net $tree_nets {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr fanout
+      set cell [$iterm getInst]
+      set output [$cell findITerm Y]
+      if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr tree_cells
+        lappend next_nets [$output getNet]
+      } else {
+        incr tree_sinks
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set tree_nets $next_nets
+}
+set scan_report [open $stage_dir/scan_enable.rpt w]
+puts $scan_report "scan_en tree: $tree_cells buffers and inverters, $tree_levels levels, $tree_sinks sinks, largest fanout $widest"
+close $scan_report
+puts "cts: scan_en tree has $tree_cells buffers and inverters in $tree_levels levels, $tree_sinks sinks, largest fanout $widest"
+if {$widest > $scan_enable_max_fanout} {
+  error "a scan_en net drives $widest loads, over the limit of $scan_enable_max_fanout"
+}
+
+# Parasitics after legalization
+estimate_parasitics -placement
+
+# Constraints after the tree
+# With the port budgets on the tree's mean arrival, the timer also lists inputs that drive nothing (htrans[0] and
+# some hwdata bits) as unconstrained endpoints. Those ports are dropped from the findings, and any other finding
+# stops the stage.
+tee -variable problems {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+set findings {}
+foreach line [split $problems \n] {
+  if {![regexp {^\s+(\S+)} $line -> name]} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    continue
+  }
+  lappend findings $name
+}
+if {[llength $findings]} {
+  puts $problems
+  error "constraints leave [llength $findings] endpoints unconstrained or registers unclocked: [lrange $findings 0 9]"
+}
+
+# Timing after the tree
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_skew -setup -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_skew -hold -scenes fast}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes fast}
+tee -file $stage_dir/timing.rpt {report_worst_slack -max}
+tee -append -file $stage_dir/timing.rpt {report_tns -max}
+tee -append -file $stage_dir/timing.rpt {report_worst_slack -min}
+tee -append -file $stage_dir/timing.rpt {report_tns -min}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay max -scenes slow -group_path_count 5}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay min -scenes fast -group_path_count 5}
+report_design_area
+
+# Results
+write_db $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
+write_verilog $stage_dir/$design_name.v

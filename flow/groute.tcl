@@ -1,0 +1,69 @@
+# Global-routing stage: routes on the gcell grid, antennas, congestion and timing on the routes
+
+# The tree is in the database, so the SDC is read with propagated clocks and port budgets on the mean arrival.
+set ::clock_tree_built 1
+set ::env(STAGE_DB) $::env(RESULTS_DIR)/cts/olf.odb
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $results_dir/groute
+file mkdir $stage_dir
+set block [ord::get_db_block]
+
+# Global routing
+# A route with overflow is kept, so that the congestion report and the picture show where it sits. Overflow is
+# read from overflow.rpt before the design goes on to detailed routing.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose \
+  -congestion_report_file $stage_dir/congestion.rpt]
+
+# Antennas
+set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas -ratio_margin $antenna_ratio_margin
+  set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
+}
+puts "groute: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  error "$antenna_violations nets break the antenna rules after repair"
+}
+
+# Parasitics of the routes
+estimate_parasitics -global_routing
+
+# Constraints after the tree
+# With the port budgets on the tree's mean arrival, the timer also lists inputs that drive nothing (htrans[0] and
+# some hwdata bits) as unconstrained endpoints. Those ports are dropped from the findings, and any other finding
+# stops the stage.
+tee -variable problems {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+set findings {}
+foreach line [split $problems \n] {
+  if {![regexp {^\s+(\S+)} $line -> name]} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    continue
+  }
+  lappend findings $name
+}
+if {[llength $findings]} {
+  puts $problems
+  error "constraints leave [llength $findings] endpoints unconstrained or registers unclocked: [lrange $findings 0 9]"
+}
+
+# Timing on global routes
+tee -file $stage_dir/clock_tree.rpt {report_clock_skew -setup -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_skew -hold -scenes fast}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes slow}
+tee -append -file $stage_dir/clock_tree.rpt {report_clock_latency -scenes fast}
+tee -file $stage_dir/timing.rpt {report_worst_slack -max}
+tee -append -file $stage_dir/timing.rpt {report_tns -max}
+tee -append -file $stage_dir/timing.rpt {report_worst_slack -min}
+tee -append -file $stage_dir/timing.rpt {report_tns -min}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay max -scenes slow -group_path_count 5}
+tee -append -file $stage_dir/timing.rpt {report_checks -path_delay min -scenes fast -group_path_count 5}
+
+# Results
+write_guides $stage_dir/$design_name.guide
+write_db $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
