@@ -29,6 +29,9 @@ runs/runs.csv) unless the row says otherwise. The records of the runs are in run
 | SLVT share | at most 25% of instances | 4.2% after placement | place-6 |
 | M6 and M7 strap tracks | at most 20% and 30% | 16.9% and 25.0% | floorplan check |
 | congestion at global placement | routable | 21% of the die over capacity in the estimate | runs/placement_timing.rst |
+| clock tree, clk | skew and insertion measured | 370 to 384 ps insertion, 14 ps skew by the tree builder | runs/clock_tree_and_global_route.rst |
+| timing after the clock tree | met at SS and FF | setup -69.8 ps (one reset path), hold +0.2 ps | runs/clock_tree_and_global_route.rst |
+| global routing | no overflow | 175,409 tracks over, 24% of the die, around the inner corner | runs/clock_tree_and_global_route.rst |
 | static IR drop | 3% per rail | not run; the place-and-route estimate at SS reads about 8% | doc/plan.rst, power grid |
 | no shape above M7 or on V7 | none | not run, no GDS yet | |
 | sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the early check of the placed design passes; the rest is not run | make ci |
@@ -43,10 +46,15 @@ equivalence check of the placed netlist, and placed timing at 943 ps.
 
 Open:
 
-* Placement congestion: the estimate reads 21% of the die over capacity, most of the real demand over the window
-  and lanes in the middle of the elbow. Global routing has not been run.
+* Routing congestion: global routing overflows by 175,409 tracks on every layer, in a ring of about 50 um around the
+  inner corner where the row-buffer buses of both arms turn into the elbow. Clearing it needs a floorplan change
+  (more room at the corner, shorter buses across it) and fewer hold cells; the hold repair after the tree added
+  11,594 cells, four in five on scan-chain hops, which restitching after the tree should remove.
+* After the tree, every rst_n path loses about 410 ps, because the port budget counts from the mean clock arrival
+  and the crossing bound does not take that latency out again; rst_n to po_valid misses by 69.8 ps. This is for the
+  constraints.
 * The cell count is about 1.5 times the estimate, because the transpose arrays hold the whole step window.
-* Clock trees, routing, GDS, the hand-off views, the IR analysis and a whole sign-off run are not done.
+* Detailed routing, GDS, the hand-off views, the IR analysis, a whole sign-off run and RTL freeze are not done.
 * Deviation D1: overlap smoothing works on clamped 8-bit input, so a sample that reconstruction clipped within two
   pixels of a smoothed edge can give a result that differs from the standard (finding O4). Closing it needs wider input
   samples and more row storage than the interface and memory list give.
@@ -68,8 +76,8 @@ coverage checks, the four-state reset simulation, synthesis, floorplan and place
 its mutation test, the equivalence check of the placed netlist and the sign-off command's early check, and ends with a
 line `N passed, M failed`.
 
-Other targets: `make synth`, `make place`, `make picture`, `make check-floorplan`, `make eqcheck`, `make early`,
-`make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12.
+Other targets: `make synth`, `make place`, `make cts`, `make groute`, `make picture`, `make check-floorplan`,
+`make eqcheck`, `make early`, `make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12.
 
 The project needs the installed tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off. Build output goes to build/.
