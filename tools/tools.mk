@@ -68,8 +68,8 @@ comma := ,
 EQ_DROP_SCAN_OUT = perl -0777 -pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/ems; \
     s/^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;/$$1wire$$2 scan_out;/m'
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	$(tools_inputs_missing)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
