@@ -159,7 +159,7 @@ reset-xcheck:
 	bash tb/run_xcheck.sh
 
 # Every CI step runs, and the summary counts them. A step that cannot run counts as failed.
-CI_STEPS = model-selftest signoff-ci reset-xcheck place check-floorplan test-check-floorplan eqcheck early
+CI_STEPS = model-selftest signoff-ci reset-xcheck place check-floorplan test-check-floorplan equivalence early
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; failures=""; \

@@ -1,5 +1,5 @@
 run,commit,stage reached,LANES,instances,cell area um2,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,notes
-synth-1,RTL of 16:40 (uncommitted),synthesis,8,79577,12141,-105,,,,,ideal clocks; gatesyn estimate met by 13 ps
+synth-1,RTL of 16:40 (uncommitted),synthesis,8,79577,12141,-105,,,,,ideal clocks; synthesis estimate met by 13 ps
 synth-2,RTL of 16:41 (uncommitted),synthesis,6,75732,11649,-82,,,,,LANES sizing point
 synth-3,RTL of 16:41 (uncommitted),synthesis,12,84116,12791,-80,,,,,LANES sizing point
 synth-4,RTL of 17:20 (uncommitted),synthesis,8,87243,13151,-166,,,,,before the window write-logic gating

@@ -77,7 +77,7 @@ its mutation test, the equivalence check of the placed netlist and the sign-off 
 line `N passed, M failed`.
 
 Other targets: `make synth`, `make place`, `make cts`, `make groute`, `make picture`, `make check-floorplan`,
-`make eqcheck`, `make early`, `make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12.
+`make equivalence`, `make early`, `make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12.
 
 The project needs the installed tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off. Build output goes to build/.
