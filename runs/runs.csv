@@ -15,3 +15,4 @@ cts-2,5112534 with the clock-tree scripts (uncommitted),clock tree with repair (
 cts-3,5112534 with the clock-tree scripts (uncommitted),clock tree with repair (stopped at the scan_en check),8,,,-69.9,,+3.2,,,macro pins on a BUFx12 two levels above the leaf; 17980 plain hold buffers; a scan_en net of 68 loads
 cts-4,5112534 with the clock-tree scripts (uncommitted),clock tree with setup and hold repair,8,98023,15537,-69.8,-69.8,+0.2,,,HB cells freed for hold repair: 11594 hold cells for 5763 ends (about 80% on scan SI hops); the miss is rst_n to po_valid; instances without taps
 groute-1,5112534 with the clock-tree scripts (uncommitted),global route,8,98023,15537,-518.4,-18796.2,-28.6,24% of die; 175409 tracks,,M2-M7 at 0.25; tightest at the inner corner (124.3 125.4) at 155%; timing on global-route parasitics; not repaired
+place-7,17a254e,detailed placement with setup repair,8,70139,11469,+76.6,0,-14.5,,,same flow as place-6 on the RTL with the write-select naming fix; utilization 58.4%; placed netlist proved equivalent

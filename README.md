@@ -21,7 +21,7 @@ runs/runs.csv) unless the row says otherwise. The records of the runs are in run
 |---|---|---|---|
 | throughput, worst edge pattern | at most 128 cycles per macroblock | 96.1 (about 98 with the picture-end flush averaged over a 1080-line field) | bench workload run on the RTL, LANES = 8 |
 | overlap write to loop-filter read | at most 6 cycles | 4 cycles by construction | doc/plan.rst; not yet measured on a routed netlist |
-| core clock at SS with OCV | 943 ps | WNS +63.3 ps, TNS 0 after placement | runs/placement_timing.rst |
+| core clock at SS with OCV | 943 ps | WNS +63.3 ps, TNS 0 after placement (+76.6 ps on the placement of commit 17a254e, place-7) | runs/placement_timing.rst |
 | hold at FF | met | -14.2 ps before clock tree and hold repair | runs/placement_timing.rst |
 | cell count | about 48,000 (ceiling 96,000) | 70,139 instances at synthesis | runs/first_synthesis.rst |
 | utilization | 53% at first placement | 52.2% at the floorplan, 58.1% placed with scan and repair | floorplan check |
