@@ -4,6 +4,7 @@
 EQ_NETLIST := build/olf/place/olf.v
 
 include tools/tools.mk
+include tools/netlist_sim.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -17,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts groute picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts groute route picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -92,8 +93,19 @@ $(RESULTS_DIR)/groute/congestion.png: $(RESULTS_DIR)/groute/picture.sha256
 	    > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 	! grep -q 'GUI-0066' $(@D)/picture.log || { grep 'GUI-0066' $(@D)/picture.log; exit 1; }
 
+# Detailed routing, fill and extraction
+ROUTE_TIMEOUT ?= 10800
+ROUTE_INPUTS = $(FLOW_COMMON) flow/route.tcl $(RESULTS_DIR)/groute/olf.odb
+
+$(RESULTS_DIR)/route/inputs.sha256: $(RESULTS_DIR)/groute/olf.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(RESULTS_DIR)/route/olf.odb: $(RESULTS_DIR)/route/inputs.sha256
+	timeout $(ROUTE_TIMEOUT) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
 cts: $(RESULTS_DIR)/cts/olf.odb
 groute: $(RESULTS_DIR)/groute/olf.odb $(RESULTS_DIR)/groute/congestion.png
+route: $(RESULTS_DIR)/route/olf.odb
 
 # Pictures of the placed design
 $(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
@@ -177,3 +189,8 @@ ci:
 
 clean-layout:
 	rm -rf $(RESULTS_DIR)/floorplan $(RESULTS_DIR)/place
+
+# Routed DEF, GDS stream and the layout checks of the routed design
+$(RESULTS_DIR)/route/olf.def $(RESULTS_DIR)/route/olf.v: $(RESULTS_DIR)/route/olf.odb ;
+
+include checks/checks.mk

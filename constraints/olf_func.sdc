@@ -82,7 +82,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Core reset
 # rst_n is asserted asynchronously and released through olf_reset_sync. Its edge has no relation
 # to clk, so we bound its paths to one core period instead of timing them against a clock edge.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
+# Its input delay is on the clock itself, not on the mean arrival: the bound ignores clock latency,
+# but an input delay on the tree's reference pin would still carry about 400 ps of it.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -64,7 +64,8 @@ set_output_delay {*}$bus_edge -min 0 $bus_outputs
 # Core reset
 # rst_n must stay high for the whole shift, and the tester changes it only between patterns with the
 # clocks stopped. Its paths are bounded to one core period as in functional mode, and hold is not checked.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
+# As there, its input delay is on the clock itself, so the bound carries no tree latency.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

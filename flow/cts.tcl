@@ -101,6 +101,12 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# Scan chains by clock leaf
+# The chains from placement hop between leaves at random, and each such hop needed a hold delay cell at the fast
+# corner. Restitched leaf by leaf, a hop sees the skew of one leaf net only.
+source [file join [file dirname [info script]] scan.tcl]
+scan_stitch_chains $stage_dir/scan_chains.txt scan_order_by_leaf
+
 # Constraints with propagated clocks
 # The port budgets refer to the mean arrival at the registers, which only exists once the tree is built, so the SDC
 # is read again now.
@@ -124,8 +130,7 @@ tee -append -file $stage_dir/timing_before_repair.rpt {report_checks -path_delay
 repair_timing -setup -setup_margin $setup_repair_margin
 
 # Hold repair at both corners
-# Most misses are scan-chain hops between flops on different leaves, where the SI pin sees the skew with no logic
-# in between. The platform bars the HB delay cells, and plain buffers took about three per hop, so the delay
+# The platform bars the HB delay cells, and plain buffers took about three per hop on scan chains, so the delay
 # cells are allowed for this repair alone.
 set cells_before_hold [llength [$block getInsts]]
 unset_dont_use $hold_delay_cells

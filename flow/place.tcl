@@ -23,7 +23,8 @@ set corner_blockages [list \
 # Global placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_max_density $routability_max_density -random_seed $place_seed
 write_def $stage_dir/${design_name}_global.def
 foreach blockage $corner_blockages {
   odb::dbBlockage_destroy $blockage

@@ -42,30 +42,130 @@ proc scan_swap_flops {} {
   puts "scan: $swapped flops swapped"
 }
 
-# Chains are cut from a serpentine walk over the placed flops of each clock, in bands of scan_band_height, so each
-# chain is a compact piece of one or two bands. Lengths within a clock differ by one flop at most.
-proc scan_stitch_chains {report_file} {
-  global scan_chains scan_in_port scan_out_port scan_band_height
+# Serpentine walk over items {x y payload} in bands of the given height, west to east in even bands
+proc scan_serpentine {items band} {
+  set walk {}
+  foreach item $items {
+    lassign $item x y payload
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend walk [list $row $key $payload]
+  }
+  set walk [lsort -integer -index 1 $walk]
+  set walk [lsort -integer -index 0 $walk]
+  return [lmap item $walk {lindex $item 2}]
+}
+
+# Flops of one clock in placement order
+proc scan_order_by_location {flops} {
+  global scan_band_height
+  set band [expr {round($scan_band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set items {}
+  foreach flop $flops {
+    lappend items [list {*}[$flop getLocation] $flop]
+  }
+  return [scan_serpentine $items $band]
+}
+
+# Flops of one clock grouped by the clock buffer that drives them, the groups in placement order of their buffers.
+# A hop between two flops of one leaf sees almost no skew, so it needs no hold delay.
+proc scan_order_by_leaf {flops} {
+  global scan_band_height
+  set band [expr {round($scan_band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach flop $flops {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    set leaf [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+    dict lappend leaves $leaf $flop
+  }
+  set items {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set count [llength $members]
+    lappend items [list [expr {$x / $count}] [expr {$y / $count}] $leaf]
+  }
+  set order {}
+  foreach leaf [scan_serpentine $items $band] {
+    lappend order {*}[scan_order_by_location [dict get $leaves $leaf]]
+  }
+  return $order
+}
+
+# Removes the buffers, inverters and ties that drive only the given nets, and the nets themselves
+proc scan_remove_dead {nets} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set band [expr {round($scan_band_height * $dbu)}]
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set removable 1
+    foreach driver $drivers {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} {
+        set removable 0
+      }
+    }
+    if {!$removable} {
+      continue
+    }
+    foreach driver $drivers {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
+# Chains are cut from a walk over the scan flops of each clock, in the order that order_proc gives, so each chain is a
+# compact piece of the walk. Lengths within a clock differ by one flop at most. Any earlier stitching is undone first.
+proc scan_stitch_chains {report_file {order_proc scan_order_by_location}} {
+  global scan_chains scan_in_port scan_out_port
+  set block [ord::get_db_block]
   set report [open $report_file w]
   puts $report "chain clock length first last"
   set chain 0
+  set old_nets {}
   foreach {clock count} $scan_chains {
-    set walk {}
+    set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
       set inst [$block findInst [get_full_name $cell]]
       if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
       }
-      lassign [$inst getLocation] x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend walk [list $row $key $inst]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend old_nets [$si getNet]
+        $si disconnect
+      }
+      lappend flops $inst
     }
-    set walk [lsort -integer -index 1 $walk]
-    set walk [lsort -integer -index 0 $walk]
+    set walk [$order_proc $flops]
     set total [llength $walk]
     if {$total < $count} {
       error "clock $clock has $total scan flops for $count chains"
@@ -74,10 +174,7 @@ proc scan_stitch_chains {report_file} {
     set start 0
     for {set piece 0} {$piece < $count} {incr piece} {
       set length [expr {$total / $count + ($piece < $total % $count ? 1 : 0)}]
-      set flops {}
-      foreach item [lrange $walk $start [expr {$start + $length - 1}]] {
-        lappend flops [lindex $item 2]
-      }
+      set flops [lrange $walk $start [expr {$start + $length - 1}]]
       incr start $length
 
       set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -109,44 +206,16 @@ proc scan_stitch_chains {report_file} {
         }
       }
 
-      # The RTL ties scan_out low. Its driver cone is removed once the port moves to the chain.
-      set old_net [$out_term getNet]
+      # The RTL ties scan_out low. Its driver cone, or the end of an earlier chain, is removed once the port moves.
+      lappend old_nets [$out_term getNet]
       $out_term disconnect
       $out_term connect $net
-      set dead [list $old_net]
-      while {[llength $dead]} {
-        set dead_net [lindex $dead 0]
-        set dead [lrange $dead 1 end]
-        if {$dead_net eq "NULL" || [llength [$dead_net getBTerms]] > 0} {
-          continue
-        }
-        set loads 0
-        set drivers {}
-        foreach iterm [$dead_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-          } else {
-            incr loads
-          }
-        }
-        if {$loads > 0} {
-          continue
-        }
-        foreach driver $drivers {
-          foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-              lappend dead [$iterm getNet]
-            }
-          }
-          odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $dead_net
-      }
 
       puts $report "$chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
       incr chain
     }
   }
   close $report
-  puts "scan: $chain chains stitched"
+  set removed [scan_remove_dead $old_nets]
+  puts "scan: $chain chains stitched, $removed cells of earlier scan wiring removed"
 }

@@ -54,6 +54,7 @@ set routing_layer_adjustment 0.25
 
 # Global placement
 set place_density 0.70
+set routability_max_density 0.99
 set place_seed 1
 set corner_blockage_size 40.0
 set corner_blockage_density 40
@@ -89,3 +90,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # Global routing
 set antenna_ratio_margin 30
 set picture_route_iterations 2
+
+# Detailed routing and fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,6 +1,11 @@
 # Libraries, design and constraints for every layout stage
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Settings of a trial run, which the committed flow never sets
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  source $::env(FLOW_OVERRIDES)
+}
 set_thread_count $thread_count
 
 # Timing libraries
