@@ -39,7 +39,8 @@ Each step works on a window of registers. For step (x, y) the luma window holds 
 to 8x+7 (rows and columns 0 to 15). At the start of the step:
 
 * columns 0 to 7 (the left bank) are the rightmost columns of the previous step's window, after its filtering,
-* rows 0 to 7 of the other columns are the open lines of macroblock (x, y-1), read from the row buffers,
+* rows 0 to 7 of the other columns are the open lines of macroblock (x, y-1), read from the row buffers (in a field
+  picture rows 6 and 7 are not yet smoothed on vertical edges, see "Overlap smoothing"),
 * the rest is macroblock (x, y), read from the current-macroblock store.
 
 The step then runs six passes. A pass finishes, for every pixel it writes, before the next pass reads that pixel.
@@ -54,8 +55,8 @@ The step then runs six passes. A pass finishes, for every pixel it writes, befor
      - chroma edges and lines
    * - P1
      - overlap, vertical edges
-     - columns 8 and 16, rows 8 to 23
-     - column 8, rows 8 to 15
+     - columns 8 and 16, rows 6 to 21 (field picture) or 8 to 23 (frame picture)
+     - column 8, rows 6 to 13 (field picture) or 8 to 15 (frame picture)
    * - P2
      - overlap, horizontal edges
      - rows 8 and 16, columns 4 to 19
@@ -171,8 +172,31 @@ horizontal edge), the rounding pair is (r0, r1) = (4, 3) for even k and (3, 4) f
    y2 = (a + b + 7c - d + r0) >> 3
    y3 = (a + 7d + r1) >> 3
 
-with an arithmetic shift and each result clamped to 0..255. An edge is smoothed when both blocks are intra and both
-macroblocks have their overlap flag set.
+with an arithmetic shift. An edge is smoothed when both blocks are intra and both macroblocks have their overlap flag
+set.
+
+The results are clamped to 0..255 once, after both directions and before the loop filter, as in the standard, which
+smooths 16-bit values. In between, y1 and y2 of a line can leave 0..255 (-32 to 287 for 8-bit input), and the
+horizontal-edge smoothing must read them unclamped. For example, take a field picture with luma line 14 at 10, line
+15 at 250, 10, 10, 10 in columns 6 to 9, and lines 16 and 17 at 200. The vertical edge at column 8 makes pixel (15, 7)
+equal to (-250 + 70 + 10 + 10 + 4) >> 3 = -20, and the horizontal edge at line 16 then gives (-10 - 140 + 200 + 200 +
+4) >> 3 = 31. Had -20 been clamped to 0 first, the result would be 49.
+
+olf keeps the rule in two places. Inside a step, P1 writes its y1 and y2 into the window and P2 reads them at window
+rows 6 to 9 and 14 to 17 (chroma 6 to 9). The 48 window positions that both touch (columns 7, 8, 15 and 16 of those
+luma rows, columns 7 and 8 of those chroma rows) hold 10 signed bits. Overlap lanes read and write them raw, and every
+other reader (the loop-filter lanes, the tile, the row-buffer words, the left-bank shift) sees them clamped. The lane
+registers each overlap result both raw and clamped, so no clamp sits on the path into the window. If P2 is off for
+that column, the clamped view is the single clamp.
+
+Across a macroblock row the row buffers hold 8 bits, with no spare bits in the 256-bit words. So in a field picture
+the last two lines of a macroblock row (luma 14 and 15, chroma 6 and 7), which the horizontal edge of the row below
+reads, are stored unsmoothed. P1 of a field picture runs on window rows 6 to 21 (chroma 6 to 13) instead of 8 to 23
+(chroma 8 to 15). It takes the same number of lines and issue slots, and rows 6 and 7 use the enables and rounding of
+the macroblocks above. P1 then has to wait for the row-buffer read, which arrives long before the luma load ends,
+except in the flush steps (x, H), which smooth the picture's last two lines this way and grow by about 4 cycles.
+Frame pictures keep P1 on rows 8 to 23, because the loop filter's field-stride edge at row 16 reads rows 22 and 23 in
+the same step, and P2 is off, so clamping after P1 is already the single clamp.
 
 The standard smooths the inverse-transform output before the final clamp, while olf receives clamped 8-bit samples.
 Because each row of the matrix sums to 8, smoothing the samples gives the same result as smoothing the residuals
@@ -338,17 +362,17 @@ the row-end flush is averaged in.
    * - 8
      - 89
      - 96
-     - 54 to 57
-     - 96.1
+     - 54 to 61
+     - 96.2
    * - 12
      - 87
      - 92
-     - 50 to 56
+     - 50 to 57
      - 92.1
 
 Going from 8 to 12 lanes saves little, because the 48-cycle load of the current store is serial. LANES = 8 is used.
 The picture-end flush row adds W+1 flush steps to a picture. Over a 1080-line field (34 rows of 120 macroblocks) that
-is 121 x 57 / 4,080, or 1.7 cycles per macroblock, so the sustained rate at LANES = 8 is about 98 cycles per
+is 121 x 58 / 4,080, or 1.7 cycles per macroblock, so the sustained rate at LANES = 8 is about 98 cycles per
 macroblock against the 128 required. At a width of one macroblock each row is one step and one flush step, about 153
 cycles, and the next row's step reads the row buffers only after both have written them.
 

@@ -65,6 +65,7 @@ CASES = {
     "o1_pattern": lambda: [stimulus.first_order_sensitive(stimulus.o1_picture)],
     "o2_pattern": lambda: [stimulus.first_order_sensitive(stimulus.o2_picture)],
     "corner_above_left": lambda: [stimulus.corner_picture(1)],
+    "overlap_clamp": stimulus.overlap_clamp_pictures,
 }
 
 

@@ -1,7 +1,7 @@
 """Picture-order reference model: every filter pass over the whole picture, in the order of SMPTE 421M."""
 
-from vc1_filters import (CHROMA_BLOCK, apply_overlap, block_edge_enabled, chroma_site, filter_segment, luma_site,
-                         mb_fieldtx, overlap_enabled, subblock_edge_enabled, subblock_edge_present)
+from vc1_filters import (CHROMA_BLOCK, apply_overlap, block_edge_enabled, chroma_site, clamp_plane, filter_segment,
+                         luma_site, mb_fieldtx, overlap_enabled, subblock_edge_enabled, subblock_edge_present)
 
 PLANES = ("Y", "Cb", "Cr")
 
@@ -222,7 +222,7 @@ def filter_picture(picture, subblock_first=False, stats=None, deviation=False):
         geometry = Geometry(picture, name)
         plane = planes[name]
 
-        # Overlap smoothing
+        # Overlap smoothing, clamped once after both directions
         directions = [(" overlap V", overlap_vertical_lines)]
         if geometry.field_picture:
             directions.append((" overlap H", overlap_horizontal_lines))
@@ -230,6 +230,7 @@ def filter_picture(picture, subblock_first=False, stats=None, deviation=False):
             for detail, positions, k, enabled in lines(geometry):
                 if enabled:
                     _count(stats, geometry.prefix + kind + detail, 1, 0, apply_overlap(plane, positions, k))
+        clamp_plane(plane)
 
         # Loop filter
         for segments in loop_filter_passes(geometry, subblock_first):

@@ -265,6 +265,27 @@ def test_patterns(runner, fault):
         runner.check(f"{name} pattern catches the {bad_fault} schedule", bool(found), describe(found))
 
 
+# Clamp after both overlap directions
+
+def test_overlap_clamp(runner, fault):
+    quoted = stimulus.quoted_clamp_picture()
+    pictures = stimulus.overlap_clamp_pictures()
+    runner.compare("overlap clamp, quoted line (field BI 2x2, PQUANT 1)", [quoted], fault)
+    runner.compare("overlap clamp patterns (two field pictures, one frame picture)", pictures, fault)
+    if fault:
+        return
+
+    # Line 15 of column 7 smooths to -20 on the vertical edge and to 31 on the horizontal edge. Clamping the -20
+    # first would give 49.
+    got = filter_picture(quoted)["Y"][15][7]
+    runner.check("overlap clamp, quoted line gives 31 at Y (15,7)", got == 31, f"Y (15,7) is {got}")
+
+    found = [entry for picture in pictures[:2] for entry in step_differences(picture, "clamp_between_overlaps")]
+    sites = sorted({(plane[0], line % (16 if plane == "Y" else 8)) for plane, line, _, _, _ in found})
+    runner.check("overlap clamp patterns catch a clamp between the directions at MB-row and block edges",
+                 ("Y", 15) in sites and ("Y", 7) in sites and ("C", 7) in sites, f"{len(found)} pixels, lines {sites}")
+
+
 # Edge rules of frame and field pictures, counted without the step model
 
 def uniform_picture(width, height, ptype, field, block, fieldtx=0):
@@ -380,13 +401,13 @@ def test_d3(runner, fault):
 
 def test_faults(runner):
     """Each deliberately wrong schedule must be caught by the comparison."""
-    suite = random_suite()[:20]
+    suite = random_suite()[:20] + [("overlap clamp", picture) for picture in stimulus.overlap_clamp_pictures()]
     for fault in FAULTS:
         caught = [picture for _, picture in suite if check_pictures([picture], fault)]
         detail = f"{len(caught)} of {len(suite)}"
         if caught:
             detail += ", " + describe(step_differences(caught[0], fault))
-        runner.check(f"fault {fault} caught by the random pictures", bool(caught), detail)
+        runner.check(f"fault {fault} caught by the random and clamp pictures", bool(caught), detail)
 
 
 def main():
@@ -403,6 +424,7 @@ def main():
         test_rules(runner)
     test_random(runner, args.fault)
     test_patterns(runner, args.fault)
+    test_overlap_clamp(runner, args.fault)
     test_d3(runner, args.fault)
     if not args.fault:
         test_faults(runner)

@@ -4,11 +4,11 @@ from dataclasses import dataclass
 from functools import partial
 
 from picture_model import PLANES, pack_pixels, unpack_pixels
-from vc1_filters import (CHROMA_BLOCK, Sideband, apply_overlap, block_edge_enabled, chroma_site, filter_segment,
-                         luma_site, overlap_enabled, subblock_edge_enabled, subblock_edge_present)
+from vc1_filters import (CHROMA_BLOCK, Sideband, apply_overlap, block_edge_enabled, chroma_site, clamp_plane,
+                         filter_segment, luma_site, overlap_enabled, subblock_edge_enabled, subblock_edge_present)
 
 FAULTS = ("swap_h_passes", "swap_v_passes", "aboveleft_from_store", "frame_stride_h", "frame_h_8x8_first",
-          "frame_v_8x8_first", "fieldtx_overlap_rounding")
+          "frame_v_8x8_first", "fieldtx_overlap_rounding", "clamp_between_overlaps")
 
 
 @dataclass
@@ -125,8 +125,16 @@ class StepModel:
     # Field pictures: P1 to P6
 
     def _field_passes(self, window, site, size):
-        self._v_overlap(window, site, range(8, 8 + size), range(8, 8 + size, 8))
+        # The last two lines of an MB row go to the row buffers unsmoothed, because the row buffers hold 8 bits
+        # and the overlap on the edge below must see their unclamped values. The next row's step smooths them
+        # (window rows 6 and 7) on the vertical edges.
+        if self.fault == "clamp_between_overlaps":
+            self._v_overlap(window, site, range(8, 8 + size), range(8, 8 + size, 8))
+            clamp_plane(window)
+        else:
+            self._v_overlap(window, site, range(6, 6 + size), range(8, 8 + size, 8))
         self._h_overlap(window, site, range(8, 8 + size, 8), range(4, 4 + size))
+        clamp_plane(window)
 
         def block_rows():
             for edge in range(8, 8 + size, 8):
@@ -174,6 +182,7 @@ class StepModel:
     def _frame_passes(self, window, site, size, top_line):
         luma = size == 16
         self._v_overlap(window, site, range(8, 8 + size), range(8, 8 + size, 8))
+        clamp_plane(window)
 
         # Horizontal edges
         for first in range(4, 4 + size, 4):

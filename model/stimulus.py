@@ -213,6 +213,67 @@ def intra_picture(seed, width, height, quant=(9, 31), overlap_share=1.0, contras
     return Picture(config, mbs, planes)
 
 
+# Overlap lines that leave 0..255 between the two directions. Each vertical edge region of eight columns takes one
+# of four patterns, a spike next to the edge on the line above each horizontal edge and flat lines around it.
+# Pattern (line above, the four pixels across the vertical edge, the two lines below)
+CLAMP_PATTERNS = ((10, (250, 10, 10, 10), 200), (10, (10, 10, 10, 250), 200),
+                  (250, (10, 250, 250, 250), 40), (250, (250, 250, 250, 10), 40))
+
+
+def clamp_plane_pattern(rows, columns, shift=0):
+    plane = []
+    for line in range(rows):
+        row = []
+        for column in range(columns):
+            region = (column + 4) // 8
+            above, spike, below = CLAMP_PATTERNS[(region + (line + 2) // 8 + shift) % 4]
+            offset = line % 8
+            if offset == 6:
+                value = above
+            elif offset == 7 and (column + 2) % 8 < 4:
+                value = spike[(column + 2) % 8]
+            elif offset < 2:
+                value = below
+            else:
+                value = 128
+            row.append(value)
+        plane.append(row)
+    return plane
+
+
+def overlap_clamp_picture(width, height, field, quant=(1,), bottom=0, shift=0):
+    """Intra picture with overlap on every MB and the clamp patterns in every plane.
+
+    The quant cycles through the given values MB by MB. With a quant of 1 the loop filter changes nothing.
+    """
+    ptype = PTYPE_BI if field else PTYPE_I
+    config = PictureConfig(width, height, ptype, field, bottom)
+    mbs = [[Sideband(quant=quant[(x + y) % len(quant)], overlap=1, first=int(x == 0 and y == 0),
+                     blocks=[BlockInfo(intra=1) for _ in range(6)]) for x in range(width)] for y in range(height)]
+    planes = {name: clamp_plane_pattern(size * height, size * width, shift + index)
+              for index, (name, size) in enumerate((("Y", 16), ("Cb", 8), ("Cr", 8)))}
+    return Picture(config, mbs, planes)
+
+
+def overlap_clamp_pictures():
+    """Field pictures of both parities, then a frame picture, where the overlap on vertical edges leaves 0..255."""
+    return [overlap_clamp_picture(3, 3, 1, quant=(1, 12)),
+            overlap_clamp_picture(2, 3, 1, quant=(4,), bottom=1, shift=2),
+            overlap_clamp_picture(2, 2, 0, quant=(1, 12), shift=1)]
+
+
+def quoted_clamp_picture():
+    """Field picture, 2 x 2 intra MBs with overlap, PQUANT 1: luma line 14 is 10, line 15 reads 250, 10, 10, 10 in
+    columns 6 to 9 and lines 16 and 17 are 200. Clamped once after both directions, pixel (15, 7) is 31. Clamped
+    between the directions it would be 49."""
+    picture = overlap_clamp_picture(2, 2, field=1)
+    luma = [[10] * 32 for _ in range(16)] + [[200] * 32 for _ in range(16)]
+    luma[15][6] = 250
+    picture.planes["Y"] = luma
+    picture.planes["Cb"] = picture.planes["Cr"] = [[128] * 16 for _ in range(16)]
+    return picture
+
+
 def first_order_sensitive(builder, first_seed=1, tries=200):
     """First picture of builder(seed) whose result changes when subblock edges run before 8x8 edges.
 

@@ -141,23 +141,39 @@ def subblock_edge_enabled(field_picture, p_site, q_site):
 
 # Overlap smoothing
 
+def clamp_pixel(value):
+    return min(255, max(0, value))
+
+
 def overlap_line(a, b, c, d, k):
-    """One line a, b | c, d across the edge. Only the parity of k, the line's index along the edge, matters."""
+    """One line a, b | c, d across the edge. Only the parity of k, the line's index along the edge, matters.
+
+    The results are not clamped. The standard clamps once, after overlap smoothing in both directions, and y1 and
+    y2 of an 8-bit line can reach -32 and 287 before that.
+    """
     r0, r1 = (4, 3) if k % 2 == 0 else (3, 4)
     y0 = (7 * a + d + r0) >> 3
     y1 = (-a + 7 * b + c + d + r1) >> 3
     y2 = (a + b + 7 * c - d + r0) >> 3
     y3 = (a + 7 * d + r1) >> 3
-    return tuple(min(255, max(0, value)) for value in (y0, y1, y2, y3))
+    return y0, y1, y2, y3
 
 
 def apply_overlap(plane, positions, k):
-    """Smooth four (row, column) positions of plane in place and return how many pixels changed."""
+    """Smooth four (row, column) positions of plane in place, unclamped, and return how many pixels changed."""
     old = [plane[r][c] for r, c in positions]
     new = overlap_line(*old, k)
     for (r, c), value in zip(positions, new):
         plane[r][c] = value
     return sum(1 for before, after in zip(old, new) if before != after)
+
+
+def clamp_plane(plane):
+    """Clamp every pixel of plane (or window) to 0..255 in place. Positions holding None stay None."""
+    for row in plane:
+        for index, value in enumerate(row):
+            if value is not None:
+                row[index] = clamp_pixel(value)
 
 
 # Loop filter

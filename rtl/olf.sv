@@ -368,8 +368,10 @@ module olf #(
 
   // Windows
   logic [LANES*64-1:0] lane_pix;
+  logic [LANES*8-1:0]  lane_pix_high;
   logic [LANES-1:0]    ovl_wr;
   logic [LANES*32-1:0] ovl_pix;
+  logic [LANES*40-1:0] ovl_raw;
   logic [LANES-1:0]    lf_wr;
   logic [LANES*16-1:0] lf_pix;
   logic [LANES-1:0]    decision;
@@ -394,8 +396,10 @@ module olf #(
     .frame         (frame),
     .fieldtx_below (fieldtx_below),
     .lane_pix    (lane_pix),
+    .lane_pix_high (lane_pix_high),
     .ovl_wr      (ovl_wr),
     .ovl_pix     (ovl_pix),
+    .ovl_raw     (ovl_raw),
     .lf_wr       (lf_wr),
     .lf_pix      (lf_pix),
     .tile_load   (tile_load),
@@ -429,10 +433,12 @@ module olf #(
       .odd         (line_odd[k]),
       .pq          (line_pq[5*k +: 5]),
       .pix         (lane_pix[64*k +: 64]),
+      .pix_high    (lane_pix_high[8*k +: 8]),
       .decision_in (decision_in),
       .decision    (decision[k]),
       .ovl_wr      (ovl_wr[k]),
       .ovl_pix     (ovl_pix[32*k +: 32]),
+      .ovl_raw     (ovl_raw[40*k +: 40]),
       .lf_wr       (lf_wr[k]),
       .lf_pix      (lf_pix[16*k +: 16])
     );

@@ -160,7 +160,7 @@ module olf_edge #(
 
   function automatic int pass_layouts(input int pass);
     case (pass)
-      3, 6, 7, 8, 9, 12, 13, 14, 15: return 3;
+      0, 3, 6, 7, 8, 9, 10, 12, 13, 14, 15: return 3;
       2, 5:                          return 2;
       4:                             return 7;
       default:                       return 1;
@@ -178,9 +178,10 @@ module olf_edge #(
     row = 0;
     column = 0;
     case (pass)
-      // Luma overlap, columns 8 and 16
+      // Luma overlap, columns 8 and 16. A field picture takes rows 6 to 21, and rows 22 and 23 wait
+      // unsmoothed for the next row's step.
       0: begin
-        row = 8 + unit % 16;
+        row = (layout == 0 && unit % 16 >= 14) ? unit % 16 - 8 : 8 + unit % 16;
         column = 4 + 8 * (unit / 16) + q;
       end
       // Luma overlap, rows 8 and 16
@@ -216,7 +217,7 @@ module olf_edge #(
       // Chroma overlap, column 8 and row 8
       10: begin
         plane = 1 + unit / 8;
-        row = 8 + unit % 8;
+        row = (layout == 0 && unit % 8 >= 6) ? unit % 8 : 8 + unit % 8;
         column = 4 + q;
       end
       11: begin
@@ -766,10 +767,12 @@ module olf_edge #(
   assign luma_after = pass_after[luma_pass][frame];
   assign chroma_after = pass_after[chroma_pass][frame];
 
+  // In a field picture the overlap on vertical edges also smooths rows 6 and 7, so it waits for the row
+  // buffers like every later pass.
   assign luma_ready = (state == Run) & decoded & (luma_pass != 5'd16) & (luma_wait == 3'd0) & luma_ok &
-                      ((luma_pass == 5'd0) | above_ok);
+                      (((luma_pass == 5'd0) & frame) | above_ok);
   assign chroma_ready = (state == Run) & decoded & (chroma_pass != 5'd16) & (chroma_wait == 3'd0) & chroma_ok &
-                        ((chroma_pass == 5'd10) | above_ok);
+                        (((chroma_pass == 5'd10) & frame) | above_ok);
   assign issue_luma = luma_ready;
   assign issue_chroma = chroma_ready & ~luma_ready;
   assign issue_slot = issue_luma ? luma_slot : chroma_slot;

@@ -1,8 +1,10 @@
 // Filter lane. A lane takes one overlap line (P3..P6) or one loop-filter line (P1..P8) per cycle from the
-// window read register. Overlap results leave after two stages, loop-filter results after three. The loop
-// filter's pass test is done in stage 2 and sent out as this lane's decision, and stage 3 applies the filter
-// only if the decision of the segment's third line, taken from its lane, is also set. On the row-4 edges of a
-// frame picture P1 and P2 are not in the window, and A1 is taken equal to A2.
+// window read register. Overlap results leave after two stages, loop-filter results after three. Overlap
+// lines take signed 10-bit pixels and give each result both raw and clamped to 0..255, because the overlap
+// on horizontal edges reads the vertical edges' results before the clamp. The loop filter's pass test is
+// done in stage 2 and sent out as this lane's decision, and stage 3 applies the filter only if the decision
+// of the segment's third line, taken from its lane, is also set. On the row-4 edges of a frame picture P1
+// and P2 are not in the window, and A1 is taken equal to A2.
 module olf_lane #(
   parameter bit LOOP = 1'b1
 ) (
@@ -16,12 +18,14 @@ module olf_lane #(
   input  logic        odd,
   input  logic [4:0]  pq,
   input  logic [63:0] pix,
+  input  logic [7:0]  pix_high,
 
   input  logic        decision_in,
   output logic        decision,
 
   output logic        ovl_wr,
   output logic [31:0] ovl_pix,
+  output logic [39:0] ovl_raw,
   output logic        lf_wr,
   output logic [15:0] lf_pix
 );
@@ -39,33 +43,31 @@ module olf_lane #(
   end
 
   // Overlap pipeline. Stage 1 forms each output's positive part (eight times its centre pixel plus the
-  // others and the rounding) and its negative part, stage 2 subtracts, shifts and clamps to 0..255.
-  logic [11:0] plus_next [4];
-  logic [8:0]  minus_next [4];
-  logic [11:0] ovl_plus [4];
-  logic [8:0]  ovl_minus [4];
-  logic [11:0] a8;
-  logic [11:0] b8;
-  logic [11:0] c8;
-  logic [11:0] d8;
-  logic [11:0] r0;
-  logic [11:0] r1;
+  // others and the rounding) and its negative part, stage 2 subtracts and shifts. Stage 2 registers the
+  // result both raw and clamped to 0..255, so that no clamp sits between the lane and the window.
+  logic signed [13:0] plus_next [4];
+  logic signed [10:0] minus_next [4];
+  logic signed [13:0] ovl_plus [4];
+  logic signed [10:0] ovl_minus [4];
+  logic signed [13:0] w [4];
+  logic signed [13:0] r0;
+  logic signed [13:0] r1;
 
-  assign a8 = {1'b0, p[2], 3'd0};
-  assign b8 = {1'b0, p[3], 3'd0};
-  assign c8 = {1'b0, p[4], 3'd0};
-  assign d8 = {1'b0, p[5], 3'd0};
-  assign r0 = odd ? 12'd3 : 12'd4;
-  assign r1 = odd ? 12'd4 : 12'd3;
+  for (genvar q = 0; q < 4; q++) begin : g_overlap_pixel
+    assign w[q] = 14'(signed'({pix_high[2*q +: 2], p[q+2]}));
+  end
 
-  assign plus_next[0] = a8 + 12'(p[5]) + r0;
-  assign plus_next[1] = b8 + 12'(p[4]) + 12'(p[5]) + r1;
-  assign plus_next[2] = c8 + 12'(p[2]) + 12'(p[3]) + r0;
-  assign plus_next[3] = d8 + 12'(p[2]) + r1;
-  assign minus_next[0] = 9'(p[2]);
-  assign minus_next[1] = 9'(p[2]) + 9'(p[3]);
-  assign minus_next[2] = 9'(p[4]) + 9'(p[5]);
-  assign minus_next[3] = 9'(p[5]);
+  assign r0 = odd ? 14'sd3 : 14'sd4;
+  assign r1 = odd ? 14'sd4 : 14'sd3;
+
+  assign plus_next[0] = (w[0] <<< 3) + w[3] + r0;
+  assign plus_next[1] = (w[1] <<< 3) + w[2] + w[3] + r1;
+  assign plus_next[2] = (w[2] <<< 3) + w[0] + w[1] + r0;
+  assign plus_next[3] = (w[3] <<< 3) + w[0] + r1;
+  assign minus_next[0] = 11'(w[0]);
+  assign minus_next[1] = 11'(w[0]) + 11'(w[1]);
+  assign minus_next[2] = 11'(w[2]) + 11'(w[3]);
+  assign minus_next[3] = 11'(w[3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,16 +87,17 @@ module olf_lane #(
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_clamp
-    logic signed [12:0] sum;
-    logic signed [9:0]  scaled;
+    logic signed [13:0] sum;
+    logic signed [10:0] scaled;
 
-    assign sum = signed'({1'b0, ovl_plus[n]}) - signed'({4'd0, ovl_minus[n]});
-    assign scaled = 10'(sum >>> 3);
+    assign sum = ovl_plus[n] - 14'(ovl_minus[n]);
+    assign scaled = 11'(sum >>> 3);
 
     always_ff @(posedge gclk) begin
+      ovl_raw[10*n +: 10] <= scaled[9:0];
       if (scaled < 0) begin
         ovl_pix[8*n +: 8] <= 8'd0;
-      end else if (scaled > 10'sd255) begin
+      end else if (scaled > 11'sd255) begin
         ovl_pix[8*n +: 8] <= 8'd255;
       end else begin
         ovl_pix[8*n +: 8] <= scaled[7:0];

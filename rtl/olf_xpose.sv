@@ -34,8 +34,10 @@ module olf_xpose #(
 
   // Lanes
   output logic [LANES*64-1:0]   lane_pix,
+  output logic [LANES*8-1:0]    lane_pix_high,
   input  logic [LANES-1:0]      ovl_wr,
   input  logic [LANES*32-1:0]   ovl_pix,
+  input  logic [LANES*40-1:0]   ovl_raw,
   input  logic [LANES-1:0]      lf_wr,
   input  logic [LANES*16-1:0]   lf_pix,
 
@@ -52,7 +54,10 @@ module olf_xpose #(
   // overlap, 12 and 13 chroma horizontal edges (rows 4, 8), 14 and 15 chroma vertical edges (columns 4, 8).
   // An overlap pass issues LANES lines per slot, a loop-filter pass GROUPS whole segments per slot. Slots
   // are numbered pass after pass. A line's layout is 0 in a field picture, 1 in a frame picture and 2 for
-  // the subblock edge of a field-transformed MB, which pass 4 carries in a frame picture.
+  // the subblock edge of a field-transformed MB, which pass 4 carries in a frame picture. In a field picture
+  // the overlap on vertical edges takes rows 6 to 21 (chroma 6 to 13). The rows below go to the row buffers
+  // unsmoothed and are smoothed as rows 6 and 7 of the next row's step, which keeps them unclamped until the
+  // overlap on the horizontal edge below them has read them.
   localparam int PASSES = 16;
 
   function automatic int pass_units(input int pass);
@@ -137,7 +142,7 @@ module olf_xpose #(
   // Layouts a pass can take, as a mask of layouts 0..2
   function automatic int pass_layouts(input int pass);
     case (pass)
-      3, 6, 7, 8, 9, 12, 13, 14, 15: return 3;
+      0, 3, 6, 7, 8, 9, 10, 12, 13, 14, 15: return 3;
       2, 5:                          return 2;
       4:                             return 7;
       default:                       return 1;
@@ -158,7 +163,7 @@ module olf_xpose #(
     case (pass)
       // Luma overlap, columns 8 and 16
       0: begin
-        row = 8 + unit % 16;
+        row = (layout == 0 && unit % 16 >= 14) ? unit % 16 - 8 : 8 + unit % 16;
         column = 4 + 8 * (unit / 16) + q;
       end
       // Luma overlap, rows 8 and 16
@@ -194,7 +199,7 @@ module olf_xpose #(
       // Chroma overlap, column 8 and row 8
       10: begin
         plane = 1 + unit / 8;
-        row = 8 + unit % 8;
+        row = (layout == 0 && unit % 8 >= 6) ? unit % 8 : 8 + unit % 8;
         column = 4 + q;
       end
       11: begin
@@ -257,13 +262,13 @@ module olf_xpose #(
       0, 1, 10, 11: begin
         for (int e = 0; e < 2; e++) begin
           if (pass == 0) begin
-            unit = 16 * e + row - 8;
+            unit = 16 * e + ((row < 8) ? row + 8 : row - 8);
             q = column - 4 - 8 * e;
           end else if (pass == 1) begin
             unit = 16 * e + column - 4;
             q = row - 4 - 8 * e;
           end else if (pass == 10) begin
-            unit = 8 * (plane - 1) + row - 8;
+            unit = 8 * (plane - 1) + ((row < 8) ? row : row - 8);
             q = column - 4;
           end else begin
             unit = 8 * (plane - 1) + column - 4;
@@ -343,8 +348,44 @@ module olf_xpose #(
     return pass_layouts(pass) == 1 || pass_layouts(pass) == 2;
   endfunction
 
+  // Positions that hold the inner results of the overlap on vertical edges (q = 3 and 4) where the overlap
+  // on a horizontal edge reads them. They keep 10 signed bits, and every other reader sees them clamped.
+  function automatic bit wide_position(input int plane, input int row, input int column);
+    int writer;
+    bit written;
+    bit read;
+    written = 1'b0;
+    read = 1'b0;
+    for (int layout = 0; layout < 2; layout++) begin
+      writer = line_writer((plane == 0) ? 0 : 10, plane, row, column, layout);
+      if (writer >= 0 && (writer % 8 == 3 || writer % 8 == 4)) begin
+        written = 1'b1;
+      end
+    end
+    for (int unit = 0; unit < pass_units((plane == 0) ? 1 : 11); unit++) begin
+      for (int q = 2; q <= 5; q++) begin
+        if (line_pixel((plane == 0) ? 1 : 11, unit, 0, 0, q) == plane * 1024 + row * 32 + column) begin
+          read = 1'b1;
+        end
+      end
+    end
+    return written && read;
+  endfunction
+
+  function automatic logic [3*SLOTS-1:0] overlap_picks();
+    logic [3*SLOTS-1:0] mask;
+    for (int n = 0; n < 3 * SLOTS; n++) begin
+      mask[n] = !pass_loop(slot_pass(n / 3));
+    end
+    return mask;
+  endfunction
+
+  localparam logic [3*SLOTS-1:0] OverlapPicks = overlap_picks();
+
   logic [7:0] luma [24][24];
   logic [7:0] chroma [2][16][16];
+  logic [9:0] luma_raw [24][24];
+  logic [9:0] chroma_raw [2][16][16];
 
   // Current store read data, registered straight from the macros
   logic        cur_valid1;
@@ -457,6 +498,7 @@ module olf_xpose #(
   // Read side. Each lane registers its own line selects, with the layout folded in, in the cycle the slot
   // is issued. They drive one AND-OR multiplexer per lane in front of the read register.
   logic [63:0] read_next [LANES];
+  logic [7:0]  high_next [LANES];
   logic        read_gclk;
 
   for (genvar k = 0; k < LANES; k++) begin : g_read
@@ -465,6 +507,7 @@ module olf_xpose #(
     logic [3:0]         below_copy;
     logic [3*SLOTS-1:0] pick;
     logic [63:0]        term [SLOTS][3];
+    logic [7:0]         high_term [SLOTS][3];
 
     always_ff @(posedge clk) begin
       frame_copy <= frame;
@@ -499,6 +542,32 @@ module olf_xpose #(
 
             if (Position == Unread || first_reader(Reads, q, Position) != 3 * s + a) begin : g_unused
               assign term[s][a][8*q +: 8] = 8'd0;
+              if (q >= 2 && q <= 5) begin : g_high
+                assign high_term[s][a][2*(q-2) +: 2] = 2'd0;
+              end
+            end else if (q >= 2 && q <= 5 && wide_position(Plane, Row, Column)) begin : g_wide
+              // Overlap lines take the raw value, loop-filter lines the clamped one.
+              localparam logic [3*SLOTS-1:0] Readers = readers(Reads, q, Position);
+              localparam logic [3*SLOTS-1:0] RawReaders = Readers & OverlapPicks;
+              localparam logic [3*SLOTS-1:0] ViewReaders = Readers & ~OverlapPicks;
+              logic       raw_select;
+              logic       view_select;
+              logic [9:0] raw;
+              logic [7:0] view;
+
+              assign raw_select = |(pick & RawReaders);
+              assign view_select = |(pick & ViewReaders);
+
+              if (Plane == 0) begin : g_luma
+                assign raw = luma_raw[Row][Column];
+                assign view = luma[Row][Column];
+              end else begin : g_chroma
+                assign raw = chroma_raw[Plane-1][Row][Column];
+                assign view = chroma[Plane-1][Row][Column];
+              end
+
+              assign term[s][a][8*q +: 8] = raw_select ? raw[7:0] : (view_select ? view : 8'd0);
+              assign high_term[s][a][2*(q-2) +: 2] = raw_select ? raw[9:8] : 2'd0;
             end else begin : g_used
               localparam logic [3*SLOTS-1:0] Readers = readers(Reads, q, Position);
               logic select;
@@ -510,24 +579,31 @@ module olf_xpose #(
               end else begin : g_chroma
                 assign term[s][a][8*q +: 8] = select ? chroma[Plane-1][Row][Column] : 8'd0;
               end
+              if (q >= 2 && q <= 5) begin : g_high
+                assign high_term[s][a][2*(q-2) +: 2] = 2'd0;
+              end
             end
           end
         end else begin : g_idle
           assign pick[3*s+a] = 1'b0;
           assign term[s][a] = 64'd0;
+          assign high_term[s][a] = 8'd0;
         end
       end
     end
 
     always_comb begin
       read_next[k] = 64'd0;
+      high_next[k] = 8'd0;
       for (int s = 0; s < SLOTS; s++) begin
         read_next[k] = read_next[k] | term[s][0] | term[s][1] | term[s][2];
+        high_next[k] = high_next[k] | high_term[s][0] | high_term[s][1] | high_term[s][2];
       end
     end
 
     always_ff @(posedge read_gclk) begin
       lane_pix[64*k +: 64] <= read_next[k];
+      lane_pix_high[8*k +: 8] <= high_next[k];
     end
   end
 
@@ -617,8 +693,35 @@ module olf_xpose #(
   end
 
   // Lane results that land on one window position, listed once per position as entries of {valid,
-  // pass[3:0], layout[1:0], unit[4:0], sub[1:0], q[2:0]}. The passes give at most seven to a position.
+  // pass[3:0], layout[1:0], unit[4:0], sub[1:0], q[2:0]}. A line of a pass with two layouts can be listed
+  // twice, once per layout, and then shares its input.
   localparam int Sources = 8;
+
+  function automatic int most_sources();
+    int most;
+    int count;
+    most = 0;
+    for (int plane = 0; plane < 3; plane++) begin
+      for (int row = 0; row < ((plane == 0) ? 24 : 16); row++) begin
+        for (int column = 0; column < ((plane == 0) ? 24 : 16); column++) begin
+          count = 0;
+          for (int pass = 0; pass < PASSES; pass++) begin
+            for (int layout = 0; layout < 3; layout++) begin
+              if (line_writer(pass, plane, row, column, layout) >= 0) begin
+                count++;
+              end
+            end
+          end
+          most = (count > most) ? count : most;
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  initial begin
+    assert (most_sources() <= Sources);
+  end
 
   function automatic logic [Sources*17-1:0] pixel_sources(input int plane, input int row,
                                                           input int column);
@@ -733,6 +836,7 @@ module olf_xpose #(
       localparam logic [Sources*17-1:0] List = pixel_sources(0, i, j);
       logic [Sources-1:0] lane_hit;
       logic [7:0]         lane_value [Sources];
+      logic [9:0]         lane_raw [Sources];
       logic               load_now;
       logic [7:0]         load_value;
       logic [7:0]         next_value;
@@ -750,13 +854,16 @@ module olf_xpose #(
           if (pass_loop(Pass)) begin : g_loop
             assign lane_hit[n] = lf_wr[Lane] & (|(put & Puts));
             assign lane_value[n] = lf_pix[16*Lane + 8*(Q-3) +: 8];
+            assign lane_raw[n] = {2'd0, lane_value[n]};
           end else begin : g_overlap
             assign lane_hit[n] = ovl_wr[Lane] & (|(put & Puts));
             assign lane_value[n] = ovl_pix[32*Lane + 8*(Q-2) +: 8];
+            assign lane_raw[n] = ovl_raw[40*Lane + 10*(Q-2) +: 10];
           end
         end else begin : g_off
           assign lane_hit[n] = 1'b0;
           assign lane_value[n] = 8'd0;
+          assign lane_raw[n] = 10'd0;
         end
       end
 
@@ -773,7 +880,30 @@ module olf_xpose #(
       end
 
       // A position that no lane writes is clocked only by its load and needs no hold.
-      if (List[16]) begin : g_lane_written
+      if (List[16] && wide_position(0, i, j)) begin : g_wide
+        logic [9:0] raw_next;
+        logic [9:0] raw;
+
+        always_comb begin
+          raw_next = load_now ? {2'd0, load_value} : 10'd0;
+          for (int n = 0; n < Sources; n++) begin
+            raw_next = raw_next | (lane_hit[n] ? lane_raw[n] : 10'd0);
+          end
+        end
+
+        assign next_value = raw_next[7:0];
+        assign luma_we[i][j] = load_now | (|lane_hit);
+        assign gclk = luma_gclk[i/8][j/8];
+
+        always_ff @(posedge gclk) begin
+          if (luma_we[i][j]) begin
+            raw <= raw_next;
+          end
+        end
+
+        assign value = raw[9] ? 8'd0 : (raw[8] ? 8'd255 : raw[7:0]);
+        assign luma_raw[i][j] = raw;
+      end else if (List[16]) begin : g_lane_written
         always_comb begin
           next_value = load_now ? load_value : 8'd0;
           for (int n = 0; n < Sources; n++) begin
@@ -789,6 +919,8 @@ module olf_xpose #(
             value <= next_value;
           end
         end
+
+        assign luma_raw[i][j] = {2'd0, value};
       end else begin : g_loaded
         assign next_value = load_value;
         assign luma_we[i][j] = 1'b0;
@@ -804,6 +936,8 @@ module olf_xpose #(
         always_ff @(posedge gclk) begin
           value <= next_value;
         end
+
+        assign luma_raw[i][j] = {2'd0, value};
       end
 
       assign luma[i][j] = value;
@@ -842,6 +976,7 @@ module olf_xpose #(
         localparam logic [Sources*17-1:0] List = pixel_sources(1 + pl, i, j);
         logic [Sources-1:0] lane_hit;
         logic [7:0]         lane_value [Sources];
+        logic [9:0]         lane_raw [Sources];
         logic               load_now;
         logic [7:0]         load_value;
         logic [7:0]         next_value;
@@ -859,13 +994,16 @@ module olf_xpose #(
             if (pass_loop(Pass)) begin : g_loop
               assign lane_hit[n] = lf_wr[Lane] & (|(put & Puts));
               assign lane_value[n] = lf_pix[16*Lane + 8*(Q-3) +: 8];
+              assign lane_raw[n] = {2'd0, lane_value[n]};
             end else begin : g_overlap
               assign lane_hit[n] = ovl_wr[Lane] & (|(put & Puts));
               assign lane_value[n] = ovl_pix[32*Lane + 8*(Q-2) +: 8];
+              assign lane_raw[n] = ovl_raw[40*Lane + 10*(Q-2) +: 10];
             end
           end else begin : g_off
             assign lane_hit[n] = 1'b0;
             assign lane_value[n] = 8'd0;
+            assign lane_raw[n] = 10'd0;
           end
         end
 
@@ -880,7 +1018,30 @@ module olf_xpose #(
           assign load_value = load_word[8*(j-8) +: 8];
         end
 
-        if (List[16]) begin : g_lane_written
+        if (List[16] && wide_position(1 + pl, i, j)) begin : g_wide
+          logic [9:0] raw_next;
+          logic [9:0] raw;
+
+          always_comb begin
+            raw_next = load_now ? {2'd0, load_value} : 10'd0;
+            for (int n = 0; n < Sources; n++) begin
+              raw_next = raw_next | (lane_hit[n] ? lane_raw[n] : 10'd0);
+            end
+          end
+
+          assign next_value = raw_next[7:0];
+          assign chroma_we[pl][i][j] = load_now | (|lane_hit);
+          assign gclk = chroma_gclk[pl][i/8][j/8];
+
+          always_ff @(posedge gclk) begin
+            if (chroma_we[pl][i][j]) begin
+              raw <= raw_next;
+            end
+          end
+
+          assign value = raw[9] ? 8'd0 : (raw[8] ? 8'd255 : raw[7:0]);
+          assign chroma_raw[pl][i][j] = raw;
+        end else if (List[16]) begin : g_lane_written
           always_comb begin
             next_value = load_now ? load_value : 8'd0;
             for (int n = 0; n < Sources; n++) begin
@@ -896,6 +1057,8 @@ module olf_xpose #(
               value <= next_value;
             end
           end
+
+          assign chroma_raw[pl][i][j] = {2'd0, value};
         end else begin : g_loaded
           assign next_value = load_value;
           assign chroma_we[pl][i][j] = 1'b0;
@@ -911,6 +1074,8 @@ module olf_xpose #(
           always_ff @(posedge gclk) begin
             value <= next_value;
           end
+
+          assign chroma_raw[pl][i][j] = {2'd0, value};
         end
 
         assign chroma[pl][i][j] = value;
