@@ -60,6 +60,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=pictures",
+      "+test=config_set",
       "+test=sweep",
       "+test=core_reset",
       "+test=bus_reset",

@@ -218,3 +218,49 @@ widely used open VC-1 decoder, since the standard's own conformance material is 
      - minor
      - Every po_* output comes from a flop, and pi_ready and po_ready have port budgets.
      - sign-off timing at the ports
+
+Review of the plan's storage and handshakes
+-------------------------------------------
+
+A later reading of the plan against the requirements raised four cases, without simulation. Each was turned into a
+test and run on the design as it stood. The three below held for the plan. The fourth, a field-transformed macroblock
+whose field-line-4 subblock edge would have to wait for the edge below, does not arise under the spatial edge order
+of interlaced frame pictures, and the bench case frame_mixed (macroblock (0, 2) of its first picture) filters it in
+that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Intra field picture with overlap on, line 15 of a row at 250, 10, 10, 10 in columns 6 to 9, line 14 at 10,
+       lines 16 and 17 at 200. Vertical-edge smoothing gives -20 at (15, 7), which an 8-bit window or row buffer
+       clamps to 0, and the horizontal edge then gives 49 where the standard gives 31. No input sample was clipped,
+       so deviation D1 does not cover it, and a model that clamps in the same place hides it.
+     - serious
+     - The model clamps once after both overlap directions. The window positions between the two passes hold 10
+       signed bits, and in field pictures the last two lines of a row go into the row buffers unsmoothed and are
+       smoothed in the next row's step.
+     - bench case overlap_clamp (patterns run), model self-test
+   * - S2
+     - Software writes part of the next picture's set, and the core's request is answered before the rest is
+       written, so the picture runs with new geometry and old structure. Waiting for new values instead leaves no
+       write that completes the set.
+     - serious
+     - The whole set is one CONFIG word, written with one word write, and a request is answered only after a write
+       since the last copy. The rule is stated in the interface specification.
+     - bench run config_set
+   * - S3
+     - hresetn alone while the acknowledge is up: the held bus is cleared while the core may still sample it, and
+       the core loads a zeroed set as valid.
+     - serious
+     - The held words in both directions are not reset. Software's recovery after hresetn alone is stated as a rule:
+       hold the source at a picture boundary until CONFIG is written again, or reset the core too.
+     - bus_reset run (sweep of hresetn across the handshake), core_reset run (sweep of rst_n across event
+       transfers)
+

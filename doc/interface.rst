@@ -287,7 +287,9 @@ OKAY with no effect. An address phase is only taken when hready is high.
 Configuration per picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Software writes CONFIG for each picture. When the core reaches the first macroblock of a picture it asks the
+Software writes CONFIG once for each picture, with one word write that carries the whole set. Every word write
+counts as the write for the next picture, also when it repeats the value CONFIG holds, and byte or halfword writes
+are refused with an ERROR response. When the core reaches the first macroblock of a picture it asks the
 register block for a copy of CONFIG and holds the macroblock until the copy arrives. The register block answers only
 once CONFIG has been written since the last copy (STATUS.cfg_free is 0), so a late write stalls the input instead of
 misframing the pictures that follow. It copies CONFIG, sets STATUS.cfg_free and IRQ_STATUS.cfg_taken, and hands the
@@ -370,7 +372,11 @@ transfer.
      - The register block resets: CONFIG, IRQ_STATUS, IRQ_ENABLE, ERR_INFO and the picture count are 0,
        STATUS.cfg_free is 1, irq is low. hreadyout is 1 and hresp OKAY from the first hclk edge of the reset.
        Transfers are not taken. The core keeps filtering and sending the current picture. A copy request open during
-       the reset waits until software writes CONFIG after it
+       the reset waits until software writes CONFIG after it. The held copy is not reset, so a copy that the core
+       is still taking over is never cleared under it. The reset also clears the record of a copy taken just before
+       it, so software cannot tell whether the picture that had not yet raised cfg_taken has its copy. Software that
+       resets the register block alone must therefore hold the pixel source at a picture boundary until it has
+       written CONFIG after the reset, or reset the core with it
      - an address phase on the first hclk edge after hresetn rises is taken normally
    * - both resets, or power-up
      - as both rows above

@@ -7,13 +7,14 @@ module olf_tb;
   localparam int IN_DEPTH = 1 << 17;
   localparam int OUT_DEPTH = 1 << 17;
   localparam int MAX_PICTURES = 64;
-  localparam int MAX_ENTRIES = 128;
-  localparam int MAX_FAULTS = 16;
+  localparam int MAX_ENTRIES = 256;
+  localparam int MAX_FAULTS = 64;
   localparam int MAX_FAILURES = 10;
   localparam int STALL_LIMIT = 20000;
   localparam int SWEEP_OFFSETS = 144;
   localparam int SWEEP_WINDOWS = 8;
   localparam int BATCH_SIZE = 24;
+  localparam int BATCH_LIMIT = 64;
   localparam int BEATS_PER_MB = 24;
   localparam int LATE_DELAY = 400;
 
@@ -371,12 +372,12 @@ module olf_tb;
         case_name[0] = "frame_mixed";
         case_name[1] = "field_pair";
       end
-      "pictures": begin
+      "pictures", "config_set": begin
         case_name[0] = "field_pair";
         case_name[1] = "geometry_change";
       end
-      "core_reset", "input_errors": case_name[0] = "frame_mixed";
-      "bus_reset": begin
+      "input_errors": case_name[0] = "frame_mixed";
+      "core_reset", "bus_reset": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "geometry_change";
       end
@@ -390,6 +391,7 @@ module olf_tb;
         case_name[1] = "o2_pattern";
         case_name[2] = "corner_above_left";
         case_name[3] = "intra_overlap";
+        case_name[4] = "overlap_clamp";
       end
       default: ;
     endcase
@@ -542,6 +544,8 @@ module olf_tb;
   // Pixel output
   int out_entry = 0;
   int out_beat = 0;
+  int out_gate_entry = -1;
+  int out_gate_beat = 0;
   longint out_progress = 0;
   longint out_last_cycle = 0;
   bit held_valid = 1'b0;
@@ -653,7 +657,7 @@ module olf_tb;
     out_entry <= entry;
     out_beat <= beat;
 
-    if (core_reset_held(cycle)) begin
+    if (core_reset_held(cycle) || (entry == out_gate_entry && beat >= out_gate_beat)) begin
       po_ready <= #(DRIVE_DELAY) 1'b0;
     end else begin
       mode = entry < entry_count ? entry_ready_mode[entry] : READY_ALWAYS;
@@ -736,11 +740,11 @@ module olf_tb;
     logic [31:0] wdata;
   } ahb_request_t;
 
-  ahb_request_t batch_request [BATCH_SIZE];
-  logic [31:0] batch_rdata [BATCH_SIZE];
-  int batch_waits [BATCH_SIZE];
-  logic batch_error_wait [BATCH_SIZE];
-  logic batch_error [BATCH_SIZE];
+  ahb_request_t batch_request [BATCH_LIMIT];
+  logic [31:0] batch_rdata [BATCH_LIMIT];
+  int batch_waits [BATCH_LIMIT];
+  logic batch_error_wait [BATCH_LIMIT];
+  logic batch_error [BATCH_LIMIT];
   bit batch_olf_stalled;
 
   function automatic ahb_request_t request(input logic select, input logic [1:0] trans, input logic write,
@@ -1067,6 +1071,96 @@ module olf_tb;
     expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, "no input error on a clean stream");
   endtask
 
+  // A picture offered while CONFIG still holds what the previous picture copied. Only word writes count,
+  // so byte and halfword writes during the wait must neither change CONFIG nor release the request.
+  task automatic offer_unwritten(input int entry, input logic [31:0] kept);
+    string label;
+    longint start;
+    longint last_beat;
+    logic [31:0] attempt;
+    label = picture_label[entry_picture[entry]];
+    attempt = picture_config[entry_picture[entry]];
+    config_ready[entry] = 1'b1;
+    wait_outputs(entry);
+    wait_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("cfg_waiting for %s with CONFIG unwritten", label));
+
+    // Narrow writes
+    for (int index = 0; index < 6; index++) begin
+      logic [11:0] address;
+      logic [2:0] size;
+      case (index)
+        0: begin address = 12'h004; size = 3'b000; end
+        1: begin address = 12'h005; size = 3'b000; end
+        2: begin address = 12'h006; size = 3'b000; end
+        3: begin address = 12'h007; size = 3'b000; end
+        4: begin address = 12'h004; size = 3'b001; end
+        default: begin address = 12'h006; size = 3'b001; end
+      endcase
+      batch_request[0] = request(1'b1, NONSEQ, 1'b1, address, size, {attempt[15:0], attempt[15:0]} | attempt);
+      run_batch(1);
+      check_error(0, $sformatf("CONFIG write of size %0d at %03h while %s waits", size, address, label));
+      expect_register(ADDR_CONFIG, kept, ALL, $sformatf("CONFIG after a write of size %0d at %03h", size, address));
+    end
+
+    // The request stays open and the input stays held
+    start = cycle;
+    last_beat = in_progress;
+    while (cycle < start + LATE_DELAY) begin
+      expect_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("STATUS while %s waits for a word write", label));
+      repeat (20)
+        @(posedge hclk);
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, CFG_TAKEN, $sformatf("cfg_taken while %s waits for a word write", label));
+    if (in_progress != last_beat || in_entry != entry || in_beat > 2 * BEATS_PER_MB || pi_valid !== 1'b1)
+      fail($sformatf("input of %s not held while CONFIG is unwritten: beat %0d, last taken at %0d, pi_valid %b",
+                     label, in_beat, in_progress, pi_valid));
+    if (out_entry != entry || out_beat != 0)
+      fail($sformatf("%s sent output before CONFIG was written", label));
+  endtask
+
+  task automatic test_config_set();
+    int field_first;
+    int geometry_first;
+    field_first = first_of("field_pair");
+    geometry_first = first_of("geometry_change");
+    add_entry(field_first, 1'b1, READY_ALWAYS);
+    add_entry(geometry_first + 1, 1'b1, READY_ALWAYS);
+    add_entry(geometry_first + 1, 1'b1, READY_ALWAYS);
+    add_entry(field_first + 1, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    if (picture_config[field_first] == picture_config[geometry_first + 1]
+        || picture_config[field_first][20] == picture_config[geometry_first + 1][20]) begin
+      fail("config_set needs two pictures of different geometry and structure");
+      return;
+    end
+    cycle_limit = 2 * work_cycles() + 20 * LATE_DELAY;
+    wait_released();
+
+    configure(0);
+    take_config(0, 1'b1);
+
+    // New geometry and structure, written only after the picture has stalled
+    offer_unwritten(1, picture_config[entry_picture[0]]);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[1]]);
+    take_config(1, 1'b1);
+
+    // The same value again: the request waits for it
+    offer_unwritten(2, picture_config[entry_picture[1]]);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[2]]);
+    take_config(2, 1'b1);
+
+    // Two writes before the request: the copy holds the second
+    wait_register(ADDR_STATUS, 32'h1, 32'h1, "cfg_free before the last picture");
+    write_register(ADDR_CONFIG, picture_config[entry_picture[0]] ^ 32'h0000_0101);
+    configure_now(3);
+    take_config(3, 1'b1);
+
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed");
+    expect_register(ADDR_IRQ_STATUS, PICTURE_DONE, ALL, "IRQ_STATUS after the last picture");
+  endtask
+
   task automatic test_sweep();
     int frame_first;
     int frame_count;
@@ -1145,6 +1239,9 @@ module olf_tb;
     wait_outputs(entry_count);
     expect_pictures_done(1, "pictures completed after the core reset");
     expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after the restarted picture");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    core_reset_in_test_mode = 1'b0;
+    sweep_core_reset(first_of("geometry_change") + 1, first_of("geometry_change") + 2);
   endtask
 
   task automatic test_bus_reset();
@@ -1246,6 +1343,8 @@ module olf_tb;
     take_config(2, 1'b1);
     wait_outputs(entry_count);
     expect_pictures_done(1, "pictures completed since the third hresetn");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    sweep_bus_reset(geometry_first + 1, geometry_first + 2);
   endtask
 
   task automatic test_registers();
@@ -1624,6 +1723,423 @@ module olf_tb;
     test_clear_meets_error(5);
   endtask
 
+  // hresetn across the configuration handshake. Each trial holds a picture at its first beat, lets it go at a
+  // clk edge in one phase bin against hclk, has software poll IRQ_STATUS for a number of hclk cycles and then
+  // pulses hresetn. On the first edge after the pulse, software writes CONFIG again with the value of the
+  // picture whose cfg_taken it has not seen, or with the next picture's value if it has seen it.
+  localparam int PHASE_BINS = 6;
+  localparam int HANDSHAKE_READS = 40;
+  localparam int RESOLVE_LIMIT = 4000;
+
+  int trials_copied_before = 0;
+  int trials_copied_after = 0;
+  int trials_taken_seen = 0;
+  string trial_outcome = "";
+
+  task automatic release_at_phase(input int entry, input int bin);
+    longint phase;
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      phase = longint'(($realtime - hclk_rise_time) * 1000.0 + 0.5);
+      if (pi_ready === 1'b1 && phase * PHASE_BINS / 2500 == bin)
+        break;
+      edges++;
+      if (edges > ALIGN_LIMIT) begin
+        fail($sformatf("no clk edge in phase bin %0d within %0d edges", bin, ALIGN_LIMIT));
+        finish_run();
+      end
+    end
+    #(DRIVE_DELAY);
+    config_ready[entry] = 1'b1;
+    gate_beat = picture_in_beats[entry_picture[entry]];
+  endtask
+
+  // Back-to-back STATUS reads from the release of a picture, without reset, to place the sweep window
+  task automatic measure_handshake(input int entry, output int request_read, output int taken_read);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    gate_entry = entry;
+    gate_beat = 0;
+    release_at_phase(entry, 0);
+    for (int index = 0; index < HANDSHAKE_READS; index++)
+      batch_request[index] = request(1'b1, NONSEQ, 1'b0, ADDR_STATUS, WORD, 32'h0);
+    run_batch(HANDSHAKE_READS);
+    request_read = -1;
+    taken_read = -1;
+    for (int index = 0; index < HANDSHAKE_READS; index++) begin
+      if (request_read < 0 && batch_rdata[index][1] === 1'b1)
+        request_read = index;
+      if (taken_read < 0 && batch_rdata[index][0] === 1'b1)
+        taken_read = index;
+    end
+    gate_entry = -1;
+    wait_outputs(entry + 1);
+    if (request_read < 0 || taken_read < request_read) begin
+      fail($sformatf("handshake not seen within %0d reads of the release (request at %0d, copy at %0d)",
+                     HANDSHAKE_READS, request_read, taken_read));
+      return;
+    end
+    $display("olf_tb: configuration request seen at read %0d after the release, copy at read %0d", request_read, taken_read);
+    wait_register(ADDR_IRQ_STATUS, PICTURE_DONE, PICTURE_DONE, "picture_done before the hresetn sweep");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+  endtask
+
+  task automatic bus_reset_trial(input int entry, input int bin, input int reads, input int length, inout bit next_written);
+    logic [31:0] value;
+    bit taken_seen;
+    bit resolved;
+    longint start;
+    string label;
+    label = $sformatf("%s, phase bin %0d, hresetn after %0d reads for %0d cycles", picture_label[entry_picture[entry]],
+                      bin, reads, length);
+
+    // CONFIG for this picture, unless software already wrote it after the last reset
+    if (!next_written)
+      write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    expect_register(ADDR_STATUS, 32'h0, 32'h3, $sformatf("%s: STATUS before the release", label));
+    expect_register(ADDR_IRQ_STATUS, 32'h0, ALL, $sformatf("%s: IRQ_STATUS before the release", label));
+    gate_entry = entry;
+    gate_beat = 0;
+    release_at_phase(entry, bin);
+
+    // Software polls, then the bus resets
+    for (int index = 0; index < reads; index++)
+      batch_request[index] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_STATUS, WORD, 32'h0);
+    if (reads > 0)
+      run_batch(reads);
+    taken_seen = 1'b0;
+    for (int index = 0; index < reads; index++) begin
+      if (batch_rdata[index][0] === 1'b1)
+        taken_seen = 1'b1;
+    end
+    @(negedge hclk);
+    bus_reset_begin = hcycle;
+    bus_reset_end = hcycle + length;
+    @(posedge hresetn);
+    gate_entry = -1;
+    if (taken_seen) begin
+      write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+      trials_taken_seen++;
+      trial_outcome = {trial_outcome, "S"};
+    end else begin
+      write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    end
+
+    // Which copy the picture ran with
+    if (taken_seen) begin
+      next_written = 1'b1;
+      wait_outputs(entry + 1);
+      expect_register(ADDR_IRQ_STATUS, 32'h0, CFG_TAKEN,
+                      $sformatf("%s: CONFIG written after hresetn for the next picture was taken with no request", label));
+      expect_register(ADDR_STATUS, 32'h0, 32'h3, $sformatf("%s: next picture's CONFIG pending", label));
+    end else begin
+      next_written = 1'b0;
+      resolved = 1'b0;
+      start = cycle;
+      while (!resolved) begin
+        read_register(ADDR_IRQ_STATUS, value);
+        if (value[0] === 1'b1) begin
+          write_register(ADDR_IRQ_STATUS, CFG_TAKEN);
+          trials_copied_after++;
+          trial_outcome = {trial_outcome, "A"};
+          resolved = 1'b1;
+        end else if (out_entry > entry) begin
+          expect_register(ADDR_STATUS, 32'h0, 32'h3, $sformatf("%s: CONFIG written again after a copy taken before hresetn", label));
+          trials_copied_before++;
+          trial_outcome = {trial_outcome, "B"};
+          resolved = 1'b1;
+        end else if (cycle > start + RESOLVE_LIMIT) begin
+          read_register(ADDR_STATUS, value);
+          fail($sformatf("%s: no copy and no output %0d cycles after the reset (STATUS %08h, input beat %0d)",
+                         label, RESOLVE_LIMIT, value, in_beat));
+          finish_run();
+        end
+      end
+      wait_outputs(entry + 1);
+    end
+    expect_pictures_done(1, $sformatf("%s: pictures completed since hresetn", label));
+    expect_register(ADDR_IRQ_STATUS, PICTURE_DONE, ALL, $sformatf("%s: IRQ_STATUS after the picture", label));
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+  endtask
+
+  task automatic sweep_bus_reset(input int large_picture, input int small_picture);
+    int request_read;
+    int taken_read;
+    int first_read;
+    int last_read;
+    int trial;
+    bit next_written;
+    if (picture_config[large_picture] == picture_config[small_picture]) begin
+      fail("the hresetn sweep needs two pictures of different CONFIG");
+      return;
+    end
+    add_entry(small_picture, 1'b1, READY_ALWAYS);
+    measure_handshake(entry_count - 1, request_read, taken_read);
+    if (failures > 0)
+      return;
+
+    // From before the request to past the acknowledge falling
+    first_read = request_read > 4 ? request_read - 4 : 0;
+    last_read = taken_read + 8 < HANDSHAKE_READS ? taken_read + 8 : HANDSHAKE_READS;
+    trial = 0;
+    for (int reads = first_read; reads <= last_read; reads++) begin
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        add_entry(trial % 2 == 0 ? large_picture : small_picture, 1'b1, READY_ALWAYS);
+        trial++;
+      end
+    end
+    add_entry(trial % 2 == 0 ? large_picture : small_picture, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = cycle + 2 * work_cycles();
+
+    trial = 0;
+    next_written = 1'b0;
+    for (int reads = first_read; reads <= last_read; reads++) begin
+      trial_outcome = "";
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        bus_reset_trial(entry_count - 1 - (last_read - first_read + 1) * PHASE_BINS + trial, bin, reads, 1 + trial % 3,
+                        next_written);
+        trial++;
+      end
+      $display("olf_tb: hresetn after %0d reads, phase bins 0 to %0d: %s", reads, PHASE_BINS - 1, trial_outcome);
+    end
+
+    // Last picture, with no reset
+    if (!next_written)
+      write_register(ADDR_CONFIG, picture_config[entry_picture[entry_count - 1]]);
+    config_ready[entry_count - 1] = 1'b1;
+    take_config(entry_count - 1, 1'b1);
+    wait_outputs(entry_count);
+    $display("olf_tb: hresetn sweep, %0d trials: copy before the reset %0d (%0d seen by software), after it %0d",
+             trial, trials_copied_before + trials_taken_seen, trials_taken_seen, trials_copied_after);
+    if (trials_copied_before == 0 || trials_copied_after == 0 || trials_taken_seen == 0)
+      fail("the hresetn sweep did not reach both sides of the copy");
+  endtask
+
+  // rst_n across the event transfers. A trial holds the picture's last output beat, or a beat that raises an
+  // input error, lets it go at a clk edge in one phase bin against hclk and pulls rst_n a number of clk cycles
+  // later. The event may be counted or dropped, but never twice and never changed, and the next picture must
+  // run with its own CONFIG.
+  localparam int EVENT_BINS = 2;
+  localparam int EVENT_READS = 60;
+  localparam int EVENT_SETTLE = 40;
+
+  int events_counted = 0;
+  int events_dropped = 0;
+
+  task automatic wait_clk_phase(input int bin, input int bin_count, input bit need_ready);
+    longint phase;
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      phase = longint'(($realtime - hclk_rise_time) * 1000.0 + 0.5);
+      if ((!need_ready || pi_ready === 1'b1) && phase * bin_count / 2500 == bin)
+        break;
+      edges++;
+      if (edges > ALIGN_LIMIT) begin
+        fail($sformatf("no clk edge in phase bin %0d of %0d within %0d edges", bin, bin_count, ALIGN_LIMIT));
+        finish_run();
+      end
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  // Holds the event's cause: the beat that carries the input error, or the picture's last output beat
+  task automatic arm_event(input int entry, input bit error);
+    int picture;
+    picture = entry_picture[entry];
+    if (error) begin
+      gate_entry = entry;
+      gate_beat = (macroblocks(picture) - 1) * BEATS_PER_MB + 5;
+    end else begin
+      out_gate_entry = entry;
+      out_gate_beat = picture_out_beats[picture] - 1;
+    end
+    config_ready[entry] = 1'b1;
+  endtask
+
+  // Lets the held beat go. Returns the clk edge at which it is taken.
+  task automatic release_event(input int entry, input bit error, input int bin, output longint accept_cycle);
+    int picture;
+    picture = entry_picture[entry];
+    if (error) begin
+      wait_gate();
+      wait_clk_phase(bin, EVENT_BINS, 1'b1);
+      accept_cycle = cycle + 1;
+      gate_released = gate_beat;
+      gate_beat = picture_in_beats[picture];
+    end else begin
+      while (!(out_entry == entry && out_beat == out_gate_beat && po_valid === 1'b1))
+        @(posedge clk);
+      repeat (EVENT_SETTLE)
+        @(posedge clk);
+      wait_clk_phase(bin, EVENT_BINS, 1'b0);
+      accept_cycle = cycle + 1;
+      out_gate_entry = -1;
+    end
+  endtask
+
+  // Reads of IRQ_STATUS from the release, without reset, to place the sweep window
+  task automatic measure_event(input int entry, input bit error, output int arrival_cycles);
+    longint accept_cycle;
+    longint start;
+    int arrival;
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    arm_event(entry, error);
+    release_event(entry, error, 0, accept_cycle);
+    start = cycle;
+    for (int index = 0; index < EVENT_READS; index++)
+      batch_request[index] = request(1'b1, NONSEQ, 1'b0, ADDR_IRQ_STATUS, WORD, 32'h0);
+    run_batch(EVENT_READS);
+    arrival = -1;
+    for (int index = EVENT_READS - 1; index >= 0; index--) begin
+      if (batch_rdata[index][error ? 2 : 1] === 1'b1)
+        arrival = index;
+    end
+    gate_entry = -1;
+    wait_outputs(entry + 1);
+    if (arrival < 0) begin
+      fail($sformatf("%s event not seen within %0d reads", error ? "input error" : "picture_done", EVENT_READS));
+      arrival_cycles = 0;
+      return;
+    end
+    arrival_cycles = int'(real'(start - accept_cycle) + real'(arrival) * 2.5 / clk_period);
+    $display("olf_tb: %s seen at read %0d, about %0d clk cycles after the beat", error ? "input error" : "picture_done",
+             arrival, arrival_cycles);
+    wait_register(ADDR_IRQ_STATUS, PICTURE_DONE, PICTURE_DONE, "picture_done after the measurement");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+  endtask
+
+  task automatic core_reset_trial(input int entry, input bit error, input int bin, input int offset, input int length,
+                                  output bit counted);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    logic [31:0] error_before;
+    longint accept_cycle;
+    int last_mb;
+    string label;
+    label = $sformatf("%s, %s, phase bin %0d, rst_n %0d cycles after the beat for %0d cycles",
+                      picture_label[entry_picture[entry]], error ? "input error" : "picture_done", bin, offset, length);
+    last_mb = macroblocks(entry_picture[entry]) - 1;
+    read_register(ADDR_STATUS, count_before);
+    read_register(ADDR_ERR_INFO, error_before);
+
+    arm_event(entry, error);
+    take_config(entry, 1'b1);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+    release_event(entry, error, bin, accept_cycle);
+    restart_entry = entry + 1;
+    core_reset_begin = accept_cycle + offset;
+    core_reset_end = core_reset_begin + length;
+    while (cycle < core_reset_end + EVENT_SETTLE)
+      @(posedge clk);
+    repeat (EVENT_SETTLE)
+      @(posedge hclk);
+    gate_entry = -1;
+    if (!error && out_last_cycle != accept_cycle)
+      fail($sformatf("%s: last beat taken at clk edge %0d, not %0d", label, out_last_cycle, accept_cycle));
+    if (error && gate_accept_cycle != accept_cycle)
+      fail($sformatf("%s: faulty beat taken at clk edge %0d, not %0d", label, gate_accept_cycle, accept_cycle));
+
+    read_register(ADDR_STATUS, count_after);
+    read_register(ADDR_IRQ_STATUS, status);
+    if (error) begin
+      counted = status[2] === 1'b1;
+      if (count_after[31:16] != count_before[31:16])
+        fail($sformatf("%s: picture count moved from %0d to %0d for an interrupted picture", label, count_before[31:16], count_after[31:16]));
+      if (status[1] !== 1'b0)
+        fail($sformatf("%s: picture_done set for an interrupted picture", label));
+      if (counted)
+        expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, last_mb), ALL, $sformatf("%s: ERR_INFO", label));
+      else
+        expect_register(ADDR_ERR_INFO, error_before, ALL, $sformatf("%s: ERR_INFO after a dropped error", label));
+    end else begin
+      counted = count_after[31:16] == count_before[31:16] + 16'd1;
+      if (!counted && count_after[31:16] != count_before[31:16])
+        fail($sformatf("%s: picture count moved from %0d to %0d", label, count_before[31:16], count_after[31:16]));
+      if (status[1] !== counted)
+        fail($sformatf("%s: IRQ_STATUS.picture_done %b with the count moving by %0d", label, status[1],
+                       count_after[31:16] - count_before[31:16]));
+      if (status[2] !== 1'b0)
+        fail($sformatf("%s: input error with no fault", label));
+    end
+    if (status[0] !== 1'b0)
+      fail($sformatf("%s: cfg_taken with no request", label));
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+  endtask
+
+  task automatic sweep_core_reset(input int large_picture, input int small_picture);
+    int arrival [2];
+    int first_offset [2];
+    int last_offset [2];
+    int trial;
+    int entry;
+    bit counted;
+    string outcome;
+    logic [31:0] status;
+
+    // One measured picture of each kind, then the trials
+    for (int kind = 0; kind < 2; kind++) begin
+      add_entry(small_picture, 1'b1, READY_ALWAYS);
+      if (kind == 1)
+        add_fault(entry_count - 1, FAULT_FIRST_EXTRA, macroblocks(small_picture) - 1, 5);
+      measure_event(entry_count - 1, kind == 1, arrival[kind]);
+      first_offset[kind] = arrival[kind] > 16 ? arrival[kind] - 16 : 1;
+      last_offset[kind] = arrival[kind] + 14;
+    end
+    if (failures > 0)
+      return;
+    trial = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = first_offset[kind]; offset <= last_offset[kind]; offset++) begin
+        for (int bin = 0; bin < EVENT_BINS; bin++) begin
+          add_entry(trial % 2 == 0 ? large_picture : small_picture, 1'b1, READY_ALWAYS);
+          if (kind == 1)
+            add_fault(entry_count - 1, FAULT_FIRST_EXTRA, macroblocks(entry_picture[entry_count - 1]) - 1, 5);
+          trial++;
+        end
+      end
+    end
+    add_entry(trial % 2 == 0 ? large_picture : small_picture, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    cycle_limit = cycle + 2 * work_cycles();
+
+    // Each picture's CONFIG goes in ahead of its start, so the copy after a core reset finds it written
+    entry = entry_count - 1 - trial;
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry]]);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = first_offset[kind]; offset <= last_offset[kind]; offset++) begin
+        outcome = "";
+        for (int bin = 0; bin < EVENT_BINS; bin++) begin
+          core_reset_trial(entry, kind == 1, bin, offset, 3 + (offset + bin) % 3, counted);
+          outcome = {outcome, counted ? "C" : "D"};
+          if (counted)
+            events_counted++;
+          else
+            events_dropped++;
+          entry++;
+        end
+        $display("olf_tb: rst_n %0d clk cycles after the %s beat, phase bins 0 to %0d: %s", offset,
+                 kind == 1 ? "input error" : "picture_done", EVENT_BINS - 1, outcome);
+      end
+    end
+
+    // Last picture, with no reset
+    read_register(ADDR_STATUS, status);
+    config_ready[entry] = 1'b1;
+    take_config(entry, 1'b1);
+    wait_outputs(entry_count);
+    expect_pictures_done(int'(status[31:16]) + 1, "picture count after the last picture of the rst_n sweep");
+    $display("olf_tb: rst_n sweep, %0d trials: event counted %0d, dropped %0d", trial, events_counted, events_dropped);
+    if (events_counted == 0 || events_dropped == 0)
+      fail("the rst_n sweep did not reach both sides of the event transfer");
+  endtask
+
   task automatic test_patterns();
     valid_percent = 85;
     ready_percent = 80;
@@ -1631,6 +2147,7 @@ module olf_tb;
     add_case("o2_pattern", READY_RANDOM);
     add_case("corner_above_left", READY_RANDOM);
     add_case("intra_overlap", READY_RANDOM);
+    add_case("overlap_clamp", READY_RANDOM);
     if (failures > 0)
       return;
     cycle_limit = 2 * work_cycles();
@@ -1665,6 +2182,7 @@ module olf_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "pictures": test_pictures();
+      "config_set": test_config_set();
       "sweep": test_sweep();
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
