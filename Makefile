@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts groute route picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest reset-xcheck doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts groute route picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff placed-netlist-checks placed-vt reset-xcheck doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -163,6 +163,39 @@ early: $(RESULTS_DIR)/place/olf.odb
 
 $(RESULTS_DIR)/place/olf.v: $(RESULTS_DIR)/place/olf.odb ;
 
+# IR feed points, one at each supply pin, committed in signoff/olf_power.toml. The pins are fixed at the
+# floorplan, and the file must equal what the routed design gives.
+power-sources: $(RESULTS_DIR)/route/olf.def
+	$(PYTHON) flow/power_sources.py --def $< --out $(RESULTS_DIR)/olf_power.toml
+	diff <(tail -n +3 signoff/olf_power.toml) <(tail -n +3 $(RESULTS_DIR)/olf_power.toml) \
+	    || { echo "signoff/olf_power.toml is out of date: cp $(RESULTS_DIR)/olf_power.toml signoff/"; exit 1; }
+
+# Project checks of the routed design, each with its test on a bad input
+PROJECT_CHECKS = check-routed-floorplan scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
+    netlist-throughput test-netlist-throughput check-gds test-check-gds check-clock test-check-clock check-vt test-check-vt
+
+check-routed-floorplan: $(RESULTS_DIR)/route/olf.def
+	$(subst $(RESULTS_DIR)/place/olf.def,$(RESULTS_DIR)/route/olf.def,$(CHECK_FLOORPLAN))
+
+project-checks: $(RESULTS_DIR)/route/olf.odb
+	@mkdir -p build/project; passed=0; failed=0; failures=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(RESULTS_DIR)/route/olf.v > build/project/$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$check"; echo "FAIL $$check"; tail -5 build/project/$$check.log; \
+	    fi; \
+	done; \
+	echo "project checks: $$passed passed, $$failed failed$${failures:+ ($$failures )}"; \
+	test $$failed = 0
+
+# The whole sign-off of the routed design and GDS. Its verdict is the sign-off's last line; the project checks
+# run after it, whatever it says.
+signoff: $(RESULTS_DIR)/final/olf.gds power-sources
+	$(SIGNOFF) run signoff/olf.toml -j $(SIGNOFF_CORES) --out build/signoff/olf; status=$$?; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
 model-selftest:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/gen_cases.py --check
@@ -170,8 +203,17 @@ model-selftest:
 reset-xcheck:
 	bash tb/run_xcheck.sh
 
+# Project checks on the placed design, for CI, which does not route
+placed-netlist-checks: $(RESULTS_DIR)/place/olf.odb
+	$(MAKE) --no-print-directory scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
+	    netlist-throughput SIM_NETLIST=$(RESULTS_DIR)/place/olf.v SCAN_REPORT=$(RESULTS_DIR)/place/scan_chains.txt
+
+placed-vt: $(RESULTS_DIR)/place/olf.odb
+	$(MAKE) --no-print-directory check-vt test-check-vt CHECK_VT_DEF=$(RESULTS_DIR)/place/olf.def
+
 # Every CI step runs, and the summary counts them. A step that cannot run counts as failed.
-CI_STEPS = model-selftest signoff-ci reset-xcheck place check-floorplan test-check-floorplan equivalence early
+CI_STEPS = model-selftest signoff-ci reset-xcheck place check-floorplan test-check-floorplan placed-netlist-checks \
+    placed-vt equivalence early
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; failures=""; \

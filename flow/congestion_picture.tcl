@@ -16,7 +16,9 @@ read_def $::env(PICTURE_DEF)
 # round of overflow removal on this design, so it stops after a few, which is enough to show where the overflow sits.
 set_thread_count $thread_count
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+dict for {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_iterations $picture_route_iterations
 
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

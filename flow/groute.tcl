@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 # A route with overflow is kept, so that the congestion report and the picture show where it sits. Overflow is
 # read from overflow.rpt before the design goes on to detailed routing.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+dict for {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt]
 

@@ -19,11 +19,17 @@ set corner_high [expr {$corner + $corner_blockage_size}]
 set corner_blockages [list \
   [create_blockage -region [list $corner_low $corner_low $corner $corner_high] -max_density $corner_blockage_density] \
   [create_blockage -region [list $corner $corner_low $corner_high $corner] -max_density $corner_blockage_density]]
+if {$elbow_blockage_density < 100} {
+  lappend corner_blockages [create_blockage -region [list $core_margin $core_margin $corner_low $corner_low] \
+    -max_density $elbow_blockage_density]
+}
 
 # Global placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
-global_placement -timing_driven -routability_driven -density $place_density \
+dict for {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] -routability_driven -density $place_density \
   -routability_max_density $routability_max_density -random_seed $place_seed
 write_def $stage_dir/${design_name}_global.def
 foreach blockage $corner_blockages {

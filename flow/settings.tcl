@@ -50,14 +50,16 @@ set pin_corner_avoidance 2.16
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_layer_adjustment 0.25
+set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Global placement
-set place_density 0.70
+set place_density 0.90
 set routability_max_density 0.99
+set place_timing_driven 1
 set place_seed 1
 set corner_blockage_size 40.0
 set corner_blockage_density 40
+set elbow_blockage_density 100
 
 # Scan
 set scan_enable_port scan_en
@@ -92,4 +94,6 @@ set antenna_ratio_margin 30
 set picture_route_iterations 2
 
 # Detailed routing and fill
+set route_thread_count 8
+set route_end_iteration 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

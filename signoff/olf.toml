@@ -1,5 +1,5 @@
 # Sign-off configuration of olf: the implementation's part. The specification's limits are in the locked file.
-include = "signoff/olf.limits.toml"
+include = ["signoff/olf.limits.toml", "signoff/olf_power.toml"]
 design = "design.json"
 patience = 3
 
