@@ -66,7 +66,12 @@ CASES = {
     "o2_pattern": lambda: [stimulus.first_order_sensitive(stimulus.o2_picture)],
     "corner_above_left": lambda: [stimulus.corner_picture(1)],
     "overlap_clamp": stimulus.overlap_clamp_pictures,
+    "d3_pattern": lambda: [stimulus.d3_sensitive()],
 }
+
+# Cases that carry the D3 pattern on purpose. Their expected output is checked against the picture model with
+# A1 taken equal to A2 on the D3 edges, as olf filters them.
+D3_CASES = ("d3_pattern",)
 
 
 def changed_share(pictures):
@@ -83,11 +88,14 @@ def changed_share(pictures):
 def build(name, fault=None):
     """Contents of the four files of one case, after the step model has matched the picture model."""
     pictures = CASES[name]()
+    deviation = name in D3_CASES
     for picture in pictures:
-        if d3_sites(picture):
+        if d3_sites(picture) and not deviation:
             raise RuntimeError(f"{name}: D3 pattern at {d3_sites(picture)}")
+        if deviation and not d3_sites(picture):
+            raise RuntimeError(f"{name}: no D3 pattern")
     beats_per_picture = run_step_model(pictures, fault)
-    errors = check_stream(pictures, beats_per_picture)
+    errors = check_stream(pictures, beats_per_picture, deviation)
     if errors:
         raise RuntimeError(f"{name}: step model differs from the picture model: " + "; ".join(errors[:3]))
 

@@ -284,3 +284,24 @@ def first_order_sensitive(builder, first_seed=1, tries=200):
         if filter_picture(picture) != filter_picture(picture, subblock_first=True):
             return picture
     raise RuntimeError(f"{builder.__name__}: no order-sensitive content in {tries} seeds")
+
+
+def d3_sensitive(first_seed=1, tries=200):
+    """First d3_picture(seed) whose D3 edges change pixels in every plane, parity and column half, with a result
+    that differs from the standard in every plane.
+
+    A D3 edge that changes nothing in one parity or half leaves the write of that issue slot unchecked.
+    """
+    for seed in range(first_seed, first_seed + tries):
+        picture = d3_picture(seed)
+        olf = filter_picture(picture, deviation=True)
+        standard = filter_picture(picture)
+        covered = True
+        for name, plane in picture.planes.items():
+            half = len(plane[0]) // 2
+            changed = {(line % 2, column // half) for line, row in enumerate(plane) for column, value in enumerate(row)
+                       if olf[name][line][column] != value}
+            covered = covered and len(changed) == 4 and olf[name] != standard[name]
+        if covered:
+            return picture
+    raise RuntimeError(f"d3_sensitive: no seed in {tries} changes every D3 slot")

@@ -392,6 +392,7 @@ module olf_tb;
         case_name[2] = "corner_above_left";
         case_name[3] = "intra_overlap";
         case_name[4] = "overlap_clamp";
+        case_name[5] = "d3_pattern";
       end
       default: ;
     endcase
@@ -2148,6 +2149,7 @@ module olf_tb;
     add_case("corner_above_left", READY_RANDOM);
     add_case("intra_overlap", READY_RANDOM);
     add_case("overlap_clamp", READY_RANDOM);
+    add_case("d3_pattern", READY_RANDOM);
     if (failures > 0)
       return;
     cycle_limit = 2 * work_cycles();
