@@ -13,6 +13,8 @@ OVERLAP_LIMIT ?= 6
 # Zero-delay runs: the specify blocks of the kit's models are off, and every flop starts unknown.
 GATESIM_RUN = timeout $(GATESIM_TIMEOUT) $(POPPY) sim --seed $(SEED) --threads $(GATESIM_THREADS) -nospecify
 GATESIM_MACROS = $(filter tb/macros/%,$(BENCH_FILES))
+# Library cells that the RTL instantiates have their own models in tb/macros, which replace the kit's.
+GATESIM_CELL_MODELS = $(basename $(notdir $(filter %_ASAP7_75t_L.sv,$(GATESIM_MACROS))))
 GATESIM_FILES = $(GATESIM_DIR)/gates.f
 
 # The kit has RVT models only. They are renamed for the L and SL cells into the build folder at each run.
@@ -23,7 +25,7 @@ define gatesim_prepare
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST), so nothing can be simulated"; exit 1; }
 	@mkdir -p $(GATESIM_DIR)
 	$(PYTHON) tb/netlist_cells.py --platform $(FLOW_HOME)/platforms/asap7 --out $(GATESIM_DIR)/cells \
-	    --skip ICGx1_ASAP7_75t_L
+	    $(addprefix --skip ,$(GATESIM_CELL_MODELS))
 	sed -e 's/^module olf (/module olf_netlist (/' $(SIM_NETLIST) > $(GATESIM_DIR)/olf_netlist.v
 	grep -q '^module olf_netlist (' $(GATESIM_DIR)/olf_netlist.v || { echo "no module olf in $(SIM_NETLIST)"; exit 1; }
 	{ cat $(GATESIM_DIR)/cells/cells.f; \

@@ -142,3 +142,16 @@ sim-batch:
 	    echo $$? > $(SIM_OUT)/$$row.status; \
 	    row=$$((row + 1)); \
 	done < $(SIM_ROWS)
+
+# Bench runs with the properties of tb/olf_assertions.sv bound into the RTL. The sign-off bench may not reach
+# inside the design, so they run here, in four states, and any assertion that fires fails the run.
+ASSERTION_RUNS ?= patterns bus_reset core_reset workload
+.PHONY: bound-assertions
+bound-assertions: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/assertions
+	for run in $(ASSERTION_RUNS); do \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/olf_assertions.sv --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
+	        +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/assertions/$$run.log 2>&1; status=$$?; \
+	    grep -E 'BENCH|Assertion|assert' $(SIM_DIR)/assertions/$$run.log | tail -3; \
+	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/assertions/$$run.log) || exit 1; \
+	done
