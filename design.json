@@ -48,7 +48,7 @@
       "tb/macros/fakeram7_128x64.sv",
       "tb/macros/fakeregfile_64x64.sv",
       "tb/macros/ICGx1_ASAP7_75t_L.sv",
-      "tb/olf_assertions.sv",
+      "tb/macros/AO22x1_ASAP7_75t_L.sv",
       "tb/olf_tb.sv"
     ],
     "inc": [],

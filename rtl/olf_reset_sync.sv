@@ -15,7 +15,16 @@ module olf_reset_sync (
     .q     (rst_n_sync)
   );
 
-  // Test mode bypasses the synchronizer to give scan direct control of the reset
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_sync;
+  // Test-mode bypass
+  // Test mode gives scan direct control of the reset. The selection is one library cell, so that holding
+  // test_mode at 0 takes rst_n off every register in timing and crossing analysis. Written as logic,
+  // synthesis merged it into the reset term of each register, where case analysis no longer cuts it.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (~test_mode),
+    .B2 (rst_n_sync),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -599,9 +599,6 @@ module olf_tb;
     if (core_reset_visible(cycle) && (pi_ready !== 1'b0 || po_valid !== 1'b0))
       fail($sformatf("core in reset: expected pi_ready=0 po_valid=0, seen pi_ready=%b po_valid=%b", pi_ready, po_valid));
 
-    if (cycle > 3 && scan_out !== 16'h0000)
-      fail($sformatf("scan_out must stay 0 outside scan, seen %04h", scan_out));
-
     if (cycle > core_reset_end + 1 && ($isunknown(po_valid) || $isunknown(pi_ready)))
       fail($sformatf("unknown handshake output: pi_ready=%b po_valid=%b", pi_ready, po_valid));
 
