@@ -68,6 +68,10 @@ set_output_delay {*}$bus_edge -min 0 $bus_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# In test mode rst_n reaches pi_ready and po_valid through the bypassed port reset alone. The tester holds it
+# high while it shifts and reads the outputs, so these two paths carry no data, and the 3 ns output budget
+# would leave no room for the 943 ps bound.
+set_false_path -from [get_ports rst_n] -to [get_ports {pi_ready po_valid}]
 
 # Clock-domain crossings
 # The synchronizer flops stay off the chains and keep sampling across the domains during

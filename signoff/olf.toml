@@ -68,3 +68,26 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer in shift; rst_n is held high by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack_hclk", "u_regs.cfg_first", "u_regs.cfg_req_clk", "u_regs.evt_ack_hclk", "u_regs.evt_req_clk"]
+reason = "request, acknowledge and first-request flag of the four-phase handshakes between clk and hclk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_held"]
+to = ["u_regs.cfg_fields_clk"]
+reason = "configuration copy, held stable while the acknowledge is high; the core loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.evt_held"]
+to = ["u_regs.evt_data"]
+reason = "event word, held stable while the request is high; the register block loads it on the synchronized request"
+
+# AHB-Lite inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[7]", "hwdata[15]", "hwdata[18]", "hwdata[19]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without wait states does not need, and no register has bits at these hwdata positions"
