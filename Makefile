@@ -189,10 +189,13 @@ project-checks: $(RESULTS_DIR)/route/olf.odb
 	echo "project checks: $$passed passed, $$failed failed$${failures:+ ($$failures )}"; \
 	test $$failed = 0
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 # The whole sign-off of the routed design and GDS. Its verdict is the sign-off's last line; the project checks
 # run after it, whatever it says.
 signoff: $(RESULTS_DIR)/final/olf.gds power-sources
-	$(SIGNOFF) run signoff/olf.toml -j $(SIGNOFF_CORES) --out build/signoff/olf; status=$$?; \
+	$(SIGNOFF) run signoff/olf.toml -j $(SIGNOFF_CORES) --out build/signoff/olf $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
