@@ -18,6 +18,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.53
+# Empty: S is solved from the netlist for the target utilization. Set, it is the outline side in um.
+set outline_side ""
 set site_name asap7sc7p5t
 set core_margin 2.16
 set floorplan_grid 2.16
@@ -56,7 +58,8 @@ set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set place_density 0.90
 set routability_max_density 0.99
 set place_timing_driven 1
-set place_seed 1
+# Seed 1 left the netlist of 443ee50 with 212,904 tracks of overflow, and the router gave up after one pass.
+set place_seed 2
 set corner_blockage_size 40.0
 set corner_blockage_density 40
 set elbow_blockage_density 100
@@ -96,4 +99,4 @@ set picture_route_iterations 2
 # Detailed routing and fill
 set route_thread_count 8
 set route_end_iteration 20
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

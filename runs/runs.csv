@@ -16,3 +16,13 @@ cts-3,5112534 with the clock-tree scripts (uncommitted),clock tree with repair (
 cts-4,5112534 with the clock-tree scripts (uncommitted),clock tree with setup and hold repair,8,98023,15537,-69.8,-69.8,+0.2,,,HB cells freed for hold repair: 11594 hold cells for 5763 ends (about 80% on scan SI hops); the miss is rst_n to po_valid; instances without taps
 groute-1,5112534 with the clock-tree scripts (uncommitted),global route,8,98023,15537,-518.4,-18796.2,-28.6,24% of die; 175409 tracks,,M2-M7 at 0.25; tightest at the inner corner (124.3 125.4) at 155%; timing on global-route parasitics; not repaired
 place-7,17a254e,detailed placement with setup repair,8,70139,11469,+76.6,0,-14.5,,,same flow as place-6 on the RTL with the write-select naming fix; utilization 58.4%; placed netlist proved equivalent
+synth-6,39574a3,synthesis,8,72627,11837,-94,,,,,clamp-once overlap; 48 window positions of 10 bits
+cts-5,39574a3 with f17c171 (trial e1),clock tree with repair,8,,,+4.2,0,+2.9,,,chains restitched by clock leaf: 2885 hold cells (11594 before); rst_n timed from the clock; one minute
+groute-2,39574a3 with f17c171 (trial e1),global route,8,,,,,,20.9% of die; 179696 tracks,,density 0.70 as committed before this pass
+groute-3,39574a3 with 88e77dd (trial h2),global route,8,89791,,-204.5,-7345.6,-41.3,21.0% of die; 163588 tracks,,density 0.90; best of eleven placement and adjustment trials (runs/scan_restitch_and_congestion.rst); timing on global-route estimates
+groute-4,39574a3 at LANES 6 (trial l6),global route,6,,,,,,22.2% of die; 199283 tracks,,same S as LANES 8 (utilization 51.0%); fewer lanes do not relieve the elbow
+route-1,39574a3 with 88e77dd (trial h2),detailed route (stopped after 20 passes),8,89791,,,,,,63154,shorts and spacing in the elbow; 622955 fill cells; extraction refused the shorts
+route-2,443ee50 (trial r2; seed 1),detailed route (the router gave up after its first pass),8,89867,,,,,27.2% of die; 212904 tracks,443713,RTL with the reset bypass cell; the router rests when a start leaves this many violations
+cts-7,443ee50 (trial r3; seed 2),clock tree with repair,8,89867,,+20.2,0,+0.7,,,2864 hold cells
+groute-5,443ee50 (trial r3; seed 2),global route,8,89867,,-341.1,-6185.4,-23.7,23.0% of die; 174992 tracks,,timing on global-route estimates
+route-3,443ee50 (trial r3; seed 2),detailed route (stopped after 20 passes),8,89867,,-327.3,-5278.7,-4.3,,81780,routed design of record; 623671 fill cells; extraction refused the shorts (timing on global-route estimates)
