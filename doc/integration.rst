@@ -38,7 +38,8 @@ Clocks and resets
 -----------------
 
 clk (943 ps) and hclk (2.5 ns) are asynchronous. rst_n may be asserted at any time and is released inside olf through
-a synchronizer. hresetn is used directly as a synchronous reset, as AHB-Lite expects from the fabric, so it must be
+a synchronizer, whose test-mode bypass is one library cell (u_reset_sync.u_bypass and u_port_reset_sync.u_bypass)
+so that test_mode held at 0 cuts rst_n off the registers in the parent's timing too. hresetn is used directly as a synchronous reset, as AHB-Lite expects from the fabric, so it must be
 asserted and released synchronously to hclk. Each reset acts alone, as doc/interface.rst tables.
 
 Power
@@ -59,6 +60,9 @@ pad layer removed, and fails if a removed layer survives in an output.
 Hand-off views
 --------------
 
-The GDS, the abstract with the notch, the timing models for both clocks and the SDC come from the routed design,
-which is not built yet. The frame-store team's pin order has not been received, so the pin order is still the one
+A routed database and a GDS exist (build/olf/route, build/olf/final after `make signoff`), but the routing is not
+clean and the RTL is not frozen, so none of them is a hand-off view yet. The abstract with the notch, the timing
+models for both clocks (each corner written in a session of its own) and the SDC will come from the first routed
+design that signs off. The GDS streams the SRAM and register-file macros from their LEF pins, because the kit has no
+layout for them, and the parent's GDS merge must bring their layout. The frame-store team's pin order has not been received, so the pin order is still the one
 the flow derives from the floorplan.

@@ -146,7 +146,8 @@ is twelve open lines per column, and the row buffers hold eight. The chroma subb
 reach. We filter both in the next row's step, in their place in the order, and take A1 equal to A2, so P1 and P2 are
 not read. The result differs from the standard only where A1 would have been the smaller of the two and changed the
 decision or the correction. This is deviation D3. Holding four more lines per column would take two more 256x256
-row buffers and about 1,800 more window flops, which the memory list does not give.
+row buffers and about 1,800 more window flops, which the memory list does not give. The bench case d3_pattern carries the
+pattern in luma and chroma, and its expected output is made with A1 taken equal to A2.
 
 Vertical overlap edges are smoothed on all sixteen lines, also between a field-transformed and a frame macroblock,
 because the window is in frame order and the two sides of each line are neighbours in the picture. Chroma is never
@@ -400,7 +401,9 @@ input. Only the synchronizer flops use DFFASRHQNx1, and they stay off the scan c
 is tabled in doc/interface.rst.
 
 Mode func carries the functional timing. Mode shift holds scan_en and test_mode at 1 and runs both clocks at 10 ns.
-Scan uses 16 chains, 15 on clk and one on hclk, balanced within each domain and stitched by placement. test_mode
+Scan uses 16 chains, 15 on clk and one on hclk, balanced within each domain. They are stitched by placement, and
+stitched again after the clock tree, leaf by leaf, so that a hop between two flops sees the skew of one leaf net only
+and needs no hold delay. test_mode
 bypasses the reset synchronizer. Clock gates are ICG cells behind olf_clock_gate with their test enable on scan_en.
 Memories are not written while scan_en is high.
 
@@ -412,9 +415,12 @@ The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)
 netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
 so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
 (four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
-8.36 x 28 um). With the netlist of commit cbeaba2 (11,469 um2 of cells) this gives S = 250.56 um, an L core of
-44,939 um2 and arms 121 um wide. After scan insertion and repair the placed utilization is 58.1% (runs/, place-6).
-S is fixed at RTL freeze.
+8.36 x 28 um). The netlist of commit 6a105b1 has 11,833 um2 of cells, which gives S = 252.72 um (an L-shaped die
+of 47,901 um2), an L core of 45,736 um2 at 52.1% and arms 122 um wide. After scan insertion, repair and the clock
+tree the placed utilization is about 60%. The RTL is not frozen yet. The first full pass did not route in this
+outline, because the window's wiring asks for 10 to 15% more tracks than the elbow has (runs/, congestion record),
+so the RTL or the outline must still change. S is recomputed from the netlist at RTL freeze and then fixed in
+flow/settings.tcl (outline_side).
 
 The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
 elbow holds the input, both current stores, the window and the lanes. The current stores stand flush with the west
@@ -458,8 +464,10 @@ feeds the block, and they are the sources of the IR analysis. A grid fed over th
 hide the drop inside the block.
 
 A first estimate of the place-and-route tool's own analysis, at the slow corner with 15% activity (about 74 mW),
-read about 8% of drop in the middle of the elbow. The sign-off analysis uses the typical corner, the workload's
-activity and the stated macro powers, and it is run in the first full pass. Until then the 3% limit is an open risk.
+read about 8% of drop in the middle of the elbow. The sign-off analysis of the first routed design, at the typical corner with the
+workload's activity and the stated macro powers, fed at the 364 strap-end pins, reads 3.57% on VDD and 3.10% on VSS,
+over the 3% limit. More or wider straps within the track limits, or more feed points from the parent's grid, must
+close it.
 
 Timing budget
 ~~~~~~~~~~~~~
