@@ -30,6 +30,9 @@ set needed_core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set m $core_margin
 set exact_side [expr {(4.0 * $m + sqrt(4.0 * $m * $m + 3.0 * $needed_core_area)) * 2.0 / 3.0}]
 set side [snap $exact_side $floorplan_grid]
+if {$outline_side ne ""} {
+  set side $outline_side
+}
 set half [expr {$side / 2.0}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, S %.2f um (exact %.2f), arm %.2f um" \
   $cell_area $macro_area $side $exact_side [expr {$half - 2 * $m}]]

@@ -25,6 +25,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "route: $violations violations after detailed routing"
 set routed [design_is_routed]
+write_db $stage_dir/${design_name}_unfilled.odb
 
 # Antennas
 # The seven-layer technology LEF carries no antenna rules, so this check reads nothing but is kept for the record.
@@ -44,13 +45,24 @@ write_verilog $stage_dir/$design_name.v
 write_verilog -include_pwr_gnd $stage_dir/${design_name}_power.v
 
 # Timing on the extracted routes
+# Extraction refuses a layout with shorts. The timing report then falls back to the global-route estimate and
+# says so, and the stage goes on, since the sign-off judges the routed database in any case.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $stack_dir/rcx_patterns.rules
-write_spef $stage_dir/$design_name.spef
-foreach corner [dict keys $corner_libraries] {
-  read_spef -corner $corner $stage_dir/$design_name.spef
+if {[catch {extract_parasitics -ext_model_file $stack_dir/rcx_patterns.rules} message]} {
+  puts "route: no extraction ($message), timing on global-route estimates"
+  set parasitics "global-route estimates, since extraction refused the shorts"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $stage_dir/$design_name.spef
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $stage_dir/$design_name.spef
+  }
+  set parasitics "extracted"
 }
-tee -file $stage_dir/timing.rpt {report_worst_slack -max}
+set report [open $stage_dir/timing.rpt w]
+puts $report "parasitics: $parasitics"
+close $report
+tee -append -file $stage_dir/timing.rpt {report_worst_slack -max}
 tee -append -file $stage_dir/timing.rpt {report_tns -max}
 tee -append -file $stage_dir/timing.rpt {report_worst_slack -min}
 tee -append -file $stage_dir/timing.rpt {report_tns -min}
