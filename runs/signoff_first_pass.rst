@@ -48,7 +48,8 @@ Second run
            fail setup/func/SS: -0.19917 ns (at least 0), u_wb.row[1]$_SDFFE_PP0P_/QN to u_wb.po_data[15]$_DFF_P_/D; 60 of 44434 endpoints miss
            fail hold/func/FF: -0.01763 ns (at least 0), u_edge.tile_chroma_y[8]$_DFFE_PP_/QN to u_wb.chroma_x[8]$_DFF_P_/SI; 237 of 44427 endpoints miss
 
-The run also fails the router checker on the routed database (routing, 40 rule items, about 65,700 markers) and the
+The run also fails the router checker on the routed database (routing, 40 rule items, about 65,700 markers), the
+DRC deck (drc, 11 rules and 8,832 markers in the 136 of 676 windows that it read, metal and via spacing) and the
 static IR drop (ir, 3.57% on VDD and 3.10% on VSS against 3%). structure, design, crossings, equiv, rtl, bench,
 coverage, gatesim, grid, placement, macros, parasitics, corners, clocks, sdc, constrained, exceptions and power
 pass.

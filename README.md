@@ -37,11 +37,11 @@ of commit 443ee50 (runs route-3 and cts-7 in runs/runs.csv) and from the whole s
 | detailed routing | no violation | 81,780 (three in four shorts) after 20 passes; sign-off routing check: 40 rule items fail, about 65,700 markers | route-3; sign-off routing |
 | clock tree, clk | skew and insertion measured | insertion 326 to 366 ps at SS (mean 334), spread 39.9 ps over 21,417 registers, which fails the check against the 20 ps launch-to-capture budget; hclk 118 ps, 1.0 ps | check-clock on the tree of cts-7 (placement parasitics, since extraction refuses the routed shorts); sign-off clocks passes |
 | static IR drop | 3% per rail | 3.57% on VDD and 3.10% on VSS at TT with the workload's activity, fed at the 364 strap-end pins | sign-off ir (estimate: the macro powers rest on the stated figures) |
-| DRC | none beyond a stock block's | not read yet: the drc check of the record run had not ended at this commit | sign-off drc |
+| DRC | none beyond a stock block's | 11 rules fail, 8,832 markers in the 136 of 676 windows read (metal and via spacing in the elbow) | sign-off drc |
 | no shape above M7 or on V7 | none | none (V7, M8, V8, M9, V9 and the pad layer empty) | check-gds on the GDS of route-3 |
 | bench coverage | 90% of lines and branches | 99.80% of lines (984 of 986), 99.33% of branches (445 of 448) | signoff run --only coverage, in make ci |
 | mutants | the sign-off's bars | 29 of 30 caught, control 18 of 20 | signoff run --only mutants, in make ci |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, electrical, slack and ir fail, the others read so far pass | make signoff on route-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, electrical, slack and ir fail, the others read so far pass | make signoff on route-3 |
 
 ## What is closed and open
 
@@ -61,7 +61,7 @@ Open:
   each serve a slice of the window's columns) or a larger outline than 53% utilization gives. Until then RTL freeze
   is not declared, and timing after routing cannot be judged.
 * The sign-off misses of the routed design, each in signoff/pending with its figure: 516 shorts in the GDS (lvs),
-  about 65,700 router-checker markers (routing), up to 128 pins over the slew limit and 157 ports without a buffer
+  about 65,700 router-checker markers (routing), 8,832 DRC markers in the windows read (drc), up to 128 pins over the slew limit and 157 ports without a buffer
   (electrical), setup -199 ps on 60 endpoints and
   hold -17.6 ps on 237 scan hops (slack), and the IR drop of 3.57% on VDD and 3.10% on VSS against 3%. All but the
   port buffers and the IR drop follow from the congestion. The ports need a buffer at each switching port in the
