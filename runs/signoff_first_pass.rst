@@ -51,8 +51,14 @@ Second run
 The run also fails the router checker on the routed database (routing, 40 rule items, about 65,700 markers), the
 DRC deck (drc, 11 rules and 8,832 markers in the 136 of 676 windows that it read, metal and via spacing) and the
 static IR drop (ir, 3.57% on VDD and 3.10% on VSS against 3%). structure, design, crossings, equiv, rtl, bench,
-coverage, gatesim, grid, placement, macros, parasitics, corners, clocks, sdc, constrained, exceptions and power
-pass.
+coverage, gatesim, mutants, grid, placement, macros, parasitics, corners, clocks, sdc, constrained, exceptions,
+power and goals pass. The verdict line:
+
+.. code-block:: none
+
+   SIGNOFF FAIL olf (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, electrical
+
+Power is 68.6 mW at TT with the workload's activity (runs/signoff.csv, with the macro powers as stated).
 
 The shorts, the slew misses and most of the setup misses come from the routing congestion: the extraction reads
 the detours and the shorted wires of the elbow. The hold misses are scan hops whose margin the routed wires took,

@@ -41,7 +41,7 @@ of commit 443ee50 (runs route-3 and cts-7 in runs/runs.csv) and from the whole s
 | no shape above M7 or on V7 | none | none (V7, M8, V8, M9, V9 and the pad layer empty) | check-gds on the GDS of route-3 |
 | bench coverage | 90% of lines and branches | 99.80% of lines (984 of 986), 99.33% of branches (445 of 448) | signoff run --only coverage, in make ci |
 | mutants | the sign-off's bars | 29 of 30 caught, control 18 of 20 | signoff run --only mutants, in make ci |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, electrical, slack and ir fail, the others read so far pass | make signoff on route-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (mutants and gatesim among them); routing, ir, drc, lvs, slack and electrical fail. Power 68.6 mW at TT with the workload (runs/signoff.csv) | make signoff on route-3 |
 
 ## What is closed and open
 
