@@ -264,3 +264,176 @@ that order.
      - bus_reset run (sweep of hresetn across the handshake), core_reset run (sweep of rst_n across event
        transfers)
 
+
+Findings of the first full pass
+-------------------------------
+
+The routed layout of the window architecture, its run records and the whole sign-off run on it gave the findings
+below, and the plan was corrected for each. Rows R1 to R4 come from a reading of the corrected transpose plan
+against the budgets and the filter order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The placed netlist overflows global routing by 174,992 tracks over the elbow and leaves 81,780 router
+       violations and 516 shorts at 53% utilization, and the netlist has 72,605 instances against 48,000. The window
+       held every open pixel of a step (about 8,700 flops), each bit behind up to eight lane sources, and each lane
+       result reached every position it could write.
+     - serious
+     - The window is replaced by 16-row bands in which each register has a small fixed set of write sources, the
+       current stores stay in the loop with the lanes, and the write-back reads the stores directly.
+     - synthesis count per unit and global routing of the reworked netlist (runs/transpose_rework.rst), the bench
+       unchanged, cycles_per_mb
+   * - F2
+     - Sign-off flags 157 ports that meet logic with no buffer, while the plan had ports meet flops directly.
+     - minor
+     - Each port meets one buffer, then a flop.
+     - sign-off electrical check
+   * - F3
+     - IR drop 3.57% on VDD and 3.10% on VSS at 68.6 mW, while the plan's 1.5 to 1.9% assumed 20 mW of logic.
+     - serious
+     - Power falls with F1; then strap width within the track shares, justified by the IR map.
+     - sign-off ir and the strap-share script (open)
+   * - F4
+     - The project's clock check compares the spread over all registers (39.9 ps) with a 20 ps budget meant between a
+       launching and a capturing register.
+     - minor
+     - Skew is measured on the launch and capture pairs of timing paths, the global spread reported beside it.
+     - clock check (open)
+   * - F5
+     - The scan-enable net was repaired into a buffer chain 32 levels deep, and a rerun of placement at pinned
+       threads gave a different chain report.
+     - minor
+     - scan_en gets a planned tree of bounded depth; layout runs repeat exactly at a fixed thread count.
+     - shift timing on scan_en, two runs compared (open)
+   * - R1
+     - P interlaced frame picture, frame macroblock above with an 8x4 transform in block 2: its line-12 subblock
+       edge, filtered within each parity, needs twelve open lines against eight. Chroma line 4 likewise.
+     - serious
+     - The listed deviation D3; the memory list is kept.
+     - bench case d3_pattern, README open item
+   * - R2
+     - Interlaced frame picture, PQUANT 12, 8x4 block: top-to-bottom filtering within a parity gives lines 6 and 8
+       of 106 and 110, filtering every 8x8 edge first gives 100 and 116.
+     - serious
+     - The order is given per picture type: interlaced frame pictures filter horizontal edges within each parity from
+       top to bottom.
+     - bench case frame_mixed
+   * - R3
+     - I field, line 15 columns 6 to 9 of 250, 10, 10, 10 over 10 and under 200: clamping between the overlap
+       directions gives 49 where the standard gives 31.
+     - serious
+     - Clamp once after both directions, 10 signed bits where both touch a pixel, waiting lines stored unsmoothed.
+     - bench case overlap_clamp
+   * - R4
+     - Left-column banks, a band of 12 to 16 lines and two copies of the above lines together exceed the bits of the
+       window being replaced.
+     - serious
+     - The plan budgets register bits per part (10,320 bits against 11,776) with one left bank, the tile in the
+       stores' free words and no copy of the above lines.
+     - register count of the plan and the synthesis count per unit
+
+Review of the band transpose
+----------------------------
+
+The transpose of the first full pass was replaced by the bands of "Transpose arrays" in the plan. Three readers who
+had no part in the new plan got only the requirements and the plan, each hunting one kind of fault: ordinary
+operation, limits and mode changes, and budgets. Their findings overlapped, and each is listed once below. The plan
+and the RTL were corrected before the bench ran on the new design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The chroma band is 16 rows, as deep as a chroma window, so chroma row k of step x+1 is loaded from the bank
+       before row k of step x leaves and writes its columns 8 to 11 there. Columns 0 to 3 of every chroma tile and
+       the column-4 edge would use columns from two steps back.
+     - serious
+     - An entering chroma row takes columns 0 to 3 from the leaving row's columns 8 to 11 in the same shift, and the
+       chroma bank keeps only columns 12 to 15.
+     - every bench run with chroma (patterns, pictures, workload)
+   * - T2
+     - The chroma tile of the last step of a picture leaves the band only with the next picture's first step, so
+       po_last and the end-of-picture event wait for a picture that may never come.
+     - serious
+     - At the end of a picture both bands shift 16 empty rows.
+     - every bench run (each picture's last beat), registers run (interrupt per picture)
+   * - T3
+     - Width of one macroblock: step (0, y+1) reads the above lines before the flush step's rows have written them,
+       in both bands.
+     - serious
+     - After every row of a picture one macroblock wide, both bands shift 16 empty rows before the next row starts.
+     - bench pictures of width 1 (widths, registers runs)
+   * - T4
+     - Stores alternating with every step, flush steps included, put the next row's first macroblock into the store
+       that the flush step then writes its tile into.
+     - serious
+     - Macroblock k goes to store k mod 2 and a flush step keeps the store of the step before. A macroblock's first
+       beat waits until the macroblock before it has started, and every store write waits until older tiles in that
+       store have been read past the word. Tile rows the write-back does not send are not written.
+     - patterns run (o2_pattern failed before this fix), widths, pictures, the backlog run
+   * - T5
+     - Width of 128 macroblocks: the rows of step (0, y) leave as lines of macroblock -1, which alias to column 127's
+       row-buffer words, and the flush step's flag access wraps to column 0.
+     - serious
+     - Row-buffer lines are written only where macroblock x-1 exists and a row follows, and a flush step does not
+       touch the flag store.
+     - bench picture of width 128 (widths run)
+   * - T6
+     - The vertical overlap of entering rows was said to use lanes of its own, but at every LANES those lanes also
+       serve column segments, so a slot of the other plane's phase meets them.
+     - serious
+     - Fixed lanes per edge with a stated priority: a luma phase slot, then entry overlaps on free lanes, then a
+       chroma phase slot that needs none of the lanes taken. The step lengths are measured with these waits.
+     - bench at LANES = 6, 8 and 12 (tb/run_lanes.sh), cycles_per_mb
+   * - T7
+     - A pixel smoothed on a vertical edge as its row enters can wait 12 to 48 cycles before the first loop-filter
+       line reads it, because the horizontal edges wait for the rest of the band.
+     - serious
+     - None within the band. The plan defines the ordering loop as the distance from the last overlap result that a
+       loop-filter phase depends on to that phase's first read, which is what the pipeline fixes; waiting for other
+       rows is data arrival. The per-pixel age is listed as an open point.
+     - overlap-to-filter measurement on the routed netlist (netlist-throughput), README open item
+   * - T8
+     - The plan gave frame pictures two vertical-edge orders (8x8 first in the passes table, spatial order in the
+       schedule), which give different results for a 4x8 block at PQUANT 12.
+     - serious
+     - Frame pictures filter vertical edges in spatial order within each parity, as the reference model does; the
+       passes table's order is for field pictures.
+     - bench case frame_mixed, model self-test
+   * - T9
+     - Frame edge 12 of a frame macroblock in the first row reads lines above the picture as P1 and P2.
+     - serious
+     - Such an edge is not filtered, as in the reference model; the plan states it.
+     - bench frame pictures (frame_mixed first row)
+   * - T10
+     - At LANES = 12 a group serves two of four column segments, so a frame edge takes four slots, as at LANES = 8.
+     - minor
+     - The step table gives the measured lengths; LANES = 12 buys almost nothing.
+     - workload at LANES = 12 (tb/run_lanes.sh)
+   * - T11
+     - The transpose cell estimate left out the read multiplexers' real width; the reader's lower bound was 23,000
+       cells against 19,000.
+     - minor
+     - The synthesis count replaces the estimate.
+     - first synthesis of the reworked RTL (runs/transpose_rework.rst)
+   * - T12
+     - Minor errors in the note: the shift by 8 uses the ports of one store, not two; the flush step's store traffic
+       was understated; interface.rst still described the tile copy; a section named "Checks" was missing; and the
+       step that writes a macroblock's lines was off by one.
+     - minor
+     - Text corrected in the plan and the interface specification.
+     - reading of the corrected documents

@@ -333,12 +333,16 @@ Where requests meet
      - IRQ_STATUS[2] stays set and ERR_INFO takes the new error
    * - an input beat while both current stores hold macroblocks the core has not read
      - pi_ready is low until the core releases a store
-   * - the core finishes a step while the write-back still sends the previous tile (po_ready low)
-     - the core waits before copying the tile. Filtering of the next step starts only after the copy, so no pixel of
-       an unsent tile is overwritten
-   * - row buffer read and write of one step
-     - the read of the step's above lines comes first, the write of the finished lines after filtering. Steps never
-       overlap, so a picture one macroblock wide needs no special case
+   * - the first beat of a macroblock while the macroblock before it is complete but its step has not started
+     - pi_ready is low until that step starts, because flush steps still write tiles into the store that the new
+       macroblock takes
+   * - a store word that the input or the core would write while an older tile in that store has not been sent
+     - the write waits until the write-back has read that word (po_ready low stops the write-back, then the input
+       and the steps), so no pixel of an unsent tile is overwritten
+   * - row buffer read and write of one column
+     - the lines of a macroblock are written as its rows leave the band, early in the step after next, and read by
+       the step below. In a picture one macroblock wide that step would read them first, so after every row the
+       core pushes the band's last rows out before the next row starts
    * - flag store read and write of one step
      - the above word is read before the current word is written at the same address
    * - scan_en high

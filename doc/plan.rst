@@ -34,16 +34,15 @@ columns open, so chroma leaves one macroblock late in both directions.
 The window
 ~~~~~~~~~~
 
-Each step works on a window of registers. For step (x, y) the luma window holds lines 16y-8 to 16y+15 (rows 0 to
-23) and columns 16x-8 to 16x+15 (columns 0 to 23), and each chroma window holds lines 8y-8 to 8y+7 and columns 8x-8
-to 8x+7 (rows and columns 0 to 15). At the start of the step:
+We name pixels by their place in a window. For step (x, y) the luma window covers lines 16y-8 to 16y+15 (rows 0 to
+23) and columns 16x-8 to 16x+15 (columns 0 to 23), and each chroma window lines 8y-8 to 8y+7 and columns 8x-8 to
+8x+7 (rows and columns 0 to 15). Columns 0 to 7 are the open columns of the previous step, rows 0 to 7 of the
+other columns are the open lines of macroblock (x, y-1) from the row buffers (in a field picture rows 6 and 7 are not
+yet smoothed on vertical edges, see "Overlap smoothing"), and the rest is macroblock (x, y) from the current store.
+The window is a frame of reference, not a register: the transpose arrays hold only a band of it at a time (see
+"Transpose arrays").
 
-* columns 0 to 7 (the left bank) are the rightmost columns of the previous step's window, after its filtering,
-* rows 0 to 7 of the other columns are the open lines of macroblock (x, y-1), read from the row buffers (in a field
-  picture rows 6 and 7 are not yet smoothed on vertical edges, see "Overlap smoothing"),
-* the rest is macroblock (x, y), read from the current-macroblock store.
-
-The step then runs six passes. A pass finishes, for every pixel it writes, before the next pass reads that pixel.
+A step runs six passes. A pass finishes, for every pixel it writes, before the next pass reads that pixel.
 
 .. list-table::
    :header-rows: 1
@@ -84,22 +83,12 @@ columns 12 to 19, whose horizontal edges P3 and P4 have just finished. Columns 2
 filter pass, because overlap smoothing at the next macroblock's column 24 can still change columns 22 and 23.
 
 After P6 the luma rows 0 to 15 and columns 0 to 15 are final. They form the output tile, together with chroma rows 0
-to 7 and columns 0 to 7, which is the chroma of macroblock (x-1, y-1). The tile is copied in one cycle into the
-write-back's tile register, which sends it while the next step is filtered. Luma rows 16 to 23 and chroma rows 8 to
-15 are final for this row once no later step of the row can reach them. For luma that is true of columns 0 to 7 at
-the end of the step and of columns 8 to 15 at the end of the next step, so a bottom carry register keeps rows 16 to
-23 of columns 8 to 15 for one step, and step (x, y) writes the sixteen luma columns of macroblock x-1 into the row
-buffers. Chroma rows 8 to 15 of columns 0 to 7 are macroblock x-1's chroma and are written in the same step.
-Finally columns 16 to 23 (chroma 8 to 15) move to columns 0 to 7 for the next step.
-
-Flushes
-~~~~~~~
-
-Step (W, y) at the end of a row consumes no macroblock. Its window holds only the left bank, and it runs the passes
-for columns 4 to 7: overlap and loop filter on the horizontal edges, and the subblock edge at column 4. Its tile is
-the last eight columns of the row. Steps (x, H) after the last row read only the row buffers. They run the
-horizontal subblock edge at row 4 and the vertical edges on rows 0 to 7, and send the last eight lines of the
-picture with the last row's chroma. Edges that would reach outside the picture are disabled.
+to 7 and columns 0 to 7, which is the chroma of macroblock (x-1, y-1). Luma rows 16 to 23 and chroma rows 8 to 15 are
+final for this row once no later step of the row can reach them. For luma that is true of columns 0 to 7 at the end
+of the step and of columns 8 to 15 at the end of the next step, so a carry keeps rows 16 to 23 of columns 8 to 15 for
+one step, and step (x, y) writes the sixteen luma columns of macroblock x-1 into the row buffers. Chroma rows 8 to 15
+of columns 0 to 7 are macroblock x-1's chroma and are written in the same step. Columns 16 to 23 (chroma 8 to 15)
+become columns 0 to 7 of the next step.
 
 Interlaced frame pictures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,11 +135,11 @@ is twelve open lines per column, and the row buffers hold eight. The chroma subb
 reach. We filter both in the next row's step, in their place in the order, and take A1 equal to A2, so P1 and P2 are
 not read. The result differs from the standard only where A1 would have been the smaller of the two and changed the
 decision or the correction. This is deviation D3. Holding four more lines per column would take two more 256x256
-row buffers and about 1,800 more window flops, which the memory list does not give. The bench case d3_pattern carries the
+row buffers and four more band rows, which the memory list and the register budget do not give. The bench case d3_pattern carries the
 pattern in luma and chroma, and its expected output is made with A1 taken equal to A2.
 
 Vertical overlap edges are smoothed on all sixteen lines, also between a field-transformed and a frame macroblock,
-because the window is in frame order and the two sides of each line are neighbours in the picture. Chroma is never
+because the band is in frame order and the two sides of each line are neighbours in the picture. Chroma is never
 field-transformed.
 
 A field picture is filtered like a progressive picture of field lines, with 8x8 edges before subblock edges in each
@@ -183,19 +172,20 @@ horizontal-edge smoothing must read them unclamped. For example, take a field pi
 equal to (-250 + 70 + 10 + 10 + 4) >> 3 = -20, and the horizontal edge at line 16 then gives (-10 - 140 + 200 + 200 +
 4) >> 3 = 31. Had -20 been clamped to 0 first, the result would be 49.
 
-olf keeps the rule in two places. Inside a step, P1 writes its y1 and y2 into the window and P2 reads them at window
-rows 6 to 9 and 14 to 17 (chroma 6 to 9). The 48 window positions that both touch (columns 7, 8, 15 and 16 of those
-luma rows, columns 7 and 8 of those chroma rows) hold 10 signed bits. Overlap lanes read and write them raw, and every
-other reader (the loop-filter lanes, the tile, the row-buffer words, the left-bank shift) sees them clamped. The lane
-registers each overlap result both raw and clamped, so no clamp sits on the path into the window. If P2 is off for
-that column, the clamped view is the single clamp.
+olf keeps the rule in two places. Inside a step, P1 writes its y1 and y2 into the entry register of a row, and P2
+reads them in the band at rows 6 to 9 and 14 to 17 (chroma 6 to 9). Columns 7, 8, 15 and 16 of the luma band and
+columns 7 and 8 of each chroma plane hold 10 signed bits in b6 to b15 and in the entry registers, which are all the
+places those pixels pass between the two passes. Overlap lanes read and write them raw, and every other reader (the
+loop-filter lanes, the tile and row-buffer words, the left bank) sees them clamped. The lane registers each overlap
+result both raw and clamped, so no clamp sits on the path into the band. If P2 is off for that column, the clamped
+view is the single clamp.
 
 Across a macroblock row the row buffers hold 8 bits, with no spare bits in the 256-bit words. So in a field picture
 the last two lines of a macroblock row (luma 14 and 15, chroma 6 and 7), which the horizontal edge of the row below
 reads, are stored unsmoothed. P1 of a field picture runs on window rows 6 to 21 (chroma 6 to 13) instead of 8 to 23
 (chroma 8 to 15). It takes the same number of lines and issue slots, and rows 6 and 7 use the enables and rounding of
-the macroblocks above. P1 then has to wait for the row-buffer read, which arrives long before the luma load ends,
-except in the flush steps (x, H), which smooth the picture's last two lines this way and grow by about 4 cycles.
+the macroblocks above, as they enter from the row-buffer read registers. The flush steps (x, H) smooth the
+picture's last two lines this way.
 Frame pictures keep P1 on rows 8 to 23, because the loop filter's field-stride edge at row 16 reads rows 22 and 23 in
 the same step, and P2 is off, so clamping after P1 is already the single clamp.
 
@@ -279,32 +269,28 @@ Units
    * - edge-pattern decoder
      - olf_edge
      - picture, row and step sequencing with the flushes, the configuration request per picture, the flag store,
-       the edge enables of every line and segment, and the issue schedule of the six passes
+       the edge enables of every line and segment, and the issue of the band phases, shifts and store accesses
    * - row-buffer access
      - olf_rowbuf
-     - the four row buffers split by parity (by line half in a field picture), registered read data
+     - the four row buffers split by parity (by line half in a field picture), one read and one write register
+       per macro
    * - transpose arrays
      - olf_xpose
-     - the luma and chroma windows with their left bank, edge-aligned lane access, the bottom carry and the tile
-       copy
+     - the P and Q arrays (the luma and chroma bands), the entry registers, the held rows, the left bank and the
+       carry
    * - filter lanes
      - olf_lane
      - LANES copies. One overlap line or one loop-filter line per cycle, three stages for a loop-filter line and two
        for overlap
    * - write-back
      - olf_wb
-     - the tile register and the output beats, sent while the next step is filtered
+     - reads each tile from the drain-role store and sends it while the next step is filtered
    * - register block
      - olf_regs
      - AHB-Lite slave on hclk with the configuration and event handshakes
 
 The memories, the clock gate and the synchronizers sit behind wrappers: olf_ram_rowbuf, olf_ram_flags,
 olf_rf_current, olf_clock_gate, olf_sync and olf_reset_sync.
-
-The window registers are the transpose arrays. A lane reads a line along or across the window at an edge position,
-and because edges sit only at a few fixed rows and columns, the read and write multiplexers stay small. Note that
-the final tile goes into a tile register of its own instead of back into the current store. The store then only
-buffers input, and the tile register (3,072 bits) buys a step with no serial write-back phase.
 
 Memories
 ~~~~~~~~
@@ -330,61 +316,411 @@ Memories
    * - u_current0, u_current1
      - fakeregfile_64x64
      - one macroblock in 48 words (luma row r half h at 2r + h, chroma line r Cb at 32 + 2r and Cr at 33 + 2r),
-       used as ping-pong. 48 writes from the input, 48 reads into the window
+       used as ping-pong between the filter and the drain role (see "Current stores"). Words 48 to 63 take the
+       left columns of the tile
 
-Step length
------------
+Transpose arrays
+----------------
 
-A step loads the 48 words of its macroblock from the current store at one word per cycle, luma first. The row-buffer
-read of the above lines finishes under the load, at cycle 10. The luma passes start once the rows they need are in
-(cycle 34 at LANES = 8), and the chroma passes fill the issue slots that the luma chain leaves while it waits for its
-own results. A pass waits only for the results of the pass before it that its lines read, so a frame picture's row
-and column edges follow each other with one spare cycle. The tile copy and the row-buffer write take one cycle at the
-end, and the next step starts one cycle later. Below LANES = 8 the chroma is loaded first, so that its passes use the
-idle slots during the luma load.
+Each plane's window rows flow through a band of registers in row order: they enter through the vertical overlap,
+leave it as columns through the horizontal edges, and come back as rows through the vertical loop-filter edges
+before they leave the band. The band of a plane is continuous across steps, so the rows of step x+1 follow those
+of step x without a gap.
 
-The step lengths below are from the RTL simulation at each LANES, with input and output never limiting. The figure
-cycles_per_mb is the bench's workload run, a P field picture 120 macroblocks wide, measured over a whole row so that
-the row-end flush is averaged in.
+Band
+~~~~
+
+The luma band holds 16 rows of columns 0 to 19, and the chroma band 16 rows of Cb columns 0 to 11 and Cr columns 0
+to 11. Band rows b0 to b7 form the P array and b8 to b15 the Q array. A row enters at b15, every entry shifts the
+band up by one row, and the row in b0 leaves. The band never shifts while a lane result is on its way, so every lane
+reads and writes fixed band positions. Columns 20 to 23 of luma (chroma 12 to 15) are never read by a loop-filter
+pass in the step, so they go from the current store straight to the left bank. The chroma band is as deep as a
+chroma window, so the row entering in a shift and the row leaving in it are the same window row of two consecutive
+steps. An entering chroma row therefore takes its columns 0 to 3 from the leaving row's columns 8 to 11, in the
+shift itself.
+
+The horizontal passes run while the band holds the rows they need. For a luma step these are two phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - phase
+     - band
+     - field picture
+     - frame picture
+   * - F1
+     - rows 0 to 15
+     - overlap on row 8, edge 8, subblock edge 4, then the vertical edges of rows 0 to 7
+     - edge 4, edge 8, copy of rows 4 to 7, then the vertical edges of rows 0 to 7
+   * - F2
+     - rows 8 to 23
+     - overlap on row 16, edge 16, subblock edge 12, then the vertical edges of rows 8 to 15
+     - edge 12, edge 16 (or the field-transformed subblock edge), then the vertical edges of rows 8 to 15
+
+The chroma band has one phase, F1, with rows 0 to 15 in the band: overlap on row 8, edges 4 and 8 in the picture's
+order, and the vertical edges of rows 0 to 7. Between F1 and F2 the luma band shifts by 8 rows, and between F2 and
+the next step's F1 by 16. The chroma band shifts by 16 between its phases.
+
+A horizontal-edge line of column c reads P1 to P8 from one of four fixed patterns of band rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - pattern
+     - P1 to P8
+     - used for
+   * - lower
+     - b4 to b11
+     - field 8x8 edges (rows 8 and 16), and the horizontal overlap on b6 to b9
+   * - upper
+     - b0 to b7
+     - field subblock edges (rows 4 and 12)
+   * - centre
+     - b(p), b(p+2), ..., b(p+14) for parity p
+     - frame edges 8 and 16, the field-transformed subblock edge
+   * - top
+     - P3 to P8 at b(p), b(p+2), ..., b(p+10)
+     - frame edges 4 (P1 and P2 not read, deviation D3) and 12 (P1 and P2 from the held rows)
+
+The frame picture's edge 12 reads lines 4 to 7 as P1 and P2 before they are filtered vertically. Those rows leave the
+band with the vertical edges of F1, so F1 copies rows 4 to 7 of columns 4 to 19 into the held rows after edge 8 and
+before the vertical edges write them, and edge 12 reads its P1 and P2 there. The vertical passes run on the P array,
+in segments of band rows b0 to b3 and b4 to b7 in a field picture and of one parity (b0, b2, b4, b6 and b1, b3, b5,
+b7) in a frame picture. The vertical passes keep the order of each picture type: in a field picture the 8x8 edges
+(columns 8 and 16) before the subblock edges (4 and 12), in a frame picture the four edges in spatial order, each
+within its parity. F1 reads and writes only rows 0 to 15, and F2's edges touch rows 8 to 23, after everything in F1
+that reads those rows, so every pixel sees the passes in the picture's order. An edge whose P1 would lie above the
+picture (edge 12 of a frame macroblock in the first macroblock row) is not filtered, as in the reference model.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+A row is put together in an entry register: the left bank gives columns 0 to 7 (chroma 4 to 7), the current store's
+two words of the row give columns 8 to 15 and 16 to 19 (rows 8 to 23), or the registered row-buffer word gives them
+(rows 0 to 7). The vertical overlap of the row is issued from the entry register, and the row moves into b15 once
+the results are back, four cycles after the issue. Four luma entry registers and two chroma ones are used in turn,
+so luma rows keep coming every two cycles, as fast as the store delivers them, while earlier rows wait for their
+overlap results.
+
+When a row leaves b0, its parts go straight to their owners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - leaving row
+     - luma
+     - chroma
+   * - tile rows (luma 0 to 15, chroma 0 to 7)
+     - columns 8 to 15 to store word r, columns 0 to 7 to word 48+r
+     - Cb columns 0 to 7 to word 32+2r, Cr to word 33+2r
+   * - other rows
+     - the carry's oldest row and columns 0 to 7 form a line of macroblock x-1 for the row buffers; columns 8 to 15
+       join the carry
+     - columns 0 to 7 of Cb and Cr form a line of macroblock x-1's chroma for the row buffers
+   * - every row
+     - columns 16 to 19 to left-bank positions 0 to 3
+     - columns 8 to 11 of each plane to columns 0 to 3 of the entering row
+
+The lines of macroblock x-1 thus reach the row buffers as step x's rows 16 to 23 leave, early in step x+1. They are
+written only where macroblock x-1 exists and a macroblock row follows, so a step at x = 0 never writes the words
+of column 127, and the flag store is not touched in a flush step. The tile ends up in the store that its step used,
+in words that the step has already read: tile row r goes to word r after the entry of window row 8 + r/2 has read
+that word, and the chroma words after the entry of chroma row 8 + r. Each store word is read once per step, and
+written only after that read, so no read ever meets a word that is still in the lanes. Tile rows that the
+write-back does not send (the first and last picture row, the chroma of the first column and row) are not written,
+because their tile can leave the write-back before they leave the band, and their store may by then hold the next
+macroblock. They still count as done.
+
+Left bank and the left-column ping-pong
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The left bank holds the open left columns that are not in the band: 24 luma rows of 8 pixels and 16 chroma rows of 4
+Cb and 4 Cr pixels. Luma bank position k of a row is column 16+k of the step that wrote it, which is column k of the
+next step. Row r is read whole when it enters, and its positions 4 to 7 are rewritten in the same cycle with the new
+columns 20 to 23. Positions 0 to 3 are rewritten when row r leaves, which for luma is at least eight shifts before
+row r of the next step enters. The old columns of a row are always read before the new ones are written, so one
+bank serves both steps. The chroma bank keeps only columns 12 to 15 (the next step's 4 to 7); columns 8 to 11 go
+from the leaving row to the entering one in the shift.
+
+The left-column ping-pong is the pair of free word areas (48 to 63) of the two current stores: each tile's left
+columns land in the store of its step, and the next macroblock's in the other store. Macroblock k of the stream
+goes to store k mod 2, and a flush step keeps the store of the step before it. Every store write, by the input or
+by a leaving row, waits until each older tile in that store has been read past that word, and the first beat of a
+macroblock waits until the macroblock before it has started, because until then flush steps can still write tiles
+into the store that the new macroblock takes. With po_ready low the write-back stops, then the input, then the
+steps, and no tile word is overwritten early (finding O3).
+
+Wiring
+~~~~~~
+
+Every array register has a small fixed set of write sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - registers
+     - write sources
+   * - band, Q array
+     - shift neighbour, the lane of its column; b15 loads from the entry registers instead of a neighbour
+   * - band, P array
+     - shift neighbour, the lane of its column, and in the eight luma and four chroma columns beside a vertical edge
+       the lane of its row in a field picture and in a frame picture
+   * - entry registers
+     - one load port, the overlap lane of its edge in the eight overlap columns
+   * - left bank
+     - the entry path (positions 4 to 7) or the exit path (luma positions 0 to 3)
+   * - held rows, carry
+     - band rows b4 to b7 (held rows), shift neighbour or the leaving row (carry)
+
+The largest write fan-in is four sources besides holding, in the P array beside a vertical edge. Column segment k
+of a plane belongs to lane group k mod GROUPS, and lane 4g+s of group g serves column 4k+s of each of its segments,
+so each lane reaches only its own columns: two luma and two chroma columns at LANES = 8, four of each at LANES = 6.
+A vertical segment of the P array belongs to the lanes of its rows. The vertical overlap of an entering luma row
+goes to lanes LANES-1 and LANES-2, and of a chroma row to lanes LANES-3 and LANES-4. These lanes also serve column
+segments, so each cycle a luma phase slot goes first, then the entry overlaps whose lanes that slot leaves free, then
+a chroma phase slot that needs none of the lanes taken.
+
+Current stores
+~~~~~~~~~~~~~~
+
+In a macroblock step the store of its macroblock has the filter role and the other store the drain role. A flush
+step works in the store of the step before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - role
+     - port
+     - use per step
+   * - filter
+     - read
+     - entry of luma rows 8 to 23 (words 0 to 31) and chroma rows 8 to 15 (words 32 to 47): 48 reads
+   * - filter
+     - write
+     - the step's tile rows as they leave: luma rows 0 to 7 in the step (16 writes), luma rows 8 to 15 and chroma
+       rows 0 to 7 early in the next step (32 writes)
+   * - drain
+     - read
+     - the write-back, two words per beat: luma beat i reads words i and 48+i, chroma beat j words 32+2j and 33+2j;
+       48 reads, after the entries in a cycle that both want
+   * - drain
+     - write
+     - the input's fill of the next macroblock (48 writes) and the late tile writes; a tile write goes first
+
+The write-back reads a tile word only after it has been written, and the input writes a word only after the
+write-back has read it. Because the write-back reads luma words 0 to 15 in order, the fill follows it one beat
+behind when the output is not stopped. Words 16 to 31 hold no tile.
+
+Row buffers and the hub
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row-buffer macro has one read register (256 bits) next to its output and one write register next to its
+input. The above rows enter the band straight from the read registers, two lines per word, so no copy of the above
+lines is kept. The leaving lines of macroblock x-1 fill the write registers half by half and each word is written
+when its second line arrives (a field picture pairs lines r and r+1, a frame picture lines r and r+2 of one parity).
+A second register on a bus is added only where a placed path needs it.
+
+The write-back
+~~~~~~~~~~~~~~
+
+The write-back reads the drain-role store, two words a beat, into one beat register, and sends the tile of the
+previous step while the band works on the next. There is no register copy of the tile. A tile description (its
+position, rows, po_keep, chroma and last flags) travels in a two-entry queue from the sequencer, so a tile can wait
+for its late rows without holding up the next step's description.
+
+Step schedule
+-------------
+
+The luma band sets the step, and the chroma band, the stores and the lanes fit into its gaps. A luma step is four
+parts: the shift by 16 that brings in rows 0 to 15 while the previous step's rows 8 to 23 leave, F1, the shift by 8
+that brings in rows 16 to 23 while rows 0 to 7 leave, and F2. The chroma band does its shift by 16 and its F1 beside
+these, and the step ends when both bands are done.
+
+Shifts
+~~~~~~
+
+A tile row leaves with two store writes and an entering macroblock row needs two store reads, so a shift takes two
+cycles wherever either happens. In the shift by 16 the first eight shifts pair a leaving tile row with an entering
+row from the row buffers, and the last eight a leaving row for the row buffers with an entering macroblock row: 32
+cycles. In the shift by 8 a leaving tile row pairs with an entering macroblock row, the writes and the reads on the
+two ports of the step's store: 16 cycles. A row with vertical overlap lines waits four cycles for its results in one
+of the four luma entry registers, and the next rows are built behind it, so the overlap adds only its latency once
+per shift. Rows 16 to 19 are built during F1.
+
+Phases
+~~~~~~
+
+Lanes are issued in slots. A slot gives each lane group one segment (or four overlap lines), so a pass of n segments
+takes ceil(n / GROUPS) slots. An overlap result can be read by a slot issued 4 cycles after its own, a loop-filter
+result by one issued 5 cycles after. Where a pass reads only what the same segment of the pass before wrote, its
+slots follow those of the earlier pass in the same order, and it waits only the difference. The worst pattern is
+intra macroblocks with overlap beside inter macroblocks with 4x4 transforms, so every edge is on and every overlap
+line runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, in cycles at LANES = 8
+     - field picture
+     - frame picture
+   * - shift by 16, with vertical overlap on entry
+     - about 34
+     - about 34
+   * - F1
+     - 27
+     - 28 to 32
+   * - shift by 8
+     - about 17
+     - about 17
+   * - F2
+     - 27
+     - 28 to 32
+   * - longest step measured (below)
+     - 116
+     - 123
+
+For example, a field F1 at LANES = 8 issues the overlap on row 8 in slots 0 and 1, edge 8 in slots 3 and 4, edge 4
+in slots 7 and 8, the vertical 8x8 edges after every horizontal result of rows 0 to 7 is back, and the vertical
+subblock edges after them. A frame F1 needs four slots for each of edges 4 and 8 and four dependent vertical passes
+in spatial order.
+
+Counts per step on the worst pattern:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - resource
+     - used
+     - available
+   * - filter-role store, reads
+     - 48
+     - one per cycle
+   * - filter-role store, writes
+     - 16 in the step, 32 early in the next
+     - one per cycle
+   * - drain-role store, reads (write-back)
+     - 48
+     - one per cycle, after the entries
+   * - drain-role store, writes
+     - 48 fill and the late tile writes
+     - one per cycle, after the leaving rows
+   * - row buffers, each
+     - 2 reads, 2 writes
+     - one per cycle
+   * - flag store
+     - 1 read, 1 write (none in a flush step)
+     - one per cycle
+   * - luma lane slots, frame
+     - 32 (LANES = 6), 16 (8), 16 (12) horizontal; 16, 8, 8 vertical
+     - the luma phases
+   * - chroma lane slots, frame
+     - 16, 8, 8 horizontal; 8, 4, 4 vertical
+     - the luma shifts and phase gaps
+   * - output beats
+     - 24, two store reads each
+     - 48 cycles at full rate
+
+The bench's workload (a P field picture 120 macroblocks wide, row-end flushes included) measures cycles_per_mb on
+the RTL at each LANES, and a probe bound into the bench (make step-lengths, on the patterns, sweep, pictures and
+workload runs) gives the longest macroblock step of each picture structure:
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
-     - frame step
-     - field step
-     - flush step
-     - cycles_per_mb (workload)
+     - cycles_per_mb, workload
+     - longest field step
+     - longest frame step
    * - 6
-     - 120
-     - 118
-     - 76 to 96
-     - 118.3
+     - 125.81
+     - 128
+     - 139
    * - 8
-     - 89
-     - 96
-     - 54 to 61
-     - 96.2
+     - 113.71
+     - 116
+     - 123
    * - 12
-     - 87
-     - 92
-     - 50 to 57
-     - 92.1
+     - 113.71
+     - not probed
+     - not probed
 
-Going from 8 to 12 lanes saves little, because the 48-cycle load of the current store is serial. LANES = 8 is used.
-The picture-end flush row adds W+1 flush steps to a picture. Over a 1080-line field (34 rows of 120 macroblocks) that
-is 121 x 58 / 4,080, or 1.7 cycles per macroblock, so the sustained rate at LANES = 8 is about 98 cycles per
-macroblock against the 128 required. At a width of one macroblock each row is one step and one flush step, about 153
-cycles, and the next row's step reads the row buffers only after both have written them.
+At LANES = 6 the frame step is over 128 cycles, because every loop-filter pass then takes twice the slots and the
+four dependent vertical passes in spatial order cannot hide their waits. LANES = 12 gives nothing over 8, because a
+group then still serves two of the four column segments. LANES = 8 is used.
 
-Overlap to loop filter
-~~~~~~~~~~~~~~~~~~~~~~
+The picture-end flush row adds about 2 cycles per macroblock over a 1080-line field.
 
-An overlap lane takes two stages, and its result is written into the window registers in the third cycle after the
-line was issued. A loop-filter lane that reads the pixel samples the window in the next cycle. From the issue of an
-overlap line to the first loop-filter read of its pixels is therefore 4 cycles when the dependent line is issued
-next, against the limit of 6 cycles in requirement 7. The sequencer's waits are computed for every pass transition
-from the lane latency, so contention for issue slots can only add cycles, never remove them.
+Flushes
+~~~~~~~
+
+Step (W, y) at the end of a row consumes no macroblock. Its rows enter with columns 0 to 7 from the left bank and
+nothing from the store, so its entries take one cycle each, and only the edges of columns 4 to 7 are on. Its tile is
+the last eight columns of the row (po_keep marks the left half), and it writes macroblock W-1's lines into the row
+buffers. It works in the store of the step before.
+
+Steps (x, H) after the last row read only the row buffers. Their rows 8 to 23 are empty, F1 runs the horizontal
+subblock edge at row 4 and the vertical edges of rows 0 to 7, and F2 finds nothing to do. They send the last eight
+lines of the picture with the last row's chroma. Edges that would reach outside the picture are disabled.
+
+A drain ends every picture: both bands shift in 16 empty rows, which pushes the last step's rows 8 to 23 (chroma 0 to
+15) out to the store and the row buffers, so the picture's last tile is complete without waiting for the next
+picture. A picture one macroblock wide also drains after every row, because step (0, y+1) reads the lines that
+these rows write.
+
+Ordering loop
+~~~~~~~~~~~~~
+
+An overlap lane takes two stages and its result is written into the band (or the entry register) in the fourth
+cycle after its slot. The horizontal overlap of F1 and F2 is followed by the 8x8 edge of the same column segment, so
+from the overlap slot to the loop filter's read of that pixel is 4 cycles. A vertical overlap on an entering row is
+written in its entry register, the row moves into b15 in the next cycle, and the phase that needs the row starts when
+the last such row is in. We measure the ordering loop of requirement 7 as the distance from the last overlap result
+that a loop-filter phase depends on to that phase's first read, which is what the pipeline fixes, and it is at most
+6 cycles without contention. A pixel smoothed as its row enters can wait longer for the other rows of its line to
+arrive; that wait is data arrival, not the loop, and it is listed as an open point.
+
+Register and cell budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - bits
+     - how
+   * - luma band
+     - 2,640
+     - 16 x 20 x 8, and 10 signed bits in columns 7, 8, 15 and 16 of b6 to b15
+   * - chroma band
+     - 3,152
+     - 16 x 24 x 8, and 10 signed bits in columns 7 and 8 of each plane in b6 to b15
+   * - entry registers
+     - 944
+     - four luma (20 pixels), two chroma (8 pixels a plane)
+   * - held rows
+     - 512
+     - 4 x 16 x 8, frame pictures only
+   * - left bank
+     - 2,560
+     - 24 x 8 luma, 16 x 4 x 2 chroma
+   * - carry
+     - 512
+     - 8 x 8 luma
+   * - total
+     - 10,320
+     - against 11,776 for the window (8,704) and the tile register (3,072)
+
+The count of bits barely changes, because the window's problem was its wiring, not its flops. The band's 5,792
+flops have at most four write sources, against up to eight lane sources on each of the window's 8,700 bits, and a
+lane result reaches two to four columns instead of every position its pass can write. The first synthesis of the
+reworked RTL counts the cells per unit (runs/transpose_rework.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -415,17 +751,17 @@ The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)
 netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
 so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
 (four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
-8.36 x 28 um). The netlist of commit 6a105b1 has 11,833 um2 of cells, which gives S = 252.72 um (an L-shaped die
-of 47,901 um2), an L core of 45,736 um2 at 52.1% and arms 122 um wide. After scan insertion, repair and the clock
-tree the placed utilization is about 60%. The RTL is not frozen yet. The first full pass did not route in this
-outline, because the window's wiring asks for 10 to 15% more tracks than the elbow has (runs/, congestion record),
-so the RTL or the outline must still change. S is recomputed from the netlist at RTL freeze and then fixed in
-flow/settings.tcl (outline_side).
+8.36 x 28 um). The netlist of the band transpose (commit 540cce1) has 10,619 um2 of cells, which gives S = 246.24 um
+(an L-shaped die of 45,476 um2), an L core of 43,367 um2 at 52.2% and arms 118.8 um wide. The window netlist of the
+first full pass had given S = 252.72 um and did not route in its outline (runs/scan_restitch_and_congestion.rst).
+The RTL is not frozen yet. S is recomputed from the netlist at RTL freeze and then fixed in flow/settings.tcl
+(outline_side).
 
 The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
-elbow holds the input, both current stores, the window and the lanes. The current stores stand flush with the west
-edge of the elbow, pins facing in, 16.2 um apart around the clock pins. The flag store sits in the middle of the elbow
-next to the edge decoder. The luma row buffers stand back to back in the northwest arm, flush with the north edge,
+elbow holds the input, both current stores, the bands and the lanes, which form the tight loop of the current
+stores and the lanes. The current stores stand flush with the west
+edge of the elbow, pins facing in, 16.2 um apart around the clock pins. The flag store sits on the south edge of the
+elbow, west of the datapath, where it does not block the band's wiring. The luma row buffers stand back to back in the northwest arm, flush with the north edge,
 with their pin edges facing outward into a 15-um channel on the west and a 40-um channel toward the notch face on the
 east. The chroma row buffers stand in the south arm, pin to pin around a 31-um hub channel, the far one flush with the
 east edge. A 256x256 macro has all 523 signal pins on one 84-um edge on M4 and blocks M1 to M4 over its area, so a pin
@@ -450,7 +786,9 @@ keep taps in the short rows beside it.
 
 The inner corner is where the west arm's buses turn into the elbow. The congestion map of the first global placement
 put its hot spot there, and a 40% partial placement blockage of 40 um at the corner halved the overflow, so it stays
-in the flow for global placement only (runs/ has the record).
+in the flow for global placement only (runs/ has the record). With the band design the hot spot is the elbow itself,
+where the transpose arrays sit, so global placement also runs at a target density of 0.45 under a 40% blockage over
+the elbow, which spreads the datapath toward the arms (runs/transpose_rework.rst).
 
 Power grid
 ~~~~~~~~~~
