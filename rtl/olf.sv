@@ -41,8 +41,9 @@ module olf #(
 );
 
   localparam int GROUPS = LANES / 4;
-  localparam int SLOTS = 2 * ((32 + LANES - 1) / LANES) + 2 * ((16 + LANES - 1) / LANES) +
-                         6 * ((8 + GROUPS - 1) / GROUPS) + 6 * ((4 + GROUPS - 1) / GROUPS);
+  localparam int J4 = (4 + GROUPS - 1) / GROUPS;
+  localparam int J2 = (2 + GROUPS - 1) / GROUPS;
+  localparam int SLOTS = 2 * (3 * J4 + 4 * J2) + 2 * (4 * J4 + 4 * J2) + 5 * J4 + 6 * J4;
 
   // Chains are stitched after synthesis.
   assign scan_out = 16'd0;
@@ -78,59 +79,110 @@ module olf #(
   assign pi_ready = pi_ready_q & port_rst_n;
   assign po_valid = po_valid_q & port_rst_n;
 
-  // Pixel input and current stores
-  logic [1:0]  cur_we;
-  logic [5:0]  cur_waddr;
-  logic [63:0] cur_wdata;
-  logic        cur_re0;
-  logic        cur_re1;
-  logic [5:0]  cur_raddr;
-  logic [63:0] cur_rdata0;
-  logic [63:0] cur_rdata1;
-  logic        mb_avail;
-  logic        mb_store;
-  logic [63:0] mb_side;
+  // Pixel input
+  logic        fill_we;
+  logic        fill_store;
+  logic [5:0]  fill_waddr;
+  logic [63:0] fill_wdata;
+  logic        fill_grant;
+  logic [1:0]  pending0;
+  logic [1:0]  pending1;
+  logic [4:0]  drained0;
+  logic [4:0]  drained1;
+  logic [1:0]  mb_avail;
+  logic [63:0] side0;
+  logic [63:0] side1;
   logic        mb_take;
+  logic        mb_take_store;
+  logic        mb_start;
+  logic        mb_begin;
   logic        err_first;
 
   olf_in u_in (
-    .clk       (clk),
-    .rst       (rst),
-    .pi_valid  (pi_valid),
-    .pi_ready  (pi_ready_q),
-    .pi_data   (pi_data),
-    .pi_first  (pi_first),
-    .pi_side   (pi_side),
-    .cur_we    (cur_we),
-    .cur_waddr (cur_waddr),
-    .cur_wdata (cur_wdata),
-    .mb_avail  (mb_avail),
-    .mb_store  (mb_store),
-    .mb_side   (mb_side),
-    .mb_take   (mb_take),
-    .err_first (err_first)
+    .clk           (clk),
+    .rst           (rst),
+    .pi_valid      (pi_valid),
+    .pi_ready      (pi_ready_q),
+    .pi_data       (pi_data),
+    .pi_first      (pi_first),
+    .pi_side       (pi_side),
+    .fill_we       (fill_we),
+    .fill_store    (fill_store),
+    .fill_waddr    (fill_waddr),
+    .fill_wdata    (fill_wdata),
+    .fill_grant    (fill_grant),
+    .pending0      (pending0),
+    .pending1      (pending1),
+    .drained0      (drained0),
+    .drained1      (drained1),
+    .avail         (mb_avail),
+    .side0         (side0),
+    .side1         (side1),
+    .mb_take       (mb_take),
+    .mb_take_store (mb_take_store),
+    .mb_start      (mb_start),
+    .mb_begin      (mb_begin),
+    .err_first     (err_first)
   );
+
+  // Current stores. The entry reads of the filter role go ahead of the write-back's reads, and the exit
+  // writes ahead of the input's fill; a refused request waits.
+  logic        ent_re;
+  logic        ent_store;
+  logic [5:0]  ent_raddr;
+  logic        ex_we;
+  logic        ex_store;
+  logic [5:0]  ex_waddr;
+  logic        ex_chroma;
+  logic [63:0] luma_out_word;
+  logic [63:0] chroma_out_word;
+  logic        dr_re;
+  logic        dr_store;
+  logic [5:0]  dr_raddr;
+  logic        dr_grant;
+  logic [1:0]  cur_we;
+  logic [5:0]  cur_waddr [2];
+  logic [63:0] cur_wdata [2];
+  logic [1:0]  cur_re;
+  logic [5:0]  cur_raddr [2];
+  logic [63:0] cur_rdata [2];
+
+  assign fill_grant = fill_we & ~(ex_we & (ex_store == fill_store));
+  assign dr_grant = dr_re & ~(ent_re & (ent_store == dr_store));
+
+  for (genvar n = 0; n < 2; n++) begin : g_store
+    logic exit_here;
+    logic entry_here;
+
+    assign exit_here = ex_we & (ex_store == 1'(n));
+    assign entry_here = ent_re & (ent_store == 1'(n));
+    assign cur_we[n] = exit_here | (fill_grant & (fill_store == 1'(n)));
+    assign cur_waddr[n] = exit_here ? ex_waddr : fill_waddr;
+    assign cur_wdata[n] = exit_here ? (ex_chroma ? chroma_out_word : luma_out_word) : fill_wdata;
+    assign cur_re[n] = entry_here | (dr_grant & (dr_store == 1'(n)));
+    assign cur_raddr[n] = entry_here ? ent_raddr : dr_raddr;
+  end
 
   olf_rf_current u_current0 (
     .clk     (clk),
     .scan_en (scan_en),
     .we      (cur_we[0]),
-    .waddr   (cur_waddr),
-    .wdata   (cur_wdata),
-    .re      (cur_re0),
-    .raddr   (cur_raddr),
-    .rdata   (cur_rdata0)
+    .waddr   (cur_waddr[0]),
+    .wdata   (cur_wdata[0]),
+    .re      (cur_re[0]),
+    .raddr   (cur_raddr[0]),
+    .rdata   (cur_rdata[0])
   );
 
   olf_rf_current u_current1 (
     .clk     (clk),
     .scan_en (scan_en),
     .we      (cur_we[1]),
-    .waddr   (cur_waddr),
-    .wdata   (cur_wdata),
-    .re      (cur_re1),
-    .raddr   (cur_raddr),
-    .rdata   (cur_rdata1)
+    .waddr   (cur_waddr[1]),
+    .wdata   (cur_wdata[1]),
+    .re      (cur_re[1]),
+    .raddr   (cur_raddr[1]),
+    .rdata   (cur_rdata[1])
   );
 
   // Flag store
@@ -151,40 +203,50 @@ module olf #(
   );
 
   // Row buffers
-  logic          rd_start;
-  logic [6:0]    rd_mbx;
-  logic          rd_field;
-  logic          rd_done;
-  logic [1023:0] rd_luma;
-  logic [1023:0] rd_chroma;
-  logic          wr_start;
-  logic [6:0]    wr_mbx;
-  logic          wr_field;
-  logic [1023:0] wr_luma;
-  logic [1023:0] wr_chroma;
-  logic          wr_done;
-  logic [3:0]    rb_ce;
-  logic [3:0]    rb_we;
-  logic [7:0]    rb_addr [4];
-  logic [255:0]  rb_wdata [4];
-  logic [255:0]  rb_rdata [4];
+  logic [3:0]   rb_rd_en;
+  logic [6:0]   rb_rd_mbx;
+  logic [3:0]   rb_rd_pair;
+  logic [3:0]   rb_rd_grant;
+  logic [255:0] rd_luma0;
+  logic [255:0] rd_luma1;
+  logic [255:0] rd_chroma0;
+  logic [255:0] rd_chroma1;
+  logic         rb_wr_luma;
+  logic [2:0]   rb_wr_luma_line;
+  logic         rb_wr_chroma;
+  logic [2:0]   rb_wr_chroma_line;
+  logic         rb_wr_field;
+  logic         rb_wr_keep;
+  logic [6:0]   rb_wr_mbx;
+  logic [127:0] luma_line;
+  logic [127:0] chroma_line;
+  logic [3:0]   rb_ce;
+  logic [3:0]   rb_we;
+  logic [7:0]   rb_addr [4];
+  logic [255:0] rb_wdata [4];
+  logic [255:0] rb_rdata [4];
 
   olf_rowbuf u_rowbuf (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .rd_start        (rd_start),
-    .rd_mbx          (rd_mbx),
-    .rd_field        (rd_field),
-    .rd_done         (rd_done),
-    .rd_luma         (rd_luma),
-    .rd_chroma       (rd_chroma),
-    .wr_start        (wr_start),
-    .wr_mbx          (wr_mbx),
-    .wr_field        (wr_field),
-    .wr_luma         (wr_luma),
-    .wr_chroma       (wr_chroma),
-    .wr_done         (wr_done),
+    .rd_en           (rb_rd_en),
+    .rd_mbx          (rb_rd_mbx),
+    .rd_pair         (rb_rd_pair),
+    .rd_grant        (rb_rd_grant),
+    .rd_luma0        (rd_luma0),
+    .rd_luma1        (rd_luma1),
+    .rd_chroma0      (rd_chroma0),
+    .rd_chroma1      (rd_chroma1),
+    .wr_luma         (rb_wr_luma),
+    .wr_luma_line    (rb_wr_luma_line),
+    .luma_line       (luma_line),
+    .wr_chroma       (rb_wr_chroma),
+    .wr_chroma_line  (rb_wr_chroma_line),
+    .chroma_line     (chroma_line),
+    .wr_field        (rb_wr_field),
+    .wr_keep         (rb_wr_keep),
+    .wr_mbx          (rb_wr_mbx),
     .luma_p0_ce      (rb_ce[0]),
     .luma_p0_we      (rb_we[0]),
     .luma_p0_addr    (rb_addr[0]),
@@ -280,93 +342,167 @@ module olf #(
   );
 
   // Sequencer and edge decoder
-  logic                tile_free;
-  logic                tile_load;
-  logic [3:0]          tile_row0;
-  logic [4:0]          tile_rows;
-  logic [10:0]         tile_luma_x;
-  logic [10:0]         tile_luma_y;
-  logic                tile_ystep;
-  logic [1:0]          tile_keep;
-  logic                tile_chroma_en;
-  logic [10:0]         tile_chroma_x;
-  logic [10:0]         tile_chroma_y;
-  logic                tile_last;
-  logic [2047:0]       tile_luma;
-  logic [1023:0]       tile_chroma;
-  logic                pic_done;
-  logic                slot_valid;
-  logic [6:0]          slot_index;
-  logic [SLOTS-1:0]    slot_hot;
-  logic                frame;
-  logic [3:0]          fieldtx_below;
-  logic [LANES-1:0]    line_en;
-  logic                line_loop;
-  logic                line_a1;
-  logic [LANES-1:0]    line_odd;
-  logic [5*LANES-1:0]  line_pq;
+  logic                  tile_push;
+  logic                  tile_room;
+  logic                  tile_store;
+  logic [3:0]            tile_row0;
+  logic [4:0]            tile_rows;
+  logic [10:0]           tile_luma_x;
+  logic [10:0]           tile_luma_y;
+  logic                  tile_ystep;
+  logic [1:0]            tile_keep;
+  logic                  tile_chroma_en;
+  logic [10:0]           tile_chroma_x;
+  logic [10:0]           tile_chroma_y;
+  logic                  tile_last;
+  logic                  luma_row_done;
+  logic                  chroma_row_done;
+  logic                  cur_store;
+  logic [1:0]            luma_e;
+  logic [4:0]            luma_row;
+  logic                  luma_left;
+  logic                  luma_half0;
+  logic                  luma_half1;
+  logic                  luma_rb;
+  logic [1:0]            luma_rb_line;
+  logic                  luma_shift;
+  logic [1:0]            luma_shift_e;
+  logic                  luma_exit_bank;
+  logic [4:0]            luma_exit_row;
+  logic                  luma_carry;
+  logic                  luma_hold;
+  logic                  luma_out_half;
+  logic                  chroma_e;
+  logic [3:0]            chroma_row;
+  logic                  chroma_left;
+  logic                  chroma_cb;
+  logic                  chroma_cr;
+  logic                  chroma_rb;
+  logic [1:0]            chroma_rb_line;
+  logic                  chroma_shift;
+  logic                  chroma_shift_e;
+  logic                  chroma_out_plane;
+  logic [SLOTS-1:0]      slot_hot;
+  logic                  slot_valid;
+  logic [6:0]            slot_index;
+  logic                  entry_luma;
+  logic [1:0]            entry_luma_e;
+  logic                  entry_chroma;
+  logic                  entry_chroma_e;
+  logic                  frame;
+  logic [3:0]            fieldtx_below;
+  logic [LANES-1:0]      line_en;
+  logic [LANES-1:0]      line_loop;
+  logic [LANES-1:0]      line_a1;
+  logic [LANES-1:0]      line_odd;
+  logic [5*LANES-1:0]    line_pq;
+  logic                  pic_done;
 
   olf_edge #(
     .LANES (LANES)
   ) u_edge (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .mb_avail       (mb_avail),
-    .mb_store       (mb_store),
-    .mb_side        (mb_side),
-    .mb_take        (mb_take),
-    .err_first      (err_first),
-    .cur_we         (cur_we),
-    .cur_waddr      (cur_waddr),
-    .cur_re0        (cur_re0),
-    .cur_re1        (cur_re1),
-    .cur_raddr      (cur_raddr),
-    .flag_ce        (flag_ce),
-    .flag_we        (flag_we),
-    .flag_addr      (flag_addr),
-    .flag_wdata     (flag_wdata),
-    .flag_rdata     (flag_rdata),
-    .rd_start       (rd_start),
-    .rd_mbx         (rd_mbx),
-    .rd_field       (rd_field),
-    .rd_done        (rd_done),
-    .wr_start       (wr_start),
-    .wr_mbx         (wr_mbx),
-    .wr_field       (wr_field),
-    .wr_done        (wr_done),
-    .cfg_req        (cfg_req),
-    .cfg_ack        (cfg_ack),
-    .cfg_word       (cfg_word),
-    .evt_req        (evt_req),
-    .evt_word       (evt_word),
-    .evt_ack        (evt_ack),
-    .tile_free      (tile_free),
-    .tile_load      (tile_load),
-    .tile_row0      (tile_row0),
-    .tile_rows      (tile_rows),
-    .tile_luma_x    (tile_luma_x),
-    .tile_luma_y    (tile_luma_y),
-    .tile_ystep     (tile_ystep),
-    .tile_keep      (tile_keep),
-    .tile_chroma_en (tile_chroma_en),
-    .tile_chroma_x  (tile_chroma_x),
-    .tile_chroma_y  (tile_chroma_y),
-    .tile_last      (tile_last),
-    .pic_done       (pic_done),
-    .slot_valid     (slot_valid),
-    .slot_index     (slot_index),
-    .slot_hot       (slot_hot),
-    .frame          (frame),
-    .fieldtx_below  (fieldtx_below),
-    .line_en        (line_en),
-    .line_loop      (line_loop),
-    .line_a1        (line_a1),
-    .line_odd       (line_odd),
-    .line_pq        (line_pq)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .mb_avail          (mb_avail),
+    .side0             (side0),
+    .side1             (side1),
+    .mb_take           (mb_take),
+    .mb_take_store     (mb_take_store),
+    .mb_start          (mb_start),
+    .err_first         (err_first),
+    .mb_begin          (mb_begin),
+    .ent_re            (ent_re),
+    .ent_store         (ent_store),
+    .ent_raddr         (ent_raddr),
+    .ex_we             (ex_we),
+    .ex_store          (ex_store),
+    .ex_waddr          (ex_waddr),
+    .ex_chroma         (ex_chroma),
+    .pending0          (pending0),
+    .pending1          (pending1),
+    .drained0          (drained0),
+    .drained1          (drained1),
+    .flag_ce           (flag_ce),
+    .flag_we           (flag_we),
+    .flag_addr         (flag_addr),
+    .flag_wdata        (flag_wdata),
+    .flag_rdata        (flag_rdata),
+    .rb_rd_en          (rb_rd_en),
+    .rb_rd_mbx         (rb_rd_mbx),
+    .rb_rd_pair        (rb_rd_pair),
+    .rb_rd_grant       (rb_rd_grant),
+    .rb_wr_luma        (rb_wr_luma),
+    .rb_wr_luma_line   (rb_wr_luma_line),
+    .rb_wr_chroma      (rb_wr_chroma),
+    .rb_wr_chroma_line (rb_wr_chroma_line),
+    .rb_wr_field       (rb_wr_field),
+    .rb_wr_keep        (rb_wr_keep),
+    .rb_wr_mbx         (rb_wr_mbx),
+    .cfg_req           (cfg_req),
+    .cfg_ack           (cfg_ack),
+    .cfg_word          (cfg_word),
+    .evt_req           (evt_req),
+    .evt_word          (evt_word),
+    .evt_ack           (evt_ack),
+    .tile_push         (tile_push),
+    .tile_room         (tile_room),
+    .tile_store        (tile_store),
+    .tile_row0         (tile_row0),
+    .tile_rows         (tile_rows),
+    .tile_luma_x       (tile_luma_x),
+    .tile_luma_y       (tile_luma_y),
+    .tile_ystep        (tile_ystep),
+    .tile_keep         (tile_keep),
+    .tile_chroma_en    (tile_chroma_en),
+    .tile_chroma_x     (tile_chroma_x),
+    .tile_chroma_y     (tile_chroma_y),
+    .tile_last         (tile_last),
+    .luma_row_done     (luma_row_done),
+    .chroma_row_done   (chroma_row_done),
+    .pic_done          (pic_done),
+    .cur_store         (cur_store),
+    .luma_e            (luma_e),
+    .luma_row          (luma_row),
+    .luma_left         (luma_left),
+    .luma_half0        (luma_half0),
+    .luma_half1        (luma_half1),
+    .luma_rb           (luma_rb),
+    .luma_rb_line      (luma_rb_line),
+    .luma_shift        (luma_shift),
+    .luma_shift_e      (luma_shift_e),
+    .luma_exit_bank    (luma_exit_bank),
+    .luma_exit_row     (luma_exit_row),
+    .luma_carry        (luma_carry),
+    .luma_hold         (luma_hold),
+    .luma_out_half     (luma_out_half),
+    .chroma_e          (chroma_e),
+    .chroma_row        (chroma_row),
+    .chroma_left       (chroma_left),
+    .chroma_cb         (chroma_cb),
+    .chroma_cr         (chroma_cr),
+    .chroma_rb         (chroma_rb),
+    .chroma_rb_line    (chroma_rb_line),
+    .chroma_shift      (chroma_shift),
+    .chroma_shift_e    (chroma_shift_e),
+    .chroma_out_plane  (chroma_out_plane),
+    .slot_hot          (slot_hot),
+    .slot_valid        (slot_valid),
+    .slot_index        (slot_index),
+    .entry_luma        (entry_luma),
+    .entry_luma_e      (entry_luma_e),
+    .entry_chroma      (entry_chroma),
+    .entry_chroma_e    (entry_chroma_e),
+    .frame             (frame),
+    .fieldtx_below     (fieldtx_below),
+    .line_en           (line_en),
+    .line_loop         (line_loop),
+    .line_a1           (line_a1),
+    .line_odd          (line_odd),
+    .line_pq           (line_pq)
   );
 
-  // Windows
+  // Transpose arrays
   logic [LANES*64-1:0] lane_pix;
   logic [LANES*8-1:0]  lane_pix_high;
   logic [LANES-1:0]    ovl_wr;
@@ -379,34 +515,60 @@ module olf #(
   olf_xpose #(
     .LANES (LANES)
   ) u_xpose (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .cur_re0     (cur_re0),
-    .cur_re1     (cur_re1),
-    .cur_raddr   (cur_raddr),
-    .cur_rdata0  (cur_rdata0),
-    .cur_rdata1  (cur_rdata1),
-    .rd_done     (rd_done),
-    .rd_luma     (rd_luma),
-    .rd_chroma   (rd_chroma),
-    .slot_valid  (slot_valid),
-    .slot_index  (slot_index),
-    .slot_hot    (slot_hot),
-    .frame         (frame),
-    .fieldtx_below (fieldtx_below),
-    .lane_pix    (lane_pix),
-    .lane_pix_high (lane_pix_high),
-    .ovl_wr      (ovl_wr),
-    .ovl_pix     (ovl_pix),
-    .ovl_raw     (ovl_raw),
-    .lf_wr       (lf_wr),
-    .lf_pix      (lf_pix),
-    .tile_load   (tile_load),
-    .tile_luma   (tile_luma),
-    .tile_chroma (tile_chroma),
-    .wr_luma     (wr_luma),
-    .wr_chroma   (wr_chroma)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .frame             (frame),
+    .fieldtx_below     (fieldtx_below),
+    .cur_rdata0        (cur_rdata[0]),
+    .cur_rdata1        (cur_rdata[1]),
+    .cur_store         (cur_store),
+    .rb_luma0          (rd_luma0),
+    .rb_luma1          (rd_luma1),
+    .rb_chroma0        (rd_chroma0),
+    .rb_chroma1        (rd_chroma1),
+    .luma_e            (luma_e),
+    .luma_row          (luma_row),
+    .luma_left         (luma_left),
+    .luma_half0        (luma_half0),
+    .luma_half1        (luma_half1),
+    .luma_rb           (luma_rb),
+    .luma_rb_line      (luma_rb_line),
+    .luma_shift        (luma_shift),
+    .luma_shift_e      (luma_shift_e),
+    .luma_exit_bank    (luma_exit_bank),
+    .luma_exit_row     (luma_exit_row),
+    .luma_carry        (luma_carry),
+    .luma_hold         (luma_hold),
+    .luma_out_half     (luma_out_half),
+    .luma_out_word     (luma_out_word),
+    .luma_line         (luma_line),
+    .chroma_e          (chroma_e),
+    .chroma_row        (chroma_row),
+    .chroma_left       (chroma_left),
+    .chroma_cb         (chroma_cb),
+    .chroma_cr         (chroma_cr),
+    .chroma_rb         (chroma_rb),
+    .chroma_rb_line    (chroma_rb_line),
+    .chroma_shift      (chroma_shift),
+    .chroma_shift_e    (chroma_shift_e),
+    .chroma_out_plane  (chroma_out_plane),
+    .chroma_out_word   (chroma_out_word),
+    .chroma_line       (chroma_line),
+    .slot_hot          (slot_hot),
+    .slot_valid        (slot_valid),
+    .slot_index        (slot_index),
+    .entry_luma        (entry_luma),
+    .entry_luma_e      (entry_luma_e),
+    .entry_chroma      (entry_chroma),
+    .entry_chroma_e    (entry_chroma_e),
+    .lane_pix          (lane_pix),
+    .lane_pix_high     (lane_pix_high),
+    .ovl_wr            (ovl_wr),
+    .ovl_pix           (ovl_pix),
+    .ovl_raw           (ovl_raw),
+    .lf_wr             (lf_wr),
+    .lf_pix            (lf_pix)
   );
 
   // Lanes. A segment occupies lanes 4g..4g+3, and lane 4g+2 holds its third line. Lanes past the last
@@ -428,8 +590,8 @@ module olf #(
       .rst         (rst),
       .scan_en     (scan_en),
       .line_en     (line_en[k]),
-      .loop        (line_loop),
-      .a1_copy     (line_a1),
+      .loop        (line_loop[k]),
+      .a1_copy     (line_a1[k]),
       .odd         (line_odd[k]),
       .pq          (line_pq[5*k +: 5]),
       .pix         (lane_pix[64*k +: 64]),
@@ -446,32 +608,43 @@ module olf #(
 
   // Write-back
   olf_wb u_wb (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .tile_free      (tile_free),
-    .tile_load      (tile_load),
-    .tile_luma      (tile_luma),
-    .tile_chroma    (tile_chroma),
-    .tile_row0      (tile_row0),
-    .tile_rows      (tile_rows),
-    .tile_luma_x    (tile_luma_x),
-    .tile_luma_y    (tile_luma_y),
-    .tile_ystep     (tile_ystep),
-    .tile_keep      (tile_keep),
-    .tile_chroma_en (tile_chroma_en),
-    .tile_chroma_x  (tile_chroma_x),
-    .tile_chroma_y  (tile_chroma_y),
-    .tile_last      (tile_last),
-    .po_valid       (po_valid_q),
-    .po_ready       (po_ready),
-    .po_data        (po_data),
-    .po_keep        (po_keep),
-    .po_x           (po_x),
-    .po_y           (po_y),
-    .po_chroma      (po_chroma),
-    .po_last        (po_last),
-    .pic_done       (pic_done)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .tile_push       (tile_push),
+    .tile_room       (tile_room),
+    .tile_store      (tile_store),
+    .tile_row0       (tile_row0),
+    .tile_rows       (tile_rows),
+    .tile_luma_x     (tile_luma_x),
+    .tile_luma_y     (tile_luma_y),
+    .tile_ystep      (tile_ystep),
+    .tile_keep       (tile_keep),
+    .tile_chroma_en  (tile_chroma_en),
+    .tile_chroma_x   (tile_chroma_x),
+    .tile_chroma_y   (tile_chroma_y),
+    .tile_last       (tile_last),
+    .luma_row_done   (luma_row_done),
+    .chroma_row_done (chroma_row_done),
+    .dr_re           (dr_re),
+    .dr_store        (dr_store),
+    .dr_raddr        (dr_raddr),
+    .dr_grant        (dr_grant),
+    .dr_rdata0       (cur_rdata[0]),
+    .dr_rdata1       (cur_rdata[1]),
+    .pending0        (pending0),
+    .pending1        (pending1),
+    .drained0        (drained0),
+    .drained1        (drained1),
+    .po_valid        (po_valid_q),
+    .po_ready        (po_ready),
+    .po_data         (po_data),
+    .po_keep         (po_keep),
+    .po_x            (po_x),
+    .po_y            (po_y),
+    .po_chroma       (po_chroma),
+    .po_last         (po_last),
+    .pic_done        (pic_done)
   );
 
 endmodule

@@ -1,4 +1,6 @@
-// Pixel input: fills the two current stores in macroblock order
+// Pixel input. We count beats, hold one accepted beat and write it as two words into the current store of its
+// macroblock, the stores taking macroblocks in turn. A word waits until the store's previous macroblock has been
+// taken and the write-back has read the tile word it replaces.
 module olf_in (
   input  logic         clk,
   input  logic         rst,
@@ -9,127 +11,160 @@ module olf_in (
   input  logic         pi_first,
   input  logic [63:0]  pi_side,
 
-  output logic [1:0]   cur_we,
-  output logic [5:0]   cur_waddr,
-  output logic [63:0]  cur_wdata,
+  output logic         fill_we,
+  output logic         fill_store,
+  output logic [5:0]   fill_waddr,
+  output logic [63:0]  fill_wdata,
+  input  logic         fill_grant,
 
-  output logic         mb_avail,
-  output logic         mb_store,
-  output logic [63:0]  mb_side,
+  input  logic [1:0]   pending0,
+  input  logic [1:0]   pending1,
+  input  logic [4:0]   drained0,
+  input  logic [4:0]   drained1,
+
+  output logic [1:0]   avail,
+  output logic [63:0]  side0,
+  output logic [63:0]  side1,
   input  logic         mb_take,
+  input  logic         mb_take_store,
+  input  logic         mb_start,
 
+  output logic         mb_begin,
   output logic         err_first
 );
 
   localparam logic [4:0] LastBeat = 5'd23;
 
-  logic        accept;
-  logic        release_store;
-  logic [4:0]  beat;
-  logic        fill_store;
-  logic        fill_store_next;
-  logic        read_store;
-  logic [1:0]  held;
-  logic [1:0]  held_next;
-  logic [1:0]  avail;
-  logic [63:0] side [2];
-  logic [63:0] high_word;
-  logic        second_word;
-  logic        last_word;
-  logic        write_store;
-  logic        high_write;
+  logic         accept;
+  logic [4:0]   beat;
+  logic         in_store;
+  logic         in_store_next;
+
+  logic         full;
+  logic [4:0]   word_beat;
+  logic         word_high;
+  logic [127:0] data;
+  logic [4:0]   word_rank;
+  logic [1:0]   pending;
+  logic [4:0]   drained;
+  logic         read_done;
+  logic         beat_written;
+  logic         mb_written;
+  logic [1:0]   avail_next;
+  logic [1:0]   waiting;
+  logic [1:0]   waiting_next;
 
   assign accept = pi_valid & pi_ready;
-  assign release_store = mb_take & avail[read_store];
 
-  // Store ownership
-  always_comb begin
-    held_next = held;
-    if (release_store) begin
-      held_next[read_store] = 1'b0;
-    end
-    if (accept && beat == LastBeat) begin
-      held_next[fill_store] = 1'b1;
-    end
-  end
-
-  assign high_write = (|cur_we) & cur_waddr[0];
-
-  assign fill_store_next = (accept && beat == LastBeat) ? ~fill_store : fill_store;
+  // Beat count
+  assign in_store_next = (accept && beat == LastBeat) ? ~in_store : in_store;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pi_ready <= 1'b0;
       beat <= 5'd0;
-      fill_store <= 1'b0;
-      read_store <= 1'b0;
-      held <= 2'b00;
-      avail <= 2'b00;
+      in_store <= 1'b0;
       err_first <= 1'b0;
+      mb_begin <= 1'b0;
     end else begin
-      // One beat every second cycle, and only into a released store
-      pi_ready <= ~accept & ~held_next[fill_store_next];
-      held <= held_next;
-      fill_store <= fill_store_next;
-
       if (accept) begin
         beat <= (beat == LastBeat) ? 5'd0 : beat + 5'd1;
       end
+      in_store <= in_store_next;
 
       // A misplaced or missing pi_first is only reported. The beat counter alone decides where a
       // macroblock starts.
       err_first <= accept & ((beat == 5'd0) ? ~pi_first : pi_first);
-
-      if (high_write && last_word) begin
-        avail[write_store] <= 1'b1;
-      end
-      if (release_store) begin
-        avail[read_store] <= 1'b0;
-        read_store <= ~read_store;
-      end
+      mb_begin <= accept & (beat == 5'd0);
     end
   end
 
-  // Side-band word of each store
+  // Side-band words
   always_ff @(posedge clk) begin
-    if (accept && beat == 5'd0) begin
-      side[fill_store] <= pi_side;
+    if (accept && beat == 5'd0 && !in_store) begin
+      side0 <= pi_side;
+    end
+    if (accept && beat == 5'd0 && in_store) begin
+      side1 <= pi_side;
     end
   end
 
-  // Store write, low word then high word
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cur_we <= 2'b00;
-      cur_waddr <= 6'd0;
-      second_word <= 1'b0;
-      last_word <= 1'b0;
-      write_store <= 1'b0;
-    end else if (accept) begin
-      cur_we <= fill_store ? 2'b10 : 2'b01;
-      cur_waddr <= {beat, 1'b0};
-      second_word <= 1'b1;
-      last_word <= beat == LastBeat;
-      write_store <= fill_store;
-    end else if (second_word) begin
-      cur_waddr[0] <= 1'b1;
-      second_word <= 1'b0;
-    end else begin
-      cur_we <= 2'b00;
-    end
-  end
-
+  // Beat register
   always_ff @(posedge clk) begin
     if (accept) begin
-      cur_wdata <= pi_data[63:0];
-      high_word <= pi_data[127:64];
-    end else if (second_word) begin
-      cur_wdata <= high_word;
+      data <= pi_data;
     end
   end
 
-  assign mb_avail = avail[read_store];
-  assign mb_store = read_store;
-  assign mb_side = side[read_store];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full <= 1'b0;
+      word_beat <= 5'd0;
+      word_high <= 1'b0;
+      fill_store <= 1'b0;
+    end else if (accept) begin
+      full <= 1'b1;
+      word_beat <= beat;
+      word_high <= 1'b0;
+      fill_store <= in_store;
+    end else if (fill_grant) begin
+      full <= ~word_high;
+      word_high <= 1'b1;
+    end
+  end
+
+  // Store write
+  // The rank is the tile beat whose reads free the word. Words 16 to 31 hold no tile row and wait for the
+  // whole luma part, because the fill writes in address order.
+  always_comb begin
+    if (!word_beat[4] && !word_beat[3]) begin
+      word_rank = {1'b0, word_beat[2:0], word_high};
+    end else if (!word_beat[4]) begin
+      word_rank = 5'd15;
+    end else begin
+      word_rank = word_beat;
+    end
+  end
+
+  assign pending = fill_store ? pending1 : pending0;
+  assign drained = fill_store ? drained1 : drained0;
+  assign read_done = (pending == 2'd0) || (pending == 2'd1 && drained > word_rank);
+
+  assign fill_we = full & ~avail[fill_store] & read_done;
+  assign fill_waddr = {word_beat, word_high};
+  assign fill_wdata = word_high ? data[127:64] : data[63:0];
+
+  // Store ownership
+  assign beat_written = fill_grant & word_high;
+  assign mb_written = beat_written & (word_beat == LastBeat);
+
+  always_comb begin
+    avail_next = avail;
+    if (mb_written) begin
+      avail_next[fill_store] = 1'b1;
+    end
+    if (mb_take) begin
+      avail_next[mb_take_store] = 1'b0;
+    end
+  end
+
+  // Macroblocks complete but not yet started by the sequencer. A macroblock's first beat waits until the one
+  // before it has started, because flush steps keep writing tiles into the store of the macroblock before
+  // that until then.
+  assign waiting_next = waiting + {1'b0, mb_written} - {1'b0, mb_start};
+
+  // One beat every second cycle at most, none while a beat is still being written, and none into a store
+  // whose macroblock has not been taken yet.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pi_ready <= 1'b0;
+      avail <= 2'b00;
+      waiting <= 2'd0;
+    end else begin
+      pi_ready <= ~accept & (~full | beat_written) & ~avail_next[in_store_next] &
+                  ((beat != 5'd0 && !(accept && beat == LastBeat)) || waiting_next == 2'd0);
+      avail <= avail_next;
+      waiting <= waiting_next;
+    end
+  end
 
 endmodule
