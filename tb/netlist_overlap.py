@@ -1,96 +1,94 @@
 #!/usr/bin/env python3
-"""Write the window's read and write selects of olf, split into overlap and loop-filter slots, as a module of taps."""
+"""Write the issue registers of olf's sequencer, split into overlap and loop-filter issues per plane, as a module of taps."""
 import argparse
 import re
 import sys
 
-# Slot layout of olf_xpose: lines (or segments) of each pass, and whether the pass is a loop-filter pass
-PASS_UNITS = [32, 32, 8, 8, 8, 8, 4, 4, 4, 4, 16, 16, 8, 8, 4, 4]
+# Issue slots as the sequencer numbers them: per picture structure and phase (luma F1, luma F2, chroma), the passes
+# in order, each taking one slot per GROUPS segments (twice for a frame picture's horizontal passes)
+PHASE_PASSES = {
+    (False, 0): [1, 3, 4, 7, 9, 6, 8], (False, 1): [1, 3, 4, 7, 9, 6, 8], (False, 2): [11, 13, 12, 15, 14],
+    (True, 0): [2, 3, 6, 7, 8, 9], (True, 1): [4, 5, 6, 7, 8, 9], (True, 2): [12, 13, 14, 15],
+}
 OVERLAP_PASSES = {0, 1, 10, 11}
 CHROMA_FIRST_PASS = 10
-
-PICK = re.compile(r"^u_xpose\.g_read\[(\d+)\]\.pick\[(\d+)\](\$\S*)?$")
-PUT_VECTOR = re.compile(r"^u_xpose\.put\[(\d+)\](\$\S*)?$")
-PUT_SLOT = re.compile(r"^u_xpose\.g_write_slot\[(\d+)\]\.g_layout\[(\d+)\]\.g_source\[(\d+)\]\.g_on\.put_next(\$\S*)?$")
+NAMES = {"valid": "u_edge.slot_valid", "index": "u_edge.slot_index", "luma_entry": "u_edge.luma_entry_now",
+         "chroma_entry": "u_edge.chroma_entry_now"}
+FLOP = re.compile(r"^(u_edge\.(?:slot_valid|slot_index\[(\d)\]|luma_entry_now|chroma_entry_now))(\$\S*)?$")
+LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\(\S+)\s*\(", re.M)
 
 
 def slot_kinds(lanes):
     """Gives each slot's plane (0 luma, 1 chroma) and whether it is an overlap slot."""
     groups = lanes // 4
+    j4 = (4 + groups - 1) // groups
+    j2 = (2 + groups - 1) // groups
     kinds = []
-    for number, units in enumerate(PASS_UNITS):
-        if number in OVERLAP_PASSES:
-            count = (units + lanes - 1) // lanes
-        else:
-            count = (units + groups - 1) // groups
-        kinds.extend([(int(number >= CHROMA_FIRST_PASS), number in OVERLAP_PASSES)] * count)
+    for frame in (False, True):
+        for phase in range(3):
+            for number in PHASE_PASSES[(frame, phase)]:
+                if 6 <= number <= 9:
+                    count = j2
+                elif frame and (2 <= number <= 5 or number in (12, 13)):
+                    count = 2 * j4
+                else:
+                    count = j4
+                kinds.extend([(int(number >= CHROMA_FIRST_PASS), number in OVERLAP_PASSES)] * count)
     return kinds
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="netlist that lists the select registers")
+    parser.add_argument("--netlist", required=True, help="netlist that holds the issue registers")
     parser.add_argument("--scope", required=True, help="hierarchical path of the design (olf_tb.dut.gates)")
     parser.add_argument("--rtl", action="store_true", help="name the RTL's signals rather than the netlist's flops")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     names = [name for cell, name in INSTANCE.findall(open(args.netlist).read())]
-    lanes = 1 + max((int(match.group(1)) for match in map(PICK.match, names) if match), default=-1)
+    lanes = 1 + max((int(match.group(1)) for match in map(LANE.match, names) if match), default=-1)
     if lanes < 4:
-        sys.exit(f"netlist_overlap: no read selects of four or more lanes in {args.netlist}")
-    kinds = slot_kinds(lanes)
-    taps = {(kind, plane): [] for kind in ("overlap_read", "overlap_write", "loop_read") for plane in (0, 1)}
+        sys.exit(f"netlist_overlap: fewer than four lanes in {args.netlist}")
+    flops = {}
     for name in names:
-        pick = PICK.match(name)
-        put_vector = PUT_VECTOR.match(name)
-        put_slot = PUT_SLOT.match(name)
-        if pick:
-            lane, index = int(pick.group(1)), int(pick.group(2))
-            slot = index // 3
-            kind = "read"
-            rtl_name = f"u_xpose.g_read[{lane}].pick[{index}]"
-        elif put_vector or put_slot:
-            if put_vector:
-                index = int(put_vector.group(1))
-            else:
-                slot, layout, source = (int(put_slot.group(n)) for n in (1, 2, 3))
-                index = 15 * slot + 5 * layout + source
-            slot = index // 15
-            kind = "write"
-            rtl_name = f"u_xpose.put[{index}]"
-        else:
-            continue
-        if slot >= len(kinds):
-            sys.exit(f"netlist_overlap: {name} is past the {len(kinds)} slots of {lanes} lanes")
+        match = FLOP.match(name)
+        if match:
+            flops[match.group(1)] = name
+    wanted = [NAMES["valid"], NAMES["luma_entry"], NAMES["chroma_entry"]] + \
+             [f"{NAMES['index']}[{bit}]" for bit in range(7)]
+    missing = [signal for signal in wanted if signal not in flops]
+    if missing and not args.rtl:
+        sys.exit(f"netlist_overlap: {', '.join(missing)} not found in {args.netlist}")
 
-        # A flop of the netlist holds its value inverted on QN.
+    # A flop of the netlist holds its value inverted on QN.
+    def term(signal):
         if args.rtl:
-            term = f"{args.scope}.{rtl_name}"
-        else:
-            term = f"~{args.scope}.\\{name} .QN"
-        plane, is_overlap = kinds[slot]
-        key = (("overlap_" if is_overlap else "loop_") + kind, plane)
-        if key in taps:
-            taps[key].append(term)
+            return f"{args.scope}.{signal}"
+        return f"~{args.scope}.\\{flops[signal]} .QN"
 
-    planes = ("luma", "chroma")
-    for (kind, plane), terms in taps.items():
-        if not terms:
-            sys.exit(f"netlist_overlap: no {planes[plane]} {kind.replace('_', ' ')} selects in {args.netlist}")
-
-    # Index 0 of each output is luma, index 1 chroma.
+    kinds = slot_kinds(lanes)
+    index_bits = [term(f"{NAMES['index']}[{bit}]") for bit in range(7)]
     with open(args.out, "w") as out:
         out.write(f"// Generated by tb/netlist_overlap.py from {args.netlist}\n")
         out.write("module netlist_overlap_taps (\n")
         out.write(",\n".join(f"  output logic [1:0] {kind}" for kind in ("overlap_read", "overlap_write", "loop_read")))
         out.write("\n);\n\n")
-        for (kind, plane), terms in taps.items():
-            out.write(f"  assign {kind}[{plane}] =\n    " + " |\n    ".join(terms) + ";\n\n")
-        out.write("endmodule\n")
-    print(f"netlist_overlap: {lanes} lanes, " + ", ".join(f"{len(terms)} {planes[plane]} {kind.replace('_', ' ')}"
-                                         for (kind, plane), terms in taps.items()))
+        out.write("  logic       valid;\n  logic [6:0] index;\n  logic [1:0] written [3];\n\n")
+        out.write(f"  assign valid = {term(NAMES['valid'])};\n")
+        out.write("  assign index = {" + ", ".join(reversed(index_bits)) + "};\n\n")
+        for plane in (0, 1):
+            overlap = [str(slot) for slot, kind in enumerate(kinds) if kind == (plane, True)]
+            loop = [str(slot) for slot, kind in enumerate(kinds) if kind == (plane, False)]
+            entry = term(NAMES["luma_entry" if plane == 0 else "chroma_entry"])
+            out.write(f"  assign overlap_read[{plane}] = {entry} |\n"
+                      f"    (valid & (index inside {{{', '.join(overlap)}}}));\n")
+            out.write(f"  assign loop_read[{plane}] = valid & (index inside {{{', '.join(loop)}}});\n\n")
+        out.write("  // An overlap result is written three cycles after its lane has read the line.\n")
+        out.write("  always @(posedge olf_tb.clk) begin\n")
+        out.write("    written[0] <= overlap_read;\n    written[1] <= written[0];\n    written[2] <= written[1];\n")
+        out.write("  end\n\n  assign overlap_write = written[2];\n\nendmodule\n")
+    print(f"netlist_overlap: {lanes} lanes, {len(kinds)} slots")
 
 
 if __name__ == "__main__":

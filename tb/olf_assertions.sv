@@ -1,4 +1,4 @@
-// Properties of the sequencer and the register block, bound into the RTL from the bench
+// Properties of the sequencer, the current stores and the register block, bound into the RTL from the bench
 
 module olf_edge_assertions #(
   parameter int EN_BITS = 168
@@ -7,9 +7,7 @@ module olf_edge_assertions #(
   input logic               rst,
   input logic               tables_in_use,
   input logic [EN_BITS-1:0] en_next,
-  input logic [EN_BITS-1:0] en_table,
-  input logic               finish_next,
-  input logic               busy_next
+  input logic [EN_BITS-1:0] en_table
 );
 
   // The enable tables are registered once, in run cycle 2, and the lanes read them through the whole
@@ -18,10 +16,70 @@ module olf_edge_assertions #(
   tables_hold: assert property (@(posedge clk) disable iff (rst) tables_in_use |-> en_next == en_table)
     else $error("olf_edge: the enable tables' inputs changed after they were registered");
 
-  // The row-buffer write of the previous step ends before the filter passes do, so a step never
-  // finishes while a write is still open.
-  finish_after_write: assert property (@(posedge clk) disable iff (rst) !(finish_next && busy_next))
-    else $error("olf_edge: step finished while the row-buffer write was open");
+endmodule
+
+module olf_store_assertions (
+  input logic       clk,
+  input logic       rst,
+  input logic       ent_re,
+  input logic       ent_store,
+  input logic [5:0] ent_raddr,
+  input logic       ex_we,
+  input logic       ex_store,
+  input logic [5:0] ex_waddr,
+  input logic       fill_write,
+  input logic       fill_store,
+  input logic [5:0] fill_waddr,
+  input logic       drain_read,
+  input logic       dr_store,
+  input logic [5:0] dr_raddr
+);
+
+  // Word state per store: filled but not yet entered, written by a leaving row since the fill, and holding
+  // a tile word that the write-back has not read
+  logic [63:0] unread [2];
+  logic [63:0] exited [2];
+  logic [63:0] unsent [2];
+
+  // Reads are applied before writes, because the register file returns the old word when a read and a
+  // write of one address meet in a cycle. An unknown rst counts as reset, as it is in four states until
+  // the first edge.
+  always_ff @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      unread <= '{2{64'd0}};
+      exited <= '{2{64'd0}};
+      unsent <= '{2{64'd0}};
+    end else begin
+      if (ent_re)
+        unread[ent_store][ent_raddr] <= 1'b0;
+      if (drain_read)
+        unsent[dr_store][dr_raddr] <= 1'b0;
+      if (fill_write) begin
+        unread[fill_store][fill_waddr] <= 1'b1;
+        exited[fill_store][fill_waddr] <= 1'b0;
+      end
+      if (ex_we) begin
+        exited[ex_store][ex_waddr] <= 1'b1;
+        unsent[ex_store][ex_waddr] <= 1'b1;
+      end
+    end
+  end
+
+  entry_reads_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ent_re |-> !exited[ent_store][ent_raddr])
+    else $error("olf: entry read a current-store word that a leaving row had written since its fill");
+
+  exit_after_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ex_we && ex_waddr < 6'd48 |-> !unread[ex_store][ex_waddr])
+    else $error("olf: leaving row wrote a current-store word before the entry had read it");
+
+  exit_after_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ex_we |-> !unsent[ex_store][ex_waddr])
+    else $error("olf: leaving row wrote a current-store word before the write-back had read its tile");
+
+  fill_after_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    fill_write |-> !unsent[fill_store][fill_waddr])
+    else $error("olf: fill wrote a current-store word before the write-back had read its tile");
 
 endmodule
 
@@ -53,9 +111,24 @@ bind olf_edge olf_edge_assertions #(
   .rst           (rst),
   .tables_in_use (state == Run && decoded),
   .en_next       (en_next),
-  .en_table      (en_table),
-  .finish_next   (finish_next),
-  .busy_next     (busy_next)
+  .en_table      (en_table)
+);
+
+bind olf olf_store_assertions u_store_assertions (
+  .clk        (clk),
+  .rst        (rst),
+  .ent_re     (ent_re),
+  .ent_store  (ent_store),
+  .ent_raddr  (ent_raddr),
+  .ex_we      (ex_we),
+  .ex_store   (ex_store),
+  .ex_waddr   (ex_waddr),
+  .fill_write (fill_we & fill_grant),
+  .fill_store (fill_store),
+  .fill_waddr (fill_waddr),
+  .drain_read (dr_re & dr_grant),
+  .dr_store   (dr_store),
+  .dr_raddr   (dr_raddr)
 );
 
 bind olf_regs olf_regs_assertions u_assertions (

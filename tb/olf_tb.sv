@@ -17,6 +17,10 @@ module olf_tb;
   localparam int BATCH_LIMIT = 64;
   localparam int BEATS_PER_MB = 24;
   localparam int LATE_DELAY = 400;
+  localparam int BACKLOG_OFFSETS = 128;
+  localparam int BACKLOG_GAP = 2;
+  localparam int BACKLOG_STALLS = 32;
+  localparam int BACKLOG_HELD = 100;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -43,6 +47,7 @@ module olf_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SWEEP = 2;
+  localparam int READY_BACKLOG = 3;
 
   // Input faults
   localparam int FAULT_FIRST_EXTRA = 1;
@@ -368,7 +373,7 @@ module olf_tb;
   task automatic plan_cases();
     case (test_name)
       "workload": case_name[0] = "workload";
-      "stalls", "sweep": begin
+      "stalls", "sweep", "backlog": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "field_pair";
       end
@@ -559,6 +564,20 @@ module olf_tb;
   int x0_tiles = 0;
   longint window_begin [SWEEP_WINDOWS];
   longint window_end [SWEEP_WINDOWS];
+  int picture_tile = 0;
+
+  // Long output stalls
+  longint backlog_begin = 0;
+  longint backlog_end = 0;
+  int backlog_stalls = 0;
+  int backlog_since = 0;
+  int backlog_held = 0;
+  int backlog_row_end [2] = '{0, 0};
+  int backlog_last_row [2] = '{0, 0};
+
+  function automatic bit in_backlog(input longint at);
+    return at >= backlog_begin && at < backlog_end;
+  endfunction
 
   initial begin
     for (int index = 0; index < SWEEP_WINDOWS; index++) begin
@@ -591,6 +610,9 @@ module olf_tb;
     int mode;
     int slot;
     bit tile_start;
+    int tile;
+    int across;
+    bit field;
 
     seen = {po_y, po_x, po_keep, po_last, po_chroma, po_data};
     entry = out_entry;
@@ -637,6 +659,27 @@ module olf_tb;
             window_end[slot] <= cycle + (tiles * 11) % SWEEP_OFFSETS + 6 + 9 * (tiles % 5);
           end
           tiles <= tiles + 1;
+
+          // Long stalls, at least BACKLOG_GAP tiles apart. The offset steps by 37 of 128 cycles, so the stalls
+          // fall across every part of a step (92 to 122 cycles), and each lasts 300 to 666 cycles.
+          tile = beat == 0 ? 0 : picture_tile;
+          picture_tile <= tile + 1;
+          if (entry_ready_mode[entry] == READY_BACKLOG) begin
+            if (cycle >= backlog_end && backlog_since + 1 >= BACKLOG_GAP) begin
+              across = picture_width[picture] + 1;
+              field = picture_config[picture][20];
+              backlog_begin <= cycle + (backlog_stalls * 37) % BACKLOG_OFFSETS;
+              backlog_end <= cycle + (backlog_stalls * 37) % BACKLOG_OFFSETS + 300 + 61 * (backlog_stalls % 7);
+              backlog_stalls <= backlog_stalls + 1;
+              backlog_since <= 0;
+              if (tile % across == across - 1)
+                backlog_row_end[field] <= backlog_row_end[field] + 1;
+              if (tile / across == picture_height[picture])
+                backlog_last_row[field] <= backlog_last_row[field] + 1;
+            end else begin
+              backlog_since <= backlog_since + 1;
+            end
+          end
         end
 
         beat++;
@@ -665,8 +708,27 @@ module olf_tb;
           po_ready <= #(DRIVE_DELAY) (out_random % 100) < ready_percent;
         end
         READY_SWEEP: po_ready <= #(DRIVE_DELAY) !in_window(cycle);
+        READY_BACKLOG: po_ready <= #(DRIVE_DELAY) !in_backlog(cycle);
         default: po_ready <= #(DRIVE_DELAY) 1'b1;
       endcase
+    end
+  end
+
+  // Stalls that backed the input up
+  longint held_since = -1;
+  bit held_counted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!in_backlog(cycle)) begin
+      held_since <= -1;
+      held_counted <= 1'b0;
+    end else if (pi_valid !== 1'b1 || pi_ready !== 1'b0) begin
+      held_since <= -1;
+    end else if (held_since < 0) begin
+      held_since <= cycle;
+    end else if (!held_counted && cycle - held_since >= BACKLOG_HELD) begin
+      backlog_held <= backlog_held + 1;
+      held_counted <= 1'b1;
     end
   end
 
@@ -1189,6 +1251,30 @@ module olf_tb;
     run_schedule();
     if (tiles < SWEEP_OFFSETS)
       fail($sformatf("backpressure sweep covered %0d tiles, fewer than %0d offsets", tiles, SWEEP_OFFSETS));
+  endtask
+
+  // Output stalls of several hundred cycles, long enough for the input to back up, so that the stores are
+  // refilled while older tiles in them are still unsent
+  task automatic test_backlog();
+    add_case("frame_mixed", READY_BACKLOG);
+    add_case("field_pair", READY_BACKLOG);
+    add_case("frame_mixed", READY_BACKLOG);
+    if (failures > 0)
+      return;
+    cycle_limit = 3 * work_cycles();
+    wait_released();
+    run_schedule();
+    $display("olf_tb: backlog, %0d stalls in %0d cycles, %0d with the input held", backlog_stalls, cycle, backlog_held);
+    $display("olf_tb: backlog stalls at row ends: field %0d, frame %0d; in last rows: field %0d, frame %0d",
+             backlog_row_end[1], backlog_row_end[0], backlog_last_row[1], backlog_last_row[0]);
+    if (backlog_stalls < BACKLOG_STALLS)
+      fail($sformatf("backlog run placed %0d stalls, fewer than %0d", backlog_stalls, BACKLOG_STALLS));
+    if (backlog_held < backlog_stalls / 2)
+      fail($sformatf("the input backed up in only %0d of %0d stalls", backlog_held, backlog_stalls));
+    for (int field = 0; field < 2; field++) begin
+      if (backlog_row_end[field] == 0 || backlog_last_row[field] == 0)
+        fail($sformatf("no stall at a row end or in the last row of a %s picture", field ? "field" : "frame"));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2183,6 +2269,7 @@ module olf_tb;
       "pictures": test_pictures();
       "config_set": test_config_set();
       "sweep": test_sweep();
+      "backlog": test_backlog();
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
       "registers": test_registers();

@@ -10,8 +10,8 @@ if [ ! -f "$tools_mk" ]; then
 fi
 
 runs=("+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=pictures" "+test=sweep"
-      "+test=core_reset" "+test=bus_reset" "+test=registers" "+test=widths +seed=1" "+test=input_errors"
-      "+test=patterns +seed=1")
+      "+test=backlog" "+test=core_reset" "+test=bus_reset" "+test=registers" "+test=widths +seed=1"
+      "+test=input_errors" "+test=patterns +seed=1")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
