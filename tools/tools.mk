@@ -145,7 +145,7 @@ sim-batch:
 
 # Bench runs with the properties of tb/olf_assertions.sv bound into the RTL. The sign-off bench may not reach
 # inside the design, so they run here, in four states, and any assertion that fires fails the run.
-ASSERTION_RUNS ?= patterns bus_reset core_reset workload
+ASSERTION_RUNS ?= patterns bus_reset core_reset workload backlog
 .PHONY: bound-assertions
 bound-assertions: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/assertions
@@ -154,4 +154,17 @@ bound-assertions: $(SIM_DIR)/files.f
 	        +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/assertions/$$run.log 2>&1; status=$$?; \
 	    grep -E 'BENCH|Assertion|assert' $(SIM_DIR)/assertions/$$run.log | tail -3; \
 	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/assertions/$$run.log) || exit 1; \
+	done
+
+# The longest macroblock step of each picture structure, from a probe bound into the bench, on the runs that
+# carry the worst patterns. The probe prints after the bench's verdict, so the verdict is found by its line.
+STEP_RUNS ?= patterns sweep pictures workload
+.PHONY: step-lengths
+step-lengths: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/steps
+	for run in $(STEP_RUNS); do \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/step_probe.sv --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
+	        +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/steps/$$run.log 2>&1; status=$$?; \
+	    echo "$$run: $$(grep -E 'longest_step' $(SIM_DIR)/steps/$$run.log)"; \
+	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/steps/$$run.log || exit 1; \
 	done
