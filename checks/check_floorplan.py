@@ -354,10 +354,8 @@ def main():
                      "%s stands on the west side of the elbow" % name)
     for name in flags:
         box = boxes[name]
-        centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        middle = (margin + elbow) / 2
-        check.expect(abs(centre_x - middle) <= elbow / 4 and abs(centre_y - middle) <= elbow / 4,
-                     "%s stands near the centre of the elbow" % name)
+        check.expect(abs(box[1] - margin) < 0.001 and box[2] <= margin + elbow / 2,
+                     "%s stands on the south edge of the elbow, in its west half" % name)
 
     # Pins by interface
     def edge_of(pin):

@@ -125,16 +125,22 @@ if {$store_low_y - $core_y0 < $edge_keepout} {
   error "lower current store is less than $edge_keepout um from the south edge"
 }
 
-# Flag store at the centre of the elbow, pins facing the current stores
+# Flag store: at the centre of the elbow, pins facing the current stores, or flush with the south edge of the
+# elbow, west of the datapath, its pins facing the corner under the current stores.
 set flags_width [expr {[[$flags getMaster] getWidth] / double($dbu)}]
 set flags_height [expr {[[$flags getMaster] getHeight] / double($dbu)}]
-set flags_x [snap [expr {($core_x0 + $arm_x1 - $flags_width) / 2.0}] $floorplan_grid]
-set flags_y [snap [expr {$elbow_middle - $flags_height / 2.0}] 0.048]
-place_macro -macro_name [$flags getName] -location [list $flags_x $flags_y] -orientation R0 -exact
 set store_width [expr {[[$current0 getMaster] getWidth] / double($dbu)}]
-if {$flags_x - $core_x0 - $store_width < $shared_channel} {
-  error "flag store and current stores share a channel under $shared_channel um"
+if {$flag_store_place eq "south"} {
+  set flags_x [snap [expr {$core_x0 + $store_width + $shared_channel}] $floorplan_grid]
+  set flags_y $core_y0
+} else {
+  set flags_x [snap [expr {($core_x0 + $arm_x1 - $flags_width) / 2.0}] $floorplan_grid]
+  set flags_y [snap [expr {$elbow_middle - $flags_height / 2.0}] 0.048]
+  if {$flags_x - $core_x0 - $store_width < $shared_channel} {
+    error "flag store and current stores share a channel under $shared_channel um"
+  }
 }
+place_macro -macro_name [$flags getName] -location [list $flags_x $flags_y] -orientation R0 -exact
 
 # Macro legality
 set placed_macros [concat {*}[dict values $macros]]

@@ -28,6 +28,8 @@ set pin_channel 15.0
 set shared_channel 31.0
 set macro_halo 1.0
 set current_store_gap 16.2
+# The flag store stood in the middle of the elbow, at the peak of the datapath's congestion.
+set flag_store_place south
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -54,15 +56,16 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# Global placement
-set place_density 0.90
+# Global placement. The band datapath fills the elbow; a target density of 0.45 and an elbow blockage of 40%
+# spread it toward the arms, where the congestion map has free tracks (runs/transpose_rework.rst).
+set place_density 0.45
 set routability_max_density 0.99
 set place_timing_driven 1
 # Seed 1 left the netlist of 443ee50 with 212,904 tracks of overflow, and the router gave up after one pass.
 set place_seed 2
 set corner_blockage_size 40.0
 set corner_blockage_density 40
-set elbow_blockage_density 100
+set elbow_blockage_density 40
 
 # Scan
 set scan_enable_port scan_en
