@@ -26,3 +26,25 @@ route-2,443ee50 (trial r2; seed 1),detailed route (the router gave up after its 
 cts-7,443ee50 (trial r3; seed 2),clock tree with repair,8,89867,,+20.2,0,+0.7,,,2864 hold cells
 groute-5,443ee50 (trial r3; seed 2),global route,8,89867,,-341.1,-6185.4,-23.7,23.0% of die; 174992 tracks,,timing on global-route estimates
 route-3,443ee50 (trial r3; seed 2),detailed route (stopped after 20 passes),8,89867,,-327.3,-5278.7,-4.3,,81780,routed design of record; 623671 fill cells; extraction refused the shorts (timing on global-route estimates)
+synth-7,e79e72a,synthesis,8,68116,10649,-223,,,,,band transpose; 17523 flops; 20 clock gates
+synth-8,e79e72a with LANES = 6,synthesis,6,63291,9964,-100,,,,,LANES sizing point; frame step 139 cycles
+synth-9,e79e72a with LANES = 12,synthesis,12,72766,11386,-139,,,,,LANES sizing point
+groute-x1,e79e72a (trial x1),global route,8,68116,10649,-8.7,-17.2,-13.7,1.9% of die; 11458 tracks,,density 0.90; flag store at the centre of the elbow; 1508 hold buffers at the tree
+groute-x2,e79e72a (trial x2),global route,8,68116,10649,-6.9,,,0.8% of die; 6450 tracks,,density 0.70
+groute-x3,e79e72a (trial x3),global route,8,68116,10649,-2.8,,,0.8% of die; 6943 tracks,,density 0.60; routability target 0.85
+groute-x4,e79e72a (trial x4),global route,8,68116,10649,+3.0,,,1.5% of die; 8749 tracks,,density 0.70; flag store on the south edge
+groute-x5,e79e72a (trial x5),global route,8,68116,10649,+8.4,,,0.9% of die; 6165 tracks,,density 0.70; elbow blockage 70%
+groute-x6,e79e72a (trial x6),global route,8,68116,10649,+11.3,,,0.7% of die; 6058 tracks,,density 0.70; elbow blockage 60%; flag store on the south edge
+synth-10,540cce1,synthesis,8,68191,10619,-256,,,,,read multiplexers with one input per band position
+place-8,5f8961d,detailed placement with setup repair,8,68191,10619,+69.3,0,-13.9,,,S 246.24 um; utilization 52.2% at the floorplan
+cts-8,5f8961d,clock tree with repair,8,,,+3.5,0,+2.3,,,1041 hold buffers
+groute-6,5f8961d,global route,8,,,-0.4,-0.4,-8.8,1.1% of die; 7188 tracks,,timing on global-route estimates; detailed routing not started
+groute-x7,540cce1 (trial x7),global route,8,68191,10619,+6.4,,,0.8% of die; 5975 tracks,,density 0.70; elbow blockage 40%; flag store on the south edge
+groute-x8,540cce1 (trial x8),global route,8,68191,10619,+18.9,,,0.7% of die; 4987 tracks,,density 0.60; elbow blockage 50%
+groute-x9,540cce1 (trial x9),global route,8,68191,10619,+45.3,,,0.5% of die; 3604 tracks,,density 0.55; elbow blockage 40%
+groute-x10,540cce1 (trial x10),global route,8,68191,10619,+19.2,,,0.6% of die; 5159 tracks,,density 0.60; elbow blockage 30%
+groute-x11,540cce1 (trial x11),global route,8,68191,10619,-80.0,,-5.4,0.4% of die; 4059 tracks,,density 0.50; elbow blockage 40%
+groute-x12,540cce1 (trial x12),global route,8,68191,10619,+11.7,,-13.5,0.2% of die; 2905 tracks,,density 0.45; elbow blockage 40%
+place-9,4833075,detailed placement with setup repair,8,68191,10619,+44.6,0,-13.3,,,density 0.45; elbow blockage 40%
+cts-9,4833075,clock tree with repair,8,,,+3.9,0,+4.1,,,1094 hold buffers
+groute-7,4833075,global route,8,,,+11.7,0,-13.5,0.2% of die; 2905 tracks,,timing on global-route estimates; detailed routing not started
