@@ -81,17 +81,14 @@ $(RESULTS_DIR)/groute/inputs.sha256: $(RESULTS_DIR)/cts/olf.odb FORCE
 $(RESULTS_DIR)/groute/olf.odb: $(RESULTS_DIR)/groute/inputs.sha256
 	timeout $(STAGE_TIMEOUT) $(PNR) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
 
-# Congestion picture of the global routes
-# The viewer leaves an empty heat map with only a warning, so the picture fails on that warning.
+# Congestion picture of the global routes, from the gcell map and the congestion report of the stage
 $(RESULTS_DIR)/groute/picture.sha256: $(RESULTS_DIR)/groute/olf.odb FORCE
-	$(call hash_inputs,flow/congestion_picture.tcl flow/settings.tcl $(RESULTS_DIR)/groute/olf.def)
+	$(call hash_inputs,flow/congestion_picture.py $(RESULTS_DIR)/groute/congestion.csv $(RESULTS_DIR)/groute/congestion.rpt)
 
 $(RESULTS_DIR)/groute/congestion.png: $(RESULTS_DIR)/groute/picture.sha256
-	mkdir -p -m 700 $(RESULTS_DIR)/xdg
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS_DIR)/xdg) PICTURE_DEF=$(@D)/olf.def \
-	    PICTURE_FILE=$@ timeout 1800 $(OPENROAD) -no_init -exit flow/congestion_picture.tcl \
-	    > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
-	! grep -q 'GUI-0066' $(@D)/picture.log || { grep 'GUI-0066' $(@D)/picture.log; exit 1; }
+	$(PYTHON) flow/congestion_picture.py --map $(@D)/congestion.csv --report $(@D)/congestion.rpt --def $(@D)/olf.def \
+	    $(foreach master,fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+	    --out $@
 
 # Detailed routing, fill and extraction
 ROUTE_TIMEOUT ?= 10800

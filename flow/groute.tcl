@@ -18,6 +18,40 @@ dict for {layer adjustment} $routing_layer_adjustments {
 tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt]
 
+# Congestion map
+# Each gcell's used and whole tracks, summed over the horizontal and over the vertical routing layers, as the global
+# router left them in the database; obstructions, such as the macros' on M1 to M4, count as used. The overflow
+# itself is counted against fewer tracks, after the layer adjustments, and listed in congestion.rpt.
+# flow/congestion_picture.py draws the map from both files.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getRoutingLevel] >= [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel] &&
+      [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]} {
+    lappend routing_layers $layer
+  }
+}
+set map [open $stage_dir/congestion.csv w]
+puts $map "x0,y0,x1,y1,h_usage,h_capacity,v_usage,v_capacity"
+for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    set sums {h_usage 0 h_capacity 0 v_usage 0 v_capacity 0}
+    foreach layer $routing_layers {
+      set side [expr {[$layer getDirection] eq "HORIZONTAL" ? "h" : "v"}]
+      dict incr sums ${side}_usage [expr {int([$grid getUsage $layer $i $j])}]
+      dict incr sums ${side}_capacity [expr {int([$grid getCapacity $layer $i $j])}]
+    }
+    puts $map [join [list [lindex $grid_x $i] [lindex $grid_y $j] [lindex $grid_x [expr {$i + 1}]] \
+      [lindex $grid_y [expr {$j + 1}]] {*}[dict values $sums]] ,]
+  }
+}
+close $map
+
 # Antennas
 set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$antenna_violations > 0} {

@@ -24,13 +24,38 @@ if {$elbow_blockage_density < 100} {
     -max_density $elbow_blockage_density]
 }
 
+# Hub channel
+# The two chroma row buffers face each other across the channel that holds their hub registers. Logic that the
+# placer adds there, such as lanes, sends its wires out through the channel's mouth over the macro, where only M6
+# runs across, and global routing overflows at the macro's edges. A partial blockage keeps the channel to the hub
+# during global placement, but for a strip of hub_strip next to each macro's pins, where the hub registers sit;
+# it goes with the others before legalization.
+if {$hub_channel_blockage_density < 100} {
+  set near [[$block findInst u_rowbuf_chroma_p0.u_ram] getBBox]
+  set far [[$block findInst u_rowbuf_chroma_p1.u_ram] getBBox]
+  lappend corner_blockages [create_blockage -region [list [expr {[$near xMax] / double($dbu) + $hub_strip}] \
+    [expr {[$near yMin] / double($dbu)}] [expr {[$far xMin] / double($dbu) - $hub_strip}] \
+    [expr {[$near yMax] / double($dbu)}]] -max_density $hub_channel_blockage_density]
+}
+
+# Strip of the south arm above the chroma row buffers
+# Every wire between the east of the south arm and the elbow passes the neck between the near macro's top and the
+# notch. A partial blockage over the strip above the macros keeps the datapath from spreading east of the neck.
+if {$arm_strip_blockage_density < 100} {
+  set near [[$block findInst u_rowbuf_chroma_p0.u_ram] getBBox]
+  lappend corner_blockages [create_blockage -region [list [expr {[$near xMin] / double($dbu)}] \
+    [expr {[$near yMax] / double($dbu)}] [expr {[[$block getCoreArea] xMax] / double($dbu)}] $corner] \
+    -max_density $arm_strip_blockage_density]
+}
+
 # Global placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] -routability_driven -density $place_density \
-  -routability_max_density $routability_max_density -random_seed $place_seed
+  -routability_max_density $routability_max_density -routability_target_rc_metric $routability_target \
+  -random_seed $place_seed
 write_def $stage_dir/${design_name}_global.def
 foreach blockage $corner_blockages {
   odb::dbBlockage_destroy $blockage
@@ -42,6 +67,11 @@ global_route -allow_congestion -congestion_report_file $stage_dir/congestion_glo
 
 # Scan chains
 scan_stitch_chains $stage_dir/scan_chains.txt
+
+# Port buffers
+# Each switching port gets a buffer of its own next to its pin, so that the port's load and drive are those of one
+# known cell. Clock inputs are left to the tree and constant ports need none.
+buffer_ports -inputs -outputs
 
 # Repair and legalize
 estimate_parasitics -placement

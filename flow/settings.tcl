@@ -60,12 +60,21 @@ set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # spread it toward the arms, where the congestion map has free tracks (runs/transpose_rework.rst).
 set place_density 0.45
 set routability_max_density 0.99
+# The placer swells cells where the routes crowd until demand is at most this share of capacity. At 1.0 global
+# routing left 2,905 tracks over; at 0.8 and 0.75 a few hundred, mostly in the neck above the near chroma row buffer
+# (runs/band_routability.rst).
+set routability_target 0.75
 set place_timing_driven 1
 # Seed 1 left the netlist of 443ee50 with 212,904 tracks of overflow, and the router gave up after one pass.
 set place_seed 2
 set corner_blockage_size 40.0
 set corner_blockage_density 40
 set elbow_blockage_density 40
+# The hub channel between the chroma row buffers holds only their hub registers, in a strip beside each macro's
+# pins, and the strip of the south arm above them is kept thin, so that fewer wires cross the neck to the elbow.
+set hub_channel_blockage_density 0
+set hub_strip 8.0
+set arm_strip_blockage_density 30
 
 # Scan
 set scan_enable_port scan_en
@@ -97,7 +106,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 
 # Global routing
 set antenna_ratio_margin 30
-set picture_route_iterations 2
 
 # Detailed routing and fill
 set route_thread_count 8
