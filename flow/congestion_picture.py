@@ -14,9 +14,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Share of used tracks: lower bound of each band and its colour. Obstructions count as used while the tracks under
-# them still count, so a share can pass 1 where no wire overflows; the bands show where the routes crowd.
-BANDS = [(0.80, 0x2c7bb6), (1.00, 0x1a9641), (1.10, 0xfdae61), (1.20, 0xd7191c)]
+# Share of used tracks: lower bound of each band and its colour. The router counts overflow against the tracks less
+# the layer adjustment of 25%, so squares in the upper two bands are at or near that limit.
+BANDS = [(0.60, 0x2c7bb6), (0.70, 0x1a9641), (0.80, 0xfdae61), (0.90, 0xd7191c)]
 OVERFLOW_COLOUR = 0xff00ff
 OUTLINE_COLOUR = 0xffffff
 MACRO_COLOUR = 0x808080

@@ -20,9 +20,8 @@ tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose 
 
 # Congestion map
 # Each gcell's used and whole tracks, summed over the horizontal and over the vertical routing layers, as the global
-# router left them in the database; obstructions, such as the macros' on M1 to M4, count as used. The overflow
-# itself is counted against fewer tracks, after the layer adjustments, and listed in congestion.rpt.
-# flow/congestion_picture.py draws the map from both files.
+# router left them in the database right after routing. The overflow itself is counted against fewer tracks, after
+# the layer adjustments, and listed in congestion.rpt. flow/congestion_picture.py draws the map from both files.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
