@@ -751,11 +751,18 @@ The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)
 netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
 so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
 (four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
-8.36 x 28 um). The netlist of the band transpose (commit 540cce1) has 10,619 um2 of cells, which gives S = 246.24 um
+8.36 x 28 um). The netlist of the band transpose (commit 5ee49aa) has 10,619 um2 of cells, which gives S = 246.24 um
 (an L-shaped die of 45,476 um2), an L core of 43,367 um2 at 52.2% and arms 118.8 um wide. The window netlist of the
 first full pass had given S = 252.72 um and did not route in its outline (runs/scan_restitch_and_congestion.rst).
-The RTL is not frozen yet. S is recomputed from the netlist at RTL freeze and then fixed in flow/settings.tcl
-(outline_side).
+RTL freeze: the RTL of commit 5ee49aa is frozen, with S = 246.24 um and a die area of 45,476 um2 (an L core of
+43,367 um2 at 52.2%), and S is fixed in flow/settings.tcl (outline_side). The outline is a limit on the die area from
+then on, and a later change of the RTL needs a reason from a report, a review or a failing test, written in its
+commit message.
+
+During global placement the hub channel between the chroma row buffers is kept to a strip of hub registers beside
+each macro's pins, and the strip of the south arm above the chroma row buffers is thinned to 30%: every wire between
+the east of the south arm and the elbow passes the neck between the near macro's top and the notch, where the macro
+leaves only M6 to run east to west (runs/band_routability.rst).
 
 The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
 elbow holds the input, both current stores, the bands and the lanes, which form the tight loop of the current

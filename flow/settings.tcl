@@ -18,8 +18,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.53
-# Empty: S is solved from the netlist for the target utilization. Set, it is the outline side in um.
-set outline_side ""
+# Empty: S is solved from the netlist for the target utilization. Set, it is the outline side in um. Fixed at RTL
+# freeze (commit 5ee49aa), where the netlist's 10,618.5 um2 of cells and 12,001.3 um2 of macros gave S = 246.24 um.
+set outline_side 246.24
 set site_name asap7sc7p5t
 set core_margin 2.16
 set floorplan_grid 2.16
