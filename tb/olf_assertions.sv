@@ -1,4 +1,5 @@
-// Properties of the sequencer, the current stores and the register block, bound into the RTL from the bench
+// Properties of the sequencer, the current stores, the write-back queue and the register block, bound into the RTL
+// from the bench
 
 module olf_edge_assertions #(
   parameter int EN_BITS = 168
@@ -83,6 +84,21 @@ module olf_store_assertions (
 
 endmodule
 
+module olf_wb_assertions (
+  input logic clk,
+  input logic rst,
+  input logic push,
+  input logic pop
+);
+
+  // A tile is pushed in the cycle after its step starts, and the queue's head finishes its drain only once the rows
+  // that the step before wrote have been read. The queue's branch for a push and a pop in one cycle is kept for
+  // safety, and this property records that the runs never take it.
+  queue_push_pop_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && pop))
+    else $error("olf_wb: a tile was pushed in the cycle in which the head tile left the queue");
+
+endmodule
+
 module olf_regs_assertions (
   input logic hclk,
   input logic hresetn,
@@ -129,6 +145,13 @@ bind olf olf_store_assertions u_store_assertions (
   .drain_read (dr_re & dr_grant),
   .dr_store   (dr_store),
   .dr_raddr   (dr_raddr)
+);
+
+bind olf_wb olf_wb_assertions u_wb_assertions (
+  .clk  (clk),
+  .rst  (rst),
+  .push (push),
+  .pop  (pop)
 );
 
 bind olf_regs olf_regs_assertions u_assertions (
