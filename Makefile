@@ -150,7 +150,9 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 
 # Sign-off checks that CI runs: the configuration, bench, mutants and coverage, then constraints and taps of the placed design
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+# At eight jobs the RTL check and a proof of the mutants check each took some 17 GB at once and ran out of the
+# machine's 47 GB; four jobs fit.
+SIGNOFF_CORES ?= 4
 
 signoff-ci: $(STACK_DIR)/.done
 	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
