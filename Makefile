@@ -150,15 +150,17 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 
 # Sign-off checks that CI runs: the configuration, bench, mutants and coverage, then constraints and taps of the placed design
 SIGNOFF ?= signoff
-# At eight jobs the RTL check and a proof of the mutants check each took some 17 GB at once and ran out of the
-# machine's 47 GB; four jobs fit.
-SIGNOFF_CORES ?= 4
+# The RTL check's reading of the design takes about 18 GB, and the mutants check's proofs up to 28 GB. Run side by
+# side, at eight jobs (run signoff-2) and at four (signoff-3), they ran out of the machine's 47 GB and the RTL check
+# was killed, so the whole run takes its checks one at a time. The checks that CI runs leave out the RTL check.
+SIGNOFF_CORES ?= 1
+CI_SIGNOFF_CORES ?= 4
 
 signoff-ci: $(STACK_DIR)/.done
-	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(SIGNOFF) run signoff/olf.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci
 
 early: $(RESULTS_DIR)/place/olf.odb
-	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/olf.toml --early $(RESULTS_DIR)/place/olf.def -j $(CI_SIGNOFF_CORES)
 
 $(RESULTS_DIR)/place/olf.v: $(RESULTS_DIR)/place/olf.odb ;
 
