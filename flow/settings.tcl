@@ -57,8 +57,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# Global placement. The band datapath fills the elbow; a target density of 0.45 and an elbow blockage of 40%
-# spread it toward the arms, where the congestion map has free tracks (runs/transpose_rework.rst).
+# Global placement. The band datapath fills the elbow, and an elbow blockage of 40% spreads it toward the arms,
+# where the congestion map has free tracks. A target density of 0.45 lies below what the cells need, so the placer
+# raises it to the least it can (GPL-0302); 0.40 placed alike (runs/band_routability.rst).
 set place_density 0.45
 set routability_max_density 0.99
 # The placer swells cells where the routes crowd until demand is at most this share of capacity. At 1.0 global
