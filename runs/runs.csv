@@ -26,25 +26,60 @@ route-2,443ee50 (trial r2; seed 1),detailed route (the router gave up after its 
 cts-7,443ee50 (trial r3; seed 2),clock tree with repair,8,89867,,+20.2,0,+0.7,,,2864 hold cells
 groute-5,443ee50 (trial r3; seed 2),global route,8,89867,,-341.1,-6185.4,-23.7,23.0% of die; 174992 tracks,,timing on global-route estimates
 route-3,443ee50 (trial r3; seed 2),detailed route (stopped after 20 passes),8,89867,,-327.3,-5278.7,-4.3,,81780,routed design of record; 623671 fill cells; extraction refused the shorts (timing on global-route estimates)
-synth-7,e79e72a,synthesis,8,68116,10649,-223,,,,,band transpose; 17523 flops; 20 clock gates
-synth-8,e79e72a with LANES = 6,synthesis,6,63291,9964,-100,,,,,LANES sizing point; frame step 139 cycles
-synth-9,e79e72a with LANES = 12,synthesis,12,72766,11386,-139,,,,,LANES sizing point
-groute-x1,e79e72a (trial x1),global route,8,68116,10649,-8.7,-17.2,-13.7,1.9% of die; 11458 tracks,,density 0.90; flag store at the centre of the elbow; 1508 hold buffers at the tree
-groute-x2,e79e72a (trial x2),global route,8,68116,10649,-6.9,,,0.8% of die; 6450 tracks,,density 0.70
-groute-x3,e79e72a (trial x3),global route,8,68116,10649,-2.8,,,0.8% of die; 6943 tracks,,density 0.60; routability target 0.85
-groute-x4,e79e72a (trial x4),global route,8,68116,10649,+3.0,,,1.5% of die; 8749 tracks,,density 0.70; flag store on the south edge
-groute-x5,e79e72a (trial x5),global route,8,68116,10649,+8.4,,,0.9% of die; 6165 tracks,,density 0.70; elbow blockage 70%
-groute-x6,e79e72a (trial x6),global route,8,68116,10649,+11.3,,,0.7% of die; 6058 tracks,,density 0.70; elbow blockage 60%; flag store on the south edge
-synth-10,540cce1,synthesis,8,68191,10619,-256,,,,,read multiplexers with one input per band position
-place-8,5f8961d,detailed placement with setup repair,8,68191,10619,+69.3,0,-13.9,,,S 246.24 um; utilization 52.2% at the floorplan
-cts-8,5f8961d,clock tree with repair,8,,,+3.5,0,+2.3,,,1041 hold buffers
-groute-6,5f8961d,global route,8,,,-0.4,-0.4,-8.8,1.1% of die; 7188 tracks,,timing on global-route estimates; detailed routing not started
-groute-x7,540cce1 (trial x7),global route,8,68191,10619,+6.4,,,0.8% of die; 5975 tracks,,density 0.70; elbow blockage 40%; flag store on the south edge
-groute-x8,540cce1 (trial x8),global route,8,68191,10619,+18.9,,,0.7% of die; 4987 tracks,,density 0.60; elbow blockage 50%
-groute-x9,540cce1 (trial x9),global route,8,68191,10619,+45.3,,,0.5% of die; 3604 tracks,,density 0.55; elbow blockage 40%
-groute-x10,540cce1 (trial x10),global route,8,68191,10619,+19.2,,,0.6% of die; 5159 tracks,,density 0.60; elbow blockage 30%
-groute-x11,540cce1 (trial x11),global route,8,68191,10619,-80.0,,-5.4,0.4% of die; 4059 tracks,,density 0.50; elbow blockage 40%
-groute-x12,540cce1 (trial x12),global route,8,68191,10619,+11.7,,-13.5,0.2% of die; 2905 tracks,,density 0.45; elbow blockage 40%
-place-9,4833075,detailed placement with setup repair,8,68191,10619,+44.6,0,-13.3,,,density 0.45; elbow blockage 40%
-cts-9,4833075,clock tree with repair,8,,,+3.9,0,+4.1,,,1094 hold buffers
-groute-7,4833075,global route,8,,,+11.7,0,-13.5,0.2% of die; 2905 tracks,,timing on global-route estimates; detailed routing not started
+synth-7,e79e72a (not in history),synthesis,8,68116,10649,-223,,,,,band transpose; 17523 flops; 20 clock gates
+synth-8,e79e72a (not in history) with LANES = 6,synthesis,6,63291,9964,-100,,,,,LANES sizing point; frame step 139 cycles
+synth-9,e79e72a (not in history) with LANES = 12,synthesis,12,72766,11386,-139,,,,,LANES sizing point
+groute-x1,e79e72a (not in history) (trial x1),global route,8,68116,10649,-8.7,-17.2,-13.7,1.9% of die; 11458 tracks,,density 0.90; flag store at the centre of the elbow; 1508 hold buffers at the tree
+groute-x2,e79e72a (not in history) (trial x2),global route,8,68116,10649,-6.9,,,0.8% of die; 6450 tracks,,density 0.70
+groute-x3,e79e72a (not in history) (trial x3),global route,8,68116,10649,-2.8,,,0.8% of die; 6943 tracks,,density 0.60; routability target 0.85
+groute-x4,e79e72a (not in history) (trial x4),global route,8,68116,10649,+3.0,,,1.5% of die; 8749 tracks,,density 0.70; flag store on the south edge
+groute-x5,e79e72a (not in history) (trial x5),global route,8,68116,10649,+8.4,,,0.9% of die; 6165 tracks,,density 0.70; elbow blockage 70%
+groute-x6,e79e72a (not in history) (trial x6),global route,8,68116,10649,+11.3,,,0.7% of die; 6058 tracks,,density 0.70; elbow blockage 60%; flag store on the south edge
+synth-10,5ee49aa,synthesis,8,68191,10619,-256,,,,,read multiplexers with one input per band position
+place-8,5f8961d (not in history),detailed placement with setup repair,8,68191,10619,+69.3,0,-13.9,,,S 246.24 um; utilization 52.2% at the floorplan
+cts-8,5f8961d (not in history),clock tree with repair,8,,,+3.5,0,+2.3,,,1041 hold buffers
+groute-6,5f8961d (not in history),global route,8,,,-0.4,-0.4,-8.8,1.1% of die; 7188 tracks,,timing on global-route estimates; detailed routing not started
+groute-x7,5ee49aa (trial x7),global route,8,68191,10619,+6.4,,,0.8% of die; 5975 tracks,,density 0.70; elbow blockage 40%; flag store on the south edge
+groute-x8,5ee49aa (trial x8),global route,8,68191,10619,+18.9,,,0.7% of die; 4987 tracks,,density 0.60; elbow blockage 50%
+groute-x9,5ee49aa (trial x9),global route,8,68191,10619,+45.3,,,0.5% of die; 3604 tracks,,density 0.55; elbow blockage 40%
+groute-x10,5ee49aa (trial x10),global route,8,68191,10619,+19.2,,,0.6% of die; 5159 tracks,,density 0.60; elbow blockage 30%
+groute-x11,5ee49aa (trial x11),global route,8,68191,10619,-80.0,,-5.4,0.4% of die; 4059 tracks,,density 0.50; elbow blockage 40%
+groute-x12,5ee49aa (trial x12),global route,8,68191,10619,+11.7,,-13.5,0.2% of die; 2905 tracks,,density 0.45; elbow blockage 40%
+place-9,7f4eb75,detailed placement with setup repair,8,68191,10619,+44.6,0,-13.3,,,density 0.45; elbow blockage 40%
+cts-9,7f4eb75,clock tree with repair,8,,,+3.9,0,+4.1,,,1094 hold buffers
+groute-7,7f4eb75,global route,8,,,+11.7,0,-13.5,0.2% of die; 2905 tracks,,timing on global-route estimates; detailed routing not started
+groute-x13,5ee49aa (trial x13),global route,8,68191,10619,+11.7,,-13.5,2905 tracks,,target density 0.40
+groute-x14,5ee49aa (trial x14),global route,8,68191,10619,+18.9,,-7.7,3745 tracks,,one site of padding each side of every cell
+groute-x15,5ee49aa (trial x15),global route,8,68191,10619,-23.2,,-4.6,3187 tracks,,elbow blockage 30%
+groute-x16,5ee49aa (trial x16),global route,8,68191,10619,-5.9,,-29.2,2926 tracks,,improve_placement after legalization
+groute-x17,5ee49aa (trial x17),global route,8,68191,10619,+11.5,,-31.4,5483 tracks,,placement not timing-driven
+groute-x18,5ee49aa (trial x18),global route,8,68191,10619,+14.6,,-5.3,311 tracks,,routability target 0.8
+groute-x19,5ee49aa (trial x19),global route,8,68191,10619,+16.8,,-17.2,293 tracks,,routability target 0.8; seed 3
+groute-x20,5ee49aa (trial x20),global route,8,68191,10619,-50.0,,-5.8,313 tracks,,routability target 0.7
+groute-x21,5ee49aa (trial x21),global route,8,68191,10619,-61.7,,-34.9,266 tracks,,routability target 0.75
+groute-x22,5ee49aa (trial x22),global route,8,68191,10619,+7.8,,-8.3,250 tracks,,routability target 0.8; port buffers
+groute-x23,5ee49aa (trial x23),global route,8,68191,10619,+4.0,,-18.5,346 tracks,,as x22; hub channel blockage 30%
+groute-x24,5ee49aa (trial x24),global route,8,68191,10619,+11.4,,-19.2,2830 tracks,,as x22; hub channel blockage 50%
+groute-x25,5ee49aa (trial x25),global route,8,68191,10619,+10.7,,+3.4,232 tracks,,as x22; hub channel blocked but for 8-um strips
+groute-x26,5ee49aa (trial x26),global route,8,68191,10619,-22.2,,-8.0,1631 tracks,,as x25; seed 3
+groute-x27,5ee49aa (trial x27),global route,8,68191,10619,+5.9,,-28.6,325 tracks,,as x25; 5-um strips
+groute-x28,5ee49aa (trial x28),global route,8,68191,10619,-3.2,,-12.2,94 tracks,,as x25; arm strip blockage 30%
+groute-x29,5ee49aa (trial x29),global route,8,68191,10619,+9.9,,-0.7,123 tracks,,as x25; arm strip blockage 20%
+groute-x30,5ee49aa (trial x30),global route,8,68191,10619,+13.0,,-5.2,388 tracks,,as x28; seed 3
+groute-x31,5ee49aa (trial x31),global route,8,68191,10619,-4.7,,-3.4,45 tracks,,as x28; routability target 0.75
+groute-x32,5ee49aa (trial x32),global route,8,68191,10619,+3.7,,-12.7,281 tracks,,as x31; seed 3
+groute-x33,5ee49aa (trial x33),global route,8,68191,10619,+28.6,,-2.0,56 tracks,,as x28; routability target 0.7
+groute-x34,5ee49aa (trial x34),global route,8,68191,10619,+14.0,,-3.5,59 tracks,,as x31; arm strip blockage 20%
+groute-x35,5ee49aa (trial x35),global route,8,68191,10619,+7.5,,-15.4,87 tracks,,as x31; corner blockages 30%
+groute-x36,5ee49aa (trial x36),global route,8,68191,10619,+14.2,,-6.5,30 tracks,,as x31; elbow blockage 50%
+groute-x37,5ee49aa (trial x37),global route,8,68191,10619,+25.6,,-14.0,28 tracks,,as x31; elbow blockage 60%
+groute-x38,5ee49aa (trial x38),global route,8,68191,10619,+10.4,,-11.0,46 tracks,,as x31; elbow and corner blockages 50%
+groute-x39,5ee49aa (trial x39),global route,8,68191,10619,+1.4,,-10.7,30 tracks,,as x37; routability target 0.7
+groute-x40,5ee49aa (trial x40),global route,8,68191,10619,+13.4,,+4.0,38 tracks,,as x31; elbow blockage 70%
+groute-x41,5ee49aa (trial x41),global route,8,68191,10619,+6.0,,-8.6,44 tracks,,as x37; seed 5
+place-10,753419d,detailed placement with setup repair,8,68191,10619,+60.8,0,-13.4,,,routability target 0.75; hub channel and arm strip blockages; 457 port buffers
+cts-10,753419d,clock tree with repair,8,,,-2.3,-2.3,+5.2,,,737 hold buffers
+groute-8,753419d,global route,8,,,-4.7,-4.7,-3.4,45 tracks,,0.0% of the die above 100%
+route-4,753419d,detailed route,8,,,+9.4,0,+1.9,,0 router violations,flow's own extraction; 24 s on 8 threads
+signoff-2,753419d with the feed points of e1f5ca2,whole sign-off,8,68184,12911,+39.7,,+3.5,,437 DRC markers,SIGNOFF FAIL: IR 3.31%; DRC 2 rules; rtl check killed for memory; stale pending rows
+signoff-3,9595978,whole sign-off (recorded),8,68184,12911,+39.7,,+3.5,45 tracks,437 DRC markers,SIGNOFF FAIL: rtl killed for memory; IR 3.31%; DRC 2 rules; 0 router violations

@@ -7,6 +7,11 @@ the elbow. The transpose was rebuilt to the plan's "Transpose arrays": two 16-ro
 rows flow, a left bank, held rows and a carry, with the tile written back into the current stores and read from
 there by the write-back. The plan was reviewed before the RTL (doc/design_review.rst, T1 to T12).
 
+Commits e79e72a and 5f8961d, named below, were intermediate states of the rework that are not in the history. The
+RTL and flow settings on which the later runs were made are those of commits 5ee49aa (RTL) and 7f4eb75 (flow
+settings); synthesis, placement, clock tree and global routing of those were run again and gave the same figures
+(68,191 instances, +44.6 ps after placement, 2,905 tracks of overflow), so those runs name these commits.
+
 Bench
 -----
 
@@ -193,16 +198,16 @@ flops (DFFHQNx1 gives only QN). The next changes are in the RTL: fewer write pat
 in the Q array, where only shifts write), and fewer read sources per lane. Detailed routing was not started,
 because the rule is zero overflow first.
 
-The settings of x6 went into the flow (commit 5f8961d). On the netlist of commit 540cce1 (68,191 instances, the
+The settings of x6 went into the flow (commit 5f8961d). On the netlist of commit 5ee49aa (68,191 instances, the
 lanes' read multiplexers with one input per band position) the flow gives +69.3 ps after placement, +3.5 ps and
 +2.3 ps of hold after the tree with 1,041 hold buffers, and 7,188 tracks of overflow (1.1% of the die) with -0.4 ps
-of setup on global-route parasitics (runs place-8, cts-8, groute-6). The congestion map is
-doc/images/olf_congestion.png.
+of setup on global-route parasitics (runs place-8, cts-8, groute-6).
 
 Six more trials on that netlist pushed the spreading further (runs groute-x7 to groute-x12): a 40% elbow blockage
 with a target density of 0.70 gave 5,975 tracks, 0.55 gave 3,604, and 0.45 gave 2,905 (0.2% of the die above 100%),
 with setup met on global-route parasitics; 0.50 gave 4,059, so the trend is not smooth. None reaches zero. The flow takes the settings of x12
-(commit 4833075): +44.6 ps after placement, +3.9 ps of setup and +4.1 ps of hold after the tree with 1,094 hold
+(commit 7f4eb75): +44.6 ps after placement, +3.9 ps of setup and +4.1 ps of hold after the tree with 1,094 hold
 buffers, and 2,905 tracks of overflow (0.2% of the die above 100%) with +11.7 ps of setup and -13.5 ps of hold on
-global-route parasitics (runs place-9, cts-9, groute-7). The congestion map is doc/images/olf_congestion.png. The
-rest needs the RTL change above.
+global-route parasitics (runs place-9, cts-9, groute-7). The record of the runs that followed, which took the
+overflow to 45 tracks by placement for routability around the chroma row buffers and routed the design, is
+runs/band_routability.rst; the RTL change named above was not needed for that, and was not made.
