@@ -294,12 +294,13 @@ against the budgets and the filter order.
    * - F2
      - Sign-off flags 157 ports that meet logic with no buffer, while the plan had ports meet flops directly.
      - minor
-     - Each port meets one buffer, then a flop.
-     - sign-off electrical check
+     - Each port meets one buffer, then a flop: placement buffers every switching port (457 buffers).
+     - sign-off electrical check, passing in runs signoff-2 and signoff-3 (runs/signoff_band.rst)
    * - F3
      - IR drop 3.57% on VDD and 3.10% on VSS at 68.6 mW, while the plan's 1.5 to 1.9% assumed 20 mW of logic.
      - serious
-     - Power falls with F1; then strap width within the track shares, justified by the IR map.
+     - Power falls with F1; then strap width within the track shares, justified by the IR map. The band design
+       draws 88.0 mW on the workload, 55.6 mW of it in the macros, and drops 3.12% on VDD and 3.31% on VSS.
      - sign-off ir and the strap-share script (open)
    * - F4
      - The project's clock check compares the spread over all registers (39.9 ps) with a 20 ps budget meant between a
