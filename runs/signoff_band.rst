@@ -98,9 +98,17 @@ and a row decode of the chroma bank) that signoff-3 does not list.
 RTL check alone
 ---------------
 
-``signoff run signoff/olf.toml --only rtl -j 1 --out build/signoff/rtl`` was started on the checkout of signoff-3
-once that run had ended, to show whether the RTL check passes when it has the machine to itself. Its reading of the
-design took 18.4 GB. Its result is not in this record yet.
+``signoff run signoff/olf.toml --only rtl -j 1 --out build/signoff/rtl`` ran on the checkout of signoff-3 once that
+run had ended, alone on the machine. Its reading of the design took 18.4 GB and the comparison up to 29 GB; it
+passed in 51 minutes:
+
+.. code-block:: none
+
+   PASS  rtl          7 of 7 items passed, 3059 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 15 of 54376 compare points rest on 20000 random cycles
+           (g_lane[0].u_lane.g_loop.abs1_s1[6], g_lane[0].u_lane.g_loop.abs2_s1[1], ... and 12 more)
+   SIGNOFF PARTIAL olf (not signed off): 1 passed; not run: ...
 
 Project checks
 --------------

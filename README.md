@@ -18,7 +18,7 @@ map doc/images/olf_congestion.png (made by `make groute`; squares in the share o
 ## Status
 
 The design is not signed off: the whole sign-off run ends in SIGNOFF FAIL, with IR drop and DRC open and its RTL
-check killed for memory. The RTL is
+check killed for memory (it passes when run alone). The RTL is
 frozen at commit 5ee49aa (doc/plan.rst, "Floorplan"), with S = 246.24 um and a die of 45,476 um2; the outline is a
 limit on the die area from here on. The band transpose (doc/plan.rst, "Transpose arrays"; review in
 doc/design_review.rst) routes with no router violation, and setup and hold are met in both modes at every corner.
@@ -61,8 +61,9 @@ Open:
   Placement for routability took it from 2,905 (run groute-7) to 45; trials down to 28 came with hold misses on
   the routed design (runs/band_routability.rst). Detailed routing of this placement has no violation.
 * The sign-off's RTL check did not run in the whole runs: its reading of the design (about 18 GB) met the mutants
-  check's proofs (up to 28 GB) and was killed for memory at eight jobs and at four. A run of the RTL
-  check alone (`signoff run signoff/olf.toml --only rtl -j 1`) has no result in this record yet. `make signoff` now takes one check at a time.
+  check's proofs (up to 28 GB) and was killed for memory at eight jobs and at four. Run alone on the same
+  checkout (`signoff run signoff/olf.toml --only rtl -j 1`), it passed in 51 minutes with up to 29 GB; 15 of its
+  54,376 compare points, in the lanes' loop-filter absolute values, rest on 20,000 random cycles rather than a proof. `make signoff` now takes one check at a time.
 * IR drop: 3.12% on VDD and 3.31% on VSS against 3%, with 88.0 mW on the workload, 55.6 mW of it in the macros, fed
   at the 356 strap ends on the outline (finding F3). The straps have room within their track shares.
 * DRC: 294 markers of M4.S.2 lie between each M4 signal pin of a row buffer and the supply stripe 24 nm beside it
