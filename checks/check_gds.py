@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--top", default="olf")
     parser.add_argument("--allow-layer", action="append", default=[],
                         help="layer/datatype outside the kit's maps that the stream may hold")
+    parser.add_argument("--black-box", action="append", default=[],
+                        help="master that has no layout in the kit and stands as an empty cell")
     parser.add_argument("--mutate", choices=MUTATIONS, help="break one target in the layout read, to test the check")
     arguments = parser.parse_args()
 
@@ -143,7 +145,8 @@ def main():
         placed = collections.Counter()
         for instance in top.each_inst():
             placed[instance.cell.name] += instance.size()
-        absent = sorted(name for name in masters if layout.cell(name) is None or layout.cell(name).bbox().empty())
+        absent = sorted(name for name in masters if layout.cell(name) is None
+                        or (layout.cell(name).bbox().empty() and name not in arguments.black_box))
         expect(not absent, "every master of the DEF has a layout (%d masters)%s"
                % (len(masters), (": not " + ", ".join(absent[:6])) if absent else ""))
         short = sorted(name for name, count in masters.items() if placed[name] != count)

@@ -12,9 +12,11 @@ CELL_GDS = $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_
 MACRO_MASTERS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
 MACRO_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 
-# The kit ships no layout for the SRAM and register-file macros, so they are streamed from their LEF pins.
-# Any other master without a GDS stops the stream.
-ABSTRACT_MACROS ?= $(MACRO_MASTERS)
+# The kit ships no layout for the SRAM and register-file macros. They are streamed as empty cells of their names,
+# which integration fills with the macros' layouts. Their LEF pins in the GDS put the abstract's own supply
+# stripes 24 nm from its signal pins, against the deck's 40 nm (M4.S.2). Any other master without a GDS stops the
+# stream.
+BLACK_BOX_MACROS ?= $(MACRO_MASTERS)
 
 .PHONY: gds check-gds check-clock check-vt test-check-gds test-check-clock test-check-vt
 
@@ -28,7 +30,7 @@ $(GDS_OUT): $(GDS_DEF) flow/stream_gds.py $(STACK_DIR)/.done
 	$(PYTHON) flow/stream_gds.py --def $(GDS_DEF) --out $@ --picture $(GDS_PICTURE) \
 	    --map $(STACK_DIR)/asap7_7m.map --layer-properties $(STACK_DIR)/asap7_7m.lyp \
 	    --lef $(STACK_DIR)/asap7_tech_7m.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-	    $(addprefix --gds ,$(CELL_GDS)) $(addprefix --abstract ,$(ABSTRACT_MACROS)) \
+	    $(addprefix --gds ,$(CELL_GDS)) $(addprefix --black-box ,$(BLACK_BOX_MACROS)) \
 	    > $(basename $@)_stream.log 2>&1 || { tail -20 $(basename $@)_stream.log; exit 1; }
 	tail -1 $(basename $@)_stream.log
 
@@ -39,7 +41,7 @@ CHECK_GDS ?= $(GDS_OUT)
 CHECK_GDS_DEF ?= $(GDS_DEF)
 # The stream puts the die outline on 235/0, which the kit's maps do not name.
 CHECK_GDS_RUN = $(PYTHON) checks/check_gds.py --gds $(CHECK_GDS) --def $(CHECK_GDS_DEF) \
-    $(addprefix --layer-map ,$(KIT_LAYER_MAPS)) --allow-layer 235/0
+    $(addprefix --layer-map ,$(KIT_LAYER_MAPS)) --allow-layer 235/0 $(addprefix --black-box ,$(BLACK_BOX_MACROS))
 
 check-gds: $(CHECK_GDS)
 	$(CHECK_GDS_RUN)

@@ -14,8 +14,7 @@ VIA_PREFIX = "VIA_"
 OUTLINE_LAYERS = (100, 235)
 
 # The map names no layer for the DEF's blockages, which are not streamed, nor for the obstructions, labels
-# and via-layer pins of the LEF views. Those views are replaced by the cells' GDS, and a macro that keeps its
-# LEF view keeps the pins on its routing layers.
+# and via-layer pins of the LEF views. Those views are replaced by the cells' GDS or emptied.
 ACCEPTED_WARNINGS = (
     re.compile(r"DEF UNITS does not match reader DBU"),
     re.compile(r"No mapping for layer '\w+', purpose 'BLK'"),
@@ -125,8 +124,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="cell and macro GDS files")
     parser.add_argument("--map", required=True, help="LEF/DEF layer map of the stack")
     parser.add_argument("--top", default="olf")
-    parser.add_argument("--abstract", action="append", default=[],
-                        help="macro master that has no GDS and is streamed from the pins of its LEF")
+    parser.add_argument("--black-box", action="append", default=[],
+                        help="macro master that has no GDS and is streamed as an empty cell of its name")
     parser.add_argument("--out", required=True)
     parser.add_argument("--picture", help="PNG of the streamed layout")
     parser.add_argument("--layer-properties", help="KLayout layer properties for the picture")
@@ -154,8 +153,9 @@ def main():
         for name in masters:
             if name in owner:
                 layout.cell(name).clear()
-            elif name in arguments.abstract:
-                print("stream: %s has no GDS and keeps the pins of its LEF" % name)
+            elif name in arguments.black_box:
+                layout.cell(name).clear()
+                print("stream: %s has no GDS and is left empty" % name)
             else:
                 missing.append(name)
         if missing:
@@ -166,7 +166,7 @@ def main():
         for path in arguments.gds:
             layout.read(path, options)
 
-        empty = [name for name in masters if layout.cell(name).bbox().empty()]
+        empty = [name for name in masters if layout.cell(name).bbox().empty() and name not in arguments.black_box]
         if empty:
             raise StreamError("%d masters are empty after the merge: %s" % (len(empty), ", ".join(empty[:8])))
 
