@@ -57,14 +57,15 @@ test-check-gds: $(CHECK_GDS)
 	    echo "mutation $$mutation: $$(grep '^FAIL' $$log | head -1)"; \
 	done
 
-# Clock insertion delay and skew, one corner a session
+# Clock skew on the register pairs of timing paths, one corner a session
 CHECK_CLOCK_DB ?= $(ROUTED_DIR)/olf.odb
 CHECK_CLOCK_PARASITICS ?= extract
 CHECK_CLOCK_SDC ?= constraints/olf_func.sdc
+CHECK_CLOCK_ENDPOINT_PATHS ?= 1
 CHECK_CLOCK_CORNERS = slow fast
-check_clock_run = CHECK_DB=$(CHECK_CLOCK_DB) CHECK_CORNER=$(1) CHECK_PARASITICS=$(CHECK_CLOCK_PARASITICS) \
-    CHECK_SDC=$(CHECK_CLOCK_SDC) CHECK_THREADS=$(CHECK_THREADS) CHECK_REPORT=$(CHECKS_DIR)/clock_$(1)$(2).rpt \
-    $(3) $(PNR) checks/check_clock.tcl > $(CHECKS_DIR)/clock_$(1)$(2).log 2>&1
+check_clock_run = CHECK_DB=$(or $(4),$(CHECK_CLOCK_DB)) CHECK_CORNER=$(1) CHECK_PARASITICS=$(CHECK_CLOCK_PARASITICS) \
+    CHECK_SDC=$(CHECK_CLOCK_SDC) CHECK_THREADS=$(CHECK_THREADS) CHECK_ENDPOINT_PATHS=$(CHECK_CLOCK_ENDPOINT_PATHS) \
+    CHECK_REPORT=$(CHECKS_DIR)/clock_$(1)$(2).rpt $(3) $(PNR) checks/check_clock.tcl > $(CHECKS_DIR)/clock_$(1)$(2).log 2>&1
 
 check-clock: $(CHECK_CLOCK_DB)
 	@mkdir -p $(CHECKS_DIR)
@@ -75,14 +76,36 @@ check-clock: $(CHECK_CLOCK_DB)
 	done; \
 	exit $$failed
 
-# A skew limit of 0.1 ps is below what any tree reaches, so each clock must fail.
-test-check-clock: $(CHECK_CLOCK_DB)
+# The bad tree delays the clock pin of one hclk register behind a chain of hold buffers. hclk is used because its
+# pairs are within a few ps, so the failure can only come from the chain. The chain's nets have no wires, which
+# the extractor refuses as opens, so that copy is timed on placement estimates.
+CHECK_CLOCK_DELAYED_DB = $(CHECKS_DIR)/olf_clock_delayed.odb
+CHECK_CLOCK_DELAY_STAGES ?= 3
+
+$(CHECK_CLOCK_DELAYED_DB): $(CHECK_CLOCK_DB) checks/delay_clock_pin.tcl
+	@mkdir -p $(@D)
+	DELAY_DB=$(CHECK_CLOCK_DB) DELAY_OUT=$@ DELAY_CLOCK=hclk DELAY_STAGES=$(CHECK_CLOCK_DELAY_STAGES) \
+	    DELAY_CELL=HB4xp67_ASAP7_75t_L DELAY_SDC=$(CHECK_CLOCK_SDC) DELAY_THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/delay_clock_pin.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	tail -1 $(basename $@).log
+
+# A limit of 0.1 ps is below what any tree reaches, so each clock must fail. On the delayed tree hclk must fail on
+# a pair that names the delayed register.
+test-check-clock: $(CHECK_CLOCK_DB) $(CHECK_CLOCK_DELAYED_DB)
 	@mkdir -p $(CHECKS_DIR)
 	if $(call check_clock_run,slow,_tight,CHECK_MAX_SKEW=0.1) \
-	    || ! grep -q '^FAIL hclk skew' $(CHECKS_DIR)/clock_slow_tight.rpt; then \
+	    || ! grep -q '^FAIL clk pair skew' $(CHECKS_DIR)/clock_slow_tight.rpt \
+	    || ! grep -q '^FAIL hclk pair skew' $(CHECKS_DIR)/clock_slow_tight.rpt; then \
 	    echo "check_clock did not report a skew limit of 0.1 ps"; tail -5 $(CHECKS_DIR)/clock_slow_tight.log; exit 1; \
 	fi
 	grep '^FAIL' $(CHECKS_DIR)/clock_slow_tight.rpt
+	register=$$(cat $(basename $(CHECK_CLOCK_DELAYED_DB)).register) && [ -n "$$register" ] \
+	    || { echo "no delayed register named beside $(CHECK_CLOCK_DELAYED_DB)"; exit 1; }; \
+	if $(call check_clock_run,slow,_delayed,CHECK_PARASITICS=placement,$(CHECK_CLOCK_DELAYED_DB)) \
+	    || ! grep '^FAIL hclk pair skew' $(CHECKS_DIR)/clock_slow_delayed.rpt | grep -F "$$register" > /dev/null; then \
+	    echo "check_clock did not report the delayed clock pin of $$register"; tail -5 $(CHECKS_DIR)/clock_slow_delayed.log; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS_DIR)/clock_slow_delayed.rpt
 
 # SLVT share of the logic instances
 CHECK_VT_DEF ?= $(ROUTED_DIR)/olf.def
