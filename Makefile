@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts groute route picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff placed-netlist-checks placed-vt reset-xcheck doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -101,8 +101,31 @@ $(RESULTS_DIR)/route/olf.odb: $(RESULTS_DIR)/route/inputs.sha256
 	timeout $(ROUTE_TIMEOUT) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 cts: $(RESULTS_DIR)/cts/olf.odb
+# ECO on the routed design: extraction, timing and repair of what still misses
+ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl $(RESULTS_DIR)/route/olf.odb
+
+$(RESULTS_DIR)/eco/inputs.sha256: $(RESULTS_DIR)/route/olf.odb FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(RESULTS_DIR)/eco/olf.odb: $(RESULTS_DIR)/eco/inputs.sha256
+	timeout $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 groute: $(RESULTS_DIR)/groute/olf.odb $(RESULTS_DIR)/groute/congestion.png
 route: $(RESULTS_DIR)/route/olf.odb
+eco: $(RESULTS_DIR)/eco/olf.odb
+
+# The scan enable check of the clock-tree stage must stop the stage on a tree deeper than its limit. The stage runs
+# on the placed design into a folder of its own, with the limit set below the tree's depth.
+SCAN_ENABLE_TEST_DIR = build/test-scan-enable
+test-scan-enable-levels: $(RESULTS_DIR)/place/olf.odb
+	mkdir -p $(SCAN_ENABLE_TEST_DIR)/place
+	cp $(RESULTS_DIR)/place/olf.odb $(SCAN_ENABLE_TEST_DIR)/place/
+	echo 'set scan_enable_max_levels 3' > $(SCAN_ENABLE_TEST_DIR)/overrides.tcl
+	if RESULTS_DIR=$(SCAN_ENABLE_TEST_DIR) FLOW_OVERRIDES=$(SCAN_ENABLE_TEST_DIR)/overrides.tcl timeout $(STAGE_TIMEOUT) \
+	    $(PNR) flow/cts.tcl > $(SCAN_ENABLE_TEST_DIR)/cts.log 2>&1; then \
+	    echo "the clock-tree stage passed a scan_en tree over 3 levels"; exit 1; \
+	fi
+	grep 'scan_en tree is [0-9]* levels deep, over the limit of 3' $(SCAN_ENABLE_TEST_DIR)/cts.log
 
 # Pictures of the placed design
 $(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
@@ -166,22 +189,46 @@ $(RESULTS_DIR)/place/olf.v: $(RESULTS_DIR)/place/olf.odb ;
 
 # IR feed points, one at each supply pin, committed in signoff/olf_power.toml. The pins are fixed at the
 # floorplan, and the file must equal what the routed design gives.
-power-sources: $(RESULTS_DIR)/route/olf.def
+power-sources: $(RESULTS_DIR)/eco/olf.def
 	$(PYTHON) flow/power_sources.py --def $< --out $(RESULTS_DIR)/olf_power.toml
 	diff <(tail -n +3 signoff/olf_power.toml) <(tail -n +3 $(RESULTS_DIR)/olf_power.toml) \
 	    || { echo "signoff/olf_power.toml is out of date: cp $(RESULTS_DIR)/olf_power.toml signoff/"; exit 1; }
 
+# IR map of each supply net, drawn from the pin voltages and grid currents of the last whole sign-off run
+IR_DIR ?= build/signoff/olf/ir
+IR_MAP = $(PYTHON) flow/ir_map.py --def $(RESULTS_DIR)/eco/olf.def \
+    $(foreach master,fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(master).lef)
+
+ir-map: $(RESULTS_DIR)/eco/olf.def
+	@mkdir -p $(RESULTS_DIR)/ir
+	for net in VDD VSS; do \
+	    $(IR_MAP) $(IR_DIR)/$$net.voltage.csv --current $(IR_DIR)/$$net.current.csv \
+	        --png $(RESULTS_DIR)/ir/$$net.png --summary $(RESULTS_DIR)/ir/$$net.txt > /dev/null || exit 1; \
+	    head -2 $(RESULTS_DIR)/ir/$$net.txt; \
+	done
+
+# A voltage file cut after its first thousand pins must fail, since whole regions then have no pin.
+test-ir-map: $(RESULTS_DIR)/eco/olf.def
+	@mkdir -p $(RESULTS_DIR)/ir
+	head -n 1000 $(IR_DIR)/VDD.voltage.csv > $(RESULTS_DIR)/ir/VDD_cut.voltage.csv
+	if $(IR_MAP) $(RESULTS_DIR)/ir/VDD_cut.voltage.csv --png $(RESULTS_DIR)/ir/VDD_cut.png \
+	    > $(RESULTS_DIR)/ir/VDD_cut.log 2>&1; then \
+	    echo "ir_map drew a map from a voltage file cut short"; exit 1; \
+	fi
+	tail -1 $(RESULTS_DIR)/ir/VDD_cut.log
+
 # Project checks of the routed design, each with its test on a bad input
 PROJECT_CHECKS = check-routed-floorplan scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
-    netlist-throughput test-netlist-throughput check-gds test-check-gds check-clock test-check-clock check-vt test-check-vt
+    netlist-throughput test-netlist-throughput check-gds test-check-gds check-clock test-check-clock check-vt test-check-vt \
+    ir-map test-ir-map test-scan-enable-levels
 
-check-routed-floorplan: $(RESULTS_DIR)/route/olf.def
-	$(subst $(RESULTS_DIR)/place/olf.def,$(RESULTS_DIR)/route/olf.def,$(CHECK_FLOORPLAN))
+check-routed-floorplan: $(RESULTS_DIR)/eco/olf.def
+	$(subst $(RESULTS_DIR)/place/olf.def,$(RESULTS_DIR)/eco/olf.def,$(CHECK_FLOORPLAN))
 
-project-checks: $(RESULTS_DIR)/route/olf.odb
+project-checks: $(RESULTS_DIR)/eco/olf.odb
 	@mkdir -p build/project; passed=0; failed=0; failures=""; \
 	for check in $(PROJECT_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(RESULTS_DIR)/route/olf.v > build/project/$$check.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(RESULTS_DIR)/eco/olf.v > build/project/$$check.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$check"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$check"; echo "FAIL $$check"; tail -5 build/project/$$check.log; \
@@ -238,5 +285,7 @@ clean-layout:
 
 # Routed DEF, GDS stream and the layout checks of the routed design
 $(RESULTS_DIR)/route/olf.def $(RESULTS_DIR)/route/olf.v: $(RESULTS_DIR)/route/olf.odb ;
+$(RESULTS_DIR)/eco/olf.def $(RESULTS_DIR)/eco/olf.v: $(RESULTS_DIR)/eco/olf.odb ;
 
 include checks/checks.mk
+include flow/handoff/handoff.mk

@@ -1,6 +1,6 @@
 # GDS stream and the layout checks of the routed design
 
-ROUTED_DIR ?= $(RESULTS_DIR)/route
+ROUTED_DIR ?= $(RESULTS_DIR)/eco
 FINAL_DIR ?= $(RESULTS_DIR)/final
 CHECKS_DIR ?= $(RESULTS_DIR)/checks
 CHECK_THREADS ?= 2

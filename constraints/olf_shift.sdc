@@ -11,9 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# The tester holds scan_en and test_mode high for the whole shift. test_mode passes rst_n
-# straight to the core registers, and scan_en selects the scan input of every chain flop.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test_mode high for the whole test, and test_mode passes rst_n straight to the core registers.
+# scan_en selects the scan input of every chain flop and changes between shift and capture cycles, so it is timed
+# from its pin through its buffer tree like a core input.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -40,7 +41,7 @@ set core_edge [at_mean_arrival clk]
 set bus_edge [at_mean_arrival hclk]
 
 # Core ports and chains 0 to 14
-set core_inputs [get_ports {pi_valid pi_data[*] pi_first pi_side[*] po_ready
+set core_inputs [get_ports {pi_valid pi_data[*] pi_first pi_side[*] po_ready scan_en
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {pi_ready po_valid po_data[*] po_keep[*] po_x[*] po_y[*] po_chroma po_last

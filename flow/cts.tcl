@@ -101,6 +101,63 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# Clock gates on the scan enable tree
+# The tree builder moves each clock gate next to the registers it clocks, up to 200 um from the scan_en leaf that
+# placement chose for it, and repair leaves that tree alone. Each gate's SE pin moves to the nearest leaf, a net of
+# the tree that drives no buffer.
+set leaves {}
+set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $tree_nets]} {
+  set next_nets {}
+  foreach net $tree_nets {
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+        lappend next_nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {!$buffered && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves [$net getFirstOutput]
+    }
+  }
+  set tree_nets $next_nets
+}
+set gates {}
+foreach leaf $leaves {
+  foreach iterm [[$leaf getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    }
+  }
+}
+set moved 0
+foreach gate $gates {
+  set gate_box [$gate getBBox]
+  set nearest NULL
+  set best_distance {}
+  foreach leaf $leaves {
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - [$gate_box xMin]) + abs([$leaf_box yMin] - [$gate_box yMin])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+  set old_net [$gate getNet]
+  set new_net [$nearest getNet]
+  if {$new_net ne $old_net} {
+    $old_net setDoNotTouch 0
+    $new_net setDoNotTouch 0
+    $gate disconnect
+    $gate connect $new_net
+    $old_net setDoNotTouch 1
+    $new_net setDoNotTouch 1
+    incr moved
+  }
+}
+puts "cts: [llength $gates] clock gate enables on [llength $leaves] scan_en leaves, $moved moved to a nearer leaf"
+
 # Scan chains by clock leaf
 # The chains from placement hop between leaves at random, and each such hop needed a hold delay cell at the fast
 # corner. Restitched leaf by leaf, a hop sees the skew of one leaf net only.
@@ -143,8 +200,8 @@ puts $hold_report "hold repair added $hold_cells cells"
 close $hold_report
 
 # Design rules
-# The repairs above leave some scan_en nets over the fanout of the tree that placement built, and the hold
-# buffers can break slew limits. scan_en has no timing in this mode, so only the fanout limit keeps its tree in shape.
+# The hold buffers can break slew limits. The scan_en tree from placement is dont_touch, so this repair leaves it
+# as it is, and the fanout limit holds for the other nets.
 set_max_fanout $scan_enable_max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -157,11 +214,13 @@ check_supply_pins
 
 # Scan enable tree
 # scan_en reaches every scan flop, the clock gates and the macro write blocks. It is walked here through its
-# buffers and inverters, and a net in the tree above the fanout limit stops the stage.
+# buffers and inverters, one level per net from the port net down, and a tree deeper than scan_enable_max_levels
+# or a net in it above the fanout limit stops the stage.
 set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
 set tree_cells 0
 set tree_sinks 0
 set tree_levels 0
+set level_cells {}
 set widest 0
 while {[llength $tree_nets]} {
   incr tree_levels
@@ -184,14 +243,20 @@ while {[llength $tree_nets]} {
     }
     set widest [expr {max($widest, $fanout)}]
   }
+  lappend level_cells [llength $next_nets]
   set tree_nets $next_nets
 }
 set scan_report [open $stage_dir/scan_enable.rpt w]
 puts $scan_report "scan_en tree: $tree_cells buffers and inverters, $tree_levels levels, $tree_sinks sinks, largest fanout $widest"
+puts $scan_report "cells per level: [lrange $level_cells 0 end-1]"
+puts $scan_report "limits: $scan_enable_max_levels levels, fanout $scan_enable_max_fanout"
 close $scan_report
 puts "cts: scan_en tree has $tree_cells buffers and inverters in $tree_levels levels, $tree_sinks sinks, largest fanout $widest"
 if {$widest > $scan_enable_max_fanout} {
   error "a scan_en net drives $widest loads, over the limit of $scan_enable_max_fanout"
+}
+if {$tree_levels > $scan_enable_max_levels} {
+  error "the scan_en tree is $tree_levels levels deep, over the limit of $scan_enable_max_levels"
 }
 
 # Parasitics after legalization

@@ -9,24 +9,25 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 
 # Rails and M7 straps
 # The rails reach M7 through full via stacks, and every cut of the stack gets the grid's cut pitch, because the
-# default V6 arrays between wide shapes break the cut spacing rule.
+# default V6 arrays between wide shapes break the cut spacing rule. The stacks are kept to stack_columns cuts across
+# the strap, so that they block fewer M3 and M5 tracks than a stack as wide as the strap.
 define_pdn_grid -name core -voltage_domains CORE -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
   -offset [expr {$m7_strap_pitch / 4.0}] -extend_to_boundary -snap_to_grid
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $grid_cut_pitch -max_columns $stack_columns
 
 # M6 straps
 # Each M6 strap lies exactly on a rail of its own net, nine rows from its partner, so it covers no rail of the other
 # net. The straps form a grid of their own because pdngen's channel repair expects the first strap layer above the
-# rails to cross them. Its V6 arrays are one row high, because the rail stack below every crossing already puts a
-# row of cuts at the strap centre, and a second array around it would break the cut spacing.
+# rails to cross them. Its V6 arrays are one row high and as wide as the stacks, because the rail stack below every
+# crossing already puts a row of cuts at the strap centre, and a second array beside it would break the cut spacing.
 define_pdn_grid -name straps -voltage_domains CORE -pins {M6}
 add_pdn_stripe -grid straps -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
   -offset [expr {4 * $row_height}] -spacing [expr {9 * $row_height - $m6_strap_width}] -extend_to_boundary
 add_pdn_stripe -grid straps -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
   -offset [expr {$m7_strap_pitch / 4.0}] -extend_to_boundary -snap_to_grid
-add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $grid_cut_pitch -max_rows 1
+add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $grid_cut_pitch -max_rows 1 -max_columns $stack_columns
 
 # Macro grids
 define_pdn_grid -name macros -macro -default -voltage_domains CORE
@@ -36,6 +37,36 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen -failed_via_report $stage_dir/failed_vias.rpt
+
+# M2 end caps on the rail stacks
+# pdngen's V1 arrays end 2 nm inside their M2, and the deck wants 30 nm from such a cut to the corner of any other
+# cut without an end cap (V1.S.3), a rule the technology LEF does not give the router. An M2 piece reaching
+# m2_end_cap beyond the outer cuts gives each array its cap before the router sees the grid.
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      set cut_left [expr {[$sbox xMax]}]
+      set cut_right [expr {[$sbox xMin]}]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          set center [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set cut_left [expr {min($cut_left, $center + [$box xMin])}]
+          set cut_right [expr {max($cut_right, $center + [$box xMax])}]
+        }
+      }
+      set cap [expr {round($m2_end_cap * $dbu)}]
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M2] [expr {$cut_left - $cap}] [$sbox yMin] \
+        [expr {$cut_right + $cap}] [$sbox yMax] NONE
+    }
+  }
+}
 
 # Strap ends at the outline
 # pdngen stops the straps 72 nm short of the notch faces and makes every whole strap a pin. We carry the straps to

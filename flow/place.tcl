@@ -72,6 +72,7 @@ scan_stitch_chains $stage_dir/scan_chains.txt
 # Each switching port gets a buffer of its own next to its pin, so that the port's load and drive are those of one
 # known cell. Clock inputs are left to the tree and constant ports need none.
 buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Repair and legalize
 estimate_parasitics -placement

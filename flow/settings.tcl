@@ -38,14 +38,20 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
+# The IR map of signoff-3 put 28 to 46% of the worst drop in the M6 straps and 11 to 20% in M7 (runs/closure.rst).
+# Both straps are at their widest: M7 at its largest allowed width, and M6 because a wider strap comes within 72 nm
+# of the other net's stacks on the rails beside it. Both get a closer pitch. The stacks keep four cuts across the
+# strap, so they block about 13% of M3 and M5 tracks in place of 20%.
 set m6_strap_width 0.288
-set m6_strap_pitch 5.4
+set m6_strap_pitch 4.86
 set m7_strap_width 0.544
-set m7_strap_pitch 5.4
+set m7_strap_pitch 4.86
+set stack_columns 4
 set macro_strap_width 0.12
 set macro_strap_spacing 0.072
 set macro_strap_pitch 2.16
 set grid_cut_pitch 0.078
+set m2_end_cap 0.008
 
 # Pins
 set pin_layer_horizontal M4
@@ -55,7 +61,9 @@ set pin_corner_avoidance 2.16
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global routing keeps a quarter of each layer's tracks for the detailed router's pin access and detours. M5 to M7
+# reach no cell pin, and the straps already take their tracks out of the capacity, so they keep less.
+set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Global placement. The band datapath fills the elbow, and an elbow blockage of 40% spreads it toward the arms,
 # where the congestion map has free tracks. A target density of 0.45 lies below what the cells need, so the placer
@@ -85,6 +93,10 @@ set scan_out_port scan_out
 set scan_chains {clk 15 hclk 1}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band_height 10.8
+# Planned scan_en tree: largest fanout at the leaves, then at each level above
+set scan_enable_fanouts {48 24 8}
+set scan_enable_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set scan_enable_inverter_cell INVx4_ASAP7_75t_L
 
 # Placement repair
 set slew_margin 10
@@ -101,6 +113,8 @@ set cts_macro_buffer BUFx12_ASAP7_75t_L
 set cts_macro_lead_levels 2
 set cts_max_skew 20
 set scan_enable_max_fanout 64
+# Deepest scan_en tree in nets from the port net down, one more than its levels of buffers
+set scan_enable_max_levels 6
 
 # Timing repair after the tree
 set hold_repair_margin 0
@@ -113,3 +127,7 @@ set antenna_ratio_margin 30
 set route_thread_count 8
 set route_end_iteration 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed design, in ps
+set eco_setup_margin 0
+set eco_hold_margin 0

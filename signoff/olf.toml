@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/olf/synth/olf.v"
-def = "build/olf/route/olf.def"
+def = "build/olf/eco/olf.def"
 gds = "build/olf/final/olf.gds"
 
 # Seven-layer stack, derived from the kit at build time
