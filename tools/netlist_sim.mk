@@ -1,6 +1,6 @@
 # Simulation of the layout's gate-level netlists: scan shift, four-state reset and the workload
 
-SIM_NETLIST ?= build/olf/route/olf.v
+SIM_NETLIST ?= build/olf/eco/olf.v
 # The clock-tree stage restitches the chains by clock leaf, so its report is the one that the later
 # netlists follow where it exists.
 SCAN_REPORT ?= $(firstword $(wildcard build/olf/cts/scan_chains.txt) build/olf/place/scan_chains.txt)
