@@ -1,0 +1,46 @@
+# Liberty timing model of olf at one corner
+
+source [file join [file dirname [info script]] .. settings.tcl]
+set_thread_count $::env(HANDOFF_THREADS)
+
+set process [string toupper $::env(HANDOFF_CORNER)]
+foreach path [list $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)] {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+}
+
+# One corner's libraries
+# Each corner is written in a session of its own. With several corners loaded, the fast model took the slow
+# corner's clock-to-output, which would hide hold misses at the parent.
+foreach flavour $vt_flavours {
+  foreach family $library_families {
+    set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavour}VT_${process}_nldm_2*.lib*]
+    if {[llength $files] != 1} {
+      error "expected one $family $flavour library at $process, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+# Routed design, built clock trees and extracted wires
+read_db $::env(HANDOFF_DB)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+foreach clock {clk hclk} {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "the constraints define no clock $clock"
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set library olf_[string tolower $process]
+write_timing_model -library_name $library -cell_name $design_name $::env(HANDOFF_LIB)
+puts "timing model $library written to $::env(HANDOFF_LIB)"
