@@ -41,7 +41,7 @@ set core_edge [at_mean_arrival clk]
 set bus_edge [at_mean_arrival hclk]
 
 # Core ports and chains 0 to 14
-set core_inputs [get_ports {pi_valid pi_data[*] pi_first pi_side[*] po_ready scan_en
+set core_inputs [get_ports {pi_valid pi_data[*] pi_first pi_side[*] po_ready
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {pi_ready po_valid po_data[*] po_keep[*] po_x[*] po_y[*] po_chroma po_last
@@ -61,6 +61,16 @@ set_output_delay {*}$bus_edge -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_edge -max 3000 $bus_outputs
 set_output_delay {*}$bus_edge -min 0 $bus_outputs
+
+# Scan enable
+# The tester sets scan_en against each clock's own edge, with the shift budget of a data input. Its registers lie in
+# both domains, so a path from its delay on one clock to the registers of the other is not one the tester makes.
+set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$bus_edge -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Core reset
 # rst_n must stay high for the whole shift, and the tester changes it only between patterns with the

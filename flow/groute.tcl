@@ -15,6 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The database keeps the congestion markers of the global route at placement. A route without overflow stores none,
+# and the report would then list the old ones, so they are removed first.
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt]
 

@@ -207,9 +207,20 @@ proc scan_stitch_chains {report_file {order_proc scan_order_by_location}} {
       }
 
       # The RTL ties scan_out low. Its driver cone, or the end of an earlier chain, is removed once the port moves.
-      lappend old_nets [$out_term getNet]
-      $out_term disconnect
-      $out_term connect $net
+      # A port that already has its buffer keeps it, and the buffer takes the new end of the chain, since the
+      # last flop also drives functional logic.
+      set port_net [$out_term getNet]
+      set driver [expr {$port_net eq "NULL" ? "NULL" : [$port_net getFirstOutput]}]
+      if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        lappend old_nets [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $net
+      } else {
+        lappend old_nets $port_net
+        $out_term disconnect
+        $out_term connect $net
+      }
 
       puts $report "$chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
       incr chain
