@@ -21,8 +21,13 @@ set old_markers [$block findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $old_markers
 }
+file delete -force $stage_dir/congestion.rpt
 tee -file $stage_dir/overflow.rpt [list global_route -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion.rpt]
+# With no overflow the router writes no report, and the picture reads an empty one.
+if {![file exists $stage_dir/congestion.rpt]} {
+  close [open $stage_dir/congestion.rpt w]
+}
 
 # Congestion map
 # Each gcell's used and whole tracks, summed over the horizontal and over the vertical routing layers, as the global

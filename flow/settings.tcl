@@ -129,5 +129,7 @@ set route_end_iteration 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed design, in ps
+# The sign-off read the hold of an input path 3.3 ps below the flow's own extraction (pi_first into u_in.err_first,
+# -0.4 against +2.9 ps at FF), so the ECO keeps 5 ps of hold in hand.
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 5
