@@ -299,21 +299,27 @@ against the budgets and the filter order.
    * - F3
      - IR drop 3.57% on VDD and 3.10% on VSS at 68.6 mW, while the plan's 1.5 to 1.9% assumed 20 mW of logic.
      - serious
-     - Power falls with F1; then strap width within the track shares, justified by the IR map. The band design
-       draws 88.0 mW on the workload, 55.6 mW of it in the macros, and drops 3.12% on VDD and 3.31% on VSS.
-     - sign-off ir and the strap-share script (open)
+     - Power falls with F1; then straps within the track shares, justified by the IR map. The band design
+       draws 88.0 mW on the workload, 55.6 mW of it in the macros, and dropped 3.12% on VDD and 3.31% on VSS with
+       straps at 5.4 um. M6 and M7 straps are now at their widest and a 4.86 um pitch (18.9% and 28.3% of their
+       tracks), and the stacks keep four cuts (runs/closure.rst).
+     - sign-off ir, flow/ir_map.py and the strap-share script (see README for the figure of signoff-4)
    * - F4
      - The project's clock check compares the spread over all registers (39.9 ps) with a 20 ps budget meant between a
        launching and a capturing register.
      - minor
      - Skew is measured on the launch and capture pairs of timing paths, the global spread reported beside it.
-     - clock check (open)
+       The pairs of the routed design still exceed 20 ps on clk (31.4 ps at SS on the layout of signoff-3).
+     - clock check, seen to fail on a tree with one delayed register (open: clk pair skew)
    * - F5
      - The scan-enable net was repaired into a buffer chain 32 levels deep, and a rerun of placement at pinned
        threads gave a different chain report.
      - minor
-     - scan_en gets a planned tree of bounded depth; layout runs repeat exactly at a fixed thread count.
-     - shift timing on scan_en, two runs compared (open)
+     - scan_en gets a planned tree of bounded depth (five buffer levels, six nets from the port, built after global
+       placement); layout runs repeat exactly at a fixed thread count. Sign-off holds scan_en at 1 in shift, since
+       its 3 ns shift budget cannot meet the 943 ps limit on crossing bounds into the other clock's chain.
+     - tree depth check in the clock-tree stage and its test; two whole layout runs gave identical DEFs at every
+       stage (runs/closure.rst); sign-off timing of the tree in shift (open)
    * - R1
      - P interlaced frame picture, frame macroblock above with an 8x4 transform in block 2: its line-12 subblock
        edge, filtered within each parity, needs twelve open lines against eight. Chroma line 4 likewise.

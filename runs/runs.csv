@@ -83,3 +83,18 @@ groute-8,753419d,global route,8,,,-4.7,-4.7,-3.4,45 tracks,,0.0% of the die abov
 route-4,753419d,detailed route,8,,,+9.4,0,+1.9,,0 router violations,flow's own extraction; 24 s on 8 threads
 signoff-2,753419d with the feed points of e1f5ca2,whole sign-off,8,68184,12911,+39.7,,+3.5,,437 DRC markers,SIGNOFF FAIL: IR 3.31%; DRC 2 rules; rtl check killed for memory; stale pending rows
 signoff-3,9595978,whole sign-off (recorded),8,68184,12911,+39.7,,+3.5,45 tracks,437 DRC markers,SIGNOFF FAIL: rtl killed for memory; IR 3.31%; DRC 2 rules; 0 router violations
+groute-x42,9595978 (trial),global route,8,68184,,+60.8,,,7 tracks,,placement of signoff-3; 15% kept on M5 to M7 in place of 25%
+place-11,e08acf2 (run a),detailed placement with setup repair,8,68184,,+77.0,0,,,,M2 end caps on the rail stacks; 15% kept on M5 to M7
+groute-9,e08acf2 (run a),global route,8,,,,,,12 tracks,,
+route-5,e08acf2 (run a),ECO,8,,,+13.7,0,+4.6,,0 router violations,ECO hold -2.0 to +4.6 ps with 394 cells
+groute-10,e08acf2 (run b),global route,8,,,,,,4 tracks,,M6 0.416 at 5.94 um; M7 at 4.86 um; four-cut stacks
+route-6,e08acf2 (run b),detailed route,8,,,+19.6,0,+2.2,,21288 router violations,V6 cut and M6 spacing on the supply nets; grid not kept
+groute-11,e08acf2 (run c),global route,8,,,,,,8 tracks,,as run b with the planned scan_en tree
+place-12,e08acf2 (run d),detailed placement with setup repair,8,68184,,+63.3,0,-13.5,,,M6 0.288 at 4.86 um; scan_en tree 6 levels
+groute-12,e08acf2 (run d),global route,8,,,,,,8 tracks,,eight horizontal edges; five in the elbow
+route-7,e08acf2 (run d),ECO,8,,,+35.1,0,+0.9,,0 router violations,no repair needed at a margin of 0
+groute-x43,e08acf2 (run e),global route,8,68184,,+60.9,,,42 tracks,,padding on the eight-input multiplexer cells; not kept
+cts-11,e08acf2 (run d),clock tree with repair,8,,,+2.0,0,+5.3,,,564 hold cells; planned scan_en tree in 6 levels
+cts-12,c64b334 (run f),clock tree with repair,8,,,+11.8,0,+3.3,,,689 hold cells; scan-out port buffers kept at the restitch
+groute-13,c64b334 (run f),global route,8,,,,,,0 tracks,,first route with no overflow
+route-8,12c22cd (run g),ECO,8,,,+25.1,0,+9.4,,0 router violations,ECO hold margin 5 ps: 737 cells; layout of signoff-4

@@ -8,40 +8,43 @@ fabric clock and seven SRAM macros.
 
 ![Routed layout of olf](doc/images/olf_layout.png)
 
-The picture is the routed band design (commit 9595978, run route-5, made by `make doc-picture
-DOC_PICTURE_DEF=build/olf/route/olf.def`). The luma row buffers stand in the northwest arm, the chroma row buffers in
+The picture is the routed layout of signoff-4 (commit a6f9928, the ECO stage's database, made by `make doc-picture
+DOC_PICTURE_DEF=build/olf/eco/olf.def`). The luma row buffers stand in the northwest arm, the chroma row buffers in
 the south arm around their hub channel, the current-macroblock stores on the west edge of the elbow beside the band
 datapath, the flag store on the elbow's south edge, and the northeast quarter is the notch left for the
 motion-compensation reference cache. The placed design is doc/images/olf_placed.png and the global-route congestion
-map doc/images/olf_congestion.png (made by `make groute`; squares in the share of used tracks, overflow in magenta).
+map doc/images/olf_congestion.png (made by `make groute`; squares in the share of used tracks, overflow in magenta,
+of which this route has none).
 
 ## Status
 
-The design is not signed off: the whole sign-off run ends in SIGNOFF FAIL, with IR drop and DRC open and its RTL
-check killed for memory (it passes when run alone). The RTL is
-frozen at commit 5ee49aa (doc/plan.rst, "Floorplan"), with S = 246.24 um and a die of 45,476 um2; the outline is a
-limit on the die area from here on. The band transpose (doc/plan.rst, "Transpose arrays"; review in
-doc/design_review.rst) routes with no router violation, and setup and hold are met in both modes at every corner.
-Global routing still counts 45 tracks of overflow against its 25% reserve (runs/band_routability.rst). Figures are
-from the whole sign-off run of commit 9595978 (run signoff-3, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout, recorded in runs/signoff.csv; excerpts in runs/signoff_band.rst) unless a row names another run.
+The design is not signed off. The whole sign-off run of this round, signoff-4 (`make signoff SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record` on a clean checkout of commit a6f9928, with 40 GB of swap beside the machine's 47 GB so that
+the RTL check and the mutants check's proofs can run side by side), had passed 18 checks when this README was
+written: lock, size, structure, grid, design, crossings, lvs, equiv, coverage, electrical, parasitics, corners,
+slack (48 of 48 items, both modes at SS, TT and FF), placement, bench, gatesim, rtl and macros. Its mutants, power,
+ir, drc, routing and clocks checks were still running, so its verdict is not stated here; runs/closure.rst says what
+is known of each. The RTL is frozen at commit 5ee49aa (doc/plan.rst, "Floorplan"), with S = 246.24 um and a die of
+45,476 um2. Figures below are from signoff-4's finished checks and from the flow's runs of the same layout (run g,
+which the clean checkout rebuilt byte for byte) unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench and routed netlist); longest step 116 cycles (field) and 123 (frame) | signoff-3; netlist-throughput on the routed netlist; make step-lengths |
-| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel (luma 1), 5 from the overlap read (luma 4), on the routed netlist; a pixel smoothed on entry can wait longer for the rest of its line (open) | netlist-throughput on the routed netlist |
-| core clock at SS with OCV | 943 ps | +39.7 ps setup in func, +322.7 ps in shift | signoff-3 |
-| hold at SS, TT and FF | met | +3.5 ps at SS, +6.5 at TT, +4.2 at FF, in func and shift; 737 hold buffers at the tree | signoff-3, cts-10 |
-| cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8), 78,595 in the routed design by the sign-off's count; 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-3, synth-8 |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench); longest step 116 cycles (field) and 123 (frame) | signoff-3; make step-lengths |
+| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel (luma 1), 5 from the overlap read (luma 4), on the routed netlist of signoff-3; a pixel smoothed on entry can wait longer for the rest of its line (open) | netlist-throughput |
+| core clock at SS with OCV | 943 ps | +39.0 ps setup in func, +287.5 ps in shift | signoff-4 (slack) |
+| hold at SS, TT and FF | met | +28.8 ps at SS, +17.4 at TT, +9.0 at FF, in func and shift; 689 hold cells at the tree and 737 at the ECO | signoff-4 (slack), cts-12, route-8 |
+| cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8); 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-4 (size), synth-8 |
 | utilization | 53% at first placement | 52.2% of the L core at the floorplan | floorplan log |
 | outline | square L, notched northeast quarter | S = 246.24 um, L-shaped die 45,476 um2, L core 43,367 um2, fixed at RTL freeze | floorplan log |
-| global routing | no overflow | 45 tracks over the 25% reserve on 45 gcell edges, none short of real tracks (first pass: 174,992) | groute-8 |
-| detailed routing | no violation | 0 router violations, 0 shorts (LVS trace) | signoff-3 |
-| DRC | no marker | 437 markers in 2 rules, in 125 of 625 windows (open) | signoff-3 |
-| IR drop, static | at most 3% | 3.12% on VDD, 3.31% on VSS at 88.0 mW (open) | signoff-3 |
-| clock | the sign-off's bars | skew 39.0 ps, clock-pin slew 22.9 ps, latency 312 ps at SS | signoff-3 |
-| M6 and M7 strap tracks | at most 20% and 30% | 17.1% and 25.2% | check-floorplan on the placement of signoff-3 |
-| bench coverage | 90% of lines and branches | 99.48% of lines, 99.03% of branches | signoff-3 |
+| global routing | no overflow | 0 tracks over the reserve (25% on M2 to M4, 15% on M5 to M7) | groute-13 (runs f and g) |
+| detailed routing | no violation | 0 router violations; LVS trace passes | route-8, signoff-4 (lvs) |
+| DRC | no marker | 0 markers of V1.S.3 in a whole-die run of that rule; the macros' own M4.S.2 markers left the GDS with their abstracts; the sign-off's deck on this layout had not finished | runs/closure.rst |
+| IR drop, static | at most 3% | foretold 2.9% on VDD and 3.05% on VSS from 3.12% and 3.31% in signoff-3 (estimate, typical-only SRAM models and stated macro power); the sign-off's figure had not come | runs/closure.rst |
+| clock | 20 ps between launching and capturing registers | clk 31.4 ps at SS and 26.8 ps at FF on the register pairs of timing paths in the layout of signoff-3 (open); hclk 1.3 ps | check-clock |
+| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-floorplan on run d's placement |
+| scan enable | a planned tree of bounded depth | 5 buffer levels (6 nets from the port), 387 cells, fanouts 48, 24 and 8; not timed by sign-off in shift (open) | cts-12 |
+| bench coverage | 90% of lines and branches | passed (the figures come with the finished report) | signoff-4 (coverage) |
 | mutants | the sign-off's bars | 93.3% caught, control 85.0% | signoff-3 |
 
 ## What is closed and open
@@ -49,33 +52,31 @@ checkout, recorded in runs/signoff.csv; excerpts in runs/signoff_band.rst) unles
 Closed: the specification with the band transpose (doc/plan.rst, doc/interface.rst), its review and the earlier
 reviews (doc/design_review.rst), the reference model and its self-test, the RTL at full size and its freeze, the
 self-checking testbench with twelve sign-off runs, the backlog run of output backpressure and the bound assertions of
-the stores' in-place use (both in make ci, since sign-off takes at most twelve runs), constraints for func and shift,
-the seven-layer stack script, synthesis, the layout flow to a routed database and a GDS with a buffer on every port,
-the project's checks of the layout, the equivalence check, and coverage and mutants in CI. Sign-off passes the
-routing, LVS trace, slack, electrical, clocks, power, gate-level simulation and equivalence checks on the routed band
-design.
+the stores' in-place use, constraints for func and shift, the seven-layer stack script, synthesis, the layout flow to
+a routed database with an ECO stage and a GDS with a buffer on every port, global routing with no overflow, detailed
+routing with no violation, the planned scan-enable tree, layout runs that repeat byte for byte, the project's checks
+of the layout, the equivalence check, coverage and mutants in CI, and the hand-off views with their own check.
+signoff-4 passed setup and hold in both modes at every corner, the electrical, LVS trace, equivalence, gate-level
+simulation and RTL checks on this layout.
 
 Open:
 
-* Global routing overflow: 45 tracks, single tracks over the reserve on 45 gcell edges, scattered over the elbow.
-  Placement for routability took it from 2,905 (run groute-7) to 45; trials down to 28 came with hold misses on
-  the routed design (runs/band_routability.rst). Detailed routing of this placement has no violation.
-* The sign-off's RTL check did not run in the whole runs: its reading of the design (about 18 GB) met the mutants
-  check's proofs (up to 28 GB) and was killed for memory at eight jobs and at four. Run alone on the same
-  checkout (`signoff run signoff/olf.toml --only rtl -j 1`), it passed in 51 minutes with up to 29 GB; 15 of its
-  54,376 compare points, in the lanes' loop-filter absolute values, rest on 20,000 random cycles rather than a proof. `make signoff` now takes one check at a time.
-* IR drop: 3.12% on VDD and 3.31% on VSS against 3%, with 88.0 mW on the workload, 55.6 mW of it in the macros, fed
-  at the 356 strap ends on the outline (finding F3). The straps have room within their track shares.
-* DRC: 294 markers of M4.S.2 lie between each M4 signal pin of a row buffer and the supply stripe 24 nm beside it
-  inside the macro's abstract, which the GDS carries because the kit has no layout for the macro; 143 markers of
-  V1.S.3 (corner spacing of V1 cuts) come from the router, whose technology LEF lacks that rule. The deck read 125 of
-  625 windows.
-* The project's clock check fails (12 of the 13 project checks pass after signoff-3): it holds the spread of clock arrival over all
-  17,381 registers of clk, 36.1 ps at SS and 29.5 ps at FF, to the 20 ps budget that is meant between a launching and
-  a capturing register (finding F4). The sign-off's own clock check passes. Measuring skew on the register pairs of
-  timing paths is not yet written.
-* The scan-enable tree is 24 levels deep (486 buffers and inverters), and layout repeatability is not yet shown
-  (finding F5).
+* signoff-4 had not finished its mutants, power, ir, drc, routing and clocks checks when this was written.
+  Its run started with the pending rows of signoff-3 (olf:ir, olf:drc:*); a drc check that now finds nothing under
+  its row fails on that stale row and needs the row removed.
+* IR drop: the grid of this round is foretold at about 2.9% on VDD and 3.05% on VSS by the router's own analysis
+  scaled to signoff-3. M6 and M7 straps are at their widest and at a 4.86 um pitch, within their track shares. VSS
+  may stay over 3% near the current stores, where rail ends beside the macros run 3 to 4 um to the next stack.
+* Clock skew on register pairs (finding F4): clk reads 31.4 ps at SS and 26.8 ps at FF against 20 ps on the layout of
+  signoff-3; the tree builder counts 12 ps for its tree and up to 20 ps more from routing. One repair of the routed
+  tree kept no round. check-clock fails on it.
+* scan_en in shift: sign-off holds it at 1, because its 3 ns shift budget cannot meet the 943 ps limit on the bound
+  between the clocks into the other domain's chain registers (runs/closure.rst). The planned tree is held to slew and
+  load margins where it is built, and the flow's own timer reads +6.0 ns of setup and +218 ps of hold on it.
+* Zero overflow came with a small change at the clock-tree stage (run f), while runs d and g's predecessor had 8
+  tracks; the elbow between x = 98 and 113 um, where the band read multiplexer trees converge, stays the tightest
+  place (runs/closure.rst).
+* The release run (`signoff run signoff/olf.toml --release`) has not been made, and no release is stated.
 * The cell count is 68,184, about 1.4 times the estimate: the band registers' hold multiplexers, the lanes' read
   multiplexers (one input for each of 30 to 60 band positions per pixel) and an inverter behind almost every flop
   (runs/transpose_rework.rst). LANES = 6 would give 63,291 but misses the 128-cycle step in frame pictures.
@@ -104,6 +105,19 @@ Open:
   interface specification makes it hold the pixel source at a picture boundary until CONFIG is written again, or
   reset the core too.
 
+## Hand-off to chip integration
+
+`make handoff` builds the views that chip integration receives into build/handoff, from the ECO stage's routed
+database: the GDS on the seven-layer layer map (the SRAM and register-file macros are empty cells of their names,
+which integration fills with their layouts), a LEF abstract of the L with the notch left free, Liberty models at SS,
+TT and FF with clk and hclk, the netlist, SPEF, the SDC of each mode, the pin order and supply pins as CSV, and the
+stack script. `make check-handoff` places the abstract in a parent outline on the seven-layer stack with a stand-in
+in the notch, holds the pin order to the DEF and compares every port's figure in the models with flat timing of the
+routed block; `make test-check-handoff` must see it fail on an abstract with an M8 pin and on a model without hclk.
+doc/integration.rst describes the views, the pins, the supply straps, the notch and the figures that rest on the
+SRAM models, which are estimates.
+
+
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench, mutant and
@@ -114,16 +128,17 @@ broken netlists, the SLVT share and its test, the equivalence check of the place
 early check, and ends with a line `N passed, M failed`. CI does not route.
 
 `make signoff` builds everything from a clean checkout to the GDS (synthesis, floorplan, placement, clock tree,
-global and detailed routing, fill, stream), checks the IR feed points in signoff/olf_power.toml against the routed
-design, runs `signoff run signoff/olf.toml` and then the project's checks of the routed design (`make
-project-checks`). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The layout takes about 12 minutes
-on four to eight threads. The whole sign-off run takes its checks one at a time (SIGNOFF_CORES = 1): its RTL check
-reads the design in about 18 GB and the mutants check's proofs take up to 28 GB, and side by side, at eight and at
-four jobs, they ran out of the machine's 47 GB (runs/signoff_band.rst). CI's sign-off checks, which leave out the RTL
-check, run four jobs.
+global and detailed routing, fill, the ECO stage, stream), checks the IR feed points in signoff/olf_power.toml against
+the routed design, runs `signoff run signoff/olf.toml` and then the project's checks of the routed design (`make
+project-checks`, which also draws the IR map of each net with `make ir-map`). `make signoff SIGNOFF_FLAGS=--record`
+also writes runs/signoff.csv. The layout takes about 10 minutes on four to eight threads, and two runs give identical
+DEFs. By default the whole sign-off run takes its checks one at a time (SIGNOFF_CORES = 1): its RTL check reads the
+design in about 18 GB and the mutants check's proofs take up to 28 GB, and side by side they ran out of the machine's
+47 GB (runs/signoff_band.rst). signoff-4 ran four jobs with 40 GB of swap added to the machine. CI's sign-off checks,
+which leave out the RTL check, run four jobs.
 
 Other targets: `make stack` (the seven-layer stack from the installed kit), `make synth`, `make place`, `make cts`,
-`make groute`, `make route`, `make gds`, `make picture`, `make check-floorplan`, `make equivalence`, `make early`,
+`make groute`, `make route`, `make eco`, `make gds`, `make handoff`, `make check-handoff`, `make ir-map`, `make picture`, `make check-floorplan`, `make equivalence`, `make early`,
 `make bound-assertions`, `make step-lengths`, `make doc-picture`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12. The tools' targets
 and variables are in tools/README.rst.
 
