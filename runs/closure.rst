@@ -264,7 +264,30 @@ Sign-off of the round
 signoff-4 is ``make signoff SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` on a clean checkout of commit a6f9928, with 40 GB
 of swap added to the machine so that the RTL check and the mutants check's proofs fit side by side. The clean checkout
 rebuilt the layout of run g byte for byte (ECO DEF compared). Its pending list was that of signoff-3 (olf:ir and
-olf:drc:*). The checks that had finished when this record was written:
+olf:drc:*), and both rows failed for having nothing under them. Its verdict and the lines that did not pass:
+
+.. code-block:: none
+
+   FAIL  routing      5 of 6 items passed, 6068 s
+           fail rules/Lef58EolKeepOut/M2: 381 in .../routing/violations.txt: VDD and _003861_ at 49.394 104.481 um, ...
+   FAIL  drc          3 of 4 items passed, 6216 s
+           fail pending/*: nothing fails under the pending row olf:drc:*: remove the row
+           note: the deck ran on 125 of the die's 625 windows; --seed draws others
+   FAIL  ir           2 of 3 items passed, 6919 s
+           fail pending/*: nothing fails under the pending row olf:ir: remove the row
+   SIGNOFF FAIL olf (not signed off): 25 passed; failed: routing, ir, drc; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+IR drop was 2.7954% on VDD (19.6 mV at clkbuf_leaf_79_clk, (51.68, 123.39)) and 2.8379% on VSS (19.9 mV at
+(60.02, 125.28)) at 87.6 mW, against 3.12% and 3.31% in signoff-3; the foretold VSS figure of 3.05% was pessimistic.
+The deck found no marker outside the rules that stock blocks break. The 381 routing markers lie between the M2 end
+caps and signal wires that end on the rail's own M2 track: at (49.39, 104.49) a signal wire ends at x = 49.379 um and
+the cap begins at 49.418 um. The router does not hold supply shapes to the end-of-line keepout, and the caps sit
+6 nm further out than pdngen's own M2 did. Other figures: setup +39.0 ps (func, SS), hold +9.0 ps (FF), clock skew
+24.9 ps, clock-pin slew 28.4 ps and latency 349 ps at SS, 78,420 placed cells, coverage 99.48% of lines and 99.03%
+of branches, mutants 93.3% and control 85.0% with the survivors of signoff-3.
+
+The checks in their order of finishing:
 
 .. code-block:: none
 
@@ -286,6 +309,13 @@ olf:drc:*). The checks that had finished when this record was written:
    PASS  gatesim      24 of 24 items passed, 3858 s
    PASS  rtl          7 of 7 items passed, 4836 s
    PASS  macros       15 of 15 items passed, 5949 s
+   PASS  power        4 of 4 items passed, 6572 s
+   PASS  mutants      2 of 2 items passed, 6699 s
+   PASS  exceptions   3 of 3 items passed, 6852 s
+   PASS  clocks       16 of 16 items passed, 6853 s
+   PASS  constrained  19 of 19 items passed, 6853 s
+   PASS  sdc          23 of 23 items passed, 6854 s
+   PASS  goals        1 of 1 items passed, 0 s
 
 The worst paths of its timing reports, in ps:
 

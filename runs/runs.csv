@@ -98,3 +98,4 @@ cts-11,e08acf2 (run d),clock tree with repair,8,,,+2.0,0,+5.3,,,564 hold cells; 
 cts-12,c64b334 (run f),clock tree with repair,8,,,+11.8,0,+3.3,,,689 hold cells; scan-out port buffers kept at the restitch
 groute-13,c64b334 (run f),global route,8,,,,,,0 tracks,,first route with no overflow
 route-8,12c22cd (run g),ECO,8,,,+25.1,0,+9.4,,0 router violations,ECO hold margin 5 ps: 737 cells; layout of signoff-4
+signoff-4,a6f9928,whole sign-off (recorded),8,68184,12813,+39.0,,+9.0,0 tracks,0 DRC markers,SIGNOFF FAIL: routing 381 M2 end-of-line keepout markers at the stack end caps; ir 2.80%/2.84% and drc clean but failed on stale pending rows; rtl passed

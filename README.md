@@ -19,33 +19,34 @@ of which this route has none).
 ## Status
 
 The design is not signed off. The whole sign-off run of this round, signoff-4 (`make signoff SIGNOFF_CORES=4
-SIGNOFF_FLAGS=--record` on a clean checkout of commit a6f9928, with 40 GB of swap beside the machine's 47 GB so that
-the RTL check and the mutants check's proofs can run side by side), had passed 18 checks when this README was
-written: lock, size, structure, grid, design, crossings, lvs, equiv, coverage, electrical, parasitics, corners,
-slack (48 of 48 items, both modes at SS, TT and FF), placement, bench, gatesim, rtl and macros. Its mutants, power,
-ir, drc, routing and clocks checks were still running, so its verdict is not stated here; runs/closure.rst says what
-is known of each. The RTL is frozen at commit 5ee49aa (doc/plan.rst, "Floorplan"), with S = 246.24 um and a die of
-45,476 um2. Figures below are from signoff-4's finished checks and from the flow's runs of the same layout (run g,
-which the clean checkout rebuilt byte for byte) unless a row names another run.
+SIGNOFF_FLAGS=--record` on a clean checkout of commit a6f9928, with 40 GB of swap added to the machine's 47 GB so that
+the RTL check and the mutants check's proofs can run side by side), ends in SIGNOFF FAIL with 25 checks passed and
+three failed. routing fails on 381 end-of-line keepout markers on M2 between signal wires and the M2 end caps that
+this round added to the rail stacks (signoff/pending). ir and drc fail only on the pending rows of signoff-3 that the
+run started with: the IR drop is 2.80% on VDD and 2.84% on VSS, and the deck found no marker in its 125 windows. Both
+rows are now removed. The RTL check ran to the end and passed. The RTL is frozen at commit 5ee49aa (doc/plan.rst,
+"Floorplan"), with S = 246.24 um and a die of 45,476 um2. Figures are from signoff-4 (runs/signoff.csv, excerpts in
+runs/closure.rst) and from the flow's runs of the same layout (run g, which the clean checkout rebuilt byte for byte)
+unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench); longest step 116 cycles (field) and 123 (frame) | signoff-3; make step-lengths |
 | overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel (luma 1), 5 from the overlap read (luma 4), on the routed netlist of signoff-3; a pixel smoothed on entry can wait longer for the rest of its line (open) | netlist-throughput |
-| core clock at SS with OCV | 943 ps | +39.0 ps setup in func, +287.5 ps in shift | signoff-4 (slack) |
-| hold at SS, TT and FF | met | +28.8 ps at SS, +17.4 at TT, +9.0 at FF, in func and shift; 689 hold cells at the tree and 737 at the ECO | signoff-4 (slack), cts-12, route-8 |
-| cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8); 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-4 (size), synth-8 |
+| core clock at SS with OCV | 943 ps | +39.0 ps setup in func, +287.5 ps in shift | signoff-4 |
+| hold at SS, TT and FF | met | +28.8 ps at SS, +17.4 at TT, +9.0 at FF, in func and shift; 689 hold cells at the tree and 737 at the ECO | signoff-4, cts-12, route-8 |
+| cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8), 78,420 in the routed design by the sign-off's count; 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-4, synth-8 |
 | utilization | 53% at first placement | 52.2% of the L core at the floorplan | floorplan log |
 | outline | square L, notched northeast quarter | S = 246.24 um, L-shaped die 45,476 um2, L core 43,367 um2, fixed at RTL freeze | floorplan log |
 | global routing | no overflow | 0 tracks over the reserve (25% on M2 to M4, 15% on M5 to M7) | groute-13 (runs f and g) |
-| detailed routing | no violation | 0 router violations; LVS trace passes | route-8, signoff-4 (lvs) |
-| DRC | no marker | 0 markers of V1.S.3 in a whole-die run of that rule; the macros' own M4.S.2 markers left the GDS with their abstracts; the sign-off's deck on this layout had not finished | runs/closure.rst |
-| IR drop, static | at most 3% | foretold 2.9% on VDD and 3.05% on VSS from 3.12% and 3.31% in signoff-3 (estimate, typical-only SRAM models and stated macro power); the sign-off's figure had not come | runs/closure.rst |
-| clock | 20 ps between launching and capturing registers | clk 31.4 ps at SS and 26.8 ps at FF on the register pairs of timing paths in the layout of signoff-3 (open); hclk 1.3 ps | check-clock |
+| detailed routing | no violation | 381 end-of-line keepout markers on M2 by the sign-off's checker, all between a rail stack's M2 end cap and a signal wire (open); the router's own count is 0; LVS trace passes | signoff-4, route-8 |
+| DRC | no marker | 0 markers in 125 of 625 windows (from 437 in signoff-3); 139,649 markers in 14 rules that stock blocks break too, not judged | signoff-4 |
+| IR drop, static | at most 3% | 2.80% on VDD, 2.84% on VSS at 87.6 mW, 55.6 mW of it in the macros (estimate: typical-only SRAM models and the stated macro power) | signoff-4 |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: skew 24.9 ps, clock-pin slew 28.4 ps, latency 349 ps at SS; register pairs of clk 31.4 ps at SS and 26.8 ps at FF on the layout of signoff-3 (open), hclk 1.3 ps | signoff-4, check-clock |
 | M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-floorplan on run d's placement |
 | scan enable | a planned tree of bounded depth | 5 buffer levels (6 nets from the port), 387 cells, fanouts 48, 24 and 8; not timed by sign-off in shift (open) | cts-12 |
-| bench coverage | 90% of lines and branches | passed (the figures come with the finished report) | signoff-4 (coverage) |
-| mutants | the sign-off's bars | 93.3% caught, control 85.0% | signoff-3 |
+| bench coverage | 90% of lines and branches | 99.48% of lines, 99.03% of branches | signoff-4 |
+| mutants | the sign-off's bars | 93.3% caught, control 85.0% | signoff-4 |
 
 ## What is closed and open
 
@@ -56,27 +57,26 @@ the stores' in-place use, constraints for func and shift, the seven-layer stack 
 a routed database with an ECO stage and a GDS with a buffer on every port, global routing with no overflow, detailed
 routing with no violation, the planned scan-enable tree, layout runs that repeat byte for byte, the project's checks
 of the layout, the equivalence check, coverage and mutants in CI, and the hand-off views with their own check.
-signoff-4 passed setup and hold in both modes at every corner, the electrical, LVS trace, equivalence, gate-level
-simulation and RTL checks on this layout.
+signoff-4 passed setup and hold in both modes at every corner, IR drop on both rails, DRC in the windows the deck
+read, and the electrical, LVS trace, clocks, power, equivalence, gate-level simulation, mutants, coverage and RTL
+checks on this layout.
 
 Open:
 
-* signoff-4 had not finished its mutants, power, ir, drc, routing and clocks checks when this was written.
-  Its run started with the pending rows of signoff-3 (olf:ir, olf:drc:*); a drc check that now finds nothing under
-  its row fails on that stale row and needs the row removed.
-* IR drop: the grid of this round is foretold at about 2.9% on VDD and 3.05% on VSS by the router's own analysis
-  scaled to signoff-3. M6 and M7 straps are at their widest and at a 4.86 um pitch, within their track shares. VSS
-  may stay over 3% near the current stores, where rail ends beside the macros run 3 to 4 um to the next stack.
+* Routing: signoff-4's checker finds 381 end-of-line keepout markers on M2 (Lef58EolKeepOut) between the M2 end
+  caps of the rail stacks and signal wires that end on the rail's own track, 39 nm from a cap. The caps cured V1.S.3
+  (143 markers in signoff-3), but the router does not hold supply shapes to that keepout. The next step is a cap the
+  router honours, or one whose end sits where no signal wire can end (runs/closure.rst).
 * Clock skew on register pairs (finding F4): clk reads 31.4 ps at SS and 26.8 ps at FF against 20 ps on the layout of
-  signoff-3; the tree builder counts 12 ps for its tree and up to 20 ps more from routing. One repair of the routed
-  tree kept no round. check-clock fails on it.
+  signoff-3, and check-clock fails on it; the tree builder counts 12 ps for its tree and up to 20 ps more from
+  routing. One repair of the routed tree kept no round.
 * scan_en in shift: sign-off holds it at 1, because its 3 ns shift budget cannot meet the 943 ps limit on the bound
   between the clocks into the other domain's chain registers (runs/closure.rst). The planned tree is held to slew and
   load margins where it is built, and the flow's own timer reads +6.0 ns of setup and +218 ps of hold on it.
-* Zero overflow came with a small change at the clock-tree stage (run f), while runs d and g's predecessor had 8
-  tracks; the elbow between x = 98 and 113 um, where the band read multiplexer trees converge, stays the tightest
-  place (runs/closure.rst).
-* The release run (`signoff run signoff/olf.toml --release`) has not been made, and no release is stated.
+* Zero overflow came with a small change at the clock-tree stage (run f), while run d had 8 tracks. The elbow between
+  x = 98 and 113 um, where the band read multiplexer trees converge, stays the tightest place (runs/closure.rst).
+* The release run (`signoff run signoff/olf.toml --release`) has not been made, and no release is stated. The
+  hand-off views are built and checked from the layout of signoff-4.
 * The cell count is 68,184, about 1.4 times the estimate: the band registers' hold multiplexers, the lanes' read
   multiplexers (one input for each of 30 to 60 band positions per pixel) and an inverter behind almost every flop
   (runs/transpose_rework.rst). LANES = 6 would give 63,291 but misses the 128-cycle step in frame pictures.
@@ -90,7 +90,7 @@ Open:
   need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
   from the standard where A1 is the smaller. The case d3_pattern checks the deviation's own result.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
-* Mutants that survive the bench (sign-off mutants of signoff-3): 8, 28, 91, 92 and 98. The first-request synchronizer of the register
+* Mutants that survive the bench (sign-off mutants of signoff-3 and signoff-4): 8, 28, 91, 92 and 98. The first-request synchronizer of the register
   block left without reset (u_regs.u_cfg_first_sync) is not reachable with scan_en low, and the enable tables
   registered in every run cycle are held by the bound assertion tables_hold. Two were traced and found unobservable at
   the ports: the chroma bank written by the row-buffer path in idle cycles (only one byte of bank row 1, which no
@@ -116,6 +116,11 @@ in the notch, holds the pin order to the DEF and compares every port's figure in
 routed block; `make test-check-handoff` must see it fail on an abstract with an M8 pin and on a model without hclk.
 doc/integration.rst describes the views, the pins, the supply straps, the notch and the figures that rest on the
 SRAM models, which are estimates.
+
+Built from the layout of signoff-4 (`make handoff check-handoff test-check-handoff` on its clean checkout), the
+check passed: 476 pins and 398 supply pins equal to the DEF, 874 of 874 pin shapes read by the parent on M1 to M7,
+no olf shape in the notch or outside the L, no pin off the outline's edges, and every port's setup, hold and
+clock-to-output in the SS, TT and FF models within 0.4 ps of flat timing (tolerance 5 ps). Both bad views failed.
 
 
 ## Building and testing
