@@ -309,8 +309,8 @@ against the budgets and the filter order.
        launching and a capturing register.
      - minor
      - Skew is measured on the launch and capture pairs of timing paths, the global spread reported beside it.
-       The pairs of the routed design still exceed 20 ps on clk (31.4 ps at SS on the layout of signoff-3).
-     - clock check, seen to fail on a tree with one delayed register (open: clk pair skew)
+       On the layout of signoff-4 clk reads 19.7 ps at SS and 16.2 ps at FF (31.4 and 26.8 ps on signoff-3's).
+     - clock check, passing on signoff-4's layout and seen to fail on a tree with one delayed register
    * - F5
      - The scan-enable net was repaired into a buffer chain 32 levels deep, and a rerun of placement at pinned
        threads gave a different chain report.

@@ -249,7 +249,9 @@ reads 31.4 ps at SS (u_wb.used[0] to u_xpose.chroma_band[15][1][11][2]) and 26.8
 1.3 ps. The tree builder reported 12.1 ps for its own tree and up to 19.6 ps more from routing (CTS-0912). One
 attempt was made on the routed layout of run d: the place-and-route tool's repair of a routed tree, held to 20 ps of
 skew. It kept no round (clk 107.4 ps by its own count before and after, which takes in the clock gates), so no flow
-change followed. The pair skew of the final layout is in the sign-off section below.
+change followed. On the layout of signoff-4 the check passes: clk 19.7 ps at SS (u_xpose.chroma_band[2][0][2][7] to
+u_xpose.lane_pix[151], a hold path) and 16.2 ps at FF, with the spread over all 17,381 registers at 22.5 and 19.6 ps,
+and hclk 0.8 ps. The figure moved with the layout, not with a change aimed at the tree, and leaves little margin.
 
 Repeatability
 -------------
@@ -345,3 +347,25 @@ The worst paths of its timing reports, in ps:
      - +9.0
 
 The RTL check ran to the end in a whole run for the first time (it was killed for memory in signoff-2 and signoff-3).
+
+The project's checks of the routed design, which ``make signoff`` runs after the sign-off:
+
+.. code-block:: none
+
+   PASS check-routed-floorplan      (M6 straps 18.9 %, M7 straps 28.3 % of their tracks)
+   PASS scan-shift
+   PASS test-scan-shift
+   PASS reset-xcheck-netlist
+   PASS test-reset-xcheck-netlist
+   PASS netlist-throughput          (cycles_per_mb 113.71, overlap write to loop read at most 2 cycles)
+   PASS test-netlist-throughput
+   PASS check-gds
+   PASS test-check-gds
+   PASS check-clock                 (clk pair skew 19.7 ps at SS, 16.2 ps at FF)
+   PASS test-check-clock
+   PASS check-vt
+   PASS test-check-vt
+   PASS ir-map                      (VDD 2.80 %, VSS 2.84 %)
+   PASS test-ir-map
+   PASS test-scan-enable-levels
+   project checks: 16 passed, 0 failed

@@ -41,8 +41,8 @@ unless a row names another run.
 | global routing | no overflow | 0 tracks over the reserve (25% on M2 to M4, 15% on M5 to M7) | groute-13 (runs f and g) |
 | detailed routing | no violation | 381 end-of-line keepout markers on M2 by the sign-off's checker, all between a rail stack's M2 end cap and a signal wire (open); the router's own count is 0; LVS trace passes | signoff-4, route-8 |
 | DRC | no marker | 0 markers in 125 of 625 windows (from 437 in signoff-3); 139,649 markers in 14 rules that stock blocks break too, not judged | signoff-4 |
-| IR drop, static | at most 3% | 2.80% on VDD, 2.84% on VSS at 87.6 mW, 55.6 mW of it in the macros (estimate: typical-only SRAM models and the stated macro power) | signoff-4 |
-| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: skew 24.9 ps, clock-pin slew 28.4 ps, latency 349 ps at SS; register pairs of clk 31.4 ps at SS and 26.8 ps at FF on the layout of signoff-3 (open), hclk 1.3 ps | signoff-4, check-clock |
+| IR drop, static | at most 3% | 2.80% on VDD, 2.84% on VSS at 87.6 mW, 55.6 mW of it in the macros (estimate: typical-only SRAM models and the stated macro power); map in doc/images/olf_ir_vss.png (make ir-map) | signoff-4 |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: skew 24.9 ps, clock-pin slew 28.4 ps, latency 349 ps at SS; register pairs of timing paths: clk 19.7 ps at SS and 16.2 ps at FF (spread over all registers 22.5 and 19.6 ps), hclk 0.8 ps | signoff-4, check-clock |
 | M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-floorplan on run d's placement |
 | scan enable | a planned tree of bounded depth | 5 buffer levels (6 nets from the port), 387 cells, fanouts 48, 24 and 8; not timed by sign-off in shift (open) | cts-12 |
 | bench coverage | 90% of lines and branches | 99.48% of lines, 99.03% of branches | signoff-4 |
@@ -55,8 +55,8 @@ reviews (doc/design_review.rst), the reference model and its self-test, the RTL 
 self-checking testbench with twelve sign-off runs, the backlog run of output backpressure and the bound assertions of
 the stores' in-place use, constraints for func and shift, the seven-layer stack script, synthesis, the layout flow to
 a routed database with an ECO stage and a GDS with a buffer on every port, global routing with no overflow, detailed
-routing with no violation, the planned scan-enable tree, layout runs that repeat byte for byte, the project's checks
-of the layout, the equivalence check, coverage and mutants in CI, and the hand-off views with their own check.
+routing with no router violation, the planned scan-enable tree, layout runs that repeat byte for byte, the project's
+checks of the layout (all passing on signoff-4's layout), the equivalence check, coverage and mutants in CI, and the hand-off views with their own check.
 signoff-4 passed setup and hold in both modes at every corner, IR drop on both rails, DRC in the windows the deck
 read, and the electrical, LVS trace, clocks, power, equivalence, gate-level simulation, mutants, coverage and RTL
 checks on this layout.
@@ -67,9 +67,9 @@ Open:
   caps of the rail stacks and signal wires that end on the rail's own track, 39 nm from a cap. The caps cured V1.S.3
   (143 markers in signoff-3), but the router does not hold supply shapes to that keepout. The next step is a cap the
   router honours, or one whose end sits where no signal wire can end (runs/closure.rst).
-* Clock skew on register pairs (finding F4): clk reads 31.4 ps at SS and 26.8 ps at FF against 20 ps on the layout of
-  signoff-3, and check-clock fails on it; the tree builder counts 12 ps for its tree and up to 20 ps more from
-  routing. One repair of the routed tree kept no round.
+* Clock skew on register pairs (finding F4) meets its 20 ps on the layout of signoff-4 with little to spare: clk
+  reads 19.7 ps at SS and 16.2 ps at FF (31.4 and 26.8 ps on the layout of signoff-3). No change aimed at the tree;
+  the figure moved with the layout.
 * scan_en in shift: sign-off holds it at 1, because its 3 ns shift budget cannot meet the 943 ps limit on the bound
   between the clocks into the other domain's chain registers (runs/closure.rst). The planned tree is held to slew and
   load margins where it is built, and the flow's own timer reads +6.0 ns of setup and +218 ps of hold on it.
