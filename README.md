@@ -31,8 +31,8 @@ unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench); longest step 116 cycles (field) and 123 (frame) | signoff-3; make step-lengths |
-| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel (luma 1), 5 from the overlap read (luma 4), on the routed netlist of signoff-3; a pixel smoothed on entry can wait longer for the rest of its line (open) | netlist-throughput |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench and routed netlist); longest step 116 cycles (field) and 123 (frame) | signoff-4, netlist-throughput; make step-lengths |
+| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel (luma 1), 5 from the overlap read (luma 4), on the routed netlist of signoff-4; a pixel smoothed on entry can wait longer for the rest of its line (open) | netlist-throughput |
 | core clock at SS with OCV | 943 ps | +39.0 ps setup in func, +287.5 ps in shift | signoff-4 |
 | hold at SS, TT and FF | met | +28.8 ps at SS, +17.4 at TT, +9.0 at FF, in func and shift; 689 hold cells at the tree and 737 at the ECO | signoff-4, cts-12, route-8 |
 | cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8), 78,420 in the routed design by the sign-off's count; 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-4, synth-8 |
