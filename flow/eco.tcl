@@ -89,6 +89,19 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   }
 }
 
+# The M2 keepouts beyond the stack end caps (flow/pdn.tcl) steered the routers of the route stage and of the
+# repair above. They are no part of the layout, and the final database goes without them.
+set keepouts 0
+set keepout_height [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M2" && [$box getDY] < $keepout_height} {
+    odb::dbObstruction_destroy $obstruction
+    incr keepouts
+  }
+}
+puts "eco: $keepouts M2 keepouts at the end caps removed"
+
 # Results
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $stage_dir/$design_name.odb

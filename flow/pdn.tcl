@@ -42,6 +42,14 @@ pdngen -failed_via_report $stage_dir/failed_vias.rpt
 # pdngen's V1 arrays end 2 nm inside their M2, and the deck wants 30 nm from such a cut to the corner of any other
 # cut without an end cap (V1.S.3), a rule the technology LEF does not give the router. An M2 piece reaching
 # m2_end_cap beyond the outer cuts gives each array its cap before the router sees the grid.
+# Each cap end is also an M2 line end, and the technology LEF keeps the corners of other M2 shapes out of the
+# m2_eol_keepout ahead of a line end (LEF58_EOLKEEPOUT). The sign-off's routing check reads that rule between
+# supply and signal shapes, the router does not: it ended signal wires on the rail's track 22 to 30 nm from a cap
+# (127 places in signoff-4). A routing blockage of that length on the rail's track beyond each cap keeps them out.
+# The blockages only steer the router; flow/eco.tcl takes them out of the final database.
+set m2 [[ord::get_db_tech] findLayer M2]
+set keepout [expr {round($m2_eol_keepout * $dbu)}]
+set keepouts 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
@@ -62,11 +70,16 @@ foreach net_name {VDD VSS} {
         }
       }
       set cap [expr {round($m2_end_cap * $dbu)}]
-      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M2] [expr {$cut_left - $cap}] [$sbox yMin] \
-        [expr {$cut_right + $cap}] [$sbox yMax] NONE
+      set cap_left [expr {$cut_left - $cap}]
+      set cap_right [expr {$cut_right + $cap}]
+      odb::dbSBox_create $swire $m2 $cap_left [$sbox yMin] $cap_right [$sbox yMax] NONE
+      odb::dbObstruction_create $block $m2 [expr {$cap_left - $keepout}] [$sbox yMin] $cap_left [$sbox yMax]
+      odb::dbObstruction_create $block $m2 $cap_right [$sbox yMin] [expr {$cap_right + $keepout}] [$sbox yMax]
+      incr keepouts 2
     }
   }
 }
+puts "pdn: $keepouts M2 keepouts at the end caps"
 
 # Strap ends at the outline
 # pdngen stops the straps 72 nm short of the notch faces and makes every whole strap a pin. We carry the straps to

@@ -52,6 +52,8 @@ set macro_strap_spacing 0.072
 set macro_strap_pitch 2.16
 set grid_cut_pitch 0.078
 set m2_end_cap 0.008
+# Forward extension of M2's LEF58_EOLKEEPOUT in the technology LEF
+set m2_eol_keepout 0.031
 
 # Pins
 set pin_layer_horizontal M4
