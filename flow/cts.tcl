@@ -47,8 +47,24 @@ report_cts -out_file $stage_dir/cts.rpt
 # Each pin gets a buffer of its own, hung cts_macro_lead_levels above the nearest register leaf, so the macro is
 # clocked a little ahead of its registers. The 50 ps hold of the macro inputs then costs far fewer hold buffers. A
 # pin hung on a leaf itself added 25 fF to it and clocked its macro about 65 ps after the registers at the fast corner.
+# Each buffer stands on a VDD rail stack's column. Placed against the macro's edge, the two BUFx12 of the west
+# register files shared one rail 3.4 um from its nearest stack, and signoff-5 read 3.61% of drop on VDD there, with
+# every other pin within 2.94% (runs/closure_round2.rst).
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set buffer_width [$macro_buffer_master getWidth]
+set vdd_columns {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M1"} {
+      dict set vdd_columns [expr {([$sbox xMin] + [$sbox xMax]) / 2}] 1
+    }
+  }
+}
+set vdd_columns [lsort -integer [dict keys $vdd_columns]]
+if {[llength $vdd_columns] == 0} {
+  error "no VDD rail stacks found"
+}
 set index 0
 foreach entry $macro_clocks {
   lassign $entry inst_name pin registers
@@ -88,16 +104,32 @@ foreach entry $macro_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # Just outside the pin edge, legalized later
+  # On the first VDD stack column at least 1 um outside the pin edge, legalized later
   set macro_box [$macro getBBox]
+  set column {}
   if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-    set x [expr {[$macro_box xMin] - 2 * $dbu}]
+    set limit [expr {[$macro_box xMin] - $dbu - $buffer_width / 2}]
+    foreach candidate $vdd_columns {
+      if {$candidate <= $limit} {
+        set column $candidate
+      }
+    }
   } else {
-    set x [expr {[$macro_box xMax] + $dbu}]
+    set limit [expr {[$macro_box xMax] + $dbu + $buffer_width / 2}]
+    foreach candidate [lreverse $vdd_columns] {
+      if {$candidate >= $limit} {
+        set column $candidate
+      }
+    }
   }
+  if {$column eq ""} {
+    error "no VDD stack column outside $inst_name"
+  }
+  set x [expr {$column - $buffer_width / 2}]
   $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  puts "cts: $inst_name/$pin on macro_clock_$index from [$parent_net getName]"
+  puts "cts: $inst_name/$pin on macro_clock_$index from [$parent_net getName], buffer at the stack column\
+    x = [expr {$column / double($dbu)}] um"
   incr index
 }
 
