@@ -309,8 +309,10 @@ against the budgets and the filter order.
        launching and a capturing register.
      - minor
      - Skew is measured on the launch and capture pairs of timing paths, the global spread reported beside it.
-       On the layout of signoff-4 clk reads 19.7 ps at SS and 16.2 ps at FF (31.4 and 26.8 ps on signoff-3's).
-     - clock check, passing on signoff-4's layout and seen to fail on a tree with one delayed register
+       clk read 31.4 ps at SS on signoff-3's layout, 19.7 ps on signoff-4's and 39.4 ps on run i, the layout of
+       signoff-6: the macro clock buffers, hung on trunk nets after the tree is balanced, slow the branches that carry
+       them. Four repairs on routed trees were tried and none kept (runs/closure_round2.rst); open.
+     - clock check, failing on run i (39.4 ps at SS) and seen to fail on a tree with one delayed register
    * - F5
      - The scan-enable net was repaired into a buffer chain 32 levels deep, and a rerun of placement at pinned
        threads gave a different chain report.

@@ -99,3 +99,11 @@ cts-12,c64b334 (run f),clock tree with repair,8,,,+11.8,0,+3.3,,,689 hold cells;
 groute-13,c64b334 (run f),global route,8,,,,,,0 tracks,,first route with no overflow
 route-8,12c22cd (run g),ECO,8,,,+25.1,0,+9.4,,0 router violations,ECO hold margin 5 ps: 737 cells; layout of signoff-4
 signoff-4,a6f9928,whole sign-off (recorded),8,68184,12813,+39.0,,+9.0,0 tracks,0 DRC markers,SIGNOFF FAIL: routing 381 M2 end-of-line keepout markers at the stack end caps; ir 2.80%/2.84% and drc clean but failed on stale pending rows; rtl passed
+route-9,1684296 (run h),ECO,8,,,+24.8,0,+10.9,5 tracks,0 router violations,M2 keepouts beyond the stack end caps; place WNS +65.0; ECO 483 cells; layout of signoff-5
+routing-h,1684296 (run h),sign-off routing only,8,,,,,,,0 routing markers,the keepout markers of signoff-4 gone; only the stale pending row failed
+clock-h2,1684296 (run h),trial on the routed database,8,,,+20.9,,-17.0,,,repair of the routed tree judged by worst slack: round undone (hold); clk pair skew 38.0 ps stays
+clock-h3,1684296 (run h),trial on the routed database,8,,,,,,,,clk trunk buffers all BUFx12: pair skew 44.3 ps SS and 49.1 ps FF (from 38.0 and 19.5); not kept
+signoff-5,1684296,whole sign-off (recorded),8,68184,12804,+37.3,,+10.8,5 tracks,0 DRC markers,SIGNOFF FAIL: ir VDD 3.61% at two macro clock buffers on one rail end; routing 0 markers; 26 passed
+route-10,758dac7 (run i),ECO,8,,,+25.7,0,+10.9,10 tracks,0 router violations,macro clock buffers on VDD stack columns; ECO 543 cells; layout of signoff-6
+ir-i,758dac7 (run i),sign-off ir only,8,,,,,,,,IR drop 2.80% VDD and 2.85% VSS
+clock-i4,758dac7 (run i),trial on the routed database,8,,,,,,,,drivers of the two trunk nets loaded by macro clock buffers sized to BUFx12: clk pair skew 39.4 to 32.3 ps at SS; not kept
