@@ -311,7 +311,8 @@ against the budgets and the filter order.
      - Skew is measured on the launch and capture pairs of timing paths, the global spread reported beside it.
        clk read 31.4 ps at SS on signoff-3's layout, 19.7 ps on signoff-4's and 39.4 ps on run i, the layout of
        signoff-6: the macro clock buffers, hung on trunk nets after the tree is balanced, slow the branches that carry
-       them. Four repairs on routed trees were tried and none kept (runs/closure_round2.rst); open.
+       them. Four repairs on routed trees were tried and none kept; a trial that builds the macro buffers before the
+       tree read 22.6 ps (runs/closure_round2.rst); open.
      - clock check, failing on run i (39.4 ps at SS) and seen to fail on a tree with one delayed register
    * - F5
      - The scan-enable net was repaired into a buffer chain 32 levels deep, and a rerun of placement at pinned

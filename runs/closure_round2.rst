@@ -112,7 +112,7 @@ while the capturing branch (clkbuf_leaf_0, clkbuf_3_0_0 and clkbuf_4_0__f, a BUF
 register at 280.6 ps, derates included. The figure moves with each layout's draw: 31.4 ps on signoff-3's layout,
 19.7 ps on signoff-4's and 38.0 ps here, with the same flow settings for the tree.
 
-Three attempts, each on a routed database:
+Attempts, the first four on a routed database:
 
 1. Run d: the place-and-route tool's repair of a routed tree, held to 20 ps (runs/closure.rst). It kept no round:
    its own skew of clk, which counts the clock gates 213 ps ahead of the registers, read 107.4 ps before and after.
@@ -135,11 +135,18 @@ The builder balanced the tree without those loads.
    (clkbuf_4_1__f_clk and clkbuf_4_3__f_clk) sized to BUFx12, legalised and routed again as in attempt 3. The check
    read 32.3 ps at SS: the right direction, but 12 ps short of the budget.
 
+5. A trial flow on a scratch copy of 17a6441 (not committed): each macro clock pin gets its buffer, on the same
+   stack column, before clock_tree_synthesis, on the clock net the pin had, so the builder balances the buffers'
+   inputs with the registers and the macros lose their lead. The tree builder again reported 15.9 ps of its own and
+   22.1 ps more from routing (CTS-0912). After routing and the ECO, the check read 22.6 ps at SS (spread 25.1 ps)
+   and 17.2 ps at FF: the trunk branches with macro buffers are no longer late, and the pairs left are ordinary
+   neighbours inside the band arrays. The price was 1,844 hold cells at the tree in place of 662, since the
+   macros' 50 ps input hold no longer has the lead, and +17.2 ps of setup at the ECO against +25.7 ps.
+
 The miss stays open at 39.4 ps (SS) on run i. The sign-off's own clock check, whose bars are the specification's,
-passes (signoff-5 below: port skew 21.9 ps against 47.2 ps, clock-pin slew 27.8 ps). The next step is to give the
-tree builder the macro buffers' loads before it balances: create the buffers and their nets ahead of
-clock_tree_synthesis with the buffers' inputs as sinks that lead the registers by the wanted amount, in place of
-hanging them on trunk nets afterwards.
+passes (signoff-5 below: port skew 21.9 ps against 47.2 ps, clock-pin slew 27.8 ps). Attempt 5 shows the cause and most of
+the cure; the next step is that flow with a lead for the macros that the builder balances (so that hold cells stay
+near 660), and then the remaining 2.6 ps, which the builder's own 15.9 ps and the routing share decide.
 
 IR drop at a rail end
 ---------------------

@@ -107,3 +107,4 @@ signoff-5,1684296,whole sign-off (recorded),8,68184,12804,+37.3,,+10.8,5 tracks,
 route-10,758dac7 (run i),ECO,8,,,+25.7,0,+10.9,10 tracks,0 router violations,macro clock buffers on VDD stack columns; ECO 543 cells; layout of signoff-6
 ir-i,758dac7 (run i),sign-off ir only,8,,,,,,,,IR drop 2.80% VDD and 2.85% VSS
 clock-i4,758dac7 (run i),trial on the routed database,8,,,,,,,,drivers of the two trunk nets loaded by macro clock buffers sized to BUFx12: clk pair skew 39.4 to 32.3 ps at SS; not kept
+clock-x5,17a6441 (scratch flow; not committed),ECO,8,,,+17.2,0,+10.2,,0 router violations,macro clock buffers created before the tree: clk pair skew 22.6 ps SS and 17.2 FF; 1844 hold cells at the tree (662 in run i)
