@@ -303,7 +303,9 @@ against the budgets and the filter order.
        draws 88.0 mW on the workload, 55.6 mW of it in the macros, and dropped 3.12% on VDD and 3.31% on VSS with
        straps at 5.4 um. M6 and M7 straps are now at their widest and a 4.86 um pitch (18.9% and 28.3% of their
        tracks), and the stacks keep four cuts (runs/closure.rst).
-     - sign-off ir: 2.80% on VDD and 2.84% on VSS in signoff-4; flow/ir_map.py and the strap-share script
+     - sign-off ir: 2.80% on VDD and 2.85% on VSS in the release run signoff-6 (3.61% on VDD in signoff-5,
+       at two macro clock buffers on one rail end, runs/closure_round2.rst); flow/ir_map.py and the strap-share
+       script
    * - F4
      - The project's clock check compares the spread over all registers (39.9 ps) with a 20 ps budget meant between a
        launching and a capturing register.

@@ -280,5 +280,49 @@ The project's checks of the routed design, which ``make signoff`` runs after the
 Release run
 -----------
 
-The release run signoff-6 is under way on a clean checkout of 016406b (run i); its verdict is recorded in the README
-when it ends.
+signoff-6 is ``make signoff SIGNOFF_CORES=5 SIGNOFF_FLAGS=--release`` on a clean checkout of 016406b (run i), with
+the locked limits beside the checkout. The clean checkout rebuilt the ECO DEF of run i byte for byte. Its verdict,
+with nothing on the pending list::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  ir           2 of 2 items passed, 6915 s
+   PASS  routing      6 of 6 items passed, 6996 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in signoff-5. IR drop 2.80% on VDD (19.6 mV at rebuffer3629, (84.97, 198.99)) and 2.85%
+on VSS (20.0 mV at clkbuf_6_3__f_clk, (63.50, 128.52)) at 87.44 mW; routing 0 violations, 0 shorts and 0 opens of
+81,775 signal nets; DRC 0 markers in 125 windows; 78,492 placed cells; rtl with 11 of 54,376 points on random cycles;
+clocks at SS: port skew 22.8 ps (at most 47.2 ps), clock-pin slew 27.7 ps, latency 323 ps. The record check held
+the run's figures to signoff-5's in runs/signoff.csv. The worst paths, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +49.1
+     - +155.0
+     - +201.6
+     - +30.8
+     - +18.7
+     - +10.9
+   * - shift
+     - +235.1
+     - +421.0
+     - +521.4
+     - +30.8
+     - +18.7
+     - +10.9
+
+The project's checks on the same layout fail only check-clock (clk pair skew 39.4 ps at SS and 19.9 ps at FF, hclk
+1.0 ps, measured on run i, whose DEF the release checkout equals). ``make handoff check-handoff test-check-handoff``
+on the release checkout passed, with every model figure within 0.6 ps of flat timing.

@@ -104,7 +104,8 @@ routing-h,1684296 (run h),sign-off routing only,8,,,,,,,0 routing markers,the ke
 clock-h2,1684296 (run h),trial on the routed database,8,,,+20.9,,-17.0,,,repair of the routed tree judged by worst slack: round undone (hold); clk pair skew 38.0 ps stays
 clock-h3,1684296 (run h),trial on the routed database,8,,,,,,,,clk trunk buffers all BUFx12: pair skew 44.3 ps SS and 49.1 ps FF (from 38.0 and 19.5); not kept
 signoff-5,1684296,whole sign-off (recorded),8,68184,12804,+37.3,,+10.8,5 tracks,0 DRC markers,SIGNOFF FAIL: ir VDD 3.61% at two macro clock buffers on one rail end; routing 0 markers; 26 passed
-route-10,758dac7 (run i),ECO,8,,,+25.7,0,+10.9,10 tracks,0 router violations,macro clock buffers on VDD stack columns; ECO 543 cells; layout of signoff-6
+route-10,758dac7 (run i),ECO,8,,,+25.7,0,+10.9,10 tracks,0 router violations,macro clock buffers on VDD stack columns; 656 hold cells at the tree; ECO 543 cells; layout of signoff-6
 ir-i,758dac7 (run i),sign-off ir only,8,,,,,,,,IR drop 2.80% VDD and 2.85% VSS
 clock-i4,758dac7 (run i),trial on the routed database,8,,,,,,,,drivers of the two trunk nets loaded by macro clock buffers sized to BUFx12: clk pair skew 39.4 to 32.3 ps at SS; not kept
 clock-x5,17a6441 (scratch flow; not committed),ECO,8,,,+17.2,0,+10.2,,0 router violations,macro clock buffers created before the tree: clk pair skew 22.6 ps SS and 17.2 FF; 1844 hold cells at the tree (662 in run i)
+signoff-6,016406b (run i),whole sign-off (--release),8,68184,12836,+49.1,,+10.9,10 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; IR 2.80%/2.85%; record check passed; project checks: check-clock fails (39.4 ps)
