@@ -323,6 +323,12 @@ the run's figures to signoff-5's in runs/signoff.csv. The worst paths, in ps:
      - +18.7
      - +10.9
 
-The project's checks on the same layout fail only check-clock (clk pair skew 39.4 ps at SS and 19.9 ps at FF, hclk
-1.0 ps, measured on run i, whose DEF the release checkout equals). ``make handoff check-handoff test-check-handoff``
+The project's checks, which ``make signoff`` ran after it on the same checkout::
+
+   PASS check-routed-floorplan, scan-shift, test-scan-shift, reset-xcheck-netlist, test-reset-xcheck-netlist,
+        netlist-throughput, test-netlist-throughput, check-gds, test-check-gds, test-check-clock, check-vt,
+        test-check-vt, ir-map, test-ir-map, test-scan-enable-levels
+   FAIL check-clock                 (clk pair skew 39.4 ps at SS, 19.9 ps at FF; hclk 0.8 ps)
+   project checks: 15 passed, 1 failed ( check-clock )
+ ``make handoff check-handoff test-check-handoff``
 on the release checkout passed, with every model figure within 0.6 ps of flat timing.
