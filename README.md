@@ -41,7 +41,7 @@ runs/closure_round2.rst.
 | detailed routing | no violation | 0 violations, 0 shorts, 0 opens of 81,775 signal nets by the sign-off's checker (381 keepout markers in signoff-4, cured by the M2 keepouts beyond the stack end caps); the router's own count is 0; LVS trace passes | signoff-6, run i |
 | DRC | no marker | 0 markers in 125 of 625 windows; 141,278 markers in 14 rules that stock blocks break too, not judged | signoff-6 |
 | IR drop, static | at most 3% | 2.80% on VDD, 2.85% on VSS at 87.4 mW, 55.6 mW of it in the macros (estimate: typical-only SRAM models and the stated macro power); map in doc/images/olf_ir_vss.png (make ir-map) | signoff-6 |
-| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 22.8 ps (at most 47.2), clock-pin slew 27.7 ps, latency 323 ps, skew 44.0 ps by its count at SS; register pairs of timing paths: clk 39.4 ps at SS (missed, open) and 19.9 ps at FF (spread 42.4 and 23.5 ps), hclk 1.0 ps | signoff-6, check-clock |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 22.8 ps (at most 47.2), clock-pin slew 27.7 ps, latency 323 ps, skew 44.0 ps by its count at SS; register pairs of timing paths: clk 39.4 ps at SS (missed, open) and 19.9 ps at FF (spread 42.4 and 23.5 ps), hclk 0.8 ps | signoff-6, check-clock |
 | M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-6 |
 | scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 24 and 8; held at 1 in shift by the sign-off, not timed there (open) | clock-tree stage of run i |
 | bench coverage | 90% of lines and branches | 99.48% of lines, 99.03% of branches | signoff-6 |
