@@ -74,3 +74,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_mb"     # FIGURE cycles_per_mb, sustained workload on the worst edge pattern
 max = 128
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: S = 246.24 um, counted as its bounding square
+max = 60635
