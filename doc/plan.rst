@@ -476,13 +476,118 @@ Every array register has a small fixed set of write sources:
    * - held rows, carry
      - band rows b4 to b7 (held rows), shift neighbour or the leaving row (carry)
 
-The largest write fan-in is four sources besides holding, in the P array beside a vertical edge. Column segment k
+The largest write fan-in is four sources, in the P array beside a vertical edge; the array registers hold their value behind clock gates, not through a hold input (see "Clock gating"). Column segment k
 of a plane belongs to lane group k mod GROUPS, and lane 4g+s of group g serves column 4k+s of each of its segments,
 so each lane reaches only its own columns: two luma and two chroma columns at LANES = 8, four of each at LANES = 6.
 A vertical segment of the P array belongs to the lanes of its rows. The vertical overlap of an entering luma row
 goes to lanes LANES-1 and LANES-2, and of a chroma row to lanes LANES-3 and LANES-4. These lanes also serve column
 segments, so each cycle a luma phase slot goes first, then the entry overlaps whose lanes that slot leaves free, then
 a chroma phase slot that needs none of the lanes taken.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every array register that holds its value between writes sits behind a clock gate, so no array flop needs a hold
+multiplexer in front of it. A gate opens in the cycle before the edge that writes its registers, and what remains
+in front of a flop is the choice among its write sources. A lane can write only some band positions (those that a
+loop-filter or overlap result of some slot lands on), and each of those has a gate of its own. The other positions
+are written by shifts alone and share a gate per band row and group of four columns. We keep every gate at 8 to 48
+flops, about the load of a leaf buffer of the tree, so a gated register sits as deep in the tree as a free one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 44
+
+   * - registers
+     - gates
+     - flops per gate
+     - enable
+   * - band positions that lanes write
+     - 150 luma, 156 chroma
+     - 8 or 10
+     - the plane's shift, or a lane result for that position
+   * - other band positions
+     - 48 luma, 64 chroma
+     - 16 to 34
+     - the plane's shift
+   * - luma entry registers
+     - 28 (4 registers x 7 column groups)
+     - 16 to 48
+     - the load of that register for the group's columns, or the overlap result of the group's lane
+   * - chroma entry registers
+     - 16 (2 x 2 planes x 4 column groups)
+     - 16
+     - as for luma
+   * - left bank
+     - 48 luma (entering and leaving port per row), 32 chroma (row and plane)
+     - 32
+     - the row's entry load, or the leaving row with the bank flag
+   * - carry
+     - 16 (row and half)
+     - 32
+     - a shift with the carry flag
+   * - held rows
+     - 16 (row and group of four columns)
+     - 32
+     - the hold of rows 4 to 7
+   * - lane read registers
+     - 1
+     - 576
+     - any read (unchanged)
+
+The transpose arrays then have 575 gates, and the block 594, with 15,113 of its 17,526 flops behind a gate (25 flops
+per gate on average). The flops left on the free clock are the pipeline registers that load every cycle (slot
+picks, write selects, the lanes' stage registers outside their own gate) and the two top bits of each wide entry
+column (48 flops), which clear on any load of their register and so keep a hold multiplexer.
+
+Each enable comes from registers of the same clock. The band's enable is the OR of the plane's shift (from the
+sequencer) and of up to six lane results for the position, each the AND of a registered write select with the
+lane's write valid, so it is four to five levels of logic. The gate's clock pin is clocked about one leaf buffer
+ahead of the registers, which we budget at 40 ps, so the enable has 943 - 28 - 74 - 40 - 30 = 771 ps of logic and
+wire, with 30 ps for the gate's own setup. The test enable of every gate is scan_en, so every gate is open in
+shift and the chains shift through every flop.
+
+A shift moves a row from one flop into the next, and the flop of the library gives only the inverted output. Odd
+band rows and odd carry rows therefore store the complement of their pixels, so that a shift runs from QN of one
+row straight into D of the next without an inverter. Readers see the true value through the inversion that
+synthesis folds into their logic.
+
+Reads
+~~~~~
+
+A lane's read multiplexer is unchanged: each pixel of a lane chooses among 20 to 44 band positions (raw and clamped
+reads of a wide position count twice), one for each position that some slot, layout and lane of the lane's group
+reads as that pixel. The sources follow from the passes: a lane reads its two luma and two chroma columns in up to
+five row patterns for the horizontal edges, and the four vertical-edge columns of its P-array rows. Narrowing them
+needs a fixed read port that the band is moved to, which costs a shift per pass and changes the phase schedule and
+the ordering loop, or a registered preselection that adds a cycle to the loop; neither is needed to reach the cell
+target once the hold multiplexers are gone, so the reads stay as they are and the cycle counts do not change. The
+largest write fan-in is still four sources (the shift neighbour and up to three lanes, in the P array beside a
+vertical edge), now without a hold input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - longest field step
+     - longest frame step
+     - cycles per macroblock, workload
+   * - 6
+     - 128
+     - 139
+     - 125.81
+   * - 8
+     - 116
+     - 123
+     - 113.71
+   * - 12
+     - 116
+     - 123
+     - 113.71
+
+LANES = 8 stays, because the frame step at LANES = 6 is over the 128 cycles of the throughput limit. The ordering
+loop is unchanged: an overlap result is written in the fourth cycle after its slot, and the loop-filter read of the
+pixel follows two cycles later, against the limit of 6.
 
 Current stores
 ~~~~~~~~~~~~~~
@@ -721,6 +826,65 @@ The count of bits barely changes, because the window's problem was its wiring, n
 flops have at most four write sources, against up to eight lane sources on each of the window's 8,700 bits, and a
 lane result reaches two to four columns instead of every position its pass can write. The first synthesis of the
 reworked RTL counts the cells per unit (runs/transpose_rework.rst).
+
+Release 1.1 puts the array registers behind clock gates and stores odd band and carry rows inverted (see "Clock
+gating"). Synthesized alone at LANES = 8, the units then count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cell area (um2)
+     - flops
+     - clock gates
+     - release 1.0 instances
+   * - transpose arrays (olf_xpose)
+     - 34,766
+     - 6,088
+     - 11,654
+     - 575
+     - 50,591
+   * - row-buffer hub (olf_rowbuf)
+     - 5,326
+     - 834
+     - 2,088
+     - 8
+     - 5,326
+   * - edge decoder and sequencer (olf_edge)
+     - 3,880
+     - 531
+     - 894
+     - 1
+     - 3,880
+   * - write-back (olf_wb)
+     - 1,449
+     - 211
+     - 412
+     - 2
+     - 1,449
+   * - lanes (olf_lane, each of 8)
+     - 1,148
+     - 173
+     - 282
+     - 1
+     - 1,148
+   * - pixel input (olf_in)
+     - 958
+     - 143
+     - 277
+     - 0
+     - 958
+   * - register block (olf_regs)
+     - 681
+     - 98
+     - 193
+     - 0
+     - 681
+
+The arrays lose 15,825 cells and keep every flop: about 10,000 hold multiplexers (AO32 and OA332 cells for the
+most part) and 3,400 inverters behind shifting flops go. The flat netlist has 54,746 cells and 594 gates, against
+68,184 and 20 in release 1.0.
 
 Clocks, resets and modes
 ------------------------
