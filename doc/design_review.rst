@@ -449,3 +449,61 @@ and the RTL were corrected before the bench ran on the new design.
      - minor
      - Text corrected in the plan and the interface specification.
      - reading of the corrected documents
+
+Review of the clock-gated arrays
+--------------------------------
+
+Release 1.1 puts the array registers behind clock gates and stores odd band rows inverted ("Clock gating", "Stored
+polarity" and "Reads" in the plan). One reader who had no part in the change got the requirements and the plan
+with the new sections, and reported two serious and three minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Luma columns 12 to 15, rows b11 and b10, both shift-only but under two gates cut per band row. Without the
+       hold multiplexer and, for odd rows, without an inverter, the shift runs from QN of b11 straight into D of
+       b10 across two gated nets, whose skew can exceed the clock-to-QN at FF. About 4,800 such D pins (shift-only
+       band positions, carry, left bank, held rows) would each need a hold delay, which the cell saving left out.
+     - serious
+     - Shift-only positions share a gate per column and block of eight rows (four in the wide columns), and the
+       carry a gate per column, so most shifts stay on one gated net. The hold cells are counted after the clock
+       tree at both corners, not estimated.
+     - clock-tree stage with hold repair at SS and FF (runs/release_1_1.rst)
+   * - G2
+     - A field picture's edge 8 writes P4 = 100 into b7, an odd row. If the lane result is stored as it is, every
+       reader sees its complement (155). The note said only that readers invert.
+     - serious
+     - The plan gives the stored polarity of each register group and which writers and readers invert. Every write
+       into an odd row (shift, entry, lane result) is inverted at the flop's input in the RTL.
+     - the bench's twelve runs and the backlog run, the bound assertions, the equivalence check, and the planted
+       gate faults (tb/plant_gate_faults.sh)
+   * - G3
+     - The note kept the read multiplexers "to reach the cell target", but the requirements give about 48,000 and
+       the flat netlist has about 55,000 cells.
+     - minor
+     - The release's target is named (at most 56,000 at synthesis), and the reads are named as the next step toward
+       48,000.
+     - synthesis of the flat netlist and of each unit
+   * - G4
+     - The enable budget 943 - 28 - 74 - 40 - 30 = 771 ps left out the 10 ps tree derate and the 20 ps skew.
+     - minor
+     - The budget is 741 ps derated, 706 ps at library delays, and a gate with a tree of its own loses a buffer
+       delay per level.
+     - timing of the gate enables after placement and the clock tree
+   * - G5
+     - The step lengths at LANES = 12 were quoted, but the step schedule listed them as not probed.
+     - minor
+     - The probe was run at LANES = 12 on the release 1.1 RTL: 116 cycles in field and 123 in frame pictures.
+     - make step-lengths on a LANES = 12 copy of the bench
+
+The reader also noted text that did not hold: the flop totals of the units (17,774) against the flat netlist
+(17,523), gates larger than 48 flops (the lane read gate and the hub and lane gates of release 1.0), the wide entry
+columns' top bits that keep a hold multiplexer, six row patterns rather than five, and the arrays' lack of a reset.
+The plan now states each of these.

@@ -487,16 +487,18 @@ a chroma phase slot that needs none of the lanes taken.
 Clock gating
 ~~~~~~~~~~~~
 
-Every array register that holds its value between writes sits behind a clock gate, so no array flop needs a hold
-multiplexer in front of it. A gate opens in the cycle before the edge that writes its registers, and what remains
-in front of a flop is the choice among its write sources. A lane can write only some band positions (those that a
-loop-filter or overlap result of some slot lands on), and each of those has a gate of its own. The other positions
-are written by shifts alone and share a gate per band row and group of four columns. We keep every gate at 8 to 48
-flops, about the load of a leaf buffer of the tree, so a gated register sits as deep in the tree as a free one.
+Every array register that holds its value between writes sits behind a clock gate, so the array flops need no
+hold multiplexer. A gate opens in the cycle before the edge that writes its registers, and what remains in front of
+a flop is the choice among its write sources. A lane can write only some band positions (those that a loop-filter
+or overlap result of some slot lands on), and each of those has a gate of its own. The other positions are written
+by shifts alone. They share a gate per column and block of eight rows (four in the wide columns, whose pixels have
+10 bits), so most shifts from one row into the next stay on one gated net of the clock tree. Such a shift runs from
+flop to flop with no cell between, and across two gated nets it would need a hold delay. For the same reason the
+carry has a gate per column. Every gate clocks 8 to 64 flops, about the load of a leaf buffer of the tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 14 44
+   :widths: 26 20 12 42
 
    * - registers
      - gates
@@ -507,8 +509,8 @@ flops, about the load of a leaf buffer of the tree, so a gated register sits as 
      - 8 or 10
      - the plane's shift, or a lane result for that position
    * - other band positions
-     - 48 luma, 64 chroma
-     - 16 to 34
+     - 36 luma, 44 chroma (column and block of rows)
+     - 16 to 64
      - the plane's shift
    * - luma entry registers
      - 28 (4 registers x 7 column groups)
@@ -523,8 +525,8 @@ flops, about the load of a leaf buffer of the tree, so a gated register sits as 
      - 32
      - the row's entry load, or the leaving row with the bank flag
    * - carry
-     - 16 (row and half)
-     - 32
+     - 8 (column)
+     - 64
      - a shift with the carry flag
    * - held rows
      - 16 (row and group of four columns)
@@ -533,61 +535,73 @@ flops, about the load of a leaf buffer of the tree, so a gated register sits as 
    * - lane read registers
      - 1
      - 576
-     - any read (unchanged)
+     - any read (as in release 1.0)
 
-The transpose arrays then have 575 gates, and the block 594, with 15,113 of its 17,526 flops behind a gate (25 flops
-per gate on average). The flops left on the free clock are the pipeline registers that load every cycle (slot
-picks, write selects, the lanes' stage registers outside their own gate) and the two top bits of each wide entry
-column (48 flops), which clear on any load of their register and so keep a hold multiplexer.
+The transpose arrays then have 535 gates and the block 554, with 15,110 of its 17,523 flops behind a gate (27 per
+gate on average). The flops left on the free clock are the pipeline registers that load every cycle (slot picks,
+write selects, the lanes' stage registers outside their own gate), the registers of the input, the write-back and
+the register block, and the two top bits of each wide entry column (48 flops). Those clear on any load of their
+register and keep a hold multiplexer. The gates of release 1.0 outside the arrays (the lanes, the hub and the
+write-back, 128 to 576 flops each) stay as they were.
 
 Each enable comes from registers of the same clock. The band's enable is the OR of the plane's shift (from the
 sequencer) and of up to six lane results for the position, each the AND of a registered write select with the
-lane's write valid, so it is four to five levels of logic. The gate's clock pin is clocked about one leaf buffer
-ahead of the registers, which we budget at 40 ps, so the enable has 943 - 28 - 74 - 40 - 30 = 771 ps of logic and
-wire, with 30 ps for the gate's own setup. The test enable of every gate is scan_en, so every gate is open in
-shift and the chains shift through every flop.
+lane's write valid, so it is four to five levels of logic. A gate's clock pin is clocked about one leaf buffer (40
+ps) ahead of its registers, and the gate needs about 30 ps of setup, so the enable has 943 - 28 - 74 - 10 - 20 - 40
+- 30 = 741 ps, or 706 ps at library delays, against the 796 ps of a register-to-register stage. A gate that drives
+a tree of its own (the lane read gate of 576 flops) loses one more buffer delay for each level below it. The test
+enable of every gate is scan_en, so every gate is open in shift and the chains shift through every flop.
 
-A shift moves a row from one flop into the next, and the flop of the library gives only the inverted output. Odd
-band rows and odd carry rows therefore store the complement of their pixels, so that a shift runs from QN of one
-row straight into D of the next without an inverter. Readers see the true value through the inversion that
-synthesis folds into their logic.
+The array registers have no reset, as in release 1.0, and the bench's runs with a core reset in mid-traffic pass
+with them.
+
+Stored polarity
+~~~~~~~~~~~~~~~
+
+The library's flop has only an inverted output (DFFHQNx1), so a shift from one row into the next would need an
+inverter behind each flop. Odd band rows and odd carry rows therefore store the complement of their pixels, and a
+shift runs from QN of one row straight into D of the next. Every writer and reader of an odd row takes the
+inversion into its own logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - registers
+     - stored
+     - writers and readers that invert
+   * - band rows b1, b3, ..., b15 (both planes, top bits of the wide columns too)
+     - complement
+     - the shift from the row below it or from an entry register, lane results written into the row, the lane
+       read multiplexers, the held rows (from b5 and b7)
+   * - band rows b0, b2, ..., b14
+     - true
+     - the shift from the odd row above it
+   * - carry rows 1, 3, 5, 7
+     - complement
+     - the shift from b0 (into row 7) and from row 7 into row 6, and so on down to row 0
+   * - entry registers, held rows, left bank, lane read registers
+     - true
+     - none; b0, which the exit, the carry and the left bank read, is an even row
+
+Synthesis folds each inversion into the cell in front of the flop or into the reader's logic (an AO cell becomes
+an OA or AOI cell), and it keeps every register's stored value as written, so the equivalence check and the scan
+chains see the registers as the RTL writes them.
 
 Reads
 ~~~~~
 
-A lane's read multiplexer is unchanged: each pixel of a lane chooses among 20 to 44 band positions (raw and clamped
-reads of a wide position count twice), one for each position that some slot, layout and lane of the lane's group
-reads as that pixel. The sources follow from the passes: a lane reads its two luma and two chroma columns in up to
-five row patterns for the horizontal edges, and the four vertical-edge columns of its P-array rows. Narrowing them
-needs a fixed read port that the band is moved to, which costs a shift per pass and changes the phase schedule and
-the ordering loop, or a registered preselection that adds a cycle to the loop; neither is needed to reach the cell
-target once the hold multiplexers are gone, so the reads stay as they are and the cycle counts do not change. The
-largest write fan-in is still four sources (the shift neighbour and up to three lanes, in the P array beside a
-vertical edge), now without a hold input.
-
-.. list-table::
-   :header-rows: 1
-
-   * - LANES
-     - longest field step
-     - longest frame step
-     - cycles per macroblock, workload
-   * - 6
-     - 128
-     - 139
-     - 125.81
-   * - 8
-     - 116
-     - 123
-     - 113.71
-   * - 12
-     - 116
-     - 123
-     - 113.71
-
-LANES = 8 stays, because the frame step at LANES = 6 is over the 128 cycles of the throughput limit. The ordering
-loop is unchanged: an overlap result is written in the fourth cycle after its slot, and the loop-filter read of the
-pixel follows two cycles later, against the limit of 6.
+A lane's read multiplexer is unchanged: each pixel of a lane chooses among 20 to 44 sources, one for each band
+position that some slot, layout and lane of the lane's group reads as that pixel (a raw and a clamped read of a wide
+position count as two). A lane reads its two luma and two chroma columns in the six row patterns of the horizontal
+edges, the held rows for the frame picture's edge 12, and the four vertical-edge columns of its P-array rows. The
+entry registers' overlap pixels come through a separate two-way choice. Narrowing the reads needs a fixed read
+port that the band is moved to, which costs a shift per pass and changes the phase schedule and the ordering loop,
+or a registered preselection, which adds a cycle to the loop. The cell target of release 1.1 (at most 56,000
+instances at synthesis, against 68,184 in release 1.0 and the estimate of about 48,000 in the requirements) is met
+without it, so the reads stay as they are, and the step lengths and cycle counts of "Step schedule" do not change.
+The largest write fan-in is still four sources (the shift neighbour and up to three lanes, in the P array beside
+a vertical edge), now without a hold input. The reads are the next step toward the estimate of 48,000.
 
 Current stores
 ~~~~~~~~~~~~~~
@@ -752,8 +766,8 @@ workload runs) gives the longest macroblock step of each picture structure:
      - 123
    * - 12
      - 113.71
-     - not probed
-     - not probed
+     - 116
+     - 123
 
 At LANES = 6 the frame step is over 128 cycles, because every loop-filter pass then takes twice the slots and the
 four dependent vertical passes in spatial order cannot hide their waits. LANES = 12 gives nothing over 8, because a
@@ -828,7 +842,7 @@ lane result reaches two to four columns instead of every position its pass can w
 reworked RTL counts the cells per unit (runs/transpose_rework.rst).
 
 Release 1.1 puts the array registers behind clock gates and stores odd band and carry rows inverted (see "Clock
-gating"). Synthesized alone at LANES = 8, the units then count:
+gating" and "Stored polarity"). Synthesized alone at LANES = 8, the units then count:
 
 .. list-table::
    :header-rows: 1
@@ -840,10 +854,10 @@ gating"). Synthesized alone at LANES = 8, the units then count:
      - clock gates
      - release 1.0 instances
    * - transpose arrays (olf_xpose)
-     - 34,766
-     - 6,088
+     - 34,800
+     - 6,086
      - 11,654
-     - 575
+     - 535
      - 50,591
    * - row-buffer hub (olf_rowbuf)
      - 5,326
@@ -882,101 +896,11 @@ gating"). Synthesized alone at LANES = 8, the units then count:
      - 0
      - 681
 
-The arrays lose 15,825 cells and keep every flop: about 10,000 hold multiplexers (AO32 and OA332 cells for the
-most part) and 3,400 inverters behind shifting flops go. The flat netlist has 54,746 cells and 594 gates, against
-68,184 and 20 in release 1.0.
-
-Clocks, resets and modes
-------------------------
-
-clk runs at 943 ps and hclk at 2.5 ns, asynchronous to each other. The only crossings are the configuration copy
-(hclk to clk) and the events (clk to hclk), both four-phase handshakes with a held word, and each request and
-acknowledge crosses through a two-flop synchronizer. Every crossing is bounded by set_max_delay of one core period
-(943 ps) with the clock latencies ignored.
-
-rst_n is asserted asynchronously and released through olf_reset_sync. hresetn is already synchronous to hclk, as
-AHB-Lite requires, and the register block uses it directly as a synchronous reset, timed like the other AHB inputs.
-The scan library has no flop with an asynchronous reset, so every register resets synchronously through its D
-input. Only the synchronizer flops use DFFASRHQNx1, and they stay off the scan chains. What each reset does alone
-is tabled in doc/interface.rst.
-
-Mode func carries the functional timing. Mode shift holds scan_en and test_mode at 1 and runs both clocks at 10 ns.
-Scan uses 16 chains, 15 on clk and one on hclk, balanced within each domain. They are stitched by placement, and
-stitched again after the clock tree, leaf by leaf, so that a hop between two flops sees the skew of one leaf net only
-and needs no hold delay. test_mode
-bypasses the reset synchronizer. Clock gates are ICG cells behind olf_clock_gate with their test enable on scan_en.
-Memories are not written while scan_en is high.
-
-Floorplan
----------
-
-The outline is a square of side S with its northeast quarter notched for the motion-compensation reference cache.
-The core is the L inside a margin m = 2.16 um, so its area is (S - 2m)^2 - (S/2)^2. The floorplan script sums the
-netlist's cell and macro areas, solves that equation for 53% utilization, and rounds S up to a multiple of 2.16 um,
-so that every macro edge that is flush with the core lands on a row and an M4 track. The macros take 12,001 um2
-(four 256x256 row buffers of 33.25 x 84 um, the 128x64 flag store of 16.72 x 21.6 um and two 64x64 register files of
-8.36 x 28 um). The netlist of the band transpose (commit 5ee49aa) has 10,619 um2 of cells, which gives S = 246.24 um
-(an L-shaped die of 45,476 um2), an L core of 43,367 um2 at 52.2% and arms 118.8 um wide. The window netlist of the
-first full pass had given S = 252.72 um and did not route in its outline (runs/scan_restitch_and_congestion.rst).
-RTL freeze: the RTL of commit 5ee49aa is frozen, with S = 246.24 um and a die area of 45,476 um2 (an L core of
-43,367 um2 at 52.2%), and S is fixed in flow/settings.tcl (outline_side). The outline is a limit on the die area from
-then on, and a later change of the RTL needs a reason from a report, a review or a failing test, written in its
-commit message.
-
-During global placement the hub channel between the chroma row buffers is kept to a strip of hub registers beside
-each macro's pins, and the strip of the south arm above the chroma row buffers is thinned to 30%: every wire between
-the east of the south arm and the elbow passes the neck between the near macro's top and the notch, where the macro
-leaves only M6 to run east to west (runs/band_routability.rst).
-
-The data flow decides the macro places. Pixels enter on the west edge of the elbow and leave on its south edge, so the
-elbow holds the input, both current stores, the bands and the lanes, which form the tight loop of the current
-stores and the lanes. The current stores stand flush with the west
-edge of the elbow, pins facing in, 16.2 um apart around the clock pins. The flag store sits on the south edge of the
-elbow, west of the datapath, where it does not block the band's wiring. The luma row buffers stand back to back in the northwest arm, flush with the north edge,
-with their pin edges facing outward into a 15-um channel on the west and a 40-um channel toward the notch face on the
-east. The chroma row buffers stand in the south arm, pin to pin around a 31-um hub channel, the far one flush with the
-east edge. A 256x256 macro has all 523 signal pins on one 84-um edge on M4 and blocks M1 to M4 over its area, so a pin
-edge never faces another macro's back, and a macro is either flush with the core edge or at least 14 um from it, to
-keep taps in the short rows beside it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - edge
-   * - pixel input (pi_*)
-     - west, lower half of the west arm
-   * - clk, rst_n
-     - west, middle of the elbow
-   * - pixel output (po_*)
-     - south, under the elbow
-   * - AHB-Lite (h*, irq)
-     - north edge of the west arm
-   * - scan_en, test_mode, scan_in, scan_out
-     - south edge of the south arm
-
-The inner corner is where the west arm's buses turn into the elbow. The congestion map of the first global placement
-put its hot spot there, and a 40% partial placement blockage of 40 um at the corner halved the overflow, so it stays
-in the flow for global placement only (runs/ has the record). With the band design the hot spot is the elbow itself,
-where the transpose arrays sit, so global placement also runs at a target density of 0.45 under a 40% blockage over
-the elbow, which spreads the datapath toward the arms (runs/transpose_rework.rst).
-
-Power grid
-~~~~~~~~~~
-
-Rails are on M1. Straps run horizontally on M6 (0.288 um wide, two per 5.4 um, 17% of the M6 tracks) and vertically
-on M7 (0.544 um wide, two per 5.4 um, 25% of the M7 tracks), under the limits of 20% and 30%. M6 straps run parallel
-to the rails, so each M6 strap lies on a rail of its own net and the rails reach M7 through full via stacks. The
-macros get M5 grids joined to their M4 supply pins. The straps run to every outline edge, the notch faces included,
-and the supply pins are 1-um stubs at the strap ends on the outline. These are the points where the decoder's grid
-feeds the block, and they are the sources of the IR analysis. A grid fed over the whole length of its straps would
-hide the drop inside the block.
-
-A first estimate of the place-and-route tool's own analysis, at the slow corner with 15% activity (about 74 mW),
-read about 8% of drop in the middle of the elbow. The sign-off analysis of the first routed design, at the typical corner with the
-workload's activity and the stated macro powers, fed at the 364 strap-end pins, reads 3.57% on VDD and 3.10% on VSS,
-over the 3% limit. More or wider straps within the track limits, or more feed points from the parent's grid, must
-close it.
+The arrays lose 15,791 cells and keep every flop. About 10,000 hold multiplexers (AO32 and OA332 cells for the most
+part) and 3,400 inverters behind shifting flops go, and 534 gates come in. The flat netlist has 54,861 cells, 17,523
+flops and 554 gates, against 68,184 cells and 20 gates in release 1.0. It is smaller than the units added up (56,278
+cells and 17,774 flops), because synthesis works across the units there and drops registers that nothing reads. The
+units added up to 3,885 cells more than the flat netlist in release 1.0, and add up to 1,417 more now.
 
 Timing budget
 ~~~~~~~~~~~~~
