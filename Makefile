@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -254,6 +254,10 @@ model-selftest:
 reset-xcheck:
 	bash tb/run_xcheck.sh
 
+# Each planted clock-gate fault (a gate held open, an enable that never rises) must fail the bench
+gate-faults:
+	bash tb/plant_gate_faults.sh
+
 # Project checks on the placed design, for CI, which does not route
 placed-netlist-checks: $(RESULTS_DIR)/place/olf.odb
 	$(MAKE) --no-print-directory scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
@@ -263,7 +267,7 @@ placed-vt: $(RESULTS_DIR)/place/olf.odb
 	$(MAKE) --no-print-directory check-vt test-check-vt CHECK_VT_DEF=$(RESULTS_DIR)/place/olf.def
 
 # Every CI step runs, and the summary counts them. A step that cannot run counts as failed.
-CI_STEPS = model-selftest signoff-ci reset-xcheck bound-assertions place check-floorplan test-check-floorplan \
+CI_STEPS = model-selftest signoff-ci reset-xcheck bound-assertions gate-faults place check-floorplan test-check-floorplan \
     placed-netlist-checks placed-vt equivalence early
 
 ci:

@@ -403,6 +403,14 @@ module olf_xpose #(
   logic [7:0] chroma_bank [16][2][4];
   logic [7:0] carry [8][8];
 
+  // Odd band and carry rows store the complement, so that a shift from one row into the next runs from the
+  // inverted output of one flop straight into the next, without an inverter.
+  logic [7:0] luma_stored [16][20];
+  logic [1:0] luma_high_stored [16][4];
+  logic [7:0] chroma_stored [16][2][12];
+  logic [1:0] chroma_high_stored [16][2][2];
+  logic [7:0] carry_stored [8][8];
+
   logic [63:0]  store_word;
   logic [127:0] luma_rb_word;
   logic [127:0] chroma_rb_word;
@@ -442,34 +450,68 @@ module olf_xpose #(
   assign luma_entry_put = luma_entry_late[3];
   assign chroma_entry_put = chroma_entry_late[3];
 
-  // Luma entry registers
+  // Luma entry registers. Each load port and overlap lane has a clock gate per entry register and column
+  // group; the wide columns' top bits clear on any load and keep a hold multiplexer.
   for (genvar e = 0; e < 4; e++) begin : g_luma_entry
+    logic put_a;
+    logic put_b;
+    logic load;
+    logic [6:0] group_enable;
+    logic [6:0] group_clock;
+
+    assign put_a = luma_entry_put & (luma_entry_e_late[3] == 2'(e)) & ovl_wr[LumaLaneA];
+    assign put_b = luma_entry_put & (luma_entry_e_late[3] == 2'(e)) & ovl_wr[LumaLaneB];
+    assign load = luma_e == 2'(e);
+
+    assign group_enable[0] = load & luma_left;
+    assign group_enable[1] = put_a | (load & luma_left);
+    assign group_enable[2] = put_a | (load & (luma_half0 | luma_rb));
+    assign group_enable[3] = load & (luma_half0 | luma_rb);
+    assign group_enable[4] = put_b | (load & (luma_half0 | luma_rb));
+    assign group_enable[5] = put_b | (load & (luma_half1 | luma_rb));
+    assign group_enable[6] = load & (luma_half1 | luma_rb);
+
+    for (genvar g = 0; g < 7; g++) begin : g_gate
+      olf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (group_enable[g]),
+        .test_en (scan_en),
+        .gclk    (group_clock[g])
+      );
+    end
+
     for (genvar c = 0; c < 20; c++) begin : g_column
       localparam bit Wide = wide_column(0, c);
       localparam int Lane = (c >= 14) ? LumaLaneB : LumaLaneA;
       localparam int Q = (c >= 14) ? c - 14 : c - 6;
       localparam bit Overlap = (c >= 6 && c <= 9) || (c >= 14 && c <= 17);
-      logic put;
+      localparam int Group = (c < 6) ? 0 : (c < 8) ? 1 : (c < 10) ? 2 : (c < 14) ? 3 : (c < 16) ? 4 :
+                             (c < 18) ? 5 : 6;
+      logic       put;
+      logic [7:0] result;
+      logic [7:0] loaded;
 
       if (Overlap) begin : g_overlap
-        assign put = luma_entry_put & (luma_entry_e_late[3] == 2'(e)) & ovl_wr[Lane];
+        assign put = (c >= 14) ? put_b : put_a;
+        assign result = Wide ? ovl_raw[40*Lane + 10*Q +: 8] : ovl_pix[32*Lane + 8*Q +: 8];
       end else begin : g_plain
         assign put = 1'b0;
+        assign result = 8'd0;
       end
 
-      always_ff @(posedge clk) begin
+      if (c < 8) begin : g_left
+        assign loaded = luma_bank[luma_row][c];
+      end else if (c < 16) begin : g_half0
+        assign loaded = luma_half0 ? store_word[8*(c-8) +: 8] : luma_rb_word[8*(c-8) +: 8];
+      end else begin : g_half1
+        assign loaded = luma_half1 ? store_word[8*(c-16) +: 8] : luma_rb_word[8*(c-8) +: 8];
+      end
+
+      always_ff @(posedge group_clock[Group]) begin
         if (put) begin
-          luma_entry[e][c] <= Wide ? ovl_raw[40*Lane + 10*Q +: 8] : ovl_pix[32*Lane + 8*Q +: 8];
-        end else if (luma_e == 2'(e)) begin
-          if (c < 8 && luma_left) begin
-            luma_entry[e][c] <= luma_bank[luma_row][c];
-          end else if (c >= 8 && c < 16 && luma_half0) begin
-            luma_entry[e][c] <= store_word[8*(c-8) +: 8];
-          end else if (c >= 16 && luma_half1) begin
-            luma_entry[e][c] <= store_word[8*(c-16) +: 8];
-          end else if (c >= 8 && luma_rb) begin
-            luma_entry[e][c] <= luma_rb_word[8*(c-8) +: 8];
-          end
+          luma_entry[e][c] <= result;
+        end else begin
+          luma_entry[e][c] <= loaded;
         end
       end
 
@@ -477,7 +519,7 @@ module olf_xpose #(
         always_ff @(posedge clk) begin
           if (put) begin
             luma_entry_high[e][wide_index(c)] <= ovl_raw[40*Lane + 10*Q + 8 +: 2];
-          end else if (luma_e == 2'(e) && (luma_left || luma_half0 || luma_half1 || luma_rb)) begin
+          end else if (load && (luma_left || luma_half0 || luma_half1 || luma_rb)) begin
             luma_entry_high[e][wide_index(c)] <= 2'b00;
           end
         end
@@ -488,33 +530,49 @@ module olf_xpose #(
   // Chroma entry registers. Columns 0 to 3 are not loaded: they come from the leaving row at the shift.
   for (genvar e = 0; e < 2; e++) begin : g_chroma_entry
     for (genvar p = 0; p < 2; p++) begin : g_plane
+      localparam int Lane = (p == 0) ? CbLane : CrLane;
+      logic       put;
+      logic       load;
+      logic       from_store;
+      logic [3:0] group_enable;
+      logic [3:0] group_clock;
+
+      assign put = chroma_entry_put & (chroma_entry_e_late[3] == 1'(e)) & ovl_wr[Lane];
+      assign load = chroma_e == 1'(e);
+      assign from_store = (p == 0) ? chroma_cb : chroma_cr;
+
+      assign group_enable[0] = load & chroma_left;
+      assign group_enable[1] = put | (load & chroma_left);
+      assign group_enable[2] = put | (load & (from_store | chroma_rb));
+      assign group_enable[3] = load & (from_store | chroma_rb);
+
+      for (genvar g = 0; g < 4; g++) begin : g_gate
+        olf_clock_gate u_gate (
+          .clk     (clk),
+          .en      (group_enable[g]),
+          .test_en (scan_en),
+          .gclk    (group_clock[g])
+        );
+      end
+
       for (genvar c = 4; c < 12; c++) begin : g_column
         localparam bit Wide = wide_column(1, c);
-        localparam int Lane = (p == 0) ? CbLane : CrLane;
         localparam int Q = c - 6;
         localparam bit Overlap = c >= 6 && c <= 9;
-        logic put;
-        logic from_store;
+        localparam int Group = (c - 4) / 2;
+        logic [7:0] loaded;
 
-        assign from_store = (p == 0) ? chroma_cb : chroma_cr;
-
-        if (Overlap) begin : g_overlap
-          assign put = chroma_entry_put & (chroma_entry_e_late[3] == 1'(e)) & ovl_wr[Lane];
-        end else begin : g_plain
-          assign put = 1'b0;
+        if (c < 8) begin : g_left
+          assign loaded = chroma_bank[chroma_row][p][c-4];
+        end else begin : g_right
+          assign loaded = from_store ? store_word[8*(c-8) +: 8] : chroma_rb_word[64*p + 8*(c-8) +: 8];
         end
 
-        always_ff @(posedge clk) begin
-          if (put) begin
+        always_ff @(posedge group_clock[Group]) begin
+          if (Overlap && put) begin
             chroma_entry[e][p][c] <= Wide ? ovl_raw[40*Lane + 10*Q +: 8] : ovl_pix[32*Lane + 8*Q +: 8];
-          end else if (chroma_e == 1'(e)) begin
-            if (c < 8 && chroma_left) begin
-              chroma_entry[e][p][c] <= chroma_bank[chroma_row][p][c-4];
-            end else if (c >= 8 && from_store) begin
-              chroma_entry[e][p][c] <= store_word[8*(c-8) +: 8];
-            end else if (c >= 8 && chroma_rb) begin
-              chroma_entry[e][p][c] <= chroma_rb_word[64*p + 8*(c-8) +: 8];
-            end
+          end else begin
+            chroma_entry[e][p][c] <= loaded;
           end
         end
 
@@ -522,7 +580,7 @@ module olf_xpose #(
           always_ff @(posedge clk) begin
             if (put) begin
               chroma_entry_high[e][p][c-7] <= ovl_raw[40*Lane + 10*Q + 8 +: 2];
-            end else if (chroma_e == 1'(e) && (chroma_left || from_store || chroma_rb)) begin
+            end else if (load && (chroma_left || from_store || chroma_rb)) begin
               chroma_entry_high[e][p][c-7] <= 2'b00;
             end
           end
@@ -532,15 +590,32 @@ module olf_xpose #(
   end
 
   // Left bank. Positions 4 to 7 take the entering row's columns 20 to 23 (chroma 12 to 15), and luma
-  // positions 0 to 3 the leaving row's columns 16 to 19.
+  // positions 0 to 3 the leaving row's columns 16 to 19. A gate per bank row and port.
   for (genvar r = 0; r < 24; r++) begin : g_luma_bank
+    logic enter_clock;
+    logic leave_clock;
+
+    olf_clock_gate u_enter_gate (
+      .clk     (clk),
+      .en      (luma_row == 5'(r) && (luma_half1 || luma_rb)),
+      .test_en (scan_en),
+      .gclk    (enter_clock)
+    );
+
+    olf_clock_gate u_leave_gate (
+      .clk     (clk),
+      .en      (luma_exit_row == 5'(r) && luma_shift && luma_exit_bank),
+      .test_en (scan_en),
+      .gclk    (leave_clock)
+    );
+
     for (genvar k = 0; k < 8; k++) begin : g_position
-      always_ff @(posedge clk) begin
-        if (k >= 4 && luma_row == 5'(r) && luma_half1) begin
-          luma_bank[r][k] <= store_word[8*k +: 8];
-        end else if (k >= 4 && luma_row == 5'(r) && luma_rb) begin
-          luma_bank[r][k] <= luma_rb_word[8*(k+8) +: 8];
-        end else if (k < 4 && luma_exit_row == 5'(r) && luma_shift && luma_exit_bank) begin
+      if (k >= 4) begin : g_enter
+        always_ff @(posedge enter_clock) begin
+          luma_bank[r][k] <= luma_half1 ? store_word[8*k +: 8] : luma_rb_word[8*(k+8) +: 8];
+        end
+      end else begin : g_leave
+        always_ff @(posedge leave_clock) begin
           luma_bank[r][k] <= luma_band[0][16+k];
         end
       end
@@ -549,35 +624,66 @@ module olf_xpose #(
 
   for (genvar r = 0; r < 16; r++) begin : g_chroma_bank
     for (genvar p = 0; p < 2; p++) begin : g_plane
+      logic from_store;
+      logic bank_clock;
+
+      assign from_store = (p == 0) ? chroma_cb : chroma_cr;
+
+      olf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (chroma_row == 4'(r) && (from_store || chroma_rb)),
+        .test_en (scan_en),
+        .gclk    (bank_clock)
+      );
+
       for (genvar k = 0; k < 4; k++) begin : g_position
-        logic from_store;
-
-        assign from_store = (p == 0) ? chroma_cb : chroma_cr;
-
-        always_ff @(posedge clk) begin
-          if (chroma_row == 4'(r) && from_store) begin
-            chroma_bank[r][p][k] <= store_word[8*(k+4) +: 8];
-          end else if (chroma_row == 4'(r) && chroma_rb) begin
-            chroma_bank[r][p][k] <= chroma_rb_word[64*p + 8*(k+4) +: 8];
-          end
+        always_ff @(posedge bank_clock) begin
+          chroma_bank[r][p][k] <= from_store ? store_word[8*(k+4) +: 8] : chroma_rb_word[64*p + 8*(k+4) +: 8];
         end
       end
     end
   end
 
   // Carry of luma columns 8 to 15 for rows 16 to 23, one row per leaving row
+  // A gate per column keeps each shift from one carry row into the next on one leaf net of the tree.
+  logic [7:0] carry_clock;
+
+  for (genvar k = 0; k < 8; k++) begin : g_carry_gate
+    olf_clock_gate u_gate (
+      .clk     (clk),
+      .en      (luma_shift & luma_carry),
+      .test_en (scan_en),
+      .gclk    (carry_clock[k])
+    );
+  end
+
   for (genvar r = 0; r < 8; r++) begin : g_carry
+
     for (genvar k = 0; k < 8; k++) begin : g_position
-      always_ff @(posedge clk) begin
-        if (luma_shift && luma_carry) begin
-          carry[r][k] <= (r == 7) ? luma_band[0][8+k] : carry[(r+1)%8][k];
-        end
+      logic [7:0] next;
+
+      assign next = (r == 7) ? luma_band[0][8+k] : carry[(r+1)%8][k];
+      assign carry[r][k] = (r % 2 == 1) ? ~carry_stored[r][k] : carry_stored[r][k];
+
+      always_ff @(posedge carry_clock[k]) begin
+        carry_stored[r][k] <= (r % 2 == 1) ? ~next : next;
       end
     end
   end
 
   // Held rows: rows 4 to 7 of columns 4 to 19, taken before the vertical edges write them
   for (genvar h = 0; h < 4; h++) begin : g_held
+    logic [3:0] held_clock;
+
+    for (genvar g = 0; g < 4; g++) begin : g_gate
+      olf_clock_gate u_gate (
+        .clk     (clk),
+        .en      (luma_hold),
+        .test_en (scan_en),
+        .gclk    (held_clock[g])
+      );
+    end
+
     for (genvar c = 0; c < 16; c++) begin : g_column
       logic [9:0] value;
 
@@ -587,10 +693,8 @@ module olf_xpose #(
         assign value = {2'b00, luma_band[4+h][4+c]};
       end
 
-      always_ff @(posedge clk) begin
-        if (luma_hold) begin
-          held[h][c] <= clamp(value);
-        end
+      always_ff @(posedge held_clock[c/4]) begin
+        held[h][c] <= clamp(value);
       end
     end
   end
@@ -970,12 +1074,69 @@ module olf_xpose #(
     end
   end
 
+  // Lanes can write only some band positions. Each of those has a clock gate of its own that opens for a
+  // shift or a lane result. The other positions share a gate per column and block of rows that opens for a
+  // shift, so that most shifts from one row into the next stay on one leaf net of the tree: they run from
+  // flop to flop with no cell between, and a hop between two gated nets would need a hold delay.
+  function automatic bit position_written(input int plane, input int b, input int column);
+    int position;
+    int lane;
+    position = plane * 1024 + b * 32 + column;
+    for (int n = 0; n < 3; n++) begin
+      lane = (n == 0) ? column_lane(plane, column) : row_lane(plane, b, n == 2);
+      if (lane >= 0) begin
+        for (int f = 0; f < 6; f++) begin
+          if (result_mask(lane, f, position) != '0) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Rows of a column under one shift gate: eight, or four in the wide columns, whose pixels have 10 bits
+  function automatic int block_rows(input int plane, input int column);
+    return wide_column(plane, column) ? 4 : 8;
+  endfunction
+
+  function automatic bit block_written(input int plane, input int column, input int block);
+    for (int b = block * block_rows(plane, column); b < (block + 1) * block_rows(plane, column); b++) begin
+      if (!position_written(plane, b, column)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Luma band. A shift moves every row up and clamps the wide columns where they leave b6; a lane result
   // is a final 8-bit value.
+  logic [3:0] luma_shift_clock [20];
+
+  for (genvar c = 0; c < 20; c++) begin : g_luma_shift
+    for (genvar k = 0; k < 16 / block_rows(0, c); k++) begin : g_block
+      if (!block_written(0, c, k)) begin : g_gate
+        olf_clock_gate u_gate (
+          .clk     (clk),
+          .en      (luma_shift),
+          .test_en (scan_en),
+          .gclk    (luma_shift_clock[c][k])
+        );
+      end else begin : g_none
+        assign luma_shift_clock[c][k] = 1'b0;
+      end
+    end
+  end
+
   for (genvar b = 0; b < 16; b++) begin : g_luma_band
+
     for (genvar c = 0; c < 20; c++) begin : g_column
       localparam bit Wide = wide_column(0, c) && b >= 6;
+      localparam bit Written = position_written(0, b, c);
+      localparam bit Inverted = b % 2 == 1;
       logic [9:0] shifted;
+      logic [9:0] next;
+      logic       position_clock;
 
       if (b == 15 && wide_column(0, c)) begin : g_entry_wide
         assign shifted = {luma_entry_high[luma_shift_e][wide_index(c)], luma_entry[luma_shift_e][c]};
@@ -989,21 +1150,51 @@ module olf_xpose #(
         assign shifted = {2'b00, luma_band[b+1][c]};
       end
 
-      always_ff @(posedge clk) begin
-        if (luma_shift) begin
-          luma_band[b][c] <= shifted[7:0];
-        end else if (band_hit[0][b][c]) begin
-          luma_band[b][c] <= band_value[0][b][c];
-        end
+      if (Written) begin : g_written
+        olf_clock_gate u_gate (
+          .clk     (clk),
+          .en      (luma_shift | band_hit[0][b][c]),
+          .test_en (scan_en),
+          .gclk    (position_clock)
+        );
+
+        assign next = luma_shift ? shifted : {2'b00, band_value[0][b][c]};
+      end else begin : g_shifted
+        assign position_clock = luma_shift_clock[c][b/block_rows(0, c)];
+        assign next = shifted;
+      end
+
+      assign luma_band[b][c] = Inverted ? ~luma_stored[b][c] : luma_stored[b][c];
+
+      always_ff @(posedge position_clock) begin
+        luma_stored[b][c] <= Inverted ? ~next[7:0] : next[7:0];
       end
 
       if (Wide) begin : g_wide
-        always_ff @(posedge clk) begin
-          if (luma_shift) begin
-            luma_high[b][wide_index(c)] <= shifted[9:8];
-          end else if (band_hit[0][b][c]) begin
-            luma_high[b][wide_index(c)] <= 2'b00;
-          end
+        assign luma_high[b][wide_index(c)] = Inverted ? ~luma_high_stored[b][wide_index(c)] :
+                                                        luma_high_stored[b][wide_index(c)];
+
+        always_ff @(posedge position_clock) begin
+          luma_high_stored[b][wide_index(c)] <= Inverted ? ~next[9:8] : next[9:8];
+        end
+      end
+    end
+  end
+
+  logic [3:0] chroma_shift_clock [2][12];
+
+  for (genvar p = 0; p < 2; p++) begin : g_chroma_shift
+    for (genvar c = 0; c < 12; c++) begin : g_column
+      for (genvar k = 0; k < 16 / block_rows(1, c); k++) begin : g_block
+        if (!block_written(p + 1, c, k)) begin : g_gate
+          olf_clock_gate u_gate (
+            .clk     (clk),
+            .en      (chroma_shift),
+            .test_en (scan_en),
+            .gclk    (chroma_shift_clock[p][c][k])
+          );
+        end else begin : g_none
+          assign chroma_shift_clock[p][c][k] = 1'b0;
         end
       end
     end
@@ -1011,9 +1202,14 @@ module olf_xpose #(
 
   for (genvar b = 0; b < 16; b++) begin : g_chroma_band
     for (genvar p = 0; p < 2; p++) begin : g_plane
+
       for (genvar c = 0; c < 12; c++) begin : g_column
         localparam bit Wide = wide_column(1, c) && b >= 6;
+        localparam bit Written = position_written(p + 1, b, c);
+        localparam bit Inverted = b % 2 == 1;
         logic [9:0] shifted;
+        logic [9:0] next;
+        logic       position_clock;
 
         // Columns 0 to 3 of an entering row are columns 8 to 11 of the row leaving in the same shift,
         // which is the same window row of the step before.
@@ -1031,21 +1227,32 @@ module olf_xpose #(
           assign shifted = {2'b00, chroma_band[b+1][p][c]};
         end
 
-        always_ff @(posedge clk) begin
-          if (chroma_shift) begin
-            chroma_band[b][p][c] <= shifted[7:0];
-          end else if (band_hit[p+1][b][c]) begin
-            chroma_band[b][p][c] <= band_value[p+1][b][c];
-          end
+        if (Written) begin : g_written
+          olf_clock_gate u_gate (
+            .clk     (clk),
+            .en      (chroma_shift | band_hit[p+1][b][c]),
+            .test_en (scan_en),
+            .gclk    (position_clock)
+          );
+
+          assign next = chroma_shift ? shifted : {2'b00, band_value[p+1][b][c]};
+        end else begin : g_shifted
+          assign position_clock = chroma_shift_clock[p][c][b/block_rows(1, c)];
+          assign next = shifted;
+        end
+
+        assign chroma_band[b][p][c] = Inverted ? ~chroma_stored[b][p][c] : chroma_stored[b][p][c];
+
+        always_ff @(posedge position_clock) begin
+          chroma_stored[b][p][c] <= Inverted ? ~next[7:0] : next[7:0];
         end
 
         if (Wide) begin : g_wide
-          always_ff @(posedge clk) begin
-            if (chroma_shift) begin
-              chroma_high[b][p][c-7] <= shifted[9:8];
-            end else if (band_hit[p+1][b][c]) begin
-              chroma_high[b][p][c-7] <= 2'b00;
-            end
+          assign chroma_high[b][p][c-7] = Inverted ? ~chroma_high_stored[b][p][c-7] :
+                                                     chroma_high_stored[b][p][c-7];
+
+          always_ff @(posedge position_clock) begin
+            chroma_high_stored[b][p][c-7] <= Inverted ? ~next[9:8] : next[9:8];
           end
         end
       end
