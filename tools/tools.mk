@@ -168,3 +168,21 @@ step-lengths: $(SIM_DIR)/files.f
 	    echo "$$run: $$(grep -E 'longest_step' $(SIM_DIR)/steps/$$run.log)"; \
 	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/steps/$$run.log || exit 1; \
 	done
+
+# Each unit synthesized alone at the slow corner, for the cell budget per unit. The flat netlist is smaller, since
+# synthesis works across the units there.
+UNITS ?= olf_xpose olf_rowbuf olf_wb olf_lane olf_edge olf_in olf_regs
+.PHONY: unit-synth
+unit-synth: build/stack/.done
+	$(tools_inputs_missing)
+	for unit in $(UNITS); do \
+	    mkdir -p $(SYNTH_DIR)/units/$$unit; \
+	    $(GATESYN) tools/synth.tcl -top $$unit -out $(SYNTH_DIR)/units/$$unit -sdc $(SYNTH_SDC) -stack build/stack \
+	        $(addprefix -vt ,$(SYNTH_VT)) $(RTL_FILES) > $(SYNTH_DIR)/units/$$unit/synth.log 2>&1 \
+	        || { tail -20 $(SYNTH_DIR)/units/$$unit/synth.log; exit 1; }; \
+	done
+	@printf '%-12s %10s %10s %8s %8s\n' unit instances area flops gates
+	@for unit in $(UNITS); do \
+	    summary=$(SYNTH_DIR)/units/$$unit/$$unit.summary.txt; \
+	    printf '%-12s %10s %10s %8s %8s\n' $$unit $$(awk '$$1=="instances"||$$1=="cell_area"||$$1=="flops"||$$1=="clock_gates"{print $$2}' $$summary); \
+	done
