@@ -95,8 +95,10 @@ set scan_out_port scan_out
 set scan_chains {clk 15 hclk 1}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band_height 10.8
-# Planned scan_en tree: largest fanout at the leaves, then at each level above
-set scan_enable_fanouts {48 24 8}
+# Planned scan_en tree: largest fanout at the leaves, then at each level above. With the cells of release 1.1
+# spread thinner over the same core, the nets above the leaves of {48 24 8} and {48 16 8} spanned too much wire for
+# their slew limit on the largest buffer, so they drive 12 and 6.
+set scan_enable_fanouts {48 12 6}
 set scan_enable_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set scan_enable_inverter_cell INVx4_ASAP7_75t_L
 
