@@ -7,49 +7,16 @@ file mkdir $stage_dir
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Macro clock pins off the net
-# The tree builder puts macros on a tree of their own, balanced apart from the registers. Their clock pins are taken
-# off the net here, together with the names of the registers that shared it, and are hung on the register tree once
-# it stands.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    continue
-  }
-  foreach pin $macro_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set registers {}
-    foreach sink [[$iterm getNet] getITerms] {
-      if {[regexp $register_masters [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} {
-        lappend registers [[$sink getInst] getName]
-      }
-    }
-    if {[llength $registers] == 0} {
-      error "no registers share the clock of [$inst getName]/$pin"
-    }
-    lappend macro_clocks [list [$inst getName] $pin $registers]
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
-
-# Clock trees
-# The platform estimates clock wires at about 51 ohm/um, well above any routing layer. The trunks are routed on M5
-# and above (19 ohm/um), so the tree is built against M5's values.
-set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer_cells -max_skew $cts_max_skew
-report_cts -out_file $stage_dir/cts.rpt
-
-# Macro clock pins on the register tree
-# Each pin gets a buffer of its own, hung cts_macro_lead_levels above the nearest register leaf, so the macro is
-# clocked a little ahead of its registers. The 50 ps hold of the macro inputs then costs far fewer hold buffers. A
-# pin hung on a leaf itself added 25 fF to it and clocked its macro about 65 ps after the registers at the fast corner.
+# Macro clock buffers
+# Each macro clock pin gets a buffer of its own before the tree is built, on the clock net the pin had, so that the
+# tree builder loads and balances the branch that carries it. Hung on the finished tree, two levels above the
+# nearest register leaf, the buffers made their trunk branches late: release 1.0 read 39.4 ps of pair skew at SS
+# (runs/closure_round2.rst).
 # Each buffer stands on a VDD rail stack's column. Placed against the macro's edge, the two BUFx12 of the west
 # register files shared one rail 3.4 um from its nearest stack, and signoff-5 read 3.61% of drop on VDD there, with
-# every other pin within 2.94% (runs/closure_round2.rst).
+# every other pin within 2.94% (runs/closure_round2.rst). The builder moves a buffer that is not dont_touch (those
+# of the west register files to x = 11.664 um) and builds a tree of its own on the net behind it, whose BUFx12 then
+# drives the pin from beside the macro, so the buffers are dont_touch and their nets are left out of the tree.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
 set buffer_width [$macro_buffer_master getWidth]
@@ -65,78 +32,92 @@ set vdd_columns [lsort -integer [dict keys $vdd_columns]]
 if {[llength $vdd_columns] == 0} {
   error "no VDD rail stacks found"
 }
+set macro_clocks {}
+set macro_clock_nets {}
 set index 0
-foreach entry $macro_clocks {
-  lassign $entry inst_name pin registers
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm $pin]
-  set pin_box [$iterm getBBox]
-  set leaf NULL
-  set best_distance {}
-  foreach register $registers {
-    set driver [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$macro findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best_distance $distance
-      set leaf [$driver getInst]
-    }
-  }
-  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
-    error "no register leaf found for $inst_name/$pin"
-  }
-  set parent_net [[$leaf findITerm A] getNet]
-  for {set level 0} {$level < $cts_macro_lead_levels} {incr level} {
-    set driver [$parent_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set parent_net [[[$driver getInst] findITerm A] getNet]
-  }
+    set clock_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
 
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # On the first VDD stack column at least 1 um outside the pin edge, legalized later
-  set macro_box [$macro getBBox]
-  set column {}
-  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-    set limit [expr {[$macro_box xMin] - $dbu - $buffer_width / 2}]
-    foreach candidate $vdd_columns {
-      if {$candidate <= $limit} {
-        set column $candidate
+    # On the first VDD stack column at least 1 um outside the pin edge, legalized later
+    set macro_box [$macro getBBox]
+    set column {}
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set limit [expr {[$macro_box xMin] - $dbu - $buffer_width / 2}]
+      foreach candidate $vdd_columns {
+        if {$candidate <= $limit} {
+          set column $candidate
+        }
+      }
+    } else {
+      set limit [expr {[$macro_box xMax] + $dbu + $buffer_width / 2}]
+      foreach candidate [lreverse $vdd_columns] {
+        if {$candidate >= $limit} {
+          set column $candidate
+        }
       }
     }
-  } else {
-    set limit [expr {[$macro_box xMax] + $dbu + $buffer_width / 2}]
-    foreach candidate [lreverse $vdd_columns] {
-      if {$candidate >= $limit} {
-        set column $candidate
-      }
+    if {$column eq ""} {
+      error "no VDD stack column outside [$macro getName]"
     }
+
+    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$column - $buffer_width / 2}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells macro_clock_buffer_$index]
+    lappend macro_clocks "[$macro getName]/$pin"
+    lappend macro_clock_nets macro_clock_$index
+    puts "cts: [$macro getName]/$pin on macro_clock_$index from [$clock_net getName], buffer at the stack column\
+      x = [expr {$column / double($dbu)}] um"
+    incr index
   }
-  if {$column eq ""} {
-    error "no VDD stack column outside $inst_name"
-  }
-  set x [expr {$column - $buffer_width / 2}]
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "cts: $inst_name/$pin on macro_clock_$index from [$parent_net getName], buffer at the stack column\
-    x = [expr {$column / double($dbu)}] um"
-  incr index
+}
+puts "cts: [llength $macro_clocks] macro clock pins behind buffers of their own"
+
+# Lead of the macros
+# Balanced with the registers, the macros' 50 ps input hold failed at 1,044 of their 1,421 input pins, by up to
+# 33 ps at the fast corner, and hold repair took 2,233 cells in place of 656. Each macro clock pin therefore gets a
+# latency cts_macro_lead ahead of the clock, which the tree builder builds into the tree as skew and then removes
+# (-latency_as_skew), so that the pin arrives that much before the registers at the slow corner. The builder
+# leaves the latency on pins whose nets it skips, so it is taken off here once the tree stands.
+set_cts_config -skip_nets $macro_clock_nets
+foreach pin $macro_clocks {
+  set_clock_latency [expr {-$cts_macro_lead}] [get_pins $pin]
+}
+
+# Clock trees
+# The platform estimates clock wires at about 51 ohm/um, well above any routing layer. The trunks are routed on M5
+# and above (19 ohm/um), so the tree is built against M5's values.
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer_cells -max_skew $cts_max_skew -latency_as_skew
+report_cts -out_file $stage_dir/cts.rpt
+foreach pin $macro_clocks {
+  unset_clock_latency [get_pins $pin]
+}
+foreach buffer_net $macro_clock_nets {
+  set driver [[[$block findNet $buffer_net] getFirstOutput] getInst]
+  puts "cts: [$driver getName] [[$driver getMaster] getName] at [$driver getLocation] from [[[$driver findITerm A] getNet] getName]"
 }
 
 # Clock gates on the scan enable tree
 # The tree builder moves each clock gate next to the registers it clocks, up to 200 um from the scan_en leaf that
 # placement chose for it, and repair leaves that tree alone. Each gate's SE pin moves to the nearest leaf, a net of
-# the tree that drives no buffer.
+# the tree that drives no buffer, that still has room under the fanout limit. With the gates of the arrays, the
+# nearest leaf alone put 66 loads on one leaf.
 set leaves {}
 set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $tree_nets]} {
@@ -163,12 +144,25 @@ foreach leaf $leaves {
     }
   }
 }
+set leaf_loads {}
+foreach leaf $leaves {
+  set loads 0
+  foreach iterm [[$leaf getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  dict set leaf_loads $leaf $loads
+}
 set moved 0
 foreach gate $gates {
   set gate_box [$gate getBBox]
   set nearest NULL
   set best_distance {}
   foreach leaf $leaves {
+    if {[dict get $leaf_loads $leaf] >= $scan_enable_max_fanout && [$leaf getNet] ne [$gate getNet]} {
+      continue
+    }
     set leaf_box [$leaf getBBox]
     set distance [expr {abs([$leaf_box xMin] - [$gate_box xMin]) + abs([$leaf_box yMin] - [$gate_box yMin])}]
     if {$best_distance eq "" || $distance < $best_distance} {
@@ -179,6 +173,12 @@ foreach gate $gates {
   set old_net [$gate getNet]
   set new_net [$nearest getNet]
   if {$new_net ne $old_net} {
+    foreach leaf $leaves {
+      if {[$leaf getNet] eq $old_net} {
+        dict incr leaf_loads $leaf -1
+      }
+    }
+    dict incr leaf_loads $nearest
     $old_net setDoNotTouch 0
     $new_net setDoNotTouch 0
     $gate disconnect

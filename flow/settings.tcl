@@ -114,7 +114,9 @@ set cts_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
-set cts_macro_lead_levels 2
+# Lead of each macro clock pin on the registers, in ps at SS, which the tree builder builds in. Release 1.0's tree
+# gave the macros about 80 ps at SS and 45 ps at FF; without a lead 1,044 macro inputs failed hold by up to 33 ps at FF.
+set cts_macro_lead 80
 set cts_max_skew 20
 set scan_enable_max_fanout 64
 # Deepest scan_en tree in nets from the port net down, one more than its levels of buffers
