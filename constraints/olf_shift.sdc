@@ -1,6 +1,8 @@
 # olf scan shift mode (ps, fF)
 
 # Clocks
+# The tester drives clk and hclk from one source with their rising edges aligned at the pins,
+# so in this mode they are one synchronous pair and every path between them is timed at 10 ns.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
@@ -10,10 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Test controls
-# The tester holds scan_en and test_mode high for the whole shift. test_mode passes rst_n
-# straight to the core registers, and scan_en selects the scan input of every chain flop.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Test mode
+# The tester holds test_mode high for the whole test, which passes rst_n straight to the core registers.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -51,6 +52,13 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 3000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
+# Scan enable
+# scan_en changes between shift and capture cycles and reaches the flops of both chains and the clock
+# gates. Its budget is taken against clk, and the paths into the hclk registers are timed against that
+# edge too, because the clocks are in phase here.
+set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
 # AHB-Lite ports and chain 15
 set_input_delay {*}$bus_edge -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$bus_edge -min 0 [get_ports {scan_in[15]}]
@@ -74,9 +82,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_false_path -from [get_ports rst_n] -to [get_ports {pi_ready po_valid}]
 
 # Clock-domain crossings
-# The synchronizer flops stay off the chains and keep sampling across the domains during
-# shift. As in functional mode, each crossing is bounded to one core period and hold is not checked.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The synchronizer flops stay off the chains and keep sampling in shift, and the held words are loaded only on a
+# synchronized handshake. These crossings keep their functional bound of one core period without hold, because the
+# hclk tree reaches its registers about 250 ps before the clk tree and in-phase clocks would fail hold by that much.
+# The exceptions start at the launching registers, so scan_en's own paths into the other domain stay fully timed.
+set hclk_crossing_sources [get_cells {u_regs.cfg_ack_hclk* u_regs.evt_ack_hclk* u_regs.cfg_held*}]
+set clk_crossing_sources [get_cells {u_regs.cfg_req_clk* u_regs.cfg_first* u_regs.evt_req_clk* u_regs.evt_held*}]
+set_max_delay 943 -ignore_clock_latency -from $hclk_crossing_sources -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from $clk_crossing_sources -to [get_clocks hclk]
+set_false_path -hold -from $hclk_crossing_sources -to [get_clocks clk]
+set_false_path -hold -from $clk_crossing_sources -to [get_clocks hclk]

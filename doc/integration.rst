@@ -212,8 +212,12 @@ the two SDC files as they are.
 Clocks, resets and port budgets
 -------------------------------
 
-clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer or a word held stable for a whole
-handshake, and each crossing path is bounded to one core period (943 ps) without clock latency.
+In the functional mode clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer or a word
+held stable for a whole handshake, and each crossing path is bounded to one core period (943 ps) without clock
+latency. In scan shift the tester drives both clocks from one timing generator, in phase at olf's pins, and
+olf_shift.sdc times them together: scan_en is timed from its port to the registers of both clocks with the 3 ns
+budget against clk, while the synchronizers' crossings keep their 943 ps bound (doc/plan.rst, section "Scan shift
+clocks").
 
 .. list-table::
    :header-rows: 1

@@ -967,3 +967,21 @@ them. Every port meets a flop directly, and we allow 30 ps for a port register c
 
 Crossings between clk and hclk, and every path from rst_n, are bounded to 943 ps of data path with the clock
 latencies ignored.
+
+Scan shift clocks
+~~~~~~~~~~~~~~~~~
+
+The specification runs scan shift at 100 MHz on both clocks, and in shift the tester drives clk and hclk. A tester
+makes its clock waveforms from one timing generator at one period, so in shift the two clocks run with a fixed
+phase: both rise at 0 ns of the 10 ns cycle at olf's pins. olf_shift.sdc therefore creates both clocks with the same
+waveform and times every path between them as a synchronous path of one period, and the sign-off configuration
+declares the pair related (related_clocks). In the functional mode the clocks stay asynchronous: olf_func.sdc bounds
+every path between them as a crossing, so the sign-off command keeps treating them as unrelated there.
+
+With the clocks in phase, scan_en is timed in shift from its port to every register and clock gate of both clocks,
+with the 3 ns budget outside against clk. test_mode alone is held at 1 by case analysis. The synchronizers of the
+register block keep sampling in shift, and their crossings keep the functional bound of one core period without a
+hold check; those exceptions start at the 41 registers that launch the crossings, so scan_en's own paths into the
+other clock's registers stay fully timed. A tester that places hclk's edge away from clk's moves scan_en's window
+at the hclk registers by the same amount; the hold margin of scan_en into the hclk registers at the fast corner,
+given in the README for the release run, bounds how far.

@@ -3,6 +3,10 @@ include = ["signoff/olf.limits.toml", "signoff/olf_power.toml"]
 design = "design.json"
 patience = 3
 
+# clk and hclk come from one tester source, in phase, in shift. olf_func.sdc bounds every path between
+# them as a crossing, so they stay unrelated there.
+related_clocks = [["clk", "hclk"]]
+
 [files]
 synth = "build/olf/synth/olf.v"
 def = "build/olf/eco/olf.def"
