@@ -111,7 +111,11 @@ set setup_repair_margin 0.0
 set macro_clock_pins {clk rclk wclk}
 set register_masters {^(SDF|DFF)}
 set cts_wire_layer M5
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# The root buffer is also put at the root of every gated net, behind its clock gate. With BUFx12 there the gated
+# branches of the transpose arrays came late, hold repair took 1,596 cells and the tree 852 BUFx12; with BUFx4,
+# 1,212 cells and 410 BUFx12, and the routed tree's pair skew at FF fell from 20.9 to 17.0 ps
+# (runs/release_1_1.rst).
+set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
 # Lead of each macro clock pin on the registers, in ps at SS, which the tree builder builds in. Release 1.0's tree
