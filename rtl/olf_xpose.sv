@@ -404,7 +404,9 @@ module olf_xpose #(
   logic [7:0] carry [8][8];
 
   // Odd band and carry rows store the complement, so that a shift from one row into the next runs from the
-  // inverted output of one flop straight into the next, without an inverter.
+  // inverted output of one flop straight into the next, without an inverter. Each position's register (q) is
+  // declared in its generate block, since the positions of one array run on different gated clocks; these
+  // arrays, the entry registers, banks and held rows are the registers' outputs.
   logic [7:0] luma_stored [16][20];
   logic [1:0] luma_high_stored [16][4];
   logic [7:0] chroma_stored [16][2][12];
@@ -490,6 +492,7 @@ module olf_xpose #(
       logic       put;
       logic [7:0] result;
       logic [7:0] loaded;
+      logic [7:0] q;
 
       if (Overlap) begin : g_overlap
         assign put = (c >= 14) ? put_b : put_a;
@@ -507,11 +510,13 @@ module olf_xpose #(
         assign loaded = luma_half1 ? store_word[8*(c-16) +: 8] : luma_rb_word[8*(c-8) +: 8];
       end
 
+      assign luma_entry[e][c] = q;
+
       always_ff @(posedge group_clock[Group]) begin
         if (put) begin
-          luma_entry[e][c] <= result;
+          q <= result;
         end else begin
-          luma_entry[e][c] <= loaded;
+          q <= loaded;
         end
       end
 
@@ -561,6 +566,7 @@ module olf_xpose #(
         localparam bit Overlap = c >= 6 && c <= 9;
         localparam int Group = (c - 4) / 2;
         logic [7:0] loaded;
+        logic [7:0] q;
 
         if (c < 8) begin : g_left
           assign loaded = chroma_bank[chroma_row][p][c-4];
@@ -568,11 +574,13 @@ module olf_xpose #(
           assign loaded = from_store ? store_word[8*(c-8) +: 8] : chroma_rb_word[64*p + 8*(c-8) +: 8];
         end
 
+        assign chroma_entry[e][p][c] = q;
+
         always_ff @(posedge group_clock[Group]) begin
           if (Overlap && put) begin
-            chroma_entry[e][p][c] <= Wide ? ovl_raw[40*Lane + 10*Q +: 8] : ovl_pix[32*Lane + 8*Q +: 8];
+            q <= Wide ? ovl_raw[40*Lane + 10*Q +: 8] : ovl_pix[32*Lane + 8*Q +: 8];
           end else begin
-            chroma_entry[e][p][c] <= loaded;
+            q <= loaded;
           end
         end
 
@@ -610,13 +618,17 @@ module olf_xpose #(
     );
 
     for (genvar k = 0; k < 8; k++) begin : g_position
+      logic [7:0] q;
+
+      assign luma_bank[r][k] = q;
+
       if (k >= 4) begin : g_enter
         always_ff @(posedge enter_clock) begin
-          luma_bank[r][k] <= luma_half1 ? store_word[8*k +: 8] : luma_rb_word[8*(k+8) +: 8];
+          q <= luma_half1 ? store_word[8*k +: 8] : luma_rb_word[8*(k+8) +: 8];
         end
       end else begin : g_leave
         always_ff @(posedge leave_clock) begin
-          luma_bank[r][k] <= luma_band[0][16+k];
+          q <= luma_band[0][16+k];
         end
       end
     end
@@ -637,8 +649,12 @@ module olf_xpose #(
       );
 
       for (genvar k = 0; k < 4; k++) begin : g_position
+        logic [7:0] q;
+
+        assign chroma_bank[r][p][k] = q;
+
         always_ff @(posedge bank_clock) begin
-          chroma_bank[r][p][k] <= from_store ? store_word[8*(k+4) +: 8] : chroma_rb_word[64*p + 8*(k+4) +: 8];
+          q <= from_store ? store_word[8*(k+4) +: 8] : chroma_rb_word[64*p + 8*(k+4) +: 8];
         end
       end
     end
@@ -661,12 +677,14 @@ module olf_xpose #(
 
     for (genvar k = 0; k < 8; k++) begin : g_position
       logic [7:0] next;
+      logic [7:0] q;
 
       assign next = (r == 7) ? luma_band[0][8+k] : carry[(r+1)%8][k];
+      assign carry_stored[r][k] = q;
       assign carry[r][k] = (r % 2 == 1) ? ~carry_stored[r][k] : carry_stored[r][k];
 
       always_ff @(posedge carry_clock[k]) begin
-        carry_stored[r][k] <= (r % 2 == 1) ? ~next : next;
+        q <= (r % 2 == 1) ? ~next : next;
       end
     end
   end
@@ -686,6 +704,7 @@ module olf_xpose #(
 
     for (genvar c = 0; c < 16; c++) begin : g_column
       logic [9:0] value;
+      logic [7:0] q;
 
       if (wide_column(0, c + 4) && h >= 2) begin : g_wide
         assign value = {luma_high[4+h][wide_index(c+4)], luma_band[4+h][4+c]};
@@ -693,8 +712,10 @@ module olf_xpose #(
         assign value = {2'b00, luma_band[4+h][4+c]};
       end
 
+      assign held[h][c] = q;
+
       always_ff @(posedge held_clock[c/4]) begin
-        held[h][c] <= clamp(value);
+        q <= clamp(value);
       end
     end
   end
@@ -1137,6 +1158,7 @@ module olf_xpose #(
       logic [9:0] shifted;
       logic [9:0] next;
       logic       position_clock;
+      logic [7:0] q;
 
       if (b == 15 && wide_column(0, c)) begin : g_entry_wide
         assign shifted = {luma_entry_high[luma_shift_e][wide_index(c)], luma_entry[luma_shift_e][c]};
@@ -1164,18 +1186,22 @@ module olf_xpose #(
         assign next = shifted;
       end
 
+      assign luma_stored[b][c] = q;
       assign luma_band[b][c] = Inverted ? ~luma_stored[b][c] : luma_stored[b][c];
 
       always_ff @(posedge position_clock) begin
-        luma_stored[b][c] <= Inverted ? ~next[7:0] : next[7:0];
+        q <= Inverted ? ~next[7:0] : next[7:0];
       end
 
       if (Wide) begin : g_wide
+        logic [1:0] q_high;
+
+        assign luma_high_stored[b][wide_index(c)] = q_high;
         assign luma_high[b][wide_index(c)] = Inverted ? ~luma_high_stored[b][wide_index(c)] :
                                                         luma_high_stored[b][wide_index(c)];
 
         always_ff @(posedge position_clock) begin
-          luma_high_stored[b][wide_index(c)] <= Inverted ? ~next[9:8] : next[9:8];
+          q_high <= Inverted ? ~next[9:8] : next[9:8];
         end
       end
     end
@@ -1210,6 +1236,7 @@ module olf_xpose #(
         logic [9:0] shifted;
         logic [9:0] next;
         logic       position_clock;
+        logic [7:0] q;
 
         // Columns 0 to 3 of an entering row are columns 8 to 11 of the row leaving in the same shift,
         // which is the same window row of the step before.
@@ -1241,18 +1268,22 @@ module olf_xpose #(
           assign next = shifted;
         end
 
+        assign chroma_stored[b][p][c] = q;
         assign chroma_band[b][p][c] = Inverted ? ~chroma_stored[b][p][c] : chroma_stored[b][p][c];
 
         always_ff @(posedge position_clock) begin
-          chroma_stored[b][p][c] <= Inverted ? ~next[7:0] : next[7:0];
+          q <= Inverted ? ~next[7:0] : next[7:0];
         end
 
         if (Wide) begin : g_wide
+          logic [1:0] q_high;
+
+          assign chroma_high_stored[b][p][c-7] = q_high;
           assign chroma_high[b][p][c-7] = Inverted ? ~chroma_high_stored[b][p][c-7] :
                                                      chroma_high_stored[b][p][c-7];
 
           always_ff @(posedge position_clock) begin
-            chroma_high_stored[b][p][c-7] <= Inverted ? ~next[9:8] : next[9:8];
+            q_high <= Inverted ? ~next[9:8] : next[9:8];
           end
         end
       end
