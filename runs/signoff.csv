@@ -1,16 +1,16 @@
 name,figure,value
 olf,bench_cycles,38791
 olf,bench_cycles_per_mb,113.71
-olf,cell_area_um2,12803.7
+olf,cell_area_um2,11850.6
 olf,core_area_um2,58525.3
 olf,die_area_um2,60634.1
 olf,excepted_endpoints,1290
 olf,exceptions,16
-olf,hold_slack_ns,0.010751
+olf,hold_slack_ns,0.010969
 olf,max_delays_ns,0.943
 olf,period_ns,0.943
-olf,power_mw,87.3088
-olf,setup_slack_ns,0.037317
-olf,synth_cells,68184
-olf,timed_endpoints,73020
-olf,wire_length_um,1.01198e+06
+olf,power_mw,76.1818
+olf,setup_slack_ns,0.029682
+olf,synth_cells,54861
+olf,timed_endpoints,92165
+olf,wire_length_um,994938
