@@ -109,3 +109,9 @@ ir-i,758dac7 (run i),sign-off ir only,8,,,,,,,,IR drop 2.80% VDD and 2.85% VSS
 clock-i4,758dac7 (run i),trial on the routed database,8,,,,,,,,drivers of the two trunk nets loaded by macro clock buffers sized to BUFx12: clk pair skew 39.4 to 32.3 ps at SS; not kept
 clock-x5,17a6441 (scratch flow; not committed),ECO,8,,,+17.2,0,+10.2,,0 router violations,macro clock buffers created before the tree: clk pair skew 22.6 ps SS and 17.2 FF; 1844 hold cells at the tree (662 in run i)
 signoff-6,016406b (run i),whole sign-off (--release),8,68184,12836,+49.1,,+10.9,10 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; IR 2.80%/2.85%; record check passed; project checks: check-clock fails (39.4 ps)
+synth-11,04c961e,synthesis,8,54868,9206,-228,,,,,clock-gated arrays: 554 gates; same figures at 3a4055c
+route-11 (run j),5ed90cf,ECO,8,,,+16.8,0,+10.6,159 tracks,0 router violations,BUFx12 at every gated root; 1596 hold cells; clk pair skew 25.9/28.3 ps SS
+route-12 (run k),fc6cdcf (trial flow on run j's placement),ECO,8,,,+12.4,0,+11.1,137 tracks,0 router violations,BUFx4 roots; 1212 hold cells; clk pair skew 26.2/26.8 ps SS and 16.5/17.0 FF
+route-13 (run l),3a4055c,ECO,8,,,+16.6,0,+11.2,15 tracks,0 router violations,registers in generate blocks; place WNS +57.3; 1691 hold cells; clk pair skew 22.0/30.7 ps SS; layout of signoff-7 and signoff-8
+signoff-rtl-x,fc6cdcf,whole sign-off (recorded; stopped),8,54861,,,,,,,rtl check error: ten arrays written from different gated clocks read as unmapped multi-clock memories; stopped after 21 checks
+signoff-7,3a4055c (run l),whole sign-off (recorded),8,54861,11851,+29.7,,+11.0,15 tracks,0 DRC markers,SIGNOFF PASS: 28 passed; power 76.2 mW; project checks 15 of 16 (check-clock 30.7 ps)

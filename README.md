@@ -8,73 +8,83 @@ fabric clock and seven SRAM macros.
 
 ![Routed layout of olf](doc/images/olf_layout.png)
 
-The picture is the routed layout of the release run signoff-6 (commit 016406b, run i, the ECO stage's database, made
-by `make doc-picture DOC_PICTURE_DEF=build/olf/eco/olf.def`). The luma row buffers stand in the northwest arm, the
-chroma row buffers in the south arm around their hub channel, the current-macroblock stores on the west edge of the
-elbow beside the band datapath, the flag store on the elbow's south edge, and the northeast quarter is the notch left
-for the motion-compensation reference cache. The placed design is doc/images/olf_placed.png and the global-route
-congestion map doc/images/olf_congestion.png (made by `make groute`; squares in the share of used tracks, edges over
-the kept reserve in magenta).
+The picture is the routed layout of release 1.1 (run l of commit 3a4055c, the ECO stage's database, which the
+record run signoff-7 and the release run signoff-8 rebuilt byte for byte; made by `make doc-picture
+DOC_PICTURE_DEF=build/olf/eco/olf.def`). The luma row buffers stand in the northwest arm, the chroma row buffers in
+the south arm around their hub channel, the current-macroblock stores on the west edge of the elbow beside the band
+datapath, the flag store on the elbow's south edge, and the northeast quarter is the notch left for the
+motion-compensation reference cache. The placed design is doc/images/olf_placed.png, the global-route congestion map
+doc/images/olf_congestion.png (made by `make groute`; squares in the share of used tracks, edges over the kept
+reserve in magenta) and the static drop on VSS doc/images/olf_ir_vss.png (`make ir-map`), all from run l.
 
 ## Status
 
-olf is signed off: the release run signoff-6, `make signoff SIGNOFF_CORES=5 SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 016406b with the locked limits beside it, ends in SIGNOFF PASS with 29 checks passed and none
-open (frozen, antenna, rebuilt, levels and faults have nothing to judge), and its record check holds the figures to
-runs/signoff.csv. Of the project's own checks of the routed design, 15 of 16 pass; check-clock fails, since the clk
-skew between launching and capturing registers is 39.4 ps at SS against the plan's 20 ps (open, below). The last
-recorded whole run, signoff-5 (`--record`, commit 1684296), failed only ir, which 758dac7 fixed; the figures below are
-from signoff-6 on run i unless a row names another run. The RTL is frozen at commit 5ee49aa (doc/plan.rst,
-"Floorplan"), with S = 246.24 um and a die of 45,476 um2. The rounds of closure are in runs/closure.rst and
-runs/closure_round2.rst.
+Release 1.1 puts the transpose arrays behind 535 clock gates (554 in the block) in the outline of release 1.0, and
+times scan_en in shift. Its RTL is frozen at commit 3a4055c. The record run signoff-7 (`make signoff SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--record` on a clean checkout of 3a4055c) ends in SIGNOFF PASS with 28 checks passed, and wrote
+runs/signoff.csv (commit c35b30f). The release run signoff-8 (`--release`, clean checkout of c35b30f, the locked
+limits beside it) is described under "Release 1.1". Of the project's own checks of the routed design, 15 of 16 pass;
+check-clock fails (pair skew 30.7 ps at SS against 20 ps). The figures below are from signoff-7 on run l unless a
+row names another run; runs/release_1_1.rst records the runs of this release. Release 1.0 stays commit 016406b.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench and routed netlist); longest step 116 cycles (field) and 123 (frame) | signoff-6, netlist-throughput; make step-lengths |
-| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel, 5 from the overlap read, on the routed netlist; a pixel smoothed on entry can wait longer for the rest of its line (open) | signoff-6, netlist-throughput |
-| core clock at SS with OCV | 943 ps | +49.1 ps setup in func, +235.1 ps in shift (TT +155.0 and +421.0, FF +201.6 and +521.4) | signoff-6 |
-| hold at SS, TT and FF | met | +30.8 ps at SS, +18.7 at TT, +10.9 at FF, in func and shift; 656 hold cells at the tree and 543 at the ECO | signoff-6, run i |
-| cell count | about 48,000 (ceiling 96,000) | 68,184 cells at synthesis (LANES = 8), 78,492 placed cells in the routed design by the sign-off's count; 63,291 at LANES = 6, whose frame step of 139 cycles is over 128 | signoff-6, synth-8 |
-| utilization | 53% at first placement | 52.2% of the L core at the floorplan | floorplan log |
-| outline | square L, notched northeast quarter | S = 246.24 um, L-shaped die 45,476 um2, L core 43,367 um2, fixed at RTL freeze | floorplan log |
-| global routing | no overflow | 10 tracks over the kept reserve (25% on M2 to M4, 15% on M5 to M7) on 10 edges, all with free tracks (open; 0 in run g, 5 in run h) | groute of run i |
-| detailed routing | no violation | 0 violations, 0 shorts, 0 opens of 81,775 signal nets by the sign-off's checker (381 keepout markers in signoff-4, cured by the M2 keepouts beyond the stack end caps); the router's own count is 0; LVS trace passes | signoff-6, run i |
-| DRC | no marker | 0 markers in 125 of 625 windows; 141,278 markers in 14 rules that stock blocks break too, not judged | signoff-6 |
-| IR drop, static | at most 3% | 2.80% on VDD, 2.85% on VSS at 87.4 mW, 55.6 mW of it in the macros (estimate: typical-only SRAM models and the stated macro power); map in doc/images/olf_ir_vss.png (make ir-map) | signoff-6 |
-| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 22.8 ps (at most 47.2), clock-pin slew 27.7 ps, latency 323 ps, skew 44.0 ps by its count at SS; register pairs of timing paths: clk 39.4 ps at SS (missed, open) and 19.9 ps at FF (spread 42.4 and 23.5 ps), hclk 0.8 ps | signoff-6, check-clock |
-| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-6 |
-| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 24 and 8; held at 1 in shift by the sign-off, not timed there (open) | clock-tree stage of run i |
-| bench coverage | 90% of lines and branches | 99.48% of lines, 99.03% of branches | signoff-6 |
-| mutants | the sign-off's bars | 93.3% caught, control 85.0% | signoff-6 |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench and routed netlist); longest step 116 cycles (field) and 123 (frame) at LANES = 8 | signoff-7, netlist-throughput; make step-lengths |
+| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel, 5 from the overlap read, on the routed netlist; a pixel smoothed on entry can wait longer for the rest of its line (open) | signoff-7, netlist-throughput |
+| core clock at SS with OCV | 943 ps | +29.7 ps setup in func (lane_pix into ovl_plus, 1.0: +49.1), +280.6 ps in shift (TT +128.3 and +465.3, FF +179.9 and +567.3) | signoff-7 |
+| hold at SS, TT and FF | met | +27.8 ps at SS, +18.2 at TT, +11.0 at FF, in func and shift; 1,691 hold cells at the tree and 1,094 cells added or changed at the ECO | signoff-7, run l |
+| cell count | about 48,000 (ceiling 96,000); release 1.1 at most 56,000 at synthesis | 54,868 instances (54,861 cells) at synthesis at LANES = 8, 68,041 placed cells in the routed design by the sign-off's count; LANES = 6 has a frame step of 139 cycles, over 128 | signoff-7, synth-11 |
+| clock gating | full clock gating | 554 clock gates, 15,110 of 17,523 flops behind one, 27 a gate on average | synth-11 |
+| power, workload at TT | cells' share at least 15% below 1.0's 31.7 mW | 76.2 mW, of which 55.6 mW stated for the macros: cells 20.6 mW, 35% below 1.0 (estimate: typical-only SRAM models) | signoff-7 |
+| SLVT share | at most 25% of instances | 4.27% of 68,041 logic instances (taps, fill and decap not counted) | check-vt of signoff-7 |
+| utilization | 53% at first placement | 48.9% of the L core at the floorplan (1.0: 52.2%), in the same outline | floorplan log of run l |
+| outline | square L, notched northeast quarter; die at most 60,635 um2 | S = 246.24 um, die 60,634 um2 by the sign-off's count (L-shaped die 45,476 um2), pins, pin order and macro places those of 1.0 | signoff-7 goals; floorplan log |
+| placement | WNS at SS no worse than -47 ps | +57.3 ps (flow timer, SS with derates and uncertainty) | place of run l |
+| global routing | no overflow | 15 tracks over the kept reserve on 15 edges, all with free tracks (missed; 1.0: 10) | groute of run l |
+| detailed routing | no violation | 0 violations by the sign-off's checker and the router; LVS trace passes | signoff-7, run l |
+| DRC | no marker | 0 markers; 141,619 markers in rules that stock blocks break too, not judged | signoff-7 |
+| IR drop, static | at most 3% | 2.17% on VDD, 2.34% on VSS at 76.2 mW (estimate, as power) | signoff-7, ir-map |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 24.6 ps, clock-pin slew 22.9 ps, latency 508 ps at SS, skew 40.7 ps by its count; register pairs of timing paths: clk 22.0 / 30.7 ps at SS (missed, open) and 16.1 / 16.7 ps at FF, hclk 0.9 ps | signoff-7, check-clock |
+| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-7 |
+| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 12 and 6; timed in shift by the sign-off with clk and hclk related: +5.96 ns setup at SS; hold +190.7 ps into clk and +415.0 ps into hclk registers at FF (flow timer on the sign-off's parasitics) | signoff-7, clock-tree stage of run l |
+| bench coverage | 90% of lines and branches | 99.47% of lines, 99.04% of branches | signoff-7 |
+| mutants | the sign-off's bars | 96.7% caught, control 80.0% | signoff-7 |
 
 ## What is closed and open
 
-Closed: the specification with the band transpose (doc/plan.rst, doc/interface.rst), its review and the earlier
-reviews (doc/design_review.rst), the reference model and its self-test, the RTL at full size and its freeze, the
-self-checking testbench with twelve sign-off runs, the backlog run of output backpressure and the bound assertions of
-the stores' in-place use, constraints for func and shift, the seven-layer stack script, synthesis, the layout flow to
-a routed database with an ECO stage and a GDS with a buffer on every port, detailed routing with no violation by the
-sign-off's checker, DRC, IR drop on both rails, the planned scan-enable tree, layout runs that repeat byte for byte,
-the equivalence check, coverage and mutants in CI, the hand-off views with their own check, and the project's checks
-of the layout but the clock pair skew. signoff-6 passed every check of the sign-off under the release bars: setup and hold in both modes at every corner, routing, DRC, LVS trace, IR drop, electrical, clocks, power, equivalence, RTL, gate-level simulation, mutants and coverage.
+Closed: the specification with the band transpose and the clock-gated arrays (doc/plan.rst, doc/interface.rst),
+their reviews (doc/design_review.rst, the gated arrays in G1 to G5), the reference model and its self-test, the RTL at
+full size and its freeze, the self-checking testbench with twelve sign-off runs, the bound assertions, the planted
+clock-gate faults (make gate-faults: seven, each caught), constraints for func and shift with scan_en timed in shift,
+the seven-layer stack script, synthesis, the layout flow to a routed database with an ECO stage and a GDS, detailed
+routing with no violation, DRC, IR drop, the scan-enable tree, layout runs that repeat byte for byte, the equivalence
+check, coverage and mutants, the hand-off views with their own check, and the project's checks of the layout but the
+clock pair skew.
 
 Open:
 
-* Clock skew on register pairs (finding F4): clk reads 39.4 ps at SS and 19.9 ps at FF on run i against the
-  plan's 20 ps, so check-clock fails. The macro clock buffers, hung on trunk nets after the tree is balanced, make the
-  branches that carry them late. Four repairs on routed trees were kept in no case, and a trial flow that builds the
-  buffers before the tree read 22.6 ps at SS at the cost of 1,844 hold cells (runs/closure_round2.rst). The
-  sign-off's own clock bars pass, and setup at SS has +49.1 ps.
-* Global routing: run i ends with 10 tracks over the kept reserve on 10 edges, all with free tracks, which the
-  global router leaves as they are (GRT-9010); run g had none. The M2 keepouts beyond the stack end caps take a little
-  M2 capacity, and the elbow between x = 98 and 115 um, where the band read multiplexer trees converge, stays the
-  tightest place (runs/closure.rst, runs/closure_round2.rst). Detailed routing has no violation.
-* scan_en in shift: sign-off holds it at 1, because its 3 ns shift budget cannot meet the 943 ps limit on the bound
-  between the clocks into the other domain's chain registers (runs/closure.rst). The planned tree is held to slew and
-  load margins where it is built, and the flow's own timer read +6.0 ns of setup and +218 ps of hold on it (run f).
-* The cell count is 68,184, about 1.4 times the estimate: the band registers' hold multiplexers, the lanes' read
-  multiplexers (one input for each of 30 to 60 band positions per pixel) and an inverter behind almost every flop
-  (runs/transpose_rework.rst). LANES = 6 would give 63,291 but misses the 128-cycle step in frame pictures.
+* Clock skew on register pairs (finding F4): clk reads 30.7 ps at SS on run l against the plan's 20 ps (1.0: 39.4),
+  and 16.7 ps at FF, so check-clock fails. The tree balances 554 gated nets against the free branches; with
+  placement estimates it held pairs within 17 ps, and the routed wires spread them by another 10 to 14 ps. The
+  attempts (macro clock buffers built before the tree with an 80 ps lead, BUFx4 at the gated nets' roots, levels
+  balanced by the builder) are in runs/release_1_1.rst. The sign-off's own clock bars pass.
+* The lanes' overlap arithmetic, lane_pix through about fifteen full adders into ovl_plus, is the thinnest path at SS:
+  +29.7 ps in signoff-7, against +49.1 ps in release 1.0. The logic is that of 1.0; the launch moved. lane_pix is
+  clocked through the read gate's net, which the tree reaches 538 ps after the clock edge (with a string of four
+  single-load buffers that the builder added to balance it), while the lane's own gate clocks ovl_plus 68 ps
+  earlier; in 1.0 capture came about 30 ps after launch. The release 1.1 job asked for this path to be kept at least
+  where it was and fixed in the RTL otherwise; it was not fixed in this release.
+* Global routing: run l ends with 15 tracks over the kept reserve on 15 edges, all with free tracks, the tightest in
+  the west arm at (80.9, 172.1) um; runs j and k of the same netlist under other names had 159 and 137 at the inner
+  corner of the L. Detailed routing has no violation.
+* Hold cells: the tree stage adds 1,691 hold cells (1.0: 656), since shifts between neighbouring gated nets and
+  the lanes' paths into the gated band see the skew between gated branches.
+* The cell count, 54,868 at synthesis, is 1.14 times the estimate of 48,000: the lanes' read multiplexers are as in
+  1.0 ("Reads" in the plan). LANES = 6 misses the 128-cycle step in frame pictures.
+* tb/run_lanes.sh: every run passes at LANES = 12, and at LANES = 6 every run but input_errors, which fails in the
+  same way on release 1.0's RTL. The run clears the input-error cause after waiting for the core's gate to the pixel
+  source, and at LANES = 6 the previous error is raised after that wait, since a step takes longer. This is a
+  weakness of the bench's timing, not of the design; the bench is locked for release 1.1.
 * The ordering loop: a pixel smoothed on a vertical edge as its row enters can wait 12 to 48 cycles before a
   loop-filter line reads it, while the rest of its band arrives. The plan measures the loop as the distance from the
   last overlap result that a loop-filter phase depends on to that phase's first read (finding T7).
@@ -85,25 +95,54 @@ Open:
   need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
   from the standard where A1 is the smaller. The case d3_pattern checks the deviation's own result.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
-* Mutants that survive the bench (sign-off mutants of signoff-3 to signoff-6): 8, 28, 91, 92 and 98. The first-request
-  synchronizer of the register block left without reset (u_regs.u_cfg_first_sync) is not reachable with scan_en low,
-  and the enable tables registered in every run cycle are held by the bound assertion tables_hold. Two were traced and
-  found unobservable at the ports: the chroma bank written by the row-buffer path in idle cycles (only one byte of bank
-  row 1, which no later step reads before it is rewritten) and the row-buffer write address taken one cycle early (the
-  address is stable at every line load); the properties that would make those arguments checkable were not seen to
-  fail on a bad input, so they are not committed. The write-back queue's branch for a push and a pop in the same cycle
-  with one or two tiles queued is never taken: a probe bound into the bench counted no cycle with both over the
-  backlog, sweep and stalls runs (630 pushes, output ready from 30% to 85%), and the bound assertion
-  queue_push_pop_apart (in make bound-assertions; seen to fail on a copy of the write-back whose push follows each
-  pop) holds in its five runs. That the cycle cannot occur is not proved, and no test reaches the branch.
+* Mutants that survive the bench in signoff-7: 9, 92, 93, 98 and 109 (the numbers follow the RTL). 9 is the
+  first-request synchronizer of the register block left without reset (u_regs.u_cfg_first_sync), not reachable with
+  scan_en low. 98 is the enable tables registered in every run cycle, held by the bound assertion tables_hold. 92 and
+  109 both sit in the write-back queue's branch for a push and a pop in the same cycle with one or two tiles queued
+  (rtl/olf_wb.sv, line 122): a probe bound into the bench counted no cycle with both over the backlog, sweep and
+  stalls runs, and the bound assertion queue_push_pop_apart holds in its five runs; that the cycle cannot occur is not
+  proved, and no test reaches the branch. 93 inverts 'load && half' in the row buffer's write column register
+  (u_rowbuf.write_mbx); in 1.0 a mutant of the same register (its address taken one cycle early) was traced as
+  unobservable because the address is stable at every line load, and 93 was not traced further in this release.
 * After hresetn alone, software cannot tell whether the picture that had not yet raised cfg_taken has its copy. The
   interface specification makes it hold the pixel source at a picture boundary until CONFIG is written again, or
   reset the core too.
 
+## Release 1.1
+
+Release 1.1 is the RTL of commit 3a4055c with the flow of fc6cdcf, recorded by signoff-7 at c35b30f. Each figure
+names its run; 1.0's are signoff-6 and run i unless named.
+
+| figure | release 1.0 | release 1.1 | runs |
+|---|---|---|---|
+| instances at synthesis (LANES = 8) | 68,184 | 54,868 | synth-8, synth-11 |
+| placed cells, sign-off's count | 78,492 | 68,041 | signoff-6, signoff-7 |
+| flops | 17,523 | 17,523 | synth-8, synth-11 |
+| clock gates (flops behind one) | 20 (2,413) | 554 (15,110, 27 a gate) | synth-8, synth-11 |
+| olf_xpose alone: instances, flops, gates | 50,591, 11,654, 1 | 34,800, 11,654, 535 | transpose rework, make unit-synth |
+| power on the workload at TT (cells' share) | 87.3 mW (31.7) | 76.2 mW (20.6) | signoff-6, signoff-7 |
+| setup at SS, func / shift | +49.1 / +235.1 ps | +29.7 / +280.6 ps | signoff-6, signoff-7 |
+| hold at FF, func and shift | +10.9 ps | +11.0 ps | signoff-6, signoff-7 |
+| hold cells at the tree / at the ECO | 656 / 543 | 1,691 / 1,094 | runs i, l |
+| utilization of the L core at the floorplan | 52.2% | 48.9% | runs i, l |
+| clk pair skew at SS / FF | 39.4 / 19.9 ps | 30.7 / 16.7 ps | check-clock of signoff-6, signoff-7 |
+| clock insertion at SS, mean | 323 ps | 508 ps | signoff-6, signoff-7 |
+| global-route overflow over the reserve | 10 tracks | 15 tracks | runs i, l |
+| cycles per macroblock on the workload | 113.71 | 113.71 | signoff-6, signoff-7 |
+| scan_en in shift | held at 1, not timed | timed, +5.96 ns setup at SS | signoff-6, signoff-7 |
+
+The release run signoff-8 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of c35b30f,
+the locked limits beside it) had not ended when this text was written; until its verdict stands here, release 1.1
+rests on the record run signoff-7 alone.
+
+The outline, pin places, pin order and macro places are those of 1.0: the floorplan scripts are unchanged, and the
+sign-off's goals check holds the die to the outline of the freeze. Missed in this release: the clock pair skew at SS,
+zero global-route overflow and the lanes' overlap path kept at 1.0's slack (under "Open" above).
+
 ## Release 1.0
 
-Release 1.0 is commit 016406b. Its design and flow built the layout of run i; the commits after it on main change
-records, pictures and this file only. The release run signoff-6 (`make signoff SIGNOFF_CORES=5
+Release 1.0 is commit 016406b. Its design and flow built the layout of run i; `make signoff` on a checkout of
+016406b rebuilds it. The release run signoff-6 (`make signoff SIGNOFF_CORES=5
 SIGNOFF_FLAGS=--release` on a clean checkout of 016406b, with the locked limits beside it) ends:
 
 ```
@@ -147,7 +186,7 @@ failed.
 
 The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench, mutant and
 coverage checks, the four-state reset simulation, the bench runs with the bound assertions (the backlog run among
-them), synthesis, floorplan and placement with their guards, the floorplan
+them), the planted clock-gate faults (make gate-faults), synthesis, floorplan and placement with their guards, the floorplan
 check and its mutation test, scan shift, four-state reset and throughput on the placed netlist with their tests on
 broken netlists, the SLVT share and its test, the equivalence check of the placed netlist and the sign-off command's
 early check, and ends with a line `N passed, M failed`. CI does not route.
