@@ -195,3 +195,46 @@ The placed slack is the flow's timer at SS with the 5% derates and the setup unc
 -47 ps. The lanes' overlap arithmetic (lane_pix into ovl_plus), 1.0's thinnest path at +49.1 ps, is read in the
 sign-off run below. The whole layout, synthesis to the ECO stage, took 3 minutes 38 seconds in run l (make eco, four
 threads and eight for routing).
+
+scan_en in shift
+----------------
+
+The tester drives clk and hclk in shift from one timing generator, so olf_shift.sdc now times both clocks together
+at 10 ns, holds only test_mode at 1, gives scan_en its 3 ns budget against clk, and keeps the crossing bound of one
+core period without hold only on the paths from the 41 registers that launch the synchronizers' crossings. The
+sign-off configuration declares clk and hclk related (related_clocks), and its crossings check reports them as
+"declared related, and left to timing where the SDC times them together"; in func, where olf_func.sdc bounds every
+path between them, the same check passed with the 587 crossings of the functional mode (signoff-7). A first try
+without the crossing exceptions failed hold by 265 ps on the hclk-to-clk synchronizer paths, since the hclk tree
+reaches its registers about 350 ps before the clk tree at SS.
+
+In signoff-7 the worst scan_en path in shift has +5.96 ns of setup at SS (into the read gate's enable). The
+sign-off's reports list only the worst hold paths, so the hold of scan_en was read with the flow's timer on the
+sign-off's extracted parasitics of run l (one corner a session): +190.7 ps into the clk registers and +415.0 ps
+into the hclk registers at FF, +330.7 and +720.0 ps at SS. A tester may therefore place hclk's shift edge up to
+about 415 ps after clk's.
+
+Sign-off runs
+-------------
+
+The first whole recorded run on fc6cdcf was stopped after 21 checks when its RTL check ended in an error (the
+multi-clock arrays above); until then lock, size, structure, equivalence, placement, crossings, design, LVS, grid,
+parasitics, electrical, corners, slack, coverage, macros, power and bench had passed. signoff-7, `make signoff
+SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` on a clean checkout of 3a4055c with the locked limits beside it, took 66
+minutes and ended:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 3223 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    project checks: 15 passed, 1 failed ( check-clock )
+
+Its layout DEF is identical to that of run l built in the working checkout. Power on the workload at TT is 76.2 mW
+(internal 38.7, switching 7.4, leakage 1.0; macros 55.6 as stated), so the cells take 20.6 mW against 1.0's 31.7.
+The worst setup path at SS in func is the lanes' overlap arithmetic: u_xpose.lane_pix[481] through fourteen full
+adders into g_lane[7].u_lane.ovl_plus[1][12], +29.7 ps. Its data path takes 810 ps from the launching clock pin, as
+in 1.0, but lane_pix is clocked through the read gate's net at 538 ps, which the tree padded with four single-load
+buffers, and ovl_plus through the lane's gate at 471 ps, so capture comes 68 ps before launch; in 1.0 it came about
+30 ps after. The path was not changed in this release.
