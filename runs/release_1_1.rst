@@ -204,9 +204,9 @@ at 10 ns, holds only test_mode at 1, gives scan_en its 3 ns budget against clk, 
 core period without hold only on the paths from the 41 registers that launch the synchronizers' crossings. The
 sign-off configuration declares clk and hclk related (related_clocks), and its crossings check reports them as
 "declared related, and left to timing where the SDC times them together"; in func, where olf_func.sdc bounds every
-path between them, the same check passed with the 587 crossings of the functional mode (signoff-7). A first try
-without the crossing exceptions failed hold by 265 ps on the hclk-to-clk synchronizer paths, since the hclk tree
-reaches its registers about 350 ps before the clk tree at SS.
+path between them, the same check passed (signoff-7, 587 crossings). A first try
+without the crossing exceptions, on release 1.0's layout, failed hold by 265 ps on the hclk-to-clk synchronizer
+paths, since the hclk tree reaches its registers well before the clk tree (in run l at SS, 155 ps against 505 ps).
 
 In signoff-7 the worst scan_en path in shift has +5.96 ns of setup at SS (into the read gate's enable). The
 sign-off's reports list only the worst hold paths, so the hold of scan_en was read with the flow's timer on the
