@@ -175,7 +175,13 @@ routed block; `make test-check-handoff` must see it fail on an abstract with an 
 doc/integration.rst describes the views, the pins, the supply straps, the notch and the figures that rest on the
 SRAM models, which are estimates.
 
-Built from the release layout (`make handoff check-handoff test-check-handoff` on the clean checkout of 016406b
+For release 1.1, `make handoff check-handoff test-check-handoff` on the layout of signoff-7 (clean checkout of
+3a4055c, run l) passed: 476 pins and 398 supply pins equal to the DEF, 874 of 874 pin shapes read by the parent, no
+olf shape in the notch or outside the L, and every port's figure in the SS, TT and FF models within 1.0 ps of flat
+timing; both bad views failed. The pin, floorplan and power-grid scripts, olf_func.sdc and the top module are
+unchanged since 016406b, so the abstract's outline, pins and pin order are those of 1.0.
+
+Release 1.0: built from the release layout (`make handoff check-handoff test-check-handoff` on the clean checkout of 016406b
 after signoff-6), the check passed: 476 pins and 398 supply pins equal to the DEF, 874 of 874 pin shapes read by the
 parent on M1 to M7, no olf shape in the notch or outside the L, no pin off the outline's edges, and every port's
 setup, hold and clock-to-output in the SS, TT and FF models within 0.6 ps of flat timing (tolerance 5 ps). Each
