@@ -238,3 +238,12 @@ adders into g_lane[7].u_lane.ovl_plus[1][12], +29.7 ps. Its data path takes 810 
 in 1.0, but lane_pix is clocked through the read gate's net at 538 ps, which the tree padded with four single-load
 buffers, and ovl_plus through the lane's gate at 471 ps, so capture comes 68 ps before launch; in 1.0 it came about
 30 ps after. The path was not changed in this release.
+
+signoff-8, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of c35b30f (which commits
+signoff-7's runs/signoff.csv) with the locked limits beside it, took 74 minutes and ended:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project checks: 15 passed, 1 failed ( check-clock )

@@ -115,3 +115,4 @@ route-12 (run k),fc6cdcf (trial flow on run j's placement),ECO,8,,,+12.4,0,+11.1
 route-13 (run l),3a4055c,ECO,8,,,+16.6,0,+11.2,15 tracks,0 router violations,registers in generate blocks; place WNS +57.3; 1691 hold cells; clk pair skew 22.0/30.7 ps SS; layout of signoff-7 and signoff-8
 signoff-rtl-x,fc6cdcf,whole sign-off (recorded; stopped),8,54861,,,,,,,rtl check error: ten arrays written from different gated clocks read as unmapped multi-clock memories; stopped after 21 checks
 signoff-7,3a4055c (run l),whole sign-off (recorded),8,54861,11851,+29.7,,+11.0,15 tracks,0 DRC markers,SIGNOFF PASS: 28 passed; power 76.2 mW; project checks 15 of 16 (check-clock 30.7 ps)
+signoff-8,c35b30f (run l),whole sign-off (--release),8,54861,11851,+29.7,,+11.0,15 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; record check 17 of 17; project checks: check-clock fails (30.7 ps)

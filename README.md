@@ -23,7 +23,7 @@ Release 1.1 puts the transpose arrays behind 535 clock gates (554 in the block) 
 times scan_en in shift. Its RTL is frozen at commit 3a4055c. The record run signoff-7 (`make signoff SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record` on a clean checkout of 3a4055c) ends in SIGNOFF PASS with 28 checks passed, and wrote
 runs/signoff.csv (commit c35b30f). The release run signoff-8 (`--release`, clean checkout of c35b30f, the locked
-limits beside it) is described under "Release 1.1". Of the project's own checks of the routed design, 15 of 16 pass;
+limits beside it) ends in SIGNOFF PASS with 29 checks passed and none open (under "Release 1.1"). Of the project's own checks of the routed design, 15 of 16 pass;
 check-clock fails (pair skew 30.7 ps at SS against 20 ps). The figures below are from signoff-7 on run l unless a
 row names another run; runs/release_1_1.rst records the runs of this release. Release 1.0 stays commit 016406b.
 
@@ -132,8 +132,16 @@ names its run; 1.0's are signoff-6 and run i unless named.
 | scan_en in shift | held at 1, not timed | timed, +5.96 ns setup at SS | signoff-6, signoff-7 |
 
 The release run signoff-8 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of c35b30f,
-the locked limits beside it) had not ended when this text was written; until its verdict stands here, release 1.1
-rests on the record run signoff-7 alone.
+the locked limits beside it, 74 minutes) ends:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+project checks: 15 passed, 1 failed ( check-clock )
+```
+
+So release 1.1 is signed off by the sign-off command under the release bars, with nothing open in signoff/pending,
+and its figures equal signoff-7's.
 
 The outline, pin places, pin order and macro places are those of 1.0: the floorplan scripts are unchanged, and the
 sign-off's goals check holds the die to the outline of the freeze. Missed in this release: the clock pair skew at SS,
