@@ -42,32 +42,74 @@ module olf_lane #(
     assign p[q] = pix[8*q +: 8];
   end
 
-  // Overlap pipeline. Stage 1 forms each output's positive part (eight times its centre pixel plus the
-  // others and the rounding) and its negative part, stage 2 subtracts and shifts. Stage 2 registers the
-  // result both raw and clamped to 0..255, so that no clamp sits between the lane and the window.
-  logic signed [13:0] plus_next [4];
-  logic signed [10:0] minus_next [4];
-  logic signed [13:0] ovl_plus [4];
-  logic signed [10:0] ovl_minus [4];
+  // Overlap pipeline. Stage 1 reduces each output's terms (eight times its centre pixel with the rounding in its
+  // three zero bits, the other positive pixels, and the negated pixels as their complements) to a sum word and a
+  // carry word in carry-save form, so that no carry ripples ahead of the register. Stage 2 adds the two words,
+  // shifts, and registers the result both raw and clamped to 0..255, so that no clamp sits between the lane and
+  // the window. A negated pixel is its complement plus one, and the ones join the rounding constant. All words
+  // are 14 bits wide, where every partial sum of the filter fits.
   logic signed [13:0] w [4];
-  logic signed [13:0] r0;
-  logic signed [13:0] r1;
+  logic signed [13:0] nw [4];
+  logic [2:0]         k0;
+  logic [2:0]         k1;
+  logic [2:0]         k2;
+  logic [2:0]         k3;
+  logic [13:0]        term [4][5];
+  logic [13:0]        sum_next [4];
+  logic [13:0]        carry_next [4];
+  logic [13:0]        ovl_sum [4];
+  logic [13:0]        ovl_carry [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_overlap_pixel
     assign w[q] = 14'(signed'({pix_high[2*q +: 2], p[q+2]}));
+    assign nw[q] = ~w[q];
   end
 
-  assign r0 = odd ? 14'sd3 : 14'sd4;
-  assign r1 = odd ? 14'sd4 : 14'sd3;
+  // Rounding 4 - odd (outputs 0 and 2) or 3 + odd (outputs 1 and 3), plus one for each negated pixel
+  assign k0 = odd ? 3'd4 : 3'd5;
+  assign k1 = odd ? 3'd6 : 3'd5;
+  assign k2 = odd ? 3'd5 : 3'd6;
+  assign k3 = odd ? 3'd5 : 3'd4;
 
-  assign plus_next[0] = (w[0] <<< 3) + w[3] + r0;
-  assign plus_next[1] = (w[1] <<< 3) + w[2] + w[3] + r1;
-  assign plus_next[2] = (w[2] <<< 3) + w[0] + w[1] + r0;
-  assign plus_next[3] = (w[3] <<< 3) + w[0] + r1;
-  assign minus_next[0] = 11'(w[0]);
-  assign minus_next[1] = 11'(w[0]) + 11'(w[1]);
-  assign minus_next[2] = 11'(w[2]) + 11'(w[3]);
-  assign minus_next[3] = 11'(w[3]);
+  // Output 0: 8 P3 + P6 - P3
+  assign term[0][0] = {w[0][10:0], k0};
+  assign term[0][1] = w[3];
+  assign term[0][2] = nw[0];
+  assign term[0][3] = 14'd0;
+  assign term[0][4] = 14'd0;
+  // Output 1: 8 P4 + P5 + P6 - P3 - P4
+  assign term[1][0] = {w[1][10:0], k1};
+  assign term[1][1] = w[2];
+  assign term[1][2] = w[3];
+  assign term[1][3] = nw[0];
+  assign term[1][4] = nw[1];
+  // Output 2: 8 P5 + P3 + P4 - P5 - P6
+  assign term[2][0] = {w[2][10:0], k2};
+  assign term[2][1] = w[0];
+  assign term[2][2] = w[1];
+  assign term[2][3] = nw[2];
+  assign term[2][4] = nw[3];
+  // Output 3: 8 P6 + P3 - P6
+  assign term[3][0] = {w[3][10:0], k3};
+  assign term[3][1] = w[0];
+  assign term[3][2] = nw[3];
+  assign term[3][3] = 14'd0;
+  assign term[3][4] = 14'd0;
+
+  // Three rows of full adders per output: five terms to four, to three, to two
+  for (genvar n = 0; n < 4; n++) begin : g_reduce
+    logic [13:0] s1;
+    logic [13:0] c1;
+    logic [13:0] s2;
+    logic [13:0] c2;
+
+    assign s1 = term[n][0] ^ term[n][1] ^ term[n][2];
+    assign c1 = ((term[n][0] & term[n][1]) | (term[n][0] & term[n][2]) | (term[n][1] & term[n][2])) << 1;
+    assign s2 = s1 ^ c1 ^ term[n][3];
+    assign c2 = ((s1 & c1) | (s1 & term[n][3]) | (c1 & term[n][3])) << 1;
+    assign sum_next[n] = s2 ^ c2 ^ term[n][4];
+    assign carry_next[n] = ((s2 & c2) | (s2 & term[n][4]) | (c2 & term[n][4])) << 1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,8 +123,8 @@ module olf_lane #(
 
   always_ff @(posedge gclk) begin
     for (int n = 0; n < 4; n++) begin
-      ovl_plus[n] <= plus_next[n];
-      ovl_minus[n] <= minus_next[n];
+      ovl_sum[n] <= sum_next[n];
+      ovl_carry[n] <= carry_next[n];
     end
   end
 
@@ -90,7 +132,7 @@ module olf_lane #(
     logic signed [13:0] sum;
     logic signed [10:0] scaled;
 
-    assign sum = ovl_plus[n] - 14'(ovl_minus[n]);
+    assign sum = signed'(ovl_sum[n] + ovl_carry[n]);
     assign scaled = 11'(sum >>> 3);
 
     always_ff @(posedge gclk) begin
