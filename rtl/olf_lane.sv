@@ -44,21 +44,25 @@ module olf_lane #(
 
   // Overlap pipeline. Stage 1 reduces each output's terms (eight times its centre pixel with the rounding in its
   // three zero bits, the other positive pixels, and the negated pixels as their complements) to a sum word and a
-  // carry word in carry-save form, so that no carry ripples ahead of the register. Stage 2 adds the two words,
-  // shifts, and registers the result both raw and clamped to 0..255, so that no clamp sits between the lane and
-  // the window. A negated pixel is its complement plus one, and the ones join the rounding constant. All words
-  // are 14 bits wide, where every partial sum of the filter fits.
+  // carry word in carry-save form, so that no carry ripples the width of the word ahead of the register. The two
+  // words' low three bits, which the final shift drops, are added there too, and only their carry into bit 3 is
+  // kept. Stage 2 adds the upper bits, which are the result shifted by three, and registers it both raw and clamped
+  // to 0..255, so that no clamp sits between the lane and the window. A negated pixel is its complement plus one,
+  // and the ones join the rounding constant. Every partial sum of the filter fits the 14-bit words.
   logic signed [13:0] w [4];
   logic signed [13:0] nw [4];
   logic [2:0]         k0;
   logic [2:0]         k1;
   logic [2:0]         k2;
   logic [2:0]         k3;
-  logic [13:0]        term [4][5];
+  logic [13:0]        term [4][3];
+  logic [13:0]        extra [1:2][2];
   logic [13:0]        sum_next [4];
   logic [13:0]        carry_next [4];
-  logic [13:0]        ovl_sum [4];
-  logic [13:0]        ovl_carry [4];
+  logic               round_next [4];
+  logic [10:0]        ovl_sum [4];
+  logic [10:0]        ovl_carry [4];
+  logic               ovl_round [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_overlap_pixel
     assign w[q] = 14'(signed'({pix_high[2*q +: 2], p[q+2]}));
@@ -75,40 +79,46 @@ module olf_lane #(
   assign term[0][0] = {w[0][10:0], k0};
   assign term[0][1] = w[3];
   assign term[0][2] = nw[0];
-  assign term[0][3] = 14'd0;
-  assign term[0][4] = 14'd0;
   // Output 1: 8 P4 + P5 + P6 - P3 - P4
   assign term[1][0] = {w[1][10:0], k1};
   assign term[1][1] = w[2];
   assign term[1][2] = w[3];
-  assign term[1][3] = nw[0];
-  assign term[1][4] = nw[1];
+  assign extra[1][0] = nw[0];
+  assign extra[1][1] = nw[1];
   // Output 2: 8 P5 + P3 + P4 - P5 - P6
   assign term[2][0] = {w[2][10:0], k2};
   assign term[2][1] = w[0];
   assign term[2][2] = w[1];
-  assign term[2][3] = nw[2];
-  assign term[2][4] = nw[3];
+  assign extra[2][0] = nw[2];
+  assign extra[2][1] = nw[3];
   // Output 3: 8 P6 + P3 - P6
   assign term[3][0] = {w[3][10:0], k3};
   assign term[3][1] = w[0];
   assign term[3][2] = nw[3];
-  assign term[3][3] = 14'd0;
-  assign term[3][4] = 14'd0;
 
-  // Three rows of full adders per output: five terms to four, to three, to two
+  // One row of full adders takes three terms to two; outputs 1 and 2 take their two further terms in two more rows
   for (genvar n = 0; n < 4; n++) begin : g_reduce
     logic [13:0] s1;
     logic [13:0] c1;
-    logic [13:0] s2;
-    logic [13:0] c2;
 
     assign s1 = term[n][0] ^ term[n][1] ^ term[n][2];
     assign c1 = ((term[n][0] & term[n][1]) | (term[n][0] & term[n][2]) | (term[n][1] & term[n][2])) << 1;
-    assign s2 = s1 ^ c1 ^ term[n][3];
-    assign c2 = ((s1 & c1) | (s1 & term[n][3]) | (c1 & term[n][3])) << 1;
-    assign sum_next[n] = s2 ^ c2 ^ term[n][4];
-    assign carry_next[n] = ((s2 & c2) | (s2 & term[n][4]) | (c2 & term[n][4])) << 1;
+
+    if (n == 1 || n == 2) begin : g_five
+      logic [13:0] s2;
+      logic [13:0] c2;
+
+      assign s2 = s1 ^ c1 ^ extra[n][0];
+      assign c2 = ((s1 & c1) | (s1 & extra[n][0]) | (c1 & extra[n][0])) << 1;
+      assign sum_next[n] = s2 ^ c2 ^ extra[n][1];
+      assign carry_next[n] = ((s2 & c2) | (s2 & extra[n][1]) | (c2 & extra[n][1])) << 1;
+    end else begin : g_three
+      assign sum_next[n] = s1;
+      assign carry_next[n] = c1;
+    end
+
+    // Carry into bit 3 of the two words' low three bits
+    assign round_next[n] = 4'(sum_next[n][2:0]) + 4'(carry_next[n][2:0]) > 4'd7;
   end
 
   always_ff @(posedge clk) begin
@@ -123,17 +133,16 @@ module olf_lane #(
 
   always_ff @(posedge gclk) begin
     for (int n = 0; n < 4; n++) begin
-      ovl_sum[n] <= sum_next[n];
-      ovl_carry[n] <= carry_next[n];
+      ovl_sum[n] <= sum_next[n][13:3];
+      ovl_carry[n] <= carry_next[n][13:3];
+      ovl_round[n] <= round_next[n];
     end
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_clamp
-    logic signed [13:0] sum;
     logic signed [10:0] scaled;
 
-    assign sum = signed'(ovl_sum[n] + ovl_carry[n]);
-    assign scaled = 11'(sum >>> 3);
+    assign scaled = signed'(ovl_sum[n] + ovl_carry[n] + 11'(ovl_round[n]));
 
     always_ff @(posedge gclk) begin
       ovl_raw[10*n +: 10] <= scaled[9:0];
