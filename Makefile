@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts scan-enable-timing test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -216,6 +216,20 @@ test-ir-map: $(RESULTS_DIR)/eco/olf.def
 	    echo "ir_map drew a map from a voltage file cut short"; exit 1; \
 	fi
 	tail -1 $(RESULTS_DIR)/ir/VDD_cut.log
+
+# Setup and hold of scan_en in shift at SS and FF, on the parasitics of the last whole sign-off run. The figures
+# are a report: the sign-off times scan_en in shift and judges it.
+SIGNOFF_PARASITICS ?= build/signoff/olf/parasitics
+scan-enable-timing: $(RESULTS_DIR)/eco/olf.odb
+	@mkdir -p $(RESULTS_DIR)/checks
+	for corner in slow fast; do \
+	    case $$corner in slow) process=SS;; fast) process=FF;; esac; \
+	    REPORT_CORNER=$$corner REPORT_DB=$(RESULTS_DIR)/eco/olf.odb REPORT_SPEF=$(SIGNOFF_PARASITICS)/$$process.spef \
+	        REPORT_SDC=constraints/olf_shift.sdc REPORT_THREADS=$(CHECK_THREADS) \
+	        $(PNR) flow/report_scan_enable.tcl > $(RESULTS_DIR)/checks/scan_enable_$$corner.log 2>&1 \
+	        || { tail -5 $(RESULTS_DIR)/checks/scan_enable_$$corner.log; exit 1; }; \
+	    grep '^scan_en ' $(RESULTS_DIR)/checks/scan_enable_$$corner.log; \
+	done
 
 # Project checks of the routed design, each with its test on a bad input
 PROJECT_CHECKS = check-routed-floorplan scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
