@@ -281,7 +281,8 @@ Units
    * - filter lanes
      - olf_lane
      - LANES copies. One overlap line or one loop-filter line per cycle, three stages for a loop-filter line and two
-       for overlap
+       for overlap. The overlap's first stage leaves each output as a sum word and a carry word (carry-save), with
+       only the carry out of the three bits that the shift drops; the second adds them and clamps
    * - write-back
      - olf_wb
      - reads each tile from the drain-role store and sends it while the next step is filtered
@@ -902,6 +903,10 @@ flops and 554 gates, against 68,184 cells and 20 gates in release 1.0. It is sma
 cells and 17,774 flops), because synthesis works across the units there and drops registers that nothing reads. The
 units added up to 3,885 cells more than the flat netlist in release 1.0, and add up to 1,417 more now.
 
+The table is that of the arrays' rework. The lanes' carry-save overlap stage ("Timing budget" below), which came
+after the first layouts of release 1.1, takes each lane from 1,148 instances and 282 flops to 1,079 and 274 (make
+unit-synth), and the flat netlist to 54,458 instances, 17,459 flops and 554 gates (run synth-12).
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -930,7 +935,11 @@ one period of 943 ps, spent as follows.
    * - logic and wire at library delays (796 / 1.05)
      - 758
 
-So a stage holds about 760 ps of cells and wire, some 20 levels of 35 ps. A macro read takes about 240 ps from clk
+So a stage holds about 760 ps of cells and wire, some 20 levels of 35 ps. A 14-bit carry that ripples through full
+adders takes most of that, so the overlap's first stage in the lanes, which reads the lane read register through
+the read gate's net, adds its five terms in carry-save form (at most three rows of full adders) and leaves the one
+carry propagate of each output to the second stage, whose registers share the lane's gate. Release 1.0 and the
+first layouts of release 1.1 rippled the whole sum in the first stage, and that path was the thinnest at SS. A macro read takes about 240 ps from clk
 with its derate, and the register behind it takes the data with no logic between, so about 630 ps remain for the
 wire from the pin edge. Macro inputs need 50 ps of setup and 50 ps of hold.
 
