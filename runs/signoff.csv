@@ -1,16 +1,16 @@
 name,figure,value
 olf,bench_cycles,38791
 olf,bench_cycles_per_mb,113.71
-olf,cell_area_um2,11850.6
+olf,cell_area_um2,11865.7
 olf,core_area_um2,58525.3
 olf,die_area_um2,60634.1
 olf,excepted_endpoints,1290
 olf,exceptions,16
-olf,hold_slack_ns,0.010969
+olf,hold_slack_ns,0.010742
 olf,max_delays_ns,0.943
 olf,period_ns,0.943
-olf,power_mw,76.1818
-olf,setup_slack_ns,0.029682
-olf,synth_cells,54861
-olf,timed_endpoints,92165
-olf,wire_length_um,994938
+olf,power_mw,75.8263
+olf,setup_slack_ns,0.035763
+olf,synth_cells,54451
+olf,timed_endpoints,91845
+olf,wire_length_um,1.02016e+06
