@@ -135,8 +135,28 @@ extracted database.
      - 22.0 / 30.7 routed
      - 16.1 / 16.7 routed
      - the same netlist under new register names placed differently; 3,169 tree buffers in place of 2,022
+   * - run m, commit 4cb44ae
+     - as run l, on the lanes' first carry-save form
+     - 1,196
+     - 25.5 / 25.8 routed
+     - 20.1 / 16.9 routed
+     - 2,263 tree buffers, 7 to 11 levels from the root
+   * - trial on run m with -max_skew 10
+     - as run m, the tree's skew limit 10 ps in place of 20
+     - 1,196
+     - as run m
+     - as run m
+     - the tree builder reported the same 20.3 ps of its own skew (CTS-0912, "passes -max_skew") and built the same
+       tree; not kept
+   * - run n, commit 3116fbf (the release layout)
+     - as run l, on the lanes' final carry-save form
+     - 2,226
+     - 22.6 / 25.8 routed
+     - 20.9 / 21.4 routed
+     - 3,183 tree buffers, 11 to 17 levels from the root; the lane read gate's net has five levels below the gate
 
-Run l is the layout of the release. The netlist of 3a4055c has the same cells as that of fc6cdcf, but the registers
+Run l was the layout of signoff-7 and signoff-8; run n, on the lanes' carry-save RTL ("The lanes' overlap path"
+below), is the layout of the release. The netlist of 3a4055c has the same cells as that of fc6cdcf, but the registers
 of the arrays carry new names, the placer and the tree builder take them in another order, and the tree came out
 with 3,169 buffers (467 BUFx12, 1,385 BUFx8, 1,317 BUFx4) and 1,691 hold cells. From the clk pin to a register's
 clock pin it passes 9 to 14 cells (input buffer, tree buffers, the clock gate and the gated net's buffers; 11,635 of
@@ -151,6 +171,11 @@ tree balanced them with placement estimates within 17 ps, and the routed wires s
 pair skew at SS therefore stays open after the attempts on the tree above that changed it (the macro lead of run j
 and the root buffer of run k), and run l shows how far it moves with the placement alone; at FF it passes in runs k
 and l. The sign-off's own clock bars pass.
+
+Run n's tree reaches the clk registers through 13 to 17 cells from the clk pin (10,384 of the 17,317 at 14), at
+522 to 562 ps at SS, 540 ps on average, and at FF at 302 to 329 ps (check-clock). Its worst pairs are neighbouring
+chroma band rows (22.6 ps at SS), a sequencer register into the edge line register (25.8 ps at SS), and the lane
+read registers against the luma entry registers (20.9 and 21.4 ps at FF), so at FF too the check now fails.
 
 Global routing
 --------------
@@ -190,11 +215,121 @@ Timing of the flow
      - +0.1
      - +16.6 / -8.9, +16.6 / +11.2
      - 1,094
+   * - run m
+     - +47.1
+     - +6.1
+     - +34.9 / -14.2, +34.9 / +7.8
+     - 1,033
+   * - run n
+     - +58.9
+     - +4.2
+     - +22.2 / +1.5, +22.2 / +10.8
+     - 1,142
 
 The placed slack is the flow's timer at SS with the 5% derates and the setup uncertainty, against the limit of
 -47 ps. The lanes' overlap arithmetic (lane_pix into ovl_plus), 1.0's thinnest path at +49.1 ps, is read in the
 sign-off run below. The whole layout, synthesis to the ECO stage, took 3 minutes 38 seconds in run l (make eco, four
 threads and eight for routing).
+
+The lanes' overlap path
+-----------------------
+
+signoff-7 (below) read the lanes' overlap arithmetic as the thinnest path at SS, +29.7 ps against 1.0's +49.1 ps:
+lane_pix through fourteen full adders of a ripple sum into ovl_plus, launched through the read gate's net 68 ps
+after the lane's own gate clocks the capture. The release job asks for that path to be kept at least where it was,
+and mended in the RTL otherwise. The data path, not the clock, is what the RTL can shorten: the first overlap stage
+now leaves each output in carry-save form, a sum word and a carry word, and the second stage adds them ("Timing
+budget" in doc/plan.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - instances, flops at synthesis
+     - placed WNS (ps)
+     - hold cells at the tree
+     - ECO setup / hold after (ps)
+     - overflow (tracks)
+     - clk pair skew SS, FF (ps)
+   * - run l
+     - 3a4055c (ripple sum)
+     - 54,868, 17,523
+     - +57.3
+     - 1,691
+     - +16.6 / +11.2
+     - 15
+     - 22.0 / 30.7, 16.1 / 16.7
+   * - run m
+     - 4cb44ae: three rows of full adders for every output, both 14-bit words registered
+     - 56,132, 17,622
+     - +47.1
+     - 1,196
+     - +34.9 / +7.8
+     - 4
+     - 25.5 / 25.8, 20.1 / 16.9
+   * - run n (the release layout)
+     - 3116fbf: one row for outputs 0 and 3, three for 1 and 2, the low three bits added ahead of the register
+     - 54,458, 17,459
+     - +58.9
+     - 2,226
+     - +22.2 / +10.8
+     - 18
+     - 22.6 / 25.8, 20.9 / 21.4
+
+The flow's figures are those of make eco and make check-clock on each commit (four threads, eight for routing; each
+layout took under three minutes). In both runs the overlap path left the worst paths of the ECO stage: in run m the
+worst setup path is the loop filter's second stage (abs1_s1 into step_s2, +34.9 ps), and in run n the pixel input's
+valid into the input data registers (pi_valid into u_in.data, +22.2 ps). Run m's form kept both 14-bit words, and
+outputs 0 and 3, which have three terms, went through two rows of half adders on zero terms; it came to 56,132
+instances, over the release target of 56,000. Run n's form registers 23 flops an output in place of 1.0's 25, and
+each lane falls from 1,148 instances to 1,079 (make unit-synth). A comparison of the two forms with the subtract and
+shift of 1.0 on 300,000 random pixel sets, edge values among them, found no difference; the sign-off bench, the
+bound assertions, tb/run_lanes.sh (as before: all runs at LANES = 12, all but input_errors at LANES = 6), the
+four-state reset simulation, the planted gate faults and the equivalence check of the placed netlist pass on 3116fbf.
+
+Runs m and n differ in the tree more than in the netlist. Run m's tree of clk has 2,263 buffers and 7 to 11 levels
+from the root, with latencies of 329 to 429 ps by the tree builder's count; run n's has 3,183 buffers and 11 to 17
+levels, 465 to 559 ps, and adds 2,226 hold cells. In both the deepest gated net is the lane read gate's, 576
+registers of all eight lanes behind one gate, with four (run m) and five (run n) buffer levels below it, and the
+builder balances the other gated nets to it. A trial that gave each lane's read register a gate of its own (eight
+gates of 72 flops, not committed) stopped at placement, where the scan_en tree's inverter for the macros' write
+enables broke its slew limit (116%) and the tree planner has no larger inverter to take; it was not carried further
+in this release.
+
+Global routing on run m's netlist
+---------------------------------
+
+Run m left 4 tracks over the kept reserve on 4 scattered edges, all with free tracks. Three attempts, each a whole
+layout from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - overflow (tracks)
+     - placed WNS, ECO setup / hold (ps)
+     - hold cells at the tree
+     - result
+   * - global routing with up to 100 rounds in place of the default
+     - 4
+     - as run m
+     - 1,196
+     - the router ends after its sixth round, once every edge over the reserve has free tracks, whatever the limit
+   * - the placer's routability target 0.70 in place of 0.75 (cells swollen further where routes crowd)
+     - 5
+     - +51.9, +26.8 / +11.0
+     - 1,268
+     - the tightest place stays at (80.9, 168.7) um, 106% of what detailed routing can fill; not kept
+   * - the elbow's partial blockage at 50% in place of 40%
+     - 2
+     - +77.5, +27.5 / +9.2
+     - 1,755
+     - two neighbouring edges at (68.4, 140) um; 559 more hold cells and 7 ps less setup at the ECO; not kept
+
+A limit of 10 ps on the tree's skew in place of 20 (clock_tree_synthesis -max_skew) gave a tree and layout identical
+to run m's. Run n, the release layout, leaves 18 tracks over the reserve on 18 edges, all with free tracks, the
+tightest at (80.9, 163.0) um at 109%; detailed routing ends with no violation. Zero overflow stays missed.
 
 scan_en in shift
 ----------------
@@ -237,7 +372,8 @@ The worst setup path at SS in func is the lanes' overlap arithmetic: u_xpose.lan
 adders into g_lane[7].u_lane.ovl_plus[1][12], +29.7 ps. Its data path takes 810 ps from the launching clock pin, as
 in 1.0, but lane_pix is clocked through the read gate's net at 538 ps, which the tree padded with four single-load
 buffers, and ovl_plus through the lane's gate at 471 ps, so capture comes 68 ps before launch; in 1.0 it came about
-30 ps after. The path was not changed in this release.
+30 ps after. That reading led to the carry-save first stage of the lanes ("The lanes' overlap path" above) and to
+the record and release runs signoff-9 and signoff-10 below, which replace signoff-7 and signoff-8 as the release's.
 
 signoff-8, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of c35b30f (which commits
 signoff-7's runs/signoff.csv) with the locked limits beside it, took 74 minutes and ended:
@@ -247,3 +383,38 @@ signoff-7's runs/signoff.csv) with the locked limits beside it, took 74 minutes 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     project checks: 15 passed, 1 failed ( check-clock )
+
+signoff-9, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` on a clean checkout of 3116fbf (run n), took 42
+minutes and ended as follows. No locked limits stood beside that checkout, so its lock check did not apply; the
+release run below compares them.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2040 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    project checks: 15 passed, 1 failed ( check-clock )
+
+Its layout DEF is identical to that of run n built in the working checkout. Power on the workload at TT is 75.8 mW
+(internal 38.4, switching 7.4, leakage 1.0; macros 55.6 as stated), so the cells take 20.2 mW against 1.0's 31.7.
+The worst setup path at SS in func is u_xpose.lane_pix[104] into g_lane[1].u_lane.g_loop.abs2_s1[7], the loop
+filter's first stage, +35.8 ps. The flow's timer on signoff-9's SS parasitics reads the same +35.8 ps there and
+puts the lanes' overlap stages at +113.4 ps (lane_pix_high into ovl_sum) and +134.9 ps (ovl_sum into ovl_pix). Hold
+is +30.2 ps at SS, +17.6 at TT and +10.7 at FF in both modes. make scan-enable-timing on its parasitics reads, from
+scan_en in shift, +6.03 ns of setup at SS into the clk registers and +5.95 ns into the hclk registers, and at FF
++189.0 ps of hold into the clk registers and +435.2 ps into the hclk registers (+341.4 and +747.2 ps at SS). The
+mutants, coverage and their survivors are those of signoff-7.
+
+signoff-10, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of 57eaee3 (which commits
+signoff-9's runs/signoff.csv) with the locked limits beside it, took 40 minutes and ended:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1962 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project checks: 15 passed, 1 failed ( check-clock )
+
+Its layout DEF is identical to run n's. Release 1.1 is the RTL of 3116fbf, stated by this run.

@@ -116,3 +116,13 @@ route-13 (run l),3a4055c,ECO,8,,,+16.6,0,+11.2,15 tracks,0 router violations,reg
 signoff-rtl-x,fc6cdcf,whole sign-off (recorded; stopped),8,54861,,,,,,,rtl check error: ten arrays written from different gated clocks read as unmapped multi-clock memories; stopped after 21 checks
 signoff-7,3a4055c (run l),whole sign-off (recorded),8,54861,11851,+29.7,,+11.0,15 tracks,0 DRC markers,SIGNOFF PASS: 28 passed; power 76.2 mW; project checks 15 of 16 (check-clock 30.7 ps)
 signoff-8,c35b30f (run l),whole sign-off (--release),8,54861,11851,+29.7,,+11.0,15 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; record check 17 of 17; project checks: check-clock fails (30.7 ps)
+route-14 (run m),4cb44ae,ECO,8,56132,,+34.9,0,+7.8,4 tracks,0 router violations,lanes' first carry-save form; place WNS +47.1; 1196 hold cells; clk pair skew 25.5/25.8 ps SS and 20.1/16.9 FF; 56132 instances over the 56000 target
+route-14-rounds,4cb44ae (trial),global route,8,,,,,,4 tracks,,global_route with up to 100 rounds: the router ends after round 6 whatever the limit; not kept
+route-14-skew10,4cb44ae (trial),ECO,8,,,+34.9,0,+7.8,4 tracks,,tree skew limit 10 ps: same tree and layout as run m; not kept
+route-14-target70,4cb44ae (trial),ECO,8,,,+26.8,0,+11.0,5 tracks,,routability target 0.70; place WNS +51.9; 1268 hold cells; not kept
+route-14-elbow50,4cb44ae (trial),ECO,8,,,+27.5,0,+9.2,2 tracks,,elbow blockage 50%; place WNS +77.5; 1755 hold cells; not kept
+synth-12,3116fbf,synthesis,8,54458,9197,-147,,,,,lanes' final carry-save form: 17459 flops; 554 gates
+route-15 (run n),3116fbf,ECO,8,,,+22.2,0,+10.8,18 tracks,0 router violations,place WNS +58.9; 2226 hold cells; clk pair skew 22.6/25.8 ps SS and 20.9/21.4 FF; layout of signoff-9 and signoff-10
+route-15-readgates,3116fbf with a read gate per lane (trial; not committed),placement,8,54708,,,,,,,stopped at placement: scan_en tree inverter at 116% of its slew limit
+signoff-9,3116fbf (run n),whole sign-off (recorded),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 75.8 mW; project checks 15 of 16 (check-clock 25.8 ps SS / 21.4 ps FF)
+signoff-10,57eaee3 (run n),whole sign-off (--release),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; record check 17 of 17; project checks: check-clock fails (25.8 ps SS / 21.4 ps FF)
