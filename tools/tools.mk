@@ -169,6 +169,21 @@ step-lengths: $(SIM_DIR)/files.f
 	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/steps/$$run.log || exit 1; \
 	done
 
+# The row-buffer macros' write address at each second-half load against the cycle before, from a probe bound into
+# the bench, for the analysis of a surviving mutant of the write column register.
+WRITE_ADDRESS_RUNS ?= workload sweep pictures patterns stalls backlog
+.PHONY: write-address-probe
+write-address-probe: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/write_address
+	for run in $(WRITE_ADDRESS_RUNS); do \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/write_address_probe.sv --top $(BENCH_TOP) --seed $(SEED) \
+	        --threads $(TOOL_THREADS) +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/write_address/$$run.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^FIGURE write_address' $(SIM_DIR)/write_address/$$run.log | sed "s/^/$$run: /"; \
+	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/write_address/$$run.log \
+	        && test $$(grep -c '^FIGURE write_address' $(SIM_DIR)/write_address/$$run.log) = 4 || exit 1; \
+	done
+
 # Each unit synthesized alone at the slow corner, for the cell budget per unit. The flat netlist is smaller, since
 # synthesis works across the units there.
 UNITS ?= olf_xpose olf_rowbuf olf_wb olf_lane olf_edge olf_in olf_regs
