@@ -102,8 +102,11 @@ Open:
   (rtl/olf_wb.sv, line 122): a probe bound into the bench counted no cycle with both over the backlog, sweep and
   stalls runs, and the bound assertion queue_push_pop_apart holds in its five runs; that the cycle cannot occur is not
   proved, and no test reaches the branch. 93 inverts 'load && half' in the row buffer's write column register
-  (u_rowbuf.write_mbx); in 1.0 a mutant of the same register (its address taken one cycle early) was traced as
-  unobservable because the address is stable at every line load, and 93 was not traced further in this release.
+  (u_rowbuf.write_mbx and write_pair), which then loads in every cycle but that of a line's second half and keeps
+  the address of the cycle before. make write-address-probe counts, on the workload, sweep, pictures, patterns,
+  stalls and backlog runs, every second-half load of the four macros (140 to 726 a macro and run) with the same
+  address as in the cycle before and none right after another, so in those runs the mutant writes to the right
+  place; that the address is stable there for every input is not proved.
 * After hresetn alone, software cannot tell whether the picture that had not yet raised cfg_taken has its copy. The
   interface specification makes it hold the pixel source at a picture boundary until CONFIG is written again, or
   reset the core too.
