@@ -230,7 +230,7 @@ which leave out the RTL check, run four jobs.
 Other targets: `make stack` (the seven-layer stack from the installed kit), `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make gds`, `make handoff`, `make check-handoff`, `make ir-map`, `make picture`, `make check-floorplan`, `make equivalence`, `make early`,
 `make bound-assertions`, `make step-lengths`, `make doc-picture`, `make scan-enable-timing` (scan_en's setup and hold in
-shift on the last whole sign-off's parasitics). `tb/run_lanes.sh` runs the bench at LANES = 6 and 12. The tools' targets
+shift on the last whole sign-off's parasitics), `make write-address-probe`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12. The tools' targets
 and variables are in tools/README.rst.
 
 The project needs the installed tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, and the
