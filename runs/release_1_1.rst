@@ -294,8 +294,10 @@ levels, 465 to 559 ps, and adds 2,226 hold cells. In both the deepest gated net 
 registers of all eight lanes behind one gate, with four (run m) and five (run n) buffer levels below it, and the
 builder balances the other gated nets to it. A trial that gave each lane's read register a gate of its own (eight
 gates of 72 flops, not committed) stopped at placement, where the scan_en tree's inverter for the macros' write
-enables broke its slew limit (116%) and the tree planner has no larger inverter to take; it was not carried further
-in this release.
+enables broke its slew limit (116%) and the tree planner has no larger inverter to take. With INVx8 and INVx13
+allowed as well (a second trial, not committed), that net still read 95% of its slew limit on INVx13, against the 90%
+that the flow's margin allows: on that placement the inverted loads are spread too far for one inverter, and need a
+tree of their own. The trial was not carried further in this release.
 
 Global routing on run m's netlist
 ---------------------------------

@@ -123,6 +123,6 @@ route-14-target70,4cb44ae (trial),ECO,8,,,+26.8,0,+11.0,5 tracks,,routability ta
 route-14-elbow50,4cb44ae (trial),ECO,8,,,+27.5,0,+9.2,2 tracks,,elbow blockage 50%; place WNS +77.5; 1755 hold cells; not kept
 synth-12,3116fbf,synthesis,8,54458,9197,-147,,,,,lanes' final carry-save form: 17459 flops; 554 gates
 route-15 (run n),3116fbf,ECO,8,,,+22.2,0,+10.8,18 tracks,0 router violations,place WNS +58.9; 2226 hold cells; clk pair skew 22.6/25.8 ps SS and 20.9/21.4 FF; layout of signoff-9 and signoff-10
-route-15-readgates,3116fbf with a read gate per lane (trial; not committed),placement,8,54708,,,,,,,stopped at placement: scan_en tree inverter at 116% of its slew limit
+route-15-readgates,3116fbf with a read gate per lane (trial; not committed),placement,8,54708,,,,,,,stopped at placement: scan_en tree inverter at 116% of its slew limit; with INVx8 and INVx13 allowed still 95% on INVx13 against 90%
 signoff-9,3116fbf (run n),whole sign-off (recorded),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 75.8 mW; project checks 15 of 16 (check-clock 25.8 ps SS / 21.4 ps FF)
 signoff-10,57eaee3 (run n),whole sign-off (--release),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; record check 17 of 17; project checks: check-clock fails (25.8 ps SS / 21.4 ps FF)
