@@ -405,8 +405,9 @@ filter's first stage, +35.8 ps. The flow's timer on signoff-9's SS parasitics re
 puts the lanes' overlap stages at +113.4 ps (lane_pix_high into ovl_sum) and +134.9 ps (ovl_sum into ovl_pix). Hold
 is +30.2 ps at SS, +17.6 at TT and +10.7 at FF in both modes. make scan-enable-timing on its parasitics reads, from
 scan_en in shift, +6.03 ns of setup at SS into the clk registers and +5.95 ns into the hclk registers, and at FF
-+189.0 ps of hold into the clk registers and +435.2 ps into the hclk registers (+341.4 and +747.2 ps at SS). The
-mutants, coverage and their survivors are those of signoff-7.
++189.0 ps of hold into the clk registers and +435.2 ps into the hclk registers (+341.4 and +747.2 ps at SS), so on
+the release layout a tester may place hclk's shift edge up to about 435 ps after clk's. The mutants, coverage and
+their survivors are those of signoff-7.
 
 signoff-10, `make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of 57eaee3 (which commits
 signoff-9's runs/signoff.csv) with the locked limits beside it, took 40 minutes and ended:
