@@ -507,3 +507,82 @@ The reader also noted text that did not hold: the flop totals of the units (17,7
 (17,523), gates larger than 48 flops (the lane read gate and the hub and lane gates of release 1.0), the wide entry
 columns' top bits that keep a hold multiplexer, six row patterns rather than five, and the arrays' lack of a reset.
 The plan now states each of these.
+
+Review of the clock structure
+-----------------------------
+
+Release 1.2 replaces the builder's tree over the RTL's 554 gates by the structure of "Clock structure" in the plan.
+One reader who had no part in the note got the requirements, the plan with the first version of that section, the
+clock-tree script and the first routed layout (run o, in runs/release_1_2.rst), and reported two serious and six
+minor faults. The first version bounded every gated net to 16 registers within 30 um with no exception, let the
+builder choose the whole trunk, and claimed that routing adds 5 to 10 ps to the tree's skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - On run o, check-clock at SS reads 31.3 ps of pair skew (launch u_xpose.g_luma_band[0].g_column[19].q[4],
+       capture u_xpose.g_luma_bank[22].g_position[3].q[4], on copies under different branches) and 26.6 ps on the
+       band shift from g_chroma_band[1] to g_chroma_band[0], against release 1.1's 25.8 ps. The registers spread
+       over 21.7 ps at the clock stage and 39.2 ps after routing.
+     - serious
+     - The builder reads the extraction rules, so that its balance holds after routing, and the two top levels of
+       the trunk are fixed by the script. Run p reads 19.5 and 20.3 ps at SS and 17.3 and 15.2 ps at FF, so the
+       SS figure still misses by 0.3 ps and stays open. A split that keeps shift chains on one copy, a buffer level
+       below larger gates, a wider routing rule and a post-route resize of the leaf buffers were each run and did
+       no better.
+     - make check-clock on the routed layout of each run (runs/release_1_2.rst); open in the README
+   * - K2
+     - The sign-off's clock_power_mw on run o is 7.71 mW, 5.7% below release 1.1's 8.18 mW, not 15%. The buffers
+       above the gates take 5.9 mW in both layouts, because those of run o drive 1,432 gate clock pins (about 3.3
+       pF) in place of 554. The note counted 1,400 buffers above the gates in release 1.1, where there were 788.
+     - serious
+     - Groups of four registers or fewer are no longer split for their extent, and the builder's estimates follow
+       extraction, which gave a smaller tree: 1,381 gates and 489 tree buffers on run p. The note gives the
+       measured split of the power.
+     - the sign-off's power check on run p and on the release layout (README)
+   * - K3
+     - Copies widen each enable's net: the lane read gate falls into 62 copies (the note said about 40), and on run
+       o its enable arrived at a copy 628 ps late before repair. The enable budget left the wire out.
+     - minor
+     - The note states the copy count and that setup repair at the clock stage buffers these nets. Every gate's
+       enable is timed at every corner after repair.
+     - the clock stage's timing reports; the sign-off's gating slack
+   * - K4
+     - The macro lead was stated at SS (65 ps) against a hold requirement checked at FF, where the lead is about
+       33 ps and release 1.0 needed 33 ps.
+     - minor
+     - The note gives the lead at both corners; hold repair at the clock stage covers the rest at the macro
+       inputs.
+     - the sign-off's hold at SS, TT and FF
+   * - K5
+     - The hclk insertion in the note (92 ps at SS) did not match the routed layout, and the README's figure for
+       how far the tester may move hclk's shift edge came from release 1.1's layout.
+     - minor
+     - The note gives the routed figures, and make scan-enable-timing is run again on the release layout.
+     - make check-clock and make scan-enable-timing on the release layout
+   * - K6
+     - Figures rested on no record (runs/release_1_2.rst did not exist), and the note's account of run m's tree
+       (10 to 15 levels against 6 to 8) did not match release 1.1's record.
+     - minor
+     - runs/release_1_2.rst records every run that decided something, and the note's figures name their run.
+     - runs/release_1_2.rst
+   * - K7
+     - Smaller errors: the ICGx4 delay (35 ps against about 40 to 44 in the library), the macro pins' depth (6 cells,
+       not 3 to 6), and no run that shows the equivalence checks accepting the copies.
+     - minor
+     - Corrected in the note. The sign-off's equiv and rtl checks compare the routed netlist with its copies.
+     - the sign-off's equiv and rtl checks on the release layout
+   * - K8
+     - The script had moved on from the note: BUFx4 leaf buffers below the gates and a routing rule setting were in
+       the working script and not in the note.
+     - minor
+     - The released script has no buffer below a gate and keeps the builder's default routing rule (upper half of
+       the levels), and the note describes the script as released.
+     - flow/cts.tcl read against the note

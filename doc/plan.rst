@@ -556,6 +556,10 @@ enable of every gate is scan_en, so every gate is open in shift and the chains s
 The array registers have no reset, as in release 1.0, and the bench's runs with a core reset in mid-traffic pass
 with them.
 
+These are the gates of the RTL, one for each enable. The clock stage copies each of them for every group of its
+registers that placement puts together, so that no gated net in the layout drives more than 16 registers (see
+"Clock structure").
+
 Stored polarity
 ~~~~~~~~~~~~~~~
 
@@ -976,6 +980,165 @@ them. Every port meets a flop directly, and we allow 30 ps for a port register c
 
 Crossings between clk and hclk, and every path from rst_n, are bounded to 943 ps of data path with the clock
 latencies ignored.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+clk enters on the west edge at the middle of the elbow and reaches 17,317 registers and nine macro clock pins (the
+two current stores have a read and a write clock each). 15,046 of the registers sit behind the 554 clock gates of
+the RTL, and 2,271 are free. The elbow holds the band datapath and most of the registers, the west arm the luma row
+buffers with their write-back registers, and the south arm the chroma row buffers around the hub. hclk enters on
+the north edge of the west arm and clocks the 142 registers of the register block, which stand beside its pins.
+
+The tree has three kinds of leaves under one balanced trunk:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - leaf
+     - count
+     - driver
+   * - gated net
+     - about 1,380
+     - a copy of its RTL gate (ICGx4) at the centre of at most 16 registers within 30 um, driving them with no
+       buffer between
+   * - free registers
+     - 2,271 registers
+     - leaf buffers of the tree
+   * - macro clock pin
+     - 9
+     - a BUFx12 beside the macro on a VDD stack column, fed through a BUFx4 from three levels above its own leaf
+
+Gates
+^^^^^
+
+The RTL keeps one gate per enable, and an enable's registers are wherever placement puts them. In release 1.1 a
+gated net spanned up to 410 um (the lane read gate, 576 registers of all eight lanes), the builder put up to five
+buffer levels below a gate, and it delayed every other branch to match. We now bound every gated net to 16 registers
+within 30 um, measured as half the perimeter of their clock pins. A group of four registers or fewer may span 60 um,
+so that a few scattered registers do not each get a gate of their own. The clock stage copies each gate once for
+each such group, cutting its registers in two across the wider side until every group fits, and places each copy at
+its group's centre. The copies share the gate's enable and test enable, so they open and close together and the
+netlist's function does not change. The sign-off's equivalence checks compare the routed netlist, copies and all,
+with the RTL.
+
+The copies are ICGx4. From the SS library, an ICGx4 driving 16 clock pins (7.4 fF) and about 6 fF of wire switches
+in about 40 ps with 45 ps of slew, so no gate needs a buffer below it, and the clock-pin slew stays below the
+sign-off's 60 ps at TT. The lane read gate falls into about 60 copies, most of them inside one lane, so it needs no
+split in the RTL. A gate per lane in the RTL would still leave each lane's 72 registers spread as placement puts
+them, and in a trial of release 1.1 it moved the placement so far that the scan_en inverter for the macro write
+enables broke its slew limit. With the copies made at the clock stage, the netlist and placement are those of
+release 1.1, where that inverter meets its limit. If a later RTL change moves it past the limit again, the fix is an
+inverter at each macro, fed from the nearest scan_en leaf, in place of one inverter for all seven.
+
+Each copy widens the enable's net. The lane read gate's enable reaches about 60 gates across the elbow, and it
+arrives at the clock stage with a long wire (629 ps at SS on run o before repair). Setup repair at the clock stage
+buffers these nets like any other, and the gates' own setup is checked with the registers' afterwards. The enable
+budget of "Clock gating" (741 ps derated) holds for the logic, and the buffering takes part of the rest.
+
+Trunk and levels
+^^^^^^^^^^^^^^^^
+
+A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks, near the inner corner of the L,
+and the builder builds the rest of the tree from that buffer's net over all leaves. Left to choose its own top
+levels, the builder drove anything from 1 to 12 buffers from its root depending on the placement, and the same
+settings put the registers 6 levels deep on run n's netlist and 8 on run m's. With the head fixed both come out 8
+deep, and on run m's netlist the mean insertion at SS differs by 13 ps from run n's. Below the head the tree
+branches two to six ways at each level, out to about 240 leaf-level buffers over the core, and those drive the gate
+copies and the free registers. The builder reads the extraction rules, so that
+its wire estimates follow extraction and the balance holds after routing. It uses BUFx4 to BUFx12, a 20 ps skew
+limit and double width and spacing on the upper half of the levels (its default). hclk's tree is a BUFx12 beside
+its pin and 16 BUFx12 among the 142 registers, 3 cells deep. The builder put 489 buffers into the two trees (17 of
+them hclk's), besides the two head buffers and the nine macro feed buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - cells from the pin
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+   * - registers, gated and free
+     - 8 (9 for nine registers)
+     - 330 to 357, mean 342
+     - 194 to 216, mean 205
+   * - macro clock pins
+     - 6
+     - 274 to 305, mean 288 (54 ahead)
+     - 162 to 185, mean 172 (33 ahead)
+   * - hclk registers
+     - 3
+     - 85
+     - 51
+
+These are the routed layout's figures (run p, make check-clock). At the clock stage, on estimates with the
+extraction rules, the registers spread over about 20 ps, and routing widens that to about 27 ps.
+
+Macro lead
+^^^^^^^^^^
+
+The macros' inputs need 50 ps of hold, and with the macro pins balanced to the registers 1,044 of their 1,421 inputs
+failed it at FF. Release 1.1 asked the builder for an 80 ps lead (a negative latency on each macro pin, built as
+skew), and the builder met it by delaying every register branch: on run m's netlist that gave 12 to 15 cells from
+the pin and 512 ps, against 8 cells and 385 ps on run n's. We now build the lead by structure. Once the tree
+stands, each macro clock buffer is fed from the tree net three levels above its own leaf, through a BUFx4 placed
+beside that net's driver, so that the long wire to the macro loads only the BUFx4. The macro pins then arrive about
+54 ps before the registers at SS and 33 ps at FF. The remaining hold at the macro inputs is met by hold repair at
+the clock stage, and the sign-off checks it at every corner.
+
+Hold between gated nets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A band shift runs from flop to flop with no cell between, and so does the entry of a row into the band. Where the
+two flops stand on different gate copies, the shift sees the skew between two leaves, up to the 20 ps of the pair
+budget. Hold repair at both corners pads these at the clock stage (690 cells on run p). After routing, the ECO stage
+gives each end that misses the 5 ps hold margin one delay cell at its pin, which took 12 cells on run p. Repair over
+all ends, which pads every path that meets hold narrowly, had put 938 buffers on the same 12 ends. The scan chains
+are stitched leaf by leaf, the flops of one gate copy together and the copies of one leaf buffer next to each other,
+so that a chain hop rarely crosses two leaf buffers.
+
+Expected results
+^^^^^^^^^^^^^^^^
+
+The always-running part of the tree drives every gate copy's clock pin (about 2.3 fF each) and the free registers,
+so each copy costs clock power every cycle even while its registers hold. Release 1.1's 788 buffers above its 554
+gates took 5.9 mW, and the 2,404 buffers below them 1.8 mW. On run o, with a copy for every 1 to 16 registers (1,432
+gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 5.7% below release 1.1 in all. Fewer
+copies (no group of four registers or fewer split for its extent) and a tree built on extraction estimates (about
+480 buffers) bring the tree to about 5.2 mW and the copies to 1.7 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2 (run p)
+   * - clock gates
+     - 20
+     - 554
+     - 554 in the RTL, 1,381 after copying
+   * - clk tree buffers
+     - not recorded
+     - 3,183
+     - 483 (472 built, 2 in the head, 9 macro feeds)
+   * - cells from the clk pin to a register
+     - up to 8 buffer levels
+     - 13 to 17
+     - 8 (9 for nine registers)
+   * - mean insertion at SS
+     - 323 ps
+     - 540 ps
+     - 342 ps
+   * - hold cells at the tree and at the ECO
+     - 656 and 543
+     - 2,226 and 1,142
+     - 690 and 12
+   * - clock power on the workload at TT
+     - not recorded
+     - 8.18 mW
+     - at least 15% lower (see the README for the release run)
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
