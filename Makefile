@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts scan-enable-timing test-scan-enable-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts scan-enable-timing test-scan-enable-levels test-clock-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -127,6 +127,19 @@ test-scan-enable-levels: $(RESULTS_DIR)/place/olf.odb
 	fi
 	grep 'scan_en tree is [0-9]* levels deep, over the limit of 3' $(SCAN_ENABLE_TEST_DIR)/cts.log
 
+# The clock-tree stage must stop on a register deeper in the tree than its limit. The stage runs on the placed
+# design into a folder of its own, with the limit set below the tree's depth.
+CLOCK_LEVELS_TEST_DIR = build/test-clock-levels
+test-clock-levels: $(RESULTS_DIR)/place/olf.odb
+	mkdir -p $(CLOCK_LEVELS_TEST_DIR)/place
+	cp $(RESULTS_DIR)/place/olf.odb $(CLOCK_LEVELS_TEST_DIR)/place/
+	echo 'set cts_max_levels 4' > $(CLOCK_LEVELS_TEST_DIR)/overrides.tcl
+	if RESULTS_DIR=$(CLOCK_LEVELS_TEST_DIR) FLOW_OVERRIDES=$(CLOCK_LEVELS_TEST_DIR)/overrides.tcl timeout $(STAGE_TIMEOUT) \
+	    $(PNR) flow/cts.tcl > $(CLOCK_LEVELS_TEST_DIR)/cts.log 2>&1; then \
+	    echo "the clock-tree stage passed a tree over 4 cells deep"; exit 1; \
+	fi
+	grep 'clock sink stands [0-9]* cells from its port, over the limit of 4' $(CLOCK_LEVELS_TEST_DIR)/cts.log
+
 # Pictures of the placed design
 $(RESULTS_DIR)/place/picture.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
 	$(call hash_inputs,flow/picture.tcl $(RESULTS_DIR)/place/olf.def $(RESULTS_DIR)/place/olf_global.def)
@@ -234,7 +247,7 @@ scan-enable-timing: $(RESULTS_DIR)/eco/olf.odb
 # Project checks of the routed design, each with its test on a bad input
 PROJECT_CHECKS = check-routed-floorplan scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \
     netlist-throughput test-netlist-throughput check-gds test-check-gds check-clock test-check-clock check-vt test-check-vt \
-    ir-map test-ir-map test-scan-enable-levels
+    ir-map test-ir-map test-scan-enable-levels test-clock-levels
 
 check-routed-floorplan: $(RESULTS_DIR)/eco/olf.def
 	$(subst $(RESULTS_DIR)/place/olf.def,$(RESULTS_DIR)/eco/olf.def,$(CHECK_FLOORPLAN))

@@ -34,6 +34,7 @@ if {[llength $vdd_columns] == 0} {
 }
 set macro_clocks {}
 set macro_clock_nets {}
+set macro_clock_buffers {}
 set index 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ni $macro_masters} {
@@ -81,6 +82,7 @@ foreach macro [$block getInsts] {
     set_dont_touch [get_cells macro_clock_buffer_$index]
     lappend macro_clocks "[$macro getName]/$pin"
     lappend macro_clock_nets macro_clock_$index
+    lappend macro_clock_buffers macro_clock_buffer_$index
     puts "cts: [$macro getName]/$pin on macro_clock_$index from [$clock_net getName], buffer at the stack column\
       x = [expr {$column / double($dbu)}] um"
     incr index
@@ -88,29 +90,218 @@ foreach macro [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins behind buffers of their own"
 
-# Lead of the macros
-# Balanced with the registers, the macros' 50 ps input hold failed at 1,044 of their 1,421 input pins, by up to
-# 33 ps at the fast corner, and hold repair took 2,233 cells in place of 656. Each macro clock pin therefore gets a
-# latency cts_macro_lead ahead of the clock, which the tree builder builds into the tree as skew and then removes
-# (-latency_as_skew), so that the pin arrives that much before the registers at the slow corner. The builder
-# leaves the latency on pins whose nets it skips, so it is taken off here once the tree stands.
-set_cts_config -skip_nets $macro_clock_nets
-foreach pin $macro_clocks {
-  set_clock_latency [expr {-$cts_macro_lead}] [get_pins $pin]
+# Clock gates by location
+# Placement spreads the registers of one enable toward the lanes that read them. In run n a gated net spanned up
+# to 410 um with five buffer levels below its gate, and the builder delayed every other branch to match. Each gate
+# is therefore copied once for each group of at most cts_gate_flops registers within cts_gate_extent (half the
+# perimeter of their clock pins), and each copy stands at its group's centre with the gate's enable and test
+# enable. Every gated net is then a leaf net that its gate drives alone.
+proc split_by_location {items max_count max_extent min_count} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set extent [expr {$width + $height}]
+  if {[llength $items] <= $max_count && ($extent <= $max_extent || ([llength $items] <= $min_count && $extent <= 2 * $max_extent))} {
+    return [list $items]
+  }
+  set groups [expr {max(2, int(ceil(double([llength $items]) / $max_count)))}]
+  set low_groups [expr {$groups / 2}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set cut [expr {round(double([llength $sorted]) * $low_groups / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 $cut-1] $max_count $max_extent $min_count] \
+    [split_by_location [lrange $sorted $cut end] $max_count $max_extent $min_count]]
 }
 
-# Clock trees
-# The platform estimates clock wires at about 51 ohm/um, well above any routing layer. The trunks are routed on M5
-# and above (19 ohm/um), so the tree is built against M5's values.
-set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer_cells -max_skew $cts_max_skew -latency_as_skew
-report_cts -out_file $stage_dir/cts.rpt
-foreach pin $macro_clocks {
-  unset_clock_latency [get_pins $pin]
+set gate_extent_dbu [expr {round($cts_gate_extent * $dbu)}]
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+set gates [lsort [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+set gate_copies 0
+set gate_groups {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set groups [split_by_location $items $cts_gate_flops $gate_extent_dbu $cts_gate_least_flops]
+  set copy 0
+  foreach group $groups {
+    if {$copy == 0} {
+      set driver $gate
+      set net $gated_net
+      $gate swapMaster $gate_master
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        set source_net [[$gate findITerm $pin] getNet]
+        set kept [$source_net isDoNotTouch]
+        $source_net setDoNotTouch 0
+        [$driver findITerm $pin] connect $source_net
+        $source_net setDoNotTouch $kept
+      }
+      [$driver findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    lappend gate_groups [llength $group]
+    incr copy
+  }
 }
-foreach buffer_net $macro_clock_nets {
-  set driver [[[$block findNet $buffer_net] getFirstOutput] getInst]
-  puts "cts: [$driver getName] [[$driver getMaster] getName] at [$driver getLocation] from [[[$driver findITerm A] getNet] getName]"
+puts "cts: [llength $gates] clock gates drive [llength $gate_groups] groups of [tcl::mathfunc::min {*}$gate_groups]\
+  to [tcl::mathfunc::max {*}$gate_groups] registers, $gate_copies of them through copies"
+detailed_placement
+
+# Clock trees
+# The macro clock nets are left to their buffers, and every other sink of clk (gate copies, free registers and the
+# macro clock buffers' inputs) is one leaf of a single balanced tree. The builder prices the trunk by the layers it
+# will be routed on. With the extraction rules read, its estimates follow extraction: on run o's netlist the routed
+# pair skew at SS fell from 31.3 to 19.6 ps (runs/release_1_2.rst).
+set_cts_config -skip_nets $macro_clock_nets
+set_extraction_rules_file $stack_dir/rcx_patterns.rules
+
+# Trunk head
+# A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks, and the builder builds the rest
+# of the tree from that buffer's net. Left to choose its own top levels, the builder drove 1 to 12 buffers from its
+# root depending on the placement, and the same settings gave registers 6 levels deep on run n's netlist and 8 on
+# run m's.
+set port_net [[$block findBTerm clk] getNet]
+set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set xs {}
+set ys {}
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set center_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set center_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set head_master [[ord::get_db] findMaster $cts_root_buffer]
+set pin_box [[$block findBTerm clk] getBBox]
+set root [odb::dbInst_create $block $head_master clock_root_buffer]
+set center [odb::dbInst_create $block $head_master clock_center_buffer]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+set center_net [odb::dbNet_create $block clock_center]
+$trunk_net setSigType CLOCK
+$center_net setSigType CLOCK
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $center_net
+  $inst setDoNotTouch $kept
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $trunk_net
+[$center findITerm A] connect $trunk_net
+[$center findITerm Y] connect $center_net
+$root setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
+$root setPlacementStatus PLACED
+$center setLocation $center_x $center_y
+$center setPlacementStatus PLACED
+detailed_placement
+set_dont_touch [get_cells {clock_root_buffer clock_center_buffer}]
+set clock_nets [list clock_center [[[$block findBTerm hclk] getNet] getName]]
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $cts_root_buffer -buf_list $cts_buffer_cells -max_skew $cts_max_skew \
+  -apply_ndr $cts_ndr
+report_cts -out_file $stage_dir/cts.rpt
+
+# Lead of the macros
+# Balanced with the registers, the macros' 50 ps input hold failed at 1,044 of their 1,421 input pins, by up to
+# 33 ps at the fast corner. A lead asked of the builder (-latency_as_skew with a latency on the macro pins) made it
+# delay every register branch instead, to 12 to 15 cells from the pin on run m's netlist against 8 on run n's. The
+# lead is therefore built here: each macro clock buffer is fed from the tree net cts_macro_lead_levels above its own, through
+# a small buffer beside that net's driver, so that the long wire to the macro does not load the trunk.
+foreach buffer_name $macro_clock_buffers {
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set levels 0
+  while {$levels < $cts_macro_lead_levels} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr levels
+  }
+  if {$levels < $cts_macro_lead_levels} {
+    error "$buffer_name stands only $levels tree levels below the clk port"
+  }
+  unset_dont_touch [get_cells $buffer_name]
+  $input disconnect
+  $input connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] anchor_x anchor_y
+  insert_buffer -buffer_cell $cts_macro_feed_buffer -load_pins [get_pins $buffer_name/A] \
+    -location [list [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]] \
+    -buffer_name ${buffer_name}_feed -net_name macro_clock_feed
+  set_dont_touch [get_cells $buffer_name]
+  puts "cts: $buffer_name fed from [$net getName], $levels levels above its leaf"
+}
+
+# Tree structure
+# Cells from the clock port to each register and macro clock pin, counting buffers and gates, with the buffers of
+# each level by size. A register deeper than cts_max_levels stops the stage.
+set structure [open $stage_dir/clock_structure.rpt w]
+set deepest 0
+foreach port {clk hclk} {
+  set front [list [list [[$block findBTerm $port] getNet] 0]]
+  set sink_levels {}
+  set level 0
+  while {[llength $front]} {
+    incr level
+    set next {}
+    set masters {}
+    foreach item $front {
+      lassign $item net depth
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+          set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+          lappend next [list [$output getNet] [expr {$depth + 1}]]
+          dict incr masters $master
+        } else {
+          dict incr sink_levels $depth
+        }
+      }
+    }
+    if {[dict size $masters]} {
+      puts $structure "$port level $level: $masters"
+    }
+    set front $next
+  }
+  dict for {depth count} $sink_levels {
+    set deepest [expr {max($deepest, $depth)}]
+  }
+  puts $structure "$port sinks by cells from the port: [lsort -integer -stride 2 $sink_levels]"
+}
+puts $structure "gated nets: [llength $gate_groups], largest [tcl::mathfunc::max {*}$gate_groups] registers"
+close $structure
+puts "cts: deepest sink $deepest cells from its clock port"
+if {$deepest > $cts_max_levels} {
+  error "a clock sink stands $deepest cells from its port, over the limit of $cts_max_levels"
 }
 
 # Clock gates on the scan enable tree

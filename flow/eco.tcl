@@ -36,7 +36,22 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
 
   remove_fillers
   global_route -start_incremental
-  if {$hold_before < $eco_hold_margin} {
+  # Hold, end by end
+  # Repair over all ends pads every path that meets hold narrowly: on run oF it put 938 buffers on 12 failing
+  # ends. Each failing end gets one delay cell at its pin instead, for up to eco_hold_rounds rounds, and repair
+  # takes what is left.
+  for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+    set ends [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 \
+      -endpoint_path_count 1] {get_property $path endpoint}]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
+    }
+    puts "eco: hold round [expr {$round + 1}], a delay cell at each of [llength $ends] ends"
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -67,19 +67,12 @@ proc scan_order_by_location {flops} {
   return [scan_serpentine $items $band]
 }
 
-# Flops of one clock grouped by the clock buffer that drives them, the groups in placement order of their buffers.
-# A hop between two flops of one leaf sees almost no skew, so it needs no hold delay.
-proc scan_order_by_leaf {flops} {
-  global scan_band_height
-  set band [expr {round($scan_band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set leaves [dict create]
-  foreach flop $flops {
-    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
-    set leaf [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
-    dict lappend leaves $leaf $flop
-  }
+# Flops of one clock grouped by the leaf buffer of the tree above them, and within it by the clock gate that
+# drives them, each group in placement order. A hop between two flops of one gated net sees almost no skew, and
+# one between two gates under the same leaf buffer little more, so neither needs a hold delay.
+proc scan_centroid_order {groups band} {
   set items {}
-  dict for {leaf members} $leaves {
+  dict for {name members} $groups {
     set x 0
     set y 0
     foreach flop $members {
@@ -88,11 +81,35 @@ proc scan_order_by_leaf {flops} {
       incr y $flop_y
     }
     set count [llength $members]
-    lappend items [list [expr {$x / $count}] [expr {$y / $count}] $leaf]
+    lappend items [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+  return [scan_serpentine $items $band]
+}
+
+proc scan_order_by_leaf {flops} {
+  global scan_band_height
+  set band [expr {round($scan_band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach flop $flops {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    set gate [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+    set leaf $gate
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[[$driver getInst] findITerm CLK] getNet] getFirstOutput]
+      set leaf [expr {$parent eq "NULL" ? "none" : [[$parent getInst] getName]}]
+    }
+    dict set leaves $leaf $gate [concat [expr {[dict exists $leaves $leaf $gate] ? [dict get $leaves $leaf $gate] : {}}] $flop]
+  }
+  set leaf_flops [dict create]
+  dict for {leaf gates} $leaves {
+    dict set leaf_flops $leaf [concat {*}[dict values $gates]]
   }
   set order {}
-  foreach leaf [scan_serpentine $items $band] {
-    lappend order {*}[scan_order_by_location [dict get $leaves $leaf]]
+  foreach leaf [scan_centroid_order $leaf_flops $band] {
+    set gates [dict get $leaves $leaf]
+    foreach gate [scan_centroid_order $gates $band] {
+      lappend order {*}[scan_order_by_location [dict get $gates $gate]]
+    }
   }
   return $order
 }

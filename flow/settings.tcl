@@ -110,18 +110,28 @@ set setup_repair_margin 0.0
 # Clock tree
 set macro_clock_pins {clk rclk wclk}
 set register_masters {^(SDF|DFF)}
-set cts_wire_layer M5
-# The root buffer is also put at the root of every gated net, behind its clock gate. With BUFx12 there the gated
-# branches of the transpose arrays came late, hold repair took 1,596 cells and the tree 852 BUFx12; with BUFx4,
-# 1,212 cells and 410 BUFx12, and the routed tree's pair skew at FF fell from 20.9 to 17.0 ps
-# (runs/release_1_1.rst).
-set cts_root_buffer BUFx4_ASAP7_75t_L
+# Every gate of the RTL is copied for each group of at most 16 of its registers within 30 um, and the copy drives
+# them alone. A group of four or fewer may span twice that, so that scattered registers do not each take a gate.
+# An ICGx4 with 16 clock pins and their wire has about 45 ps of slew at SS, against the sign-off's 60 ps at TT.
+# Groups of 24 within 40 um on ICGx5 gave 9 to 11 levels and 1,494 hold cells (runs/release_1_2.rst).
+set cts_gate_flops 16
+set cts_gate_extent 30.0
+set cts_gate_cell ICGx4_ASAP7_75t_L
+set cts_gate_least_flops 4
+set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
-# Lead of each macro clock pin on the registers, in ps at SS, which the tree builder builds in. Release 1.0's tree
-# gave the macros about 80 ps at SS and 45 ps at FF; without a lead 1,044 macro inputs failed hold by up to 33 ps at FF.
-set cts_macro_lead 80
+# Fed three tree levels up through a BUFx4, the macro clock pins of run p arrive 54 ps before the registers at SS
+# and 33 ps at FF. Hold repair covers the rest of their inputs' 50 ps.
+set cts_macro_lead_levels 3
+set cts_macro_feed_buffer BUFx4_ASAP7_75t_L
 set cts_max_skew 20
+# Deepest register in cells from its clock port, counting buffers and gates
+set cts_max_levels 10
+# Double width and spacing on the upper half of the tree's levels, the builder's default. On every level it cut the
+# routed pair skew at SS from 31.3 to 24.8 ps without the extraction rules, and raised it from 21.7 to 24.7 ps with
+# them.
+set cts_ndr half
 set scan_enable_max_fanout 64
 # Deepest scan_en tree in nets from the port net down, one more than its levels of buffers
 set scan_enable_max_levels 6
@@ -143,3 +153,5 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # -0.4 against +2.9 ps at FF), so the ECO keeps 5 ps of hold in hand.
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_hold_rounds 3
+set eco_hold_cell HB1xp67_ASAP7_75t_L
