@@ -3,6 +3,7 @@
 stand-in in the notch, and the timing models against flat timing of the routed block."""
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -381,7 +382,29 @@ def check_liberty(path, ports, findings, corner):
         corner, len({item.split()[0] for item in short}), ", as %s" % " ".join(short[:2]) if short else ""))
 
 
-def check_timing(arguments, models, findings):
+def check_model_slack(corner, path, findings):
+    """The worst setup and hold slack that the session of a model read (flow/handoff/timing_model.tcl). A model is
+    timed on the constraints without input drivers, and integration must not be shown a miss that the block lacks."""
+    figures = {}
+    if os.path.isfile(path):
+        for line in open(path).read().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] in ("setup", "hold"):
+                try:
+                    figures[words[0]] = float(words[1])
+                except ValueError:
+                    pass
+    for kind in ("setup", "hold"):
+        value = figures.get(kind)
+        if value is None or math.isnan(value):
+            findings.fail("%s model session: no worst %s slack can be read from %s" % (corner, kind, path))
+        else:
+            findings.expect(value >= 0, "%s model session: worst %s slack %.2f ps" % (corner, kind, value),
+                            "%s model session: worst %s slack %.2f ps is negative, and the model would show it to the "
+                            "parent (see %s)" % (corner, kind, value, path))
+
+
+def check_timing(arguments, models, slack, findings):
     work = arguments.work
     declarations = netlist_ports(os.path.join(arguments.handoff, "olf.v"))
     ports = []
@@ -405,6 +428,7 @@ def check_timing(arguments, models, findings):
     sdc = os.path.join(arguments.handoff, "olf_func_model.sdc")
     periods = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+)", open(sdc).read()))
     for corner in arguments.corner:
+        check_model_slack(corner, slack[corner], findings)
         check_liberty(models[corner], ports, findings, corner)
         figures = {}
         for view in ("flat", "model"):
@@ -515,6 +539,14 @@ def mutate_no_hclk(source, target):
         out.write("".join(kept))
 
 
+def mutate_negative_hold(source, target):
+    lines = open(source).read().splitlines()
+    if not any(line.split()[:1] == ["hold"] for line in lines):
+        raise CheckError("no hold figure in %s" % source)
+    with open(target, "w") as out:
+        out.write("".join("%s\n" % ("hold -0.02" if line.split()[:1] == ["hold"] else line) for line in lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
@@ -524,11 +556,14 @@ def main():
     parser.add_argument("--pnr", required=True, help="place-and-route command that runs a Tcl script")
     parser.add_argument("--work", required=True, help="folder for the check's own files")
     parser.add_argument("--corner", action="append", required=True, help="corner of a timing model (ss, tt, ff)")
+    parser.add_argument("--model-slack", required=True,
+                        help="folder of model_CORNER_slack.txt, the worst slacks of the model sessions")
     parser.add_argument("--only", action="append", choices=PARTS, help="run only these parts")
     parser.add_argument("--tolerance", type=float, default=DEFAULT_TOLERANCE_PS, help="ps between model and flat")
     parser.add_argument("--notch-gap", type=float, default=2.16, help="um between the stand-in and the notch faces")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--mutate", choices=("m8-pin", "no-hclk"), help="check a copy of a view with one fault")
+    parser.add_argument("--mutate", choices=("m8-pin", "no-hclk", "negative-hold"),
+                        help="check a copy of a view with one fault")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -537,6 +572,8 @@ def main():
         os.makedirs(arguments.work, exist_ok=True)
         abstract = os.path.join(arguments.handoff, "olf.lef")
         models = {corner: os.path.join(arguments.handoff, "olf_%s.lib" % corner) for corner in arguments.corner}
+        slack = {corner: os.path.join(arguments.model_slack, "model_%s_slack.txt" % corner)
+                 for corner in arguments.corner}
         if arguments.mutate == "m8-pin":
             mutate_m8_pin(abstract, os.path.join(arguments.work, "olf_m8.lef"))
             abstract = os.path.join(arguments.work, "olf_m8.lef")
@@ -544,13 +581,17 @@ def main():
             corner = arguments.corner[0]
             mutate_no_hclk(models[corner], os.path.join(arguments.work, "olf_%s_no_hclk.lib" % corner))
             models[corner] = os.path.join(arguments.work, "olf_%s_no_hclk.lib" % corner)
+        elif arguments.mutate == "negative-hold":
+            corner = arguments.corner[0]
+            mutate_negative_hold(slack[corner], os.path.join(arguments.work, "model_%s_slack.txt" % corner))
+            slack[corner] = os.path.join(arguments.work, "model_%s_slack.txt" % corner)
         if arguments.mutate:
             print("checking a copy with the fault %s" % arguments.mutate)
         for part, run in (("files", lambda: check_files(arguments, findings)),
                           ("abstract", lambda: check_abstract(arguments, abstract, findings)),
                           ("pins", lambda: check_pins(arguments, findings)),
                           ("parent", lambda: check_parent(arguments, abstract, findings)),
-                          ("timing", lambda: check_timing(arguments, models, findings))):
+                          ("timing", lambda: check_timing(arguments, models, slack, findings))):
             if part in parts:
                 print("== %s" % part)
                 run()

@@ -77,27 +77,30 @@ $(HANDOFF_DIR)/olf_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/olf_%.spef $(HANDOFF_DIR)
     flow/handoff/timing_model.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	$(handoff_env) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/olf_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/olf_func_model.sdc \
-	    HANDOFF_LIB=$@ $(PNR) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/model_$*.log; rm -f $@; exit 1; }
+	    HANDOFF_LIB=$@ HANDOFF_SLACK=$(HANDOFF_LOGS)/model_$*_slack.txt $(PNR) flow/handoff/timing_model.tcl \
+	    > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/model_$*.log; rm -f $@ $(HANDOFF_LOGS)/model_$*_slack.txt; exit 1; }
 	grep -E '^worst slack' $(HANDOFF_LOGS)/model_$*.log
 
 # Check of the views on the seven-layer stack
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 CHECK_HANDOFF_RUN = $(PYTHON) checks/check_handoff.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DEF) --db $(HANDOFF_DB) \
     --tech-lef $(STACK_DIR)/asap7_tech_7m.lef --pnr "$(PNR)" --threads $(HANDOFF_THREADS) \
-    $(addprefix --corner ,$(HANDOFF_CORNERS))
+    --model-slack $(HANDOFF_LOGS) $(addprefix --corner ,$(HANDOFF_CORNERS))
 
 check-handoff: handoff
 	$(CHECK_HANDOFF_RUN) --work $(HANDOFF_CHECK_DIR)
 
-# An abstract with a pin on M8 and a slow model without hclk must each fail the check.
+# An abstract with a pin on M8, a slow model without hclk and a slow model session with a negative hold slack must
+# each fail the check.
 test-check-handoff: handoff
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	for mutation in m8-pin:abstract:parent no-hclk:timing:timing; do \
+	for mutation in m8-pin:abstract:parent no-hclk:timing:timing negative-hold:timing:timing; do \
 	    IFS=: read -r fault first second <<< "$$mutation"; \
 	    log=$(HANDOFF_CHECK_DIR)/check_handoff_$$fault.log; \
 	    if $(PYTHON) checks/check_handoff.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DEF) --db $(HANDOFF_DB) \
-	        --tech-lef $(STACK_DIR)/asap7_tech_7m.lef --pnr "$(PNR)" --threads $(HANDOFF_THREADS) --corner ss \
+	        --tech-lef $(STACK_DIR)/asap7_tech_7m.lef --pnr "$(PNR)" --threads $(HANDOFF_THREADS) \
+	        --model-slack $(HANDOFF_LOGS) --corner ss \
 	        --only $$first --only $$second --mutate $$fault --work $(HANDOFF_CHECK_DIR)/$$fault > $$log 2>&1 \
 	        || ! grep -q '^FAIL' $$log; then \
 	        echo "check_handoff did not report the fault $$fault"; tail -5 $$log; exit 1; \

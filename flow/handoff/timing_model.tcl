@@ -27,11 +27,13 @@ foreach master $macro_masters {
 }
 
 # Routed design, built clock trees and extracted wires
+# The wires are read ahead of the constraints, as the sign-off reads them, because the port budgets take their
+# reference from the clock arrival at the registers when the constraints are read.
 read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
 
 foreach clock {clk hclk} {
   if {[llength [get_clocks -quiet $clock]] != 1} {
@@ -40,6 +42,11 @@ foreach clock {clk hclk} {
 }
 report_worst_slack -max
 report_worst_slack -min
+# The same figures in ps for the hand-off check, which fails on a negative one
+set figures [open $::env(HANDOFF_SLACK) w]
+puts $figures [format "setup %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $figures [format "hold %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $figures
 
 set library olf_[string tolower $process]
 write_timing_model -library_name $library -cell_name $design_name $::env(HANDOFF_LIB)
