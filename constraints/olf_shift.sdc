@@ -84,7 +84,8 @@ set_false_path -from [get_ports rst_n] -to [get_ports {pi_ready po_valid}]
 # Clock-domain crossings
 # The synchronizer flops stay off the chains and keep sampling in shift, and the held words are loaded only on a
 # synchronized handshake. These crossings keep their functional bound of one core period without hold, because the
-# hclk tree reaches its registers about 250 ps before the clk tree and in-phase clocks would fail hold by that much.
+# hclk tree is far shorter than the clk tree (the README gives both insertion delays of the release layout), and
+# in-phase clocks would fail hold by the difference.
 # The exceptions start at the launching registers, so scan_en's own paths into the other domain stay fully timed.
 set hclk_crossing_sources [get_cells {u_regs.cfg_ack_hclk* u_regs.evt_ack_hclk* u_regs.cfg_held*}]
 set clk_crossing_sources [get_cells {u_regs.cfg_req_clk* u_regs.cfg_first* u_regs.evt_req_clk* u_regs.evt_held*}]
