@@ -1,0 +1,276 @@
+Release 1.2: the clock structure
+================================
+
+Release 1.1 (RTL 3116fbf, layout run n) put the transpose arrays behind 554 clock gates, and its tree reached the
+clk registers through 13 to 17 cells, 540 ps at SS on average, with 3,183 buffers, 2,226 hold cells at the tree and
+1,142 at the ECO, and 25.8 ps of pair skew at SS. Release 1.2 keeps that RTL and netlist and designs the clock
+structure of "Clock structure" in doc/plan.rst: gate copies placed at their registers, one balanced tree with a
+fixed head, and the macros' lead built by structure. The note was reviewed before the flow changed
+(doc/design_review.rst, "Review of the clock structure", K1 to K8). This record covers the runs that decided
+something, in order. Every run starts from run n's placement, which the new scripts reproduce byte for byte, or
+from run m's (commit 4cb44ae) where named. Run names follow runs.csv.
+
+The clock stage on run n's placement
+------------------------------------
+
+These runs stop after the clock stage. The figures are make check-clock's on placement estimates (SS and FF in
+their own sessions) and the stage's own hold count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells from the pin
+     - mean insertion SS (ps)
+     - tree buffers
+     - hold cells
+     - pair skew SS (ps)
+   * - run n
+     - release 1.1
+     - 11 to 17
+     - 545
+     - 3,222
+     - 2,226
+     - 18.6 / 17.8
+   * - t1
+     - the builder's own gate copying
+     - as run n (no gate copied)
+     - 545
+     - 3,222
+     - 2,226
+     -
+   * - t2
+     - a copy of each gate per 24 registers within 40 um, trees below the gates
+     - 10 to 12
+     - about 460
+     - 3,519
+     - 950
+     -
+   * - t4
+     - copies per 16 registers within 30 um on ICGx4, no tree below a gate
+     - 8
+     - 385
+     - 502
+     - 564
+     - 18.3 / 16.6
+   * - t3, t9
+     - copies per 24 within 40 um, or 16 within 30 um, on ICGx5
+     - 9 to 11
+     - 393 (t9)
+     - 532 to 720
+     - 982 to 1,494
+     -
+   * - t5, t6, t7, t11
+     - t4 with a looser slew aim, a BUFx16f root, wider sink clusters
+     - 8 to 16
+     - 384 to 458
+     - 558 to 1,364
+     - 595 to 1,321
+     -
+   * - t8
+     - t4 with a 10 ps skew limit
+     - as t4
+     - 385
+     - 502
+     - 564
+     - as t4
+   * - u1, u2
+     - 16 or 32 tap buffers by bisection, the builder below and above them
+     - 9 to 16
+     - 487 to 530
+     -
+     - 977 to 1,171
+     - 25.4 / 33.4 and worse
+
+t4 is the structure that the note keeps: every gated net is a leaf that its gate copy drives alone. A slower slew
+aim, a larger root or larger sink clusters each made the tree deeper. Taps built by script and joined by a second
+builder call came out deeper still, because the builder padded the trunk to the slowest tap.
+
+The macro lead
+--------------
+
+Release 1.1 asked the builder for an 80 ps lead of the macro clock pins (a negative latency on each pin, built as
+skew). On run m's placement the same settings as t4 gave 12 to 15 cells and 512 ps (m4), against t4's 8 cells and
+385 ps. Without the lead both placements give 7 or 8 cells and about 350 ps (t10, m10), but hold repair then takes
+2,110 and 2,231 cells for the macro inputs. The lead is therefore built after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - macro clock buffer fed from
+     - macro lead at SS (ps)
+     - hold cells, run n / run m
+     - pair skew SS, run n / run m (ps)
+   * - v2, vm2
+     - the tree net two levels up, buffer left at the macro
+     - 60
+     - 635 / 1,017
+     - 18.9 / 24.7
+   * - w2, wm2
+     - the same, buffer moved next to that net's driver
+     - 43, with one macro 396 ps late
+     - 1,530 / 2,215
+     - 17.9 / 20.5
+   * - x3, xm3
+     - the net three levels up, through a BUFx4 next to its driver
+     - 64
+     - 571 / 875
+     - 17.8 / 21.7
+
+x3 keeps the long wire to the macro off the trunk and is the form released.
+
+Routed runs
+-----------
+
+Each of these runs goes through global and detailed routing and the ECO stage (make eco, four threads and eight for
+routing, under four minutes). Pair skew and insertion are make check-clock on the extracted routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells from the pin
+     - mean insertion SS / FF (ps)
+     - pair skew SS (ps)
+     - pair skew FF (ps)
+     - hold cells tree / ECO
+     - overflow (tracks)
+   * - o
+     - t4 with x3's lead
+     - 8
+     - 334.9 / 199.4
+     - 31.3 / 26.6
+     - 18.0 / 15.4
+     - 572 / 739
+     - 5
+   * - o4
+     - o with double width and spacing on every tree level
+     - 8
+     - 333.2 / 198.6
+     - 24.8 / 24.1
+     - 13.6 / 15.0
+     - 572 / 744
+     - 8
+   * - o8
+     - o with the extraction rules read before the tree
+     - 7 to 8
+     - 358.6 / 218.4
+     - 19.6 / 21.7
+     - 16.3 / 16.7
+     - 595 / 1,470
+     - 9
+   * - o11, o12
+     - o and o8 with each leaf buffer resized at the ECO toward the mean arrival
+     - 8, 7 to 8
+     - 336.3, 359.6
+     - 26.8 / 25.2, 24.5 / 21.6
+     - 14.1 / 13.2, 15.1 / 16.7
+     - 582 / 704, 595 / 1,460
+     - 6, 9
+   * - o15, o16
+     - one BUFx4 level below each gate, groups of 64 within 60 um or 48 within 50 um
+     - 9
+     - 351.0, 347.1
+     - 29.9 / 31.2, 34.4 / 30.2
+     - 15.7 / 15.9, 24.5 / 19.0
+     - 892 / 1,023, 815 / 1,547
+     - 4
+   * - oB
+     - o8, groups of four registers or fewer kept whole, chains stitched by leaf buffer and gate
+     - 5 to 6
+     - 286.0 / 167.0
+     - 24.4 / 23.6
+     - 14.8 / 14.7
+     - 733 / 630
+     - 13
+   * - oC, oD
+     - oB with groups of 24 within 40 um or 32 within 50 um on ICGx5
+     - 6 to 8, 5 to 7
+     - 318.3, 337.9
+     - 21.8 / 26.7, 26.4 / 24.3
+     - 15.2 / 16.2, 19.4 / 20.1
+     - 429 / 759, 591 / 863
+     - 13, 10
+   * - oE
+     - oB with small groups bounded to 60 um
+     - 6
+     - 315.9 / 184.0
+     - 23.8 / 22.9
+     - 18.6 / 22.5
+     - 606 / 0
+     - 13
+   * - oF
+     - oE with the trunk head fixed
+     - 8
+     - 341.6 / 205.2
+     - 19.5 / 20.3
+     - 17.3 / 15.2
+     - 690 / 938
+     - 7
+   * - oI
+     - oF with shift chains kept on one copy
+     - 8
+     - 360.3 / 217.4
+     - 23.2 / 21.3
+     - 20.6 / 16.4
+     - 570 / 4
+     - 21
+   * - run p
+     - oF with hold fixed end by end at the ECO
+     - 8
+     - 341.6 / 205.1
+     - 19.5 / 20.3
+     - 17.3 / 15.2
+     - 690 / 12
+     - 7
+
+Routing widened run o's register spread from about 20 ps at the clock stage to 39 ps. The builder prices the trunk
+by the layers it will be routed on and ignores set_wire_rc for the clock, so the released stage reads the
+extraction rules before the tree (o8), which kept the routed spread near 27 ps. Resizing leaf buffers after routing
+moved their parents' loads as well and made the skew worse. A buffer level below larger gates made the gated
+branches slower than the free ones. Keeping shift chains on one copy (oI) raised the copy count to 1,600 and the
+skew elsewhere.
+
+With the extraction rules read, the builder's top levels changed with the placement: oE's registers stood 6 cells
+deep on run n's netlist and 7 to 8 on run m's, and the mean insertion differed by 62 ps. The released stage
+therefore fixes the head of the trunk (a BUFx12 beside the pin driving one BUFx12 at the centroid of the sinks) and
+builds the rest from there (oF).
+
+Hold repair over all ends pads every path that meets hold narrowly. On oF's routed database it put 938 buffers on 12
+ends below the 5 ps margin; the released ECO puts one delay cell at each failing end (oH, then run p: 12 cells, hold
+from 3.4 to 5.3 ps in the flow's timer).
+
+Two netlists
+------------
+
+The released scripts on both netlists, routed (make eco and make check-clock, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - gated nets
+     - cells from the pin
+     - mean insertion SS / FF (ps)
+     - tree buffers
+     - hold cells tree / ECO
+     - pair skew SS / FF (ps)
+   * - run n (3116fbf), run p
+     - 1,381
+     - 8 (9 for 9 registers)
+     - 341.6 / 205.1
+     - 489
+     - 690 / 12
+     - 20.3 / 17.3
+   * - run m (4cb44ae), run p-m
+     - 1,344
+     - 8 (9 for 1 register)
+     - 329.0 / 196.5
+     - 491
+     - 667 / 0
+     - 20.2 / 15.5
+
+The levels agree and the mean insertion at SS differs by 12.6 ps.
