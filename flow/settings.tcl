@@ -111,13 +111,14 @@ set setup_repair_margin 0.0
 set macro_clock_pins {clk rclk wclk}
 set register_masters {^(SDF|DFF)}
 # Every gate of the RTL is copied for each group of at most 16 of its registers within 30 um, and the copy drives
-# them alone. A group of four or fewer may span twice that, so that scattered registers do not each take a gate.
+# them alone. A group of eight or fewer may span twice that, so that scattered registers do not each take a gate:
+# with four, the routed pair skew at SS was 20.3 ps (run p), with eight 19.1 ps (run q).
 # An ICGx4 with 16 clock pins and their wire has about 45 ps of slew at SS, against the sign-off's 60 ps at TT.
 # Groups of 24 within 40 um on ICGx5 gave 9 to 11 levels and 1,494 hold cells (runs/release_1_2.rst).
 set cts_gate_flops 16
 set cts_gate_extent 30.0
 set cts_gate_cell ICGx4_ASAP7_75t_L
-set cts_gate_least_flops 4
+set cts_gate_least_flops 8
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
