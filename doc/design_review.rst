@@ -532,21 +532,22 @@ builder choose the whole trunk, and claimed that routing adds 5 to 10 ps to the 
        band shift from g_chroma_band[1] to g_chroma_band[0], against release 1.1's 25.8 ps. The registers spread
        over 21.7 ps at the clock stage and 39.2 ps after routing.
      - serious
-     - The builder reads the extraction rules, so that its balance holds after routing, and the two top levels of
-       the trunk are fixed by the script. Run p reads 19.5 and 20.3 ps at SS and 17.3 and 15.2 ps at FF, so the
-       SS figure still misses by 0.3 ps and stays open. A split that keeps shift chains on one copy, a buffer level
-       below larger gates, a wider routing rule and a post-route resize of the leaf buffers were each run and did
-       no better.
-     - make check-clock on the routed layout of each run (runs/release_1_2.rst); open in the README
+     - The builder reads the extraction rules, so that its balance holds after routing, the two top levels of the
+       trunk are fixed by the script, and groups of eight registers or fewer are kept whole up to 60 um. Run q reads
+       19.1 and 17.4 ps at SS and 12.0 and 15.6 ps at FF, so check-clock passes at both corners. A split that keeps
+       shift chains on one copy, a buffer level below larger gates, a wider routing rule and a post-route resize of
+       the leaf buffers were each run and did no better.
+     - make check-clock on the routed layout of each run (runs/release_1_2.rst) and of the release
    * - K2
      - The sign-off's clock_power_mw on run o is 7.71 mW, 5.7% below release 1.1's 8.18 mW, not 15%. The buffers
        above the gates take 5.9 mW in both layouts, because those of run o drive 1,432 gate clock pins (about 3.3
        pF) in place of 554. The note counted 1,400 buffers above the gates in release 1.1, where there were 788.
      - serious
-     - Groups of four registers or fewer are no longer split for their extent, and the builder's estimates follow
-       extraction, which gave a smaller tree: 1,381 gates and 489 tree buffers on run p. The note gives the
-       measured split of the power.
-     - the sign-off's power check on run p and on the release layout (README)
+     - Groups of eight registers or fewer are no longer split for their extent, and the builder's estimates follow
+       extraction, which gave a smaller tree: 1,329 gates and 481 tree buffers on run q. The note gives the
+       measured split of the power. The clock power of run q is 7.33 mW, 10.4% below release 1.1, so the 15% target
+       is missed and stays open. Fewer, larger copies reached 16% but broke the pair budget.
+     - the sign-off's power check on runs o, p and q and on the release layout (README)
    * - K3
      - Copies widen each enable's net: the lane read gate falls into 62 copies (the note said about 40), and on run
        o its enable arrived at a copy 628 ps late before repair. The enable budget left the wire out.

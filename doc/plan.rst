@@ -1000,7 +1000,7 @@ The tree has three kinds of leaves under one balanced trunk:
      - count
      - driver
    * - gated net
-     - about 1,380
+     - about 1,330
      - a copy of its RTL gate (ICGx4) at the centre of at most 16 registers within 30 um, driving them with no
        buffer between
    * - free registers
@@ -1016,7 +1016,7 @@ Gates
 The RTL keeps one gate per enable, and an enable's registers are wherever placement puts them. In release 1.1 a
 gated net spanned up to 410 um (the lane read gate, 576 registers of all eight lanes), the builder put up to five
 buffer levels below a gate, and it delayed every other branch to match. We now bound every gated net to 16 registers
-within 30 um, measured as half the perimeter of their clock pins. A group of four registers or fewer may span 60 um,
+within 30 um, measured as half the perimeter of their clock pins. A group of eight registers or fewer may span 60 um,
 so that a few scattered registers do not each get a gate of their own. The clock stage copies each gate once for
 each such group, cutting its registers in two across the wider side until every group fits, and places each copy at
 its group's centre. The copies share the gate's enable and test enable, so they open and close together and the
@@ -1043,14 +1043,14 @@ Trunk and levels
 A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks, near the inner corner of the L,
 and the builder builds the rest of the tree from that buffer's net over all leaves. Left to choose its own top
 levels, the builder drove anything from 1 to 12 buffers from its root depending on the placement, and the same
-settings put the registers 6 levels deep on run n's netlist and 8 on run m's. With the head fixed both come out 8
-deep, and on run m's netlist the mean insertion at SS differs by 13 ps from run n's. Below the head the tree
-branches two to six ways at each level, out to about 240 leaf-level buffers over the core, and those drive the gate
-copies and the free registers. The builder reads the extraction rules, so that
-its wire estimates follow extraction and the balance holds after routing. It uses BUFx4 to BUFx12, a 20 ps skew
-limit and double width and spacing on the upper half of the levels (its default). hclk's tree is a BUFx12 beside
-its pin and 16 BUFx12 among the 142 registers, 3 cells deep. The builder put 489 buffers into the two trees (17 of
-them hclk's), besides the two head buffers and the nine macro feed buffers.
+settings put the registers 6 levels deep on run n's netlist and 8 on run m's. With the head fixed the registers
+stand 9 cells deep on run n's netlist and 8 or 9 on run m's, and the mean insertion at SS differs by 30 ps. Below
+the head the tree branches two to six ways at each level, out to about 250 buffers at its last trunk level, and
+those drive the leaf buffers of the free registers and the gate copies. The builder reads the extraction rules, so
+that its wire estimates follow extraction and the balance holds after routing. It uses BUFx4 to BUFx12, a 20 ps
+skew limit and double width and spacing on the upper half of the levels (its default). hclk's tree is a BUFx12
+beside its pin and 16 BUFx12 among the 142 registers, 3 cells deep. The builder put 481 buffers into the two trees
+(17 of them hclk's), besides the two head buffers and the nine macro feed buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1060,19 +1060,19 @@ them hclk's), besides the two head buffers and the nine macro feed buffers.
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - registers, gated and free
-     - 8 (9 for nine registers)
-     - 330 to 357, mean 342
-     - 194 to 216, mean 205
+     - 9
+     - 345 to 369, mean 356
+     - 203 to 220, mean 212
    * - macro clock pins
      - 6
-     - 274 to 305, mean 288 (54 ahead)
-     - 162 to 185, mean 172 (33 ahead)
+     - 287 to 311, mean 299 (57 ahead)
+     - 168 to 183, mean 176 (36 ahead)
    * - hclk registers
      - 3
      - 85
      - 51
 
-These are the routed layout's figures (run p, make check-clock). At the clock stage, on estimates with the
+These are the routed layout's figures (run q, make check-clock). At the clock stage, on estimates with the
 extraction rules, the registers spread over about 20 ps, and routing widens that to about 27 ps.
 
 Macro lead
@@ -1084,7 +1084,7 @@ skew), and the builder met it by delaying every register branch: on run m's netl
 the pin and 512 ps, against 8 cells and 385 ps on run n's. We now build the lead by structure. Once the tree
 stands, each macro clock buffer is fed from the tree net three levels above its own leaf, through a BUFx4 placed
 beside that net's driver, so that the long wire to the macro loads only the BUFx4. The macro pins then arrive about
-54 ps before the registers at SS and 33 ps at FF. The remaining hold at the macro inputs is met by hold repair at
+57 ps before the registers at SS and 36 ps at FF. The remaining hold at the macro inputs is met by hold repair at
 the clock stage, and the sign-off checks it at every corner.
 
 Hold between gated nets
@@ -1092,21 +1092,22 @@ Hold between gated nets
 
 A band shift runs from flop to flop with no cell between, and so does the entry of a row into the band. Where the
 two flops stand on different gate copies, the shift sees the skew between two leaves, up to the 20 ps of the pair
-budget. Hold repair at both corners pads these at the clock stage (690 cells on run p). After routing, the ECO stage
-gives each end that misses the 5 ps hold margin one delay cell at its pin, which took 12 cells on run p. Repair over
-all ends, which pads every path that meets hold narrowly, had put 938 buffers on the same 12 ends. The scan chains
+budget. Hold repair at both corners pads these at the clock stage (699 cells on run q). After routing, the ECO stage
+gives each end that misses the 5 ps hold margin one delay cell at its pin, which took one cell on run q. Repair over
+all ends, which pads every path that meets hold narrowly, had put 938 buffers on 12 such ends of run oF. The scan chains
 are stitched leaf by leaf, the flops of one gate copy together and the copies of one leaf buffer next to each other,
 so that a chain hop rarely crosses two leaf buffers.
 
-Expected results
-^^^^^^^^^^^^^^^^
+Against releases 1.0 and 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The always-running part of the tree drives every gate copy's clock pin (about 2.3 fF each) and the free registers,
 so each copy costs clock power every cycle even while its registers hold. Release 1.1's 788 buffers above its 554
 gates took 5.9 mW, and the 2,404 buffers below them 1.8 mW. On run o, with a copy for every 1 to 16 registers (1,432
-gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 5.7% below release 1.1 in all. Fewer
-copies (no group of four registers or fewer split for its extent) and a tree built on extraction estimates (about
-480 buffers) bring the tree to about 5.2 mW and the copies to 1.7 mW.
+gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 5.7% below release 1.1 in all. On run
+q the tree takes 5.7 mW and the 1,329 copies 1.7 mW, 10.4% below release 1.1, which misses the 15% that the
+release asks for. Fewer, larger copies (32 registers within 50 um on ICGx5, 953 gates) reached 16% but broke the
+pair budget (runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1114,31 +1115,31 @@ copies (no group of four registers or fewer split for its extent) and a tree bui
    * - figure
      - release 1.0
      - release 1.1
-     - release 1.2 (run p)
+     - release 1.2 (run q)
    * - clock gates
      - 20
      - 554
-     - 554 in the RTL, 1,381 after copying
+     - 554 in the RTL, 1,329 after copying
    * - clk tree buffers
      - not recorded
      - 3,183
-     - 483 (472 built, 2 in the head, 9 macro feeds)
+     - 475 (464 built, 2 in the head, 9 macro feeds)
    * - cells from the clk pin to a register
      - up to 8 buffer levels
      - 13 to 17
-     - 8 (9 for nine registers)
+     - 9
    * - mean insertion at SS
      - 323 ps
      - 540 ps
-     - 342 ps
+     - 356 ps
    * - hold cells at the tree and at the ECO
      - 656 and 543
      - 2,226 and 1,142
-     - 690 and 12
+     - 699 and 1
    * - clock power on the workload at TT
      - not recorded
      - 8.18 mW
-     - at least 15% lower (see the README for the release run)
+     - 7.33 mW, 10.4% lower
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
