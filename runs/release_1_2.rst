@@ -226,6 +226,22 @@ routing, under four minutes). Pair skew and insertion are make check-clock on th
      - 17.3 / 15.2
      - 690 / 12
      - 7
+   * - v2
+     - run p with BUFx4 and BUFx8 alone in the tree
+     - 8 to 9
+     - 381.6 / 220.0
+     - 25.9 / 22.2
+     - 18.5 / 16.0
+     - 744 / 0
+     - 8
+   * - run q (release)
+     - run p with groups of eight registers or fewer kept whole up to 60 um
+     - 9
+     - 356.4 / 211.8
+     - 19.1 / 17.4
+     - 12.0 / 15.6
+     - 699 / 1
+     - 11
 
 Routing widened run o's register spread from about 20 ps at the clock stage to 39 ps. The builder prices the trunk
 by the layers it will be routed on and ignores set_wire_rc for the clock, so the released stage reads the
@@ -239,9 +255,69 @@ deep on run n's netlist and 7 to 8 on run m's, and the mean insertion differed b
 therefore fixes the head of the trunk (a BUFx12 beside the pin driving one BUFx12 at the centroid of the sinks) and
 builds the rest from there (oF).
 
+Run q keeps whole the groups of up to eight registers that run p split for their extent, which leaves 1,329 gates
+in place of 1,381 and passes check-clock at both corners.
+
 Hold repair over all ends pads every path that meets hold narrowly. On oF's routed database it put 938 buffers on 12
 ends below the 5 ps margin; the released ECO puts one delay cell at each failing end (oH, then run p: 12 cells, hold
 from 3.4 to 5.3 ps in the flow's timer).
+
+Clock power
+-----------
+
+The sign-off's power check on the workload at TT (signoff run --only power on each layout; release 1.1 from
+signoff-9). The tree and gate columns add the check's per-instance figures of the clock buffers and the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - gates
+     - clock_power_mw
+     - against 1.1
+     - tree / gates (mW)
+     - pair skew SS (ps)
+   * - run n (release 1.1)
+     - 554
+     - 8.18
+     -
+     - 5.87 above the gates, 1.79 below / 0.43
+     - 25.8
+   * - run o
+     - 1,432
+     - 7.71
+     - -5.7%
+     - 5.97 / 1.74
+     - 31.3
+   * - oB
+     - 1,334
+     - about 6.90 (the check's folder was cleared before its total was kept)
+     - about -15.6%
+     - 5.17 / 1.73
+     - 24.4
+   * - oD
+     - 953
+     - 6.87
+     - -16.0%
+     - 5.38 / 1.49
+     - 26.4
+   * - run p
+     - 1,381
+     - 7.25
+     - -11.3%
+     - 5.52 / 1.74
+     - 20.3
+   * - run q (release)
+     - 1,329
+     - 7.33
+     - -10.4%
+     - 5.65 / 1.68
+     - 19.1
+
+The buffers above the gates take most of the clock power in every layout, since they drive every gate copy's clock
+pin (about 2.3 fF) and the free registers' wire. Fewer copies save power but make wider gated nets, and the layouts
+that reached 15% (oB, oD) failed the pair budget. The release keeps the pair budget and misses the power target by
+the difference between 7.33 and 6.95 mW.
 
 Two netlists
 ------------
@@ -272,5 +348,20 @@ The released scripts on both netlists, routed (make eco and make check-clock, fo
      - 491
      - 667 / 0
      - 20.2 / 15.5
+   * - run n (3116fbf), run q
+     - 1,329
+     - 9
+     - 356.4 / 211.8
+     - 481
+     - 699 / 1
+     - 19.1 / 15.6
+   * - run m (4cb44ae), run q-m
+     - 1,310
+     - 8 (15,495 registers) and 9 (1,985)
+     - 326.9 / 194.4
+     - 484
+     - 724 / 2
+     - 18.9 / 14.9
 
-The levels agree and the mean insertion at SS differs by 12.6 ps.
+With the released settings (run q) the levels agree within one and the mean insertion at SS differs by 29.5 ps,
+inside the 30 ps that the release allows but near it. Run q-m's overflow was 3 tracks.

@@ -126,3 +126,17 @@ route-15 (run n),3116fbf,ECO,8,,,+22.2,0,+10.8,18 tracks,0 router violations,pla
 route-15-readgates,3116fbf with a read gate per lane (trial; not committed),placement,8,54708,,,,,,,stopped at placement: scan_en tree inverter at 116% of its slew limit; with INVx8 and INVx13 allowed still 95% on INVx13 against 90%
 signoff-9,3116fbf (run n),whole sign-off (recorded),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 75.8 mW; project checks 15 of 16 (check-clock 25.8 ps SS / 21.4 ps FF)
 signoff-10,57eaee3 (run n),whole sign-off (--release),8,54451,11866,+35.8,,+10.7,18 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; record check 17 of 17; project checks: check-clock fails (25.8 ps SS / 21.4 ps FF)
+cts-t4,3116fbf (trial flow on run n's placement; not committed),clock tree,8,,,,,,,,gate copies per 16 registers within 30 um on ICGx4 and no tree below a gate: 8 cells from the pin; 502 tree buffers; 564 hold cells; mean insertion 385 ps SS
+cts-m4,4cb44ae (trial flow on run m's placement),clock tree,8,,,,,,,,t4 settings with the macro lead asked of the builder: 12 to 15 cells; 512 ps mean at SS; 1563 hold cells
+cts-x3,3116fbf (trial flow),clock tree,8,,,,,,,,macro lead by structure (feed through a BUFx4 three levels up): 8 cells; 571 hold cells; run m's placement 7 cells and 352.6 ps against 346.9
+route-16 (run o),3116fbf (trial flow),ECO,8,,,+44.4,0,+9.9,5 tracks,0 router violations,first routed tree of the note: clk pair skew 31.3/26.6 ps SS; 739 hold buffers at the ECO; clock power 7.71 mW (signoff --only power)
+route-16-ndr,3116fbf (trial flow),ECO,8,,,+46.9,0,+9.7,8 tracks,,double width and spacing on every tree level: pair skew 24.8/24.1 ps SS; not kept
+route-16-rules,3116fbf (trial flow),ECO,8,,,+64.8,0,+9.9,9 tracks,,extraction rules read before the tree: pair skew 19.6/21.7 ps SS; 1470 hold buffers at the ECO
+route-16-leaf,3116fbf (trial flow),ECO,8,,,+63.9,0,+9.9,9 tracks,,leaf buffers resized at the ECO toward the mean arrival: pair skew 24.5/21.6 ps SS; not kept
+route-16-below,3116fbf (trial flow),ECO,8,,,+40.9,0,+9.5,4 tracks,,one BUFx4 level below gates of up to 64 registers: pair skew 29.9/31.2 ps SS; not kept
+route-16-oD,3116fbf (trial flow),ECO,8,,,+37.6,0,+9.6,10 tracks,,copies of 32 registers within 50 um on ICGx5 (953 gates): clock power 6.87 mW; pair skew 26.4 ps SS; not kept
+route-16-chains,3116fbf (trial flow),ECO,8,,,+46.7,0,+5.5,21 tracks,,shift chains kept on one copy: 1600 gates; pair skew 23.2/21.3 ps SS; not kept
+route-17 (run p),13e8b79,ECO,8,,,+49.6,0,+5.3,7 tracks,0 router violations,fixed trunk head and hold end by end at the ECO: 8 cells; 690/12 hold cells; pair skew 19.5/20.3 ps SS; clock power 7.25 mW
+route-17-m,13e8b79 on run m's netlist (4cb44ae),ECO,8,,,+61.8,0,+5.0,6 tracks,0 router violations,8 cells; mean insertion 329.0 ps SS against 341.6 on run p
+route-18 (run q),4dd5b77,ECO,8,,,+58.6,0,+5.3,11 tracks,0 router violations,groups of eight or fewer kept whole: 9 cells; 699/1 hold cells; pair skew 19.1/17.4 ps SS and 12.0/15.6 FF; clock power 7.33 mW; layout of the release
+route-18-m,4dd5b77 on run m's netlist (4cb44ae),ECO,8,,,+67.6,0,+5.2,3 tracks,0 router violations,8 to 9 cells; mean insertion 326.9 ps SS against 356.4 on run q
