@@ -110,14 +110,14 @@ set setup_repair_margin 0.0
 # Clock tree
 set macro_clock_pins {clk rclk wclk}
 set register_masters {^(SDF|DFF)}
-# Every gate of the RTL is copied for each group of at most 16 of its registers within 30 um, and the copy drives
-# them alone. A group of eight or fewer may span twice that, so that scattered registers do not each take a gate:
-# with four, the routed pair skew at SS was 20.3 ps (run p), with eight 19.1 ps (run q).
-# An ICGx4 with 16 clock pins and their wire has about 45 ps of slew at SS, against the sign-off's 60 ps at TT.
-# Groups of 24 within 40 um on ICGx5 gave 9 to 11 levels and 1,494 hold cells (runs/release_1_2.rst).
-set cts_gate_flops 16
-set cts_gate_extent 30.0
-set cts_gate_cell ICGx4_ASAP7_75t_L
+# Every gate of the RTL is copied for each group of at most 24 of its registers within 40 um, and the copy drives
+# them alone. A group of eight or fewer may span twice that, so that scattered registers do not each take a gate.
+# An ICGx5 with 24 clock pins and their wire gave 41 ps of clock-pin slew at TT against the sign-off's 60 ps.
+# Groups of 16 within 30 um on ICGx4 (run q) took 1,329 gates and 7.33 mW of clock power, those of 24 (run r) 1,160
+# gates and 6.91 mW; both meet the pair budget (runs/release_1_2.rst).
+set cts_gate_flops 24
+set cts_gate_extent 40.0
+set cts_gate_cell ICGx5_ASAP7_75t_L
 set cts_gate_least_flops 8
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
