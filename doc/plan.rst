@@ -1000,8 +1000,8 @@ The tree has three kinds of leaves under one balanced trunk:
      - count
      - driver
    * - gated net
-     - about 1,330
-     - a copy of its RTL gate (ICGx4) at the centre of at most 16 registers within 30 um, driving them with no
+     - about 1,160
+     - a copy of its RTL gate (ICGx5) at the centre of at most 24 registers within 40 um, driving them with no
        buffer between
    * - free registers
      - 2,271 registers
@@ -1015,24 +1015,25 @@ Gates
 
 The RTL keeps one gate per enable, and an enable's registers are wherever placement puts them. In release 1.1 a
 gated net spanned up to 410 um (the lane read gate, 576 registers of all eight lanes), the builder put up to five
-buffer levels below a gate, and it delayed every other branch to match. We now bound every gated net to 16 registers
-within 30 um, measured as half the perimeter of their clock pins. A group of eight registers or fewer may span 60 um,
+buffer levels below a gate, and it delayed every other branch to match. We now bound every gated net to 24 registers
+within 40 um, measured as half the perimeter of their clock pins. A group of eight registers or fewer may span 80 um,
 so that a few scattered registers do not each get a gate of their own. The clock stage copies each gate once for
 each such group, cutting its registers in two across the wider side until every group fits, and places each copy at
 its group's centre. The copies share the gate's enable and test enable, so they open and close together and the
 netlist's function does not change. The sign-off's equivalence checks compare the routed netlist, copies and all,
 with the RTL.
 
-The copies are ICGx4. From the SS library, an ICGx4 driving 16 clock pins (7.4 fF) and about 6 fF of wire switches
-in about 40 ps with 45 ps of slew, so no gate needs a buffer below it, and the clock-pin slew stays below the
-sign-off's 60 ps at TT. The lane read gate falls into about 60 copies, most of them inside one lane, so it needs no
+The copies are ICGx5. At SS an ICGx5 driving 24 clock pins (11 fF) and about 8 fF of wire switches in about 50
+ps, so no gate needs a buffer below it, and the sign-off reads 41 ps of clock-pin slew at TT against its 60 ps.
+Smaller groups (16 registers within 30 um on ICGx4) met the pair budget as well but took 1,329 gates and more clock
+power (run q). The lane read gate falls into about 40 copies, most of them inside one lane, so it needs no
 split in the RTL. A gate per lane in the RTL would still leave each lane's 72 registers spread as placement puts
 them, and in a trial of release 1.1 it moved the placement so far that the scan_en inverter for the macro write
 enables broke its slew limit. With the copies made at the clock stage, the netlist and placement are those of
 release 1.1, where that inverter meets its limit. If a later RTL change moves it past the limit again, the fix is an
 inverter at each macro, fed from the nearest scan_en leaf, in place of one inverter for all seven.
 
-Each copy widens the enable's net. The lane read gate's enable reaches about 60 gates across the elbow, and it
+Each copy widens the enable's net. The lane read gate's enable reaches about 40 gates across the elbow, and it
 arrives at the clock stage with a long wire (629 ps at SS on run o before repair). Setup repair at the clock stage
 buffers these nets like any other, and the gates' own setup is checked with the registers' afterwards. The enable
 budget of "Clock gating" (741 ps derated) holds for the logic, and the buffering takes part of the rest.
@@ -1044,13 +1045,13 @@ A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks
 and the builder builds the rest of the tree from that buffer's net over all leaves. Left to choose its own top
 levels, the builder drove anything from 1 to 12 buffers from its root depending on the placement, and the same
 settings put the registers 6 levels deep on run n's netlist and 8 on run m's. With the head fixed the registers
-stand 9 cells deep on run n's netlist and 8 or 9 on run m's, and the mean insertion at SS differs by 30 ps. Below
-the head the tree branches two to six ways at each level, out to about 250 buffers at its last trunk level, and
+stand 8 or 9 cells deep on both netlists, and the mean insertion at SS differs by less than 1 ps. Below the head the
+tree branches two to six ways at each level, out to about 250 buffers at its last trunk levels, and
 those drive the leaf buffers of the free registers and the gate copies. The builder reads the extraction rules, so
 that its wire estimates follow extraction and the balance holds after routing. It uses BUFx4 to BUFx12, a 20 ps
 skew limit and double width and spacing on the upper half of the levels (its default). hclk's tree is a BUFx12
-beside its pin and 16 BUFx12 among the 142 registers, 3 cells deep. The builder put 481 buffers into the two trees
-(17 of them hclk's), besides the two head buffers and the nine macro feed buffers.
+beside its pin and 12 BUFx8 among the 142 registers, 2 cells deep. The builder put 505 buffers into the two trees
+(13 of them hclk's), besides the two head buffers and the nine macro feed buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1060,19 +1061,19 @@ beside its pin and 16 BUFx12 among the 142 registers, 3 cells deep. The builder 
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - registers, gated and free
-     - 9
-     - 345 to 369, mean 356
-     - 203 to 220, mean 212
+     - 8 or 9 (9 for 12,456)
+     - 339 to 361, mean 351
+     - 201 to 222, mean 211
    * - macro clock pins
      - 6
-     - 287 to 311, mean 299 (57 ahead)
-     - 168 to 183, mean 176 (36 ahead)
+     - 289 to 309, mean 297 (55 ahead)
+     - 170 to 184, mean 175 (36 ahead)
    * - hclk registers
-     - 3
-     - 85
-     - 51
+     - 2
+     - 69
+     - 40
 
-These are the routed layout's figures (run q, make check-clock). At the clock stage, on estimates with the
+These are the routed layout's figures (run r, make check-clock). At the clock stage, on estimates with the
 extraction rules, the registers spread over about 20 ps, and routing widens that to about 27 ps.
 
 Macro lead
@@ -1084,7 +1085,7 @@ skew), and the builder met it by delaying every register branch: on run m's netl
 the pin and 512 ps, against 8 cells and 385 ps on run n's. We now build the lead by structure. Once the tree
 stands, each macro clock buffer is fed from the tree net three levels above its own leaf, through a BUFx4 placed
 beside that net's driver, so that the long wire to the macro loads only the BUFx4. The macro pins then arrive about
-57 ps before the registers at SS and 36 ps at FF. The remaining hold at the macro inputs is met by hold repair at
+55 ps before the registers at SS and 36 ps at FF. The remaining hold at the macro inputs is met by hold repair at
 the clock stage, and the sign-off checks it at every corner.
 
 Hold between gated nets
@@ -1092,8 +1093,8 @@ Hold between gated nets
 
 A band shift runs from flop to flop with no cell between, and so does the entry of a row into the band. Where the
 two flops stand on different gate copies, the shift sees the skew between two leaves, up to the 20 ps of the pair
-budget. Hold repair at both corners pads these at the clock stage (699 cells on run q). After routing, the ECO stage
-gives each end that misses the 5 ps hold margin one delay cell at its pin, which took one cell on run q. Repair over
+budget. Hold repair at both corners pads these at the clock stage (775 cells on run r). After routing, the ECO stage
+gives each end that misses the 5 ps hold margin one delay cell at its pin, which took 15 cells on run r. Repair over
 all ends, which pads every path that meets hold narrowly, had put 938 buffers on 12 such ends of run oF. The scan chains
 are stitched leaf by leaf, the flops of one gate copy together and the copies of one leaf buffer next to each other,
 so that a chain hop rarely crosses two leaf buffers.
@@ -1105,9 +1106,10 @@ The always-running part of the tree drives every gate copy's clock pin (about 2.
 so each copy costs clock power every cycle even while its registers hold. Release 1.1's 788 buffers above its 554
 gates took 5.9 mW, and the 2,404 buffers below them 1.8 mW. On run o, with a copy for every 1 to 16 registers (1,432
 gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 5.7% below release 1.1 in all. On run
-q the tree takes 5.7 mW and the 1,329 copies 1.7 mW, 10.4% below release 1.1, which misses the 15% that the
-release asks for. Fewer, larger copies (32 registers within 50 um on ICGx5, 953 gates) reached 16% but broke the
-pair budget (runs/release_1_2.rst).
+q, with copies of up to 16 registers, the tree took 5.7 mW and the 1,329 copies 1.7 mW, 10.4% below release 1.1.
+Copies of up to 24 registers (run r, 1,160 gates) bring the tree to 5.3 mW and the copies to 1.6 mW, 6.91 mW in all
+and 15.5% below release 1.1. Copies of 32 within 50 um (953 gates) reached 16% but broke the pair budget
+(runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1115,31 +1117,31 @@ pair budget (runs/release_1_2.rst).
    * - figure
      - release 1.0
      - release 1.1
-     - release 1.2 (run q)
+     - release 1.2 (run r)
    * - clock gates
      - 20
      - 554
-     - 554 in the RTL, 1,329 after copying
+     - 554 in the RTL, 1,160 after copying
    * - clk tree buffers
      - not recorded
      - 3,183
-     - 475 (464 built, 2 in the head, 9 macro feeds)
+     - 503 (492 built, 2 in the head, 9 macro feeds)
    * - cells from the clk pin to a register
      - up to 8 buffer levels
      - 13 to 17
-     - 9
+     - 8 or 9
    * - mean insertion at SS
      - 323 ps
      - 540 ps
-     - 356 ps
+     - 351 ps
    * - hold cells at the tree and at the ECO
      - 656 and 543
      - 2,226 and 1,142
-     - 699 and 1
+     - 775 and 15
    * - clock power on the workload at TT
      - not recorded
      - 8.18 mW
-     - 7.33 mW, 10.4% lower
+     - 6.91 mW, 15.5% lower
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
