@@ -18,7 +18,7 @@ export NETLIST ?= $(SYNTH_DIR)/olf.v
 export SDC ?= constraints/olf_func.sdc
 OPENROAD ?= openroad
 
-.PHONY: all stack floorplan place cts scan-enable-timing test-scan-enable-levels test-clock-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
+.PHONY: all stack floorplan place cts scan-enable-timing overlap-path test-scan-enable-levels test-clock-levels groute route eco picture check-floorplan test-check-floorplan signoff-ci early ci model-selftest power-sources project-checks check-routed-floorplan signoff ir-map test-ir-map placed-netlist-checks placed-vt reset-xcheck gate-faults doc-picture clean-layout FORCE
 all: place picture check-floorplan
 
 # A stage reruns only when the content of one of its inputs changes. Each stage keeps the hashes of its
@@ -243,6 +243,15 @@ scan-enable-timing: $(RESULTS_DIR)/eco/olf.odb
 	        || { tail -5 $(RESULTS_DIR)/checks/scan_enable_$$corner.log; exit 1; }; \
 	    grep '^scan_en ' $(RESULTS_DIR)/checks/scan_enable_$$corner.log; \
 	done
+
+# Setup of the lanes' overlap stages in func at SS, on the last whole sign-off's parasitics
+overlap-path: $(RESULTS_DIR)/eco/olf.odb
+	@mkdir -p $(RESULTS_DIR)/checks
+	REPORT_CORNER=slow REPORT_DB=$(RESULTS_DIR)/eco/olf.odb REPORT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	    REPORT_SDC=constraints/olf_func.sdc REPORT_THREADS=$(CHECK_THREADS) \
+	    $(PNR) flow/report_overlap_path.tcl > $(RESULTS_DIR)/checks/overlap_path_slow.log 2>&1 \
+	    || { tail -5 $(RESULTS_DIR)/checks/overlap_path_slow.log; exit 1; }
+	grep '^overlap ' $(RESULTS_DIR)/checks/overlap_path_slow.log
 
 # Project checks of the routed design, each with its test on a bad input
 PROJECT_CHECKS = check-routed-floorplan scan-shift test-scan-shift reset-xcheck-netlist test-reset-xcheck-netlist \

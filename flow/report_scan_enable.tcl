@@ -34,11 +34,13 @@ foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 
+# The wires are read ahead of the constraints, in the sign-off's order, because the port budgets take their
+# reference from the clock arrival at the registers when the constraints are read.
 read_db $database
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 set port [get_ports $scan_enable_port]
 if {[llength $port] != 1} {
