@@ -102,13 +102,24 @@ $(RESULTS_DIR)/route/olf.odb: $(RESULTS_DIR)/route/inputs.sha256
 
 cts: $(RESULTS_DIR)/cts/olf.odb
 # ECO on the routed design: extraction, timing and repair of what still misses
-ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl $(RESULTS_DIR)/route/olf.odb
+# Before it, the routed design's input hold is listed as the hand-off models see it, one corner a session, from
+# the constraints without their input drivers.
+ECO_INPUTS = $(FLOW_COMMON) flow/eco.tcl flow/input_hold.tcl constraints/olf_func.sdc $(RESULTS_DIR)/route/olf.odb
+ECO_INPUT_HOLD_CORNERS = ss tt ff
 
 $(RESULTS_DIR)/eco/inputs.sha256: $(RESULTS_DIR)/route/olf.odb FORCE
 	$(call hash_inputs,$(ECO_INPUTS))
 
 $(RESULTS_DIR)/eco/olf.odb: $(RESULTS_DIR)/eco/inputs.sha256
-	timeout $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	grep -v -E '^[[:space:]]*set_driving_cell' constraints/olf_func.sdc > $(@D)/olf_func_no_drivers.sdc
+	for corner in $(ECO_INPUT_HOLD_CORNERS); do \
+	    INPUT_HOLD_CORNER=$$corner INPUT_HOLD_DB=$(RESULTS_DIR)/route/olf.odb INPUT_HOLD_SPEF=$(RESULTS_DIR)/route/olf.spef \
+	        INPUT_HOLD_SDC=$(@D)/olf_func_no_drivers.sdc INPUT_HOLD_ENDS=$(@D)/input_hold_$$corner.txt \
+	        $(PNR) flow/input_hold.tcl > $(@D)/input_hold_$$corner.log 2>&1 \
+	        || { tail -5 $(@D)/input_hold_$$corner.log; rm -f $(@D)/input_hold_$$corner.txt; exit 1; }; \
+	    grep '^input hold' $(@D)/input_hold_$$corner.log; \
+	done
+	ECO_INPUT_HOLD_CORNERS='$(ECO_INPUT_HOLD_CORNERS)' timeout $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 groute: $(RESULTS_DIR)/groute/olf.odb $(RESULTS_DIR)/groute/congestion.png
 route: $(RESULTS_DIR)/route/olf.odb

@@ -23,11 +23,33 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_before $hold_before]
 
+# Register pins that an input reaches with less than eco_input_hold_margin of hold as the hand-off models see it,
+# listed by flow/input_hold.tcl at each corner before this stage
+set input_hold_ends {}
+foreach corner $::env(ECO_INPUT_HOLD_CORNERS) {
+  set file $stage_dir/input_hold_$corner.txt
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set name [lindex $line 0]
+    if {$name ni $input_hold_ends} {
+      lappend input_hold_ends $name
+    }
+  }
+  close $channel
+}
+puts "eco: [llength $input_hold_ends] register pins below $eco_input_hold_margin ps of input hold without the input drivers"
+
 # Repair
 # Only the cells that repair adds or resizes may move. Every other cell is locked while the new ones are
 # legalised, and the nets of the changed cells lose their wires and are routed again.
 set repaired 0
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $input_hold_ends]} {
   set repaired 1
   set before {}
   foreach inst [$block getInsts] {
@@ -50,6 +72,14 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
       insert_buffer -buffer_cell $eco_hold_cell -load_pins $end -buffer_name eco_hold -net_name eco_hold_net
     }
     puts "eco: hold round [expr {$round + 1}], a delay cell at each of [llength $ends] ends"
+  }
+  # Each input end that the hand-off models would show below their margin gets one delay cell at its pin too.
+  foreach name $input_hold_ends {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no pin $name, listed for input hold"
+    }
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_input_hold -net_name eco_input_hold_net
   }
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin

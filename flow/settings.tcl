@@ -153,9 +153,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # The sign-off read the hold of an input path 3.3 ps below the flow's own extraction (pi_first into u_in.err_first,
 # -0.4 against +2.9 ps at FF). With 5 ps in hand, run r kept +4.2 ps of hold at FF by the sign-off (signoff-12),
 # where releases 1.0 and 1.1 kept +10.9 and +10.7 ps, and a parent's flat timing can read a block's inner hold a few
-# ps worse than the block alone does. The ECO therefore keeps 10 ps in hand: on run r's routed database that took
-# one delay cell at each of 321 ends, and setup stayed at +61.5 ps.
+# ps worse than the block alone does. The ECO therefore keeps 10 ps in hand: on run r's routed database (run s)
+# that took one delay cell at each of 321 ends, and setup stayed at +61.5 ps.
 set eco_setup_margin 0
 set eco_hold_margin 10
 set eco_hold_rounds 3
+# Hold at each input as the hand-off models see it, without the input drivers (flow/input_hold.tcl)
+set eco_input_hold_margin 5
 set eco_hold_cell HB1xp67_ASAP7_75t_L
