@@ -533,10 +533,12 @@ builder choose the whole trunk, and claimed that routing adds 5 to 10 ps to the 
        over 21.7 ps at the clock stage and 39.2 ps after routing.
      - serious
      - The builder reads the extraction rules, so that its balance holds after routing, the two top levels of the
-       trunk are fixed by the script, and groups of eight registers or fewer are kept whole up to 60 um. Run q reads
-       19.1 and 17.4 ps at SS and 12.0 and 15.6 ps at FF, so check-clock passes at both corners. A split that keeps
-       shift chains on one copy, a buffer level below larger gates, a wider routing rule and a post-route resize of
-       the leaf buffers were each run and did no better.
+       trunk are fixed by the script, and groups of eight registers or fewer are kept whole up to twice the bound
+       on extent. Run q (copies of up to 16 registers within 30 um) reads 19.1 and 17.4 ps at SS and 12.0 and 15.6
+       ps at FF; run r, the released copies of up to 24 registers within 40 um, reads 16.8 and 19.9 ps at SS and
+       14.3 and 16.8 ps at FF, so check-clock passes at both corners. A split that keeps shift chains on one copy,
+       a buffer level below larger gates, a wider routing rule and a post-route resize of the leaf buffers were
+       each run and did no better.
      - make check-clock on the routed layout of each run (runs/release_1_2.rst) and of the release
    * - K2
      - The sign-off's clock_power_mw on run o is 7.71 mW, 5.7% below release 1.1's 8.18 mW, not 15%. The buffers
@@ -544,10 +546,11 @@ builder choose the whole trunk, and claimed that routing adds 5 to 10 ps to the 
        pF) in place of 554. The note counted 1,400 buffers above the gates in release 1.1, where there were 788.
      - serious
      - Groups of eight registers or fewer are no longer split for their extent, and the builder's estimates follow
-       extraction, which gave a smaller tree: 1,329 gates and 481 tree buffers on run q. The note gives the
-       measured split of the power. The clock power of run q is 7.33 mW, 10.4% below release 1.1, so the 15% target
-       is missed and stays open. Fewer, larger copies reached 16% but broke the pair budget.
-     - the sign-off's power check on runs o, p and q and on the release layout (README)
+       extraction, which gave a smaller tree: 1,329 gates and 481 tree buffers on run q, 7.33 mW (10.4% below
+       release 1.1). Copies of up to 24 registers within 40 um on ICGx5 (run r) leave 1,160 gates and 505 tree
+       buffers, and the clock power falls to 6.91 mW, 15.5% below release 1.1 by the same check (signoff-12
+       against signoff-9), with the pair budget met. The note gives the measured split of the power.
+     - the sign-off's power check on runs o, p and q, the whole sign-off of run r (signoff-12) and the release run (README)
    * - K3
      - Copies widen each enable's net: the lane read gate falls into 62 copies (the note said about 40), and on run
        o its enable arrived at a copy 628 ps late before repair. The enable budget left the wire out.

@@ -1073,7 +1073,7 @@ beside its pin and 12 BUFx8 among the 142 registers, 2 cells deep. The builder p
      - 69
      - 40
 
-These are the routed layout's figures (run r, make check-clock). At the clock stage, on estimates with the
+These are the routed layout's figures (run r, make check-clock; runs s and t change only the ECO's hold cells). At the clock stage, on estimates with the
 extraction rules, the registers spread over about 20 ps, and routing widens that to about 27 ps.
 
 Macro lead
@@ -1094,8 +1094,14 @@ Hold between gated nets
 A band shift runs from flop to flop with no cell between, and so does the entry of a row into the band. Where the
 two flops stand on different gate copies, the shift sees the skew between two leaves, up to the 20 ps of the pair
 budget. Hold repair at both corners pads these at the clock stage (775 cells on run r). After routing, the ECO stage
-gives each end that misses the 5 ps hold margin one delay cell at its pin, which took 15 cells on run r. Repair over
-all ends, which pads every path that meets hold narrowly, had put 938 buffers on 12 such ends of run oF. The scan chains
+gives each end that misses the ECO's hold margin one delay cell at its pin. With a margin of 5 ps that took 15 cells
+on run r and left +4.2 ps of hold at FF by the sign-off, against +10.7 ps in release 1.1; with 10 ps it takes 321
+cells on the same routed database (run s) and setup stays where it was. The hand-off models are written without the
+input drivers, and on run s the SS model's session read -0.66 ps of hold from scan_in[4] into its chain head. The
+ECO therefore also gives a delay cell to each register pin that an input reaches with less than 5 ps of hold as the
+models see it (21 pins on run t, the release layout); setup at SS then falls from +61.5 to +52.5 ps in the flow's
+timer, on pi_valid into the input registers. Repair over all ends,
+which pads every path that meets hold narrowly, had put 938 buffers on 12 such ends of run oF. The scan chains
 are stitched leaf by leaf, the flops of one gate copy together and the copies of one leaf buffer next to each other,
 so that a chain hop rarely crosses two leaf buffers.
 
@@ -1117,7 +1123,7 @@ and 15.5% below release 1.1. Copies of 32 within 50 um (953 gates) reached 16% b
    * - figure
      - release 1.0
      - release 1.1
-     - release 1.2 (run r)
+     - release 1.2 (runs r and t)
    * - clock gates
      - 20
      - 554
@@ -1137,7 +1143,7 @@ and 15.5% below release 1.1. Copies of 32 within 50 um (953 gates) reached 16% b
    * - hold cells at the tree and at the ECO
      - 656 and 543
      - 2,226 and 1,142
-     - 775 and 15
+     - 775 and 342 (15 on run r)
    * - clock power on the workload at TT
      - not recorded
      - 8.18 mW
