@@ -234,7 +234,7 @@ routing, under four minutes). Pair skew and insertion are make check-clock on th
      - 18.5 / 16.0
      - 744 / 0
      - 8
-   * - run q (release)
+   * - run q
      - run p with groups of eight registers or fewer kept whole up to 60 um
      - 9
      - 356.4 / 211.8
@@ -242,6 +242,14 @@ routing, under four minutes). Pair skew and insertion are make check-clock on th
      - 12.0 / 15.6
      - 699 / 1
      - 11
+   * - run r (release)
+     - run q with copies of up to 24 registers within 40 um on ICGx5, groups of eight or fewer kept whole up to 80 um
+     - 8 or 9
+     - 351.2 / 210.9
+     - 16.8 / 19.9
+     - 14.3 / 16.8
+     - 775 / 15
+     - 13
 
 Routing widened run o's register spread from about 20 ps at the clock stage to 39 ps. The builder prices the trunk
 by the layers it will be routed on and ignores set_wire_rc for the clock, so the released stage reads the
@@ -256,7 +264,55 @@ therefore fixes the head of the trunk (a BUFx12 beside the pin driving one BUFx1
 builds the rest from there (oF).
 
 Run q keeps whole the groups of up to eight registers that run p split for their extent, which leaves 1,329 gates
-in place of 1,381 and passes check-clock at both corners.
+in place of 1,381 and passes check-clock at both corners. Its clock power missed the release's 15% (below), so run r
+takes larger copies, up to 24 registers within 40 um on ICGx5 as in oC, on run q's tree: 1,160 gates, the largest
+24 registers, and 505 buffers built (134 BUFx12, 162 BUFx8, 209 BUFx4; 13 of them hclk's). With the fixed head and
+the extraction rules, which oC lacked, the pair skew stays within 20 ps at both corners. Its registers stand 8
+(4,861) or 9 (12,456) cells from the clk pin, at 339.2 to 361.4 ps at SS and 200.8 to 221.7 ps at FF, and the macro
+clock pins 55 ps ahead at SS and 36 ps at FF. hclk's 142 registers stand 2 cells from its pin (68.8 ps at SS). The
+ECO stage's hold round put a delay cell at each of 15 ends; the flow's timer then reads +4.9 ps of hold, under its
+own 5 ps margin. Its whole sign-off, signoff-12, passed with +4.2 ps of hold at FF (below).
+
+Hold at the ECO and the hand-off
+--------------------------------
+
+Runs s and t keep run r's tree and change only the ECO stage, on the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO
+     - delay cells at the ECO
+     - flow setup / hold after (ps)
+     - hand-off model sessions, worst hold SS / TT / FF (ps)
+   * - run r (60b9652)
+     - 5 ps of hold in hand
+     - 15
+     - +61.5 / +4.9
+     - not run
+   * - run s (8d92333)
+     - 10 ps in hand
+     - 321
+     - +61.5 / +10.0
+     - -0.66 / -0.16 / +2.80 (check-handoff fails)
+   * - run t (bb740ec, release)
+     - run s, and a delay cell at each register pin that an input reaches with less than 5 ps of hold without the
+       input drivers
+     - 342 (21 for the inputs)
+     - +52.5 / +10.0
+     - +6.13 / +9.06 / +8.85
+
+signoff-12 on run r read +4.2 ps of hold at FF, where releases 1.0 and 1.1 read +10.9 and +10.7 ps, and a parent's
+flat timing can read a block's inner hold a few ps worse than the block alone. Run s keeps 10 ps in hand at the ECO.
+Its hand-off check then failed: the models are written from the constraints without set_driving_cell (the
+timing-model writer would count the clock port's driver into every arc), and without the BUFx4 driver the SS
+model's session read -0.66 ps from scan_in[4] into its chain head, where the same session with the driver read
++25.4 ps. flow/input_hold.tcl now times the routed design as the models are written, one corner a session, and
+lists the register pins that an input reaches with less than 5 ps (3 at SS, 3 at TT and 21 at FF on run t's
+routed database: 4 scan-chain heads, 11 pixel-input registers and 6 register-block registers fed from hwdata); the
+ECO gives each a delay cell. Setup at SS falls to +52.5 ps in the flow's timer, on pi_valid into u_in.data[104], which took a cell of each
+kind.
 
 Hold repair over all ends pads every path that meets hold narrowly. On oF's routed database it put 938 buffers on 12
 ends below the 5 ps margin; the released ECO puts one delay cell at each failing end (oH, then run p: 12 cells, hold
@@ -307,17 +363,26 @@ signoff-9). The tree and gate columns add the check's per-instance figures of th
      - -11.3%
      - 5.52 / 1.74
      - 20.3
-   * - run q (release)
+   * - run q
      - 1,329
      - 7.33
      - -10.4%
      - 5.65 / 1.68
      - 19.1
+   * - run r (release, signoff-12)
+     - 1,160
+     - 6.91
+     - -15.5%
+     - 5.28 / 1.63
+     - 19.9
 
 The buffers above the gates take most of the clock power in every layout, since they drive every gate copy's clock
 pin (about 2.3 fF) and the free registers' wire. Fewer copies save power but make wider gated nets, and the layouts
-that reached 15% (oB, oD) failed the pair budget. The release keeps the pair budget and misses the power target by
-the difference between 7.33 and 6.95 mW.
+that reached 15% before run r (oB, oD) failed the pair budget. Run r meets both: 1,160 copies of up to 24 registers
+take 6.91 mW, 15.5% below release 1.1, with 19.9 ps of pair skew at SS. Its tree column counts 525 buffers (505
+built, 2 in the head, 9 macro feeds and 9 macro clock buffers). The power of the whole block on the workload is
+74.42 mW, of which the sign-off's macro_power_mw is 55.61 mW (the macros' stated 29 mW added to the SRAM models'
+own figures), so the cells take 18.81 mW against release 1.1's 20.2 mW.
 
 Two netlists
 ------------
@@ -362,6 +427,24 @@ The released scripts on both netlists, routed (make eco and make check-clock, fo
      - 484
      - 724 / 2
      - 18.9 / 14.9
+   * - run n (3116fbf), run r
+     - 1,160
+     - 8 (4,861 registers) and 9 (12,456)
+     - 351.2 / 210.9
+     - 505
+     - 775 / 15
+     - 19.9 / 16.8
+   * - run m (4cb44ae), run r-m
+     - 1,142
+     - 8 (16,752 registers) and 9 (728)
+     - 350.6 / 209.2
+     - 371
+     - 603 / 4
+     - 19.9 / 19.1
 
-With the released settings (run q) the levels agree within one and the mean insertion at SS differs by 29.5 ps,
-inside the 30 ps that the release allows but near it. Run q-m's overflow was 3 tracks.
+With run q's settings the levels agree within one and the mean insertion at SS differs by 29.5 ps, inside the 30
+ps that the release allows but near it. With the released settings (run r) both netlists put their registers 8 or 9
+cells from the pin and their mean insertion at SS differs by 0.6 ps (at FF by 1.7 ps). Run m's tree is smaller
+(371 buffers built against 505) and puts most registers 8 cells deep where run n's puts most at 9, and both meet the
+pair budget at both corners. Run r-m's flow figures: setup +41.3 ps, hold +5.1 ps after 4 ECO cells,
+overflow 3 tracks (make eco and make check-clock on a checkout of 60b9652 with 4cb44ae's RTL).

@@ -138,5 +138,10 @@ route-16-oD,3116fbf (trial flow),ECO,8,,,+37.6,0,+9.6,10 tracks,,copies of 32 re
 route-16-chains,3116fbf (trial flow),ECO,8,,,+46.7,0,+5.5,21 tracks,,shift chains kept on one copy: 1600 gates; pair skew 23.2/21.3 ps SS; not kept
 route-17 (run p),13e8b79,ECO,8,,,+49.6,0,+5.3,7 tracks,0 router violations,fixed trunk head and hold end by end at the ECO: 8 cells; 690/12 hold cells; pair skew 19.5/20.3 ps SS; clock power 7.25 mW
 route-17-m,13e8b79 on run m's netlist (4cb44ae),ECO,8,,,+61.8,0,+5.0,6 tracks,0 router violations,8 cells; mean insertion 329.0 ps SS against 341.6 on run p
-route-18 (run q),4dd5b77,ECO,8,,,+58.6,0,+5.3,11 tracks,0 router violations,groups of eight or fewer kept whole: 9 cells; 699/1 hold cells; pair skew 19.1/17.4 ps SS and 12.0/15.6 FF; clock power 7.33 mW; layout of the release
+route-18 (run q),4dd5b77,ECO,8,,,+58.6,0,+5.3,11 tracks,0 router violations,groups of eight or fewer kept whole: 9 cells; 699/1 hold cells; pair skew 19.1/17.4 ps SS and 12.0/15.6 FF; clock power 7.33 mW; clock power short of the release's 15%
 route-18-m,4dd5b77 on run m's netlist (4cb44ae),ECO,8,,,+67.6,0,+5.2,3 tracks,0 router violations,8 to 9 cells; mean insertion 326.9 ps SS against 356.4 on run q
+signoff-11,4dd5b77 (run q),whole sign-off (recorded),8,54451,,+56.7,,+5.4,11 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.85 mW; project checks 17 of 17; not released (clock power 10.4% below release 1.1)
+route-19 (run r),60b9652,ECO,8,,,+61.5,0,+4.9,13 tracks,0 router violations,copies of up to 24 registers within 40 um on ICGx5: 1160 gates; 8 to 9 cells; 505 tree buffers; 775/15 hold cells; pair skew 16.8/19.9 ps SS and 14.3/16.8 FF
+route-19-m,60b9652 on run m's netlist (4cb44ae),ECO,8,,,+41.3,0,+5.1,3 tracks,0 router violations,1142 gates; 8 to 9 cells; 371 tree buffers; 603/4 hold cells; mean insertion 350.6 ps SS against 351.2 on run r; pair skew 19.9/19.1 ps SS and 15.5/19.1 FF
+signoff-12,60b9652 (run r),whole sign-off (recorded),8,54451,11442,+58.4,,+4.2,13 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.42 mW; clock power 6.91 mW (-15.5% against signoff-9); project checks 17 of 17; hold at FF +4.2 ps led to run s
+route-20 (run s),8d92333,ECO,8,,,+61.5,0,+10.0,13 tracks,0 router violations,run r with the ECO's hold margin at 10 ps: 321 delay cells at the ECO; tree as run r
