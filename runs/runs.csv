@@ -144,4 +144,6 @@ signoff-11,4dd5b77 (run q),whole sign-off (recorded),8,54451,,+56.7,,+5.4,11 tra
 route-19 (run r),60b9652,ECO,8,,,+61.5,0,+4.9,13 tracks,0 router violations,copies of up to 24 registers within 40 um on ICGx5: 1160 gates; 8 to 9 cells; 505 tree buffers; 775/15 hold cells; pair skew 16.8/19.9 ps SS and 14.3/16.8 FF
 route-19-m,60b9652 on run m's netlist (4cb44ae),ECO,8,,,+41.3,0,+5.1,3 tracks,0 router violations,1142 gates; 8 to 9 cells; 371 tree buffers; 603/4 hold cells; mean insertion 350.6 ps SS against 351.2 on run r; pair skew 19.9/19.1 ps SS and 15.5/19.1 FF
 signoff-12,60b9652 (run r),whole sign-off (recorded),8,54451,11442,+58.4,,+4.2,13 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.42 mW; clock power 6.91 mW (-15.5% against signoff-9); project checks 17 of 17; hold at FF +4.2 ps led to run s
-route-20 (run s),8d92333,ECO,8,,,+61.5,0,+10.0,13 tracks,0 router violations,run r with the ECO's hold margin at 10 ps: 321 delay cells at the ECO; tree as run r
+route-20 (run s),8d92333,ECO,8,,,+61.5,0,+10.0,13 tracks,0 router violations,run r with the ECO's hold margin at 10 ps: 321 delay cells at the ECO; tree as run r; check-handoff failed (SS and TT model sessions -0.66 and -0.16 ps at scan_in[4]'s chain head); its record run was stopped
+route-21 (run t),bb740ec,ECO,8,,,+52.5,0,+10.0,13 tracks,0 router violations,run s with a delay cell at each of 21 register pins that an input reaches with under 5 ps of hold without the input drivers: 342 cells at the ECO; hand-off model sessions' hold +6.13/+9.06/+8.85 ps; layout of the release
+signoff-13,bb740ec (run t),whole sign-off (recorded),8,54451,11461,+56.1,,+8.1,13 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.43 mW; clock power 6.91 mW (-15.5% against signoff-9); project checks 17 of 17; clk pair skew 16.8/19.9 ps SS and 14.3/16.8 FF
