@@ -448,3 +448,55 @@ cells from the pin and their mean insertion at SS differs by 0.6 ps (at FF by 1.
 (371 buffers built against 505) and puts most registers 8 cells deep where run n's puts most at 9, and both meet the
 pair budget at both corners. Run r-m's flow figures: setup +41.3 ps, hold +5.1 ps after 4 ECO cells,
 overflow 3 tracks (make eco and make check-clock on a checkout of 60b9652 with 4cb44ae's RTL).
+
+Whole sign-off runs
+-------------------
+
+Each is `make signoff SIGNOFF_CORES=6` on a clean checkout (six jobs, 40 GB of swap added to the machine), with the
+flags named. The lock is not applicable to a record run, since no locked limits stand beside its checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit, layout
+     - verdict
+     - setup SS func / shift (ps)
+     - hold SS / TT / FF (ps)
+     - power / macros / clock (mW)
+     - project checks
+   * - signoff-11 (--record)
+     - 4dd5b77, run q
+     - SIGNOFF PASS, 27 passed
+     - +56.7 / not kept
+     - FF +5.4
+     - 74.85 / not kept / 7.33
+     - 17 of 17
+   * - signoff-12 (--record)
+     - 60b9652, run r
+     - SIGNOFF PASS, 27 passed
+     - +58.4 / +331.6
+     - +18.1 / +10.3 / +4.2
+     - 74.42 / 55.61 / 6.91
+     - 17 of 17
+   * - signoff-13 (--record)
+     - bb740ec, run t
+     - SIGNOFF PASS, 27 passed
+     - +56.1 / +331.6
+     - +23.9 / +14.7 / +8.1
+     - 74.43 / 55.61 / 6.91
+     - 17 of 17
+   * - signoff-14 (--release, the locked limits beside it)
+     - ae3d615, run t (the same DEF as signoff-13)
+     - SIGNOFF PASS, 29 passed; lock 3 of 3, record 17 of 17
+     - +56.1 / +331.6
+     - +23.9 / +14.7 / +8.1
+     - 74.43 / 55.61 / 6.91
+     - 17 of 17
+
+Hold is the same in func and shift in each run. From the clean checkout, signoff-12 took 53 minutes (other runs
+shared the machine), signoff-13 41 and signoff-14 50. On signoff-13's SS parasitics, make overlap-path reads +158.9
+ps into the lanes' first overlap stage (u_xpose.lane_pix_high[7] into g_lane[0].u_lane.ovl_sum[1][9]) and +127.4 ps
+into the second (ovl_carry[0][0] into ovl_pix[6]), where release 1.1 read +113.4 and +134.9 ps; that target reads
+the wires before the constraints, as the sign-off does. make scan-enable-timing reads +6.11 ns of setup from scan_en
+at SS and +210.7 ps (clk) and +409.4 ps (hclk) of hold at FF.

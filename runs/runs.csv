@@ -147,3 +147,4 @@ signoff-12,60b9652 (run r),whole sign-off (recorded),8,54451,11442,+58.4,,+4.2,1
 route-20 (run s),8d92333,ECO,8,,,+61.5,0,+10.0,13 tracks,0 router violations,run r with the ECO's hold margin at 10 ps: 321 delay cells at the ECO; tree as run r; check-handoff failed (SS and TT model sessions -0.66 and -0.16 ps at scan_in[4]'s chain head); its record run was stopped
 route-21 (run t),bb740ec,ECO,8,,,+52.5,0,+10.0,13 tracks,0 router violations,run s with a delay cell at each of 21 register pins that an input reaches with under 5 ps of hold without the input drivers: 342 cells at the ECO; hand-off model sessions' hold +6.13/+9.06/+8.85 ps; layout of the release
 signoff-13,bb740ec (run t),whole sign-off (recorded),8,54451,11461,+56.1,,+8.1,13 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.43 mW; clock power 6.91 mW (-15.5% against signoff-9); project checks 17 of 17; clk pair skew 16.8/19.9 ps SS and 14.3/16.8 FF
+signoff-14,ae3d615 (run t),whole sign-off (--release),8,54451,11461,+56.1,,+8.1,13 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; lock 3 of 3; record check 17 of 17; project checks 17 of 17; release 1.2

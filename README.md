@@ -26,9 +26,10 @@ within 40 um and placed at the group's centre, the trunk's head is fixed, and th
 structure. The layout is run t (flow of commit bb740ec). The record run signoff-13 (`make signoff SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record` on a clean checkout of bb740ec) ends in SIGNOFF PASS with 27 checks passed (lock not
 applicable, since no locked limits stood beside that checkout) and wrote runs/signoff.csv (commit ec67a21). The
-release run signoff-14 (`--release` on a clean checkout of the commit that brings this README, the locked limits
-beside it) is under "Release 1.2". Of the project's own checks of the routed design, 17 of 17 pass, check-clock
-among them (signoff-13). The figures below are from signoff-13 on run t unless a row names another run;
+release run signoff-14 (`--release` on a clean checkout of ae3d615, the locked limits beside it) ends in SIGNOFF
+PASS with 29 checks passed and none open (under "Release 1.2"), and release 1.2 freezes at ae3d615. Of the
+project's own checks of the routed design, 17 of 17 pass, check-clock among them (signoff-13 and signoff-14). The
+figures below are from signoff-13 on run t unless a row names another run;
 runs/release_1_2.rst records the runs of this release. Release 1.1 stays commit 57eaee3 and release 1.0 commit
 016406b.
 
@@ -53,7 +54,7 @@ runs/release_1_2.rst records the runs of this release. Release 1.1 stays commit 
 | clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 11.5 ps, clock-pin slew 40.8 ps, latency 353 ps at SS, skew 21.6 ps by its count; register pairs of timing paths: clk 16.8 / 19.9 ps at SS and 14.3 / 16.8 ps at FF, hclk at most 1.1 ps | signoff-13, check-clock |
 | clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | registers 8 (4,861) or 9 (12,456) cells from the clk pin; insertion 339.2 to 361.4 ps at SS (mean 351.2) and 200.8 to 221.7 ps at FF (mean 210.9); macro clock pins 55 ps ahead at SS, 36 at FF; make test-clock-levels fails a tree deeper than 10 | check-clock of signoff-13; clock stage of run t |
 | M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-13 |
-| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 12 and 6; timed in shift by the sign-off with clk and hclk related; from scan_en at SS +6.11 ns setup, at FF hold +210.7 ps into clk and +409.4 ps into hclk registers | signoff-13, make scan-enable-timing on its SPEF |
+| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 12 and 6; timed in shift by the sign-off with clk and hclk related; from scan_en at SS +6.11 ns setup, at FF hold +210.7 ps into clk and +409.4 ps into hclk registers, so a tester may place hclk's shift edge up to about 409 ps after clk's | signoff-13, make scan-enable-timing on its SPEF |
 | bench coverage | 90% of lines and branches | 99.47% of lines, 99.05% of branches | signoff-13 |
 | mutants | the sign-off's bars | 96.7% caught, control 80.0% | signoff-13 |
 
@@ -71,11 +72,13 @@ FF, and the project's checks of the layout.
 
 Open:
 
-* Global routing: run t ends with 13 tracks over the kept reserve on 13 edges, all with free tracks (1.1: 18). Three
-  attempts on run m's netlist in release 1.1 (more router rounds, a lower routability target, a denser elbow
-  blockage) left 4, 5 and 2 tracks (runs/release_1_1.rst); in release 1.2 the tree's layouts ranged from 4 to 21
-  tracks (runs/release_1_2.rst), and run m's netlist under the released scripts left 3. Detailed routing has no
-  violation.
+* Global routing: run t ends with 13 tracks over the kept reserve on 13 edges, all with free tracks (1.1: 18). The
+  edges run horizontally (7 on M2, 4 on M4, 2 on M6), most in the elbow's datapath between (98, 62) and (120, 87) um;
+  the tightest area is (80.9, 172.1) um in the west arm. Three attempts on run m's netlist in release 1.1 (more
+  router rounds, a lower routability target, a denser elbow blockage) left 4, 5 and 2 tracks (runs/release_1_1.rst).
+  In release 1.2 the smaller tree took run n's netlist from 18 to 13 tracks; its trial layouts ranged from 4 to 21
+  tracks (runs/release_1_2.rst), and run m's netlist under the released scripts left 3. No run of release 1.2 aimed
+  at the overflow itself. Detailed routing has no violation.
 * Hold margin: the flow's ECO keeps 10 ps of hold in hand by its own extraction, and the sign-off reads +8.1
   ps at FF. A parent's flat timing can read a block's inner hold a few ps worse than the block alone; the hand-off
   models carry the ports' figures, not the inner paths, and their sessions read at least +6.1 ps of hold at the
@@ -115,7 +118,7 @@ Open:
 ## Release 1.2
 
 Release 1.2 is the RTL of commit 3116fbf (unchanged since release 1.1) with the flow of bb740ec, recorded by
-signoff-13 and released by signoff-14. Each figure names its run; 1.1's are signoff-9 and run n unless named.
+signoff-13 and released by signoff-14 on ae3d615. Each figure names its run; 1.1's are signoff-9 and run n unless named.
 
 | figure | release 1.1 | release 1.2 | runs |
 |---|---|---|---|
@@ -147,16 +150,28 @@ delay cell to each of the 21 register pins that an input reaches with less than 
 see it, without the input drivers; the tree and placement are run r's (runs/release_1_2.rst, "Hold at the ECO and
 the hand-off").
 
-The release run signoff-14 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of the
-commit that brings this section, which holds signoff-13's runs/signoff.csv, with the locked limits beside it) had
-not yet run when this section was written; its result is not claimed here.
+The release run signoff-14 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release` on a clean checkout of ae3d615,
+which holds signoff-13's runs/signoff.csv, with the locked limits beside it, 50 minutes) ends:
+
+```
+PASS  lock         3 of 3 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS olf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+project checks: 17 passed, 0 failed
+```
+
+So release 1.2 is signed off by the sign-off command under the release bars, with nothing open in signoff/pending,
+and its figures equal signoff-13's; its routed DEF is byte for byte signoff-13's. Release 1.2 freezes at commit
+ae3d615: the RTL of 3116fbf and the flow of bb740ec. Later commits change only documents.
 
 The outline, pin places, pin order and macro places are those of 1.0: the floorplan and pin scripts are unchanged,
-and the sign-off's goals check holds the die to the outline of the freeze. The RTL is unchanged, so the bench, bound
-assertions, tb/run_lanes.sh, the reset and scan simulations, coverage, mutants and the planted gate faults are those
-of release 1.1 on the same RTL; the gate copies are made by the clock stage behind olf_clock_gate's cells, and the
-sign-off's equiv and rtl checks compare the routed netlist, copies and all, with the RTL. Missed in this release: zero
-global-route overflow (under "Open" above).
+and the sign-off's goals check holds the die to the outline of the freeze. The RTL and the bench are those of release
+1.1. The bench, coverage and mutants are signoff-13's; the scan shift through every chain and the four-state reset
+on the routed netlist are among its project checks; the bound assertions and the planted gate faults run in `make
+ci`; tb/run_lanes.sh was not run again in this release, since neither the RTL nor the bench changed. The gate copies
+are made by the clock stage from the cells of olf_clock_gate and share their enables, so no new gate needs a planted
+fault, and the sign-off's equiv and rtl checks compare the routed netlist, copies and all, with the RTL. Missed in
+this release: zero global-route overflow (under "Open" above).
 
 ## Release 1.1
 
