@@ -216,8 +216,8 @@ in a model's session; `make test-check-handoff` must see it fail on an abstract 
 hclk and on a model session with a negative hold slack. doc/integration.rst describes the views, the pins, the supply
 straps, the notch and the figures that rest on the SRAM models, which are estimates.
 
-For release 1.2, `make handoff check-handoff test-check-handoff` on run t (built in a working checkout with bb740ec's
-flow; its DEF is byte for byte the one that signoff-13 built and signed) passed: 476 pins and 398 supply pins equal
+For release 1.2, `make handoff check-handoff test-check-handoff` on the release layout (the clean checkout of ae3d615
+after signoff-14) passed, as it had on run t built in a working checkout: 476 pins and 398 supply pins equal
 to the DEF, 874 of 874 pin shapes read by the parent on M1 to M7, no olf shape in the notch or outside the L, no pin
 off the outline's edges, every port's setup, hold and clock-to-output in the SS, TT and FF models within 0.6 ps of
 flat timing (tolerance 5 ps), and the model sessions' worst hold +6.13 ps at SS, +9.06 at TT and +8.85 at FF (setup
