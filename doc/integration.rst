@@ -281,7 +281,7 @@ Drivers are taken as BUFx4_ASAP7_75t_L. Every output comes from a flop. Cell and
 derates, and the macros' delays 10% because their views are typical only. The budgets are those of
 signoff/olf.limits.toml and the two SDC files.
 
-rst_n may be asserted at any time. It is released inside olf through a synchronizer whose test-mode bypass is one
+rst_n may be asserted at any time and must stay low for at least one clk period. It is released inside olf through a synchronizer whose test-mode bypass is one
 library cell (u_reset_sync.u_bypass and u_port_reset_sync.u_bypass), so test_mode held at 0 cuts rst_n off the
 registers in the parent's timing too. hresetn is used directly as a synchronous reset, as AHB-Lite expects from the
 fabric, so it must be asserted and released synchronously to hclk. Each reset acts alone, as doc/interface.rst

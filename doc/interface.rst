@@ -26,8 +26,8 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low. Asserted asynchronously, released through a two-flop synchronizer (bypassed when
-       test_mode is 1)
+     - core reset, active low. Asserted asynchronously for at least one clk period, released through a two-flop
+       synchronizer (bypassed when test_mode is 1)
    * - pi_valid
      - in
      - 1
@@ -83,7 +83,8 @@ Ports
      - out
      - 11
      - clk
-     - line. Frame picture: the frame line. Field picture: 2 x field line + bottom
+     - luma: the luma line. Chroma: the chroma line. Frame picture: the frame line. Field picture: 2 x field line +
+       bottom
    * - po_chroma
      - out
      - 1
@@ -129,7 +130,8 @@ Ports
      - in, out
      - 16
      -
-     - scan chains (15 on clk, one on hclk). scan_out is 0 in functional operation
+     - scan chains (15 on clk, one on hclk). scan_out carries the last flop of each chain, so it toggles in
+       functional operation and means nothing outside scan shift
 
 Input stream
 ------------
@@ -240,7 +242,9 @@ Registers
 The register block is an AHB-Lite slave on hclk with 32-bit registers at word addresses. OKAY transfers have no
 wait state. A write takes effect at the end of its data phase. A read whose address phase coincides with the data
 phase of a write to the same register returns the register's value after the write (for IRQ_STATUS, the cleared
-value with any event set in the same cycle).
+value with any event set in the same cycle). A read of another register in that cycle returns its value before
+the write, STATUS.cfg_free after a CONFIG write included. Bits that the table does not name read 0, and writes to them
+have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +355,8 @@ Where requests meet
 Resets
 ------
 
-Each reset acts on its own domain. The other domain keeps running and recovers without a lost or duplicated
-transfer.
+Each reset acts on its own domain. The other domain keeps running, and the crossings recover without a duplicated
+transfer. An event in flight can be lost, as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +368,8 @@ transfer.
    * - rst_n low, in mid-traffic
      - The core, input and write-back return to idle. pi_ready and po_valid go low as rst_n falls, because a reset of
        their own, asserted with rst_n, gates them. The picture in progress, the stored macroblocks and the collected
-       events are dropped. The core withdraws its request for a configuration copy, and the register block drops its
+       events are dropped, and so is picture_done of a picture whose po_last beat was taken before rst_n fell but
+       whose event the register block has not yet taken. The core withdraws its request for a configuration copy, and the register block drops its
        acknowledge. The core holds both acknowledges high for six clk cycles after the reset and then waits until it
        sees them low, so a request that the register block takes late is never counted against a new transfer. The
        registers keep their values
@@ -380,7 +385,8 @@ transfer.
        is still taking over is never cleared under it. The reset also clears the record of a copy taken just before
        it, so software cannot tell whether the picture that had not yet raised cfg_taken has its copy. Software that
        resets the register block alone must therefore hold the pixel source at a picture boundary until it has
-       written CONFIG after the reset, or reset the core with it
+       written CONFIG after the reset, or reset the core with it. An event whose transfer is under way while
+       hresetn is low is either applied after the reset or lost, never applied twice
      - an address phase on the first hclk edge after hresetn rises is taken normally
    * - both resets, or power-up
      - as both rows above

@@ -77,6 +77,9 @@ A step runs six passes. A pass finishes, for every pixel it writes, before the n
      - columns 4 and 12, rows 0 to 15
      - column 4, rows 0 to 7
 
+The table gives the order of a field picture. A frame picture takes the horizontal and the vertical edges in their
+spatial order, so P3 and P4 are one pass there, and so are P5 and P6 (see "Interlaced frame pictures").
+
 Columns 4 to 7 belong to macroblock x-1 and rows 0 to 7 to the row above. The macroblock that holds a pixel decides
 its block, its quadrant and whether it is field-transformed. A worked check of the order: P5 at column 16 reads
 columns 12 to 19, whose horizontal edges P3 and P4 have just finished. Columns 20 to 23 are not read by any loop
@@ -100,7 +103,8 @@ across a horizontal edge, and the order of the edges is the spatial one:
 * every horizontal loop-filter edge, luma and chroma, is filtered within each parity. An edge at line L for parity p
   takes P1 to P4 from lines L-8+p, L-6+p, L-4+p and L-2+p, and P5 to P8 from lines L+p to L+6+p,
 * horizontal edges are filtered from top to bottom, subblock and 8x8 edges in their spatial order,
-* vertical edges are filtered in segments of four lines of one parity inside each group of eight rows.
+* vertical edges are filtered in segments of four lines of one parity inside each group of eight rows, in the order
+  of columns 4, 8, 12 and 16, each within its parity. In a frame picture P5 and P6 are one pass.
 
 A frame macroblock has horizontal edges at its lines 0 (its top), 4 (a subblock edge for 8x4 and 4x4 transforms), 8
 and 12 (again a subblock edge). A field-transformed macroblock holds field lines in its blocks: blocks 0 and 1 carry the
