@@ -139,7 +139,11 @@ is twelve open lines per column, and the row buffers hold eight. The chroma subb
 reach. We filter both in the next row's step, in their place in the order, and take A1 equal to A2, so P1 and P2 are
 not read. The result differs from the standard only where A1 would have been the smaller of the two and changed the
 decision or the correction. This is deviation D3. Holding four more lines per column would take two more 256x256
-row buffers and four more band rows, which the memory list and the register budget do not give. The bench case d3_pattern carries the
+row buffers and four more band rows, which the memory list and the register budget do not give. A smaller store
+would do: A1 matters only below A0, which is below PQ and so at most 30, so A1 taken in the step in which lines 4 to
+10 are final and clipped to 31 keeps the result exact in 5 bits. That is 64 values per macroblock column (16 luma
+and 2 x 8 chroma columns, both parities), 40,960 bits for 128 columns, still beyond the four row buffers and the
+flag store, whose 64-bit words hold the side-band word of the macroblock above. The bench case d3_pattern carries the
 pattern in luma and chroma, and its expected output is made with A1 taken equal to A2.
 
 Vertical overlap edges are smoothed on all sixteen lines, also between a field-transformed and a frame macroblock,
