@@ -1226,7 +1226,9 @@ module olf_edge #(
   logic       luma_out_valid;
   logic       luma_out_tile;
   logic       luma_out_store;
+  logic       out_newer;
   logic       luma_out_newer;
+  logic       tile_counted;
   logic [1:0] luma_half;
   logic       luma_write;
   logic       luma_exit_ok;
@@ -1246,6 +1248,18 @@ module olf_edge #(
     return (older == 2'd0) | ((older == 2'd1) & (drained > beat));
   endfunction
 
+  // A step's tile is pushed in the cycle after go and shows in pending0/1 one cycle later. It is taken off
+  // the count only from then on, or an older unsent tile in the same store would look sent for a cycle.
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      tile_counted <= 1'b0;
+    end else if (tile_push) begin
+      tile_counted <= 1'b1;
+    end
+  end
+
+  assign out_newer = ~draining & prev_shared & tile_counted;
+
   assign luma_shifting = active & ((luma_phase == 3'd0) | (luma_phase == 3'd2));
   assign chroma_shifting = active & (chroma_phase == 2'd0);
   assign luma_in_row = (luma_phase == 3'd2) ? 5'd16 + luma_count : luma_count;
@@ -1253,7 +1267,7 @@ module olf_edge #(
   assign luma_out_valid = (luma_phase == 3'd2) | prev_valid;
   assign luma_out_tile = luma_out_row < 5'd16;
   assign luma_out_store = (luma_phase == 3'd2) ? step_store : prev_store;
-  assign luma_out_newer = (luma_phase == 3'd0) & ~draining & prev_shared;
+  assign luma_out_newer = (luma_phase == 3'd0) & out_newer;
   assign chroma_out_row = chroma_count[3:0];
   assign chroma_out_valid = prev_valid;
   assign chroma_out_tile = chroma_out_row < 4'd8;
@@ -1274,7 +1288,7 @@ module olf_edge #(
   assign chroma_write = chroma_shifting & chroma_out_valid & chroma_out_tile & chroma_out_sent & (chroma_half != 2'd2) &
                         ~luma_write &
                         store_free(prev_store ? pending1 : pending0, prev_store ? drained1 : drained0,
-                                   ~draining & prev_shared, 5'd16 + {1'b0, chroma_out_row});
+                                   out_newer, 5'd16 + {1'b0, chroma_out_row});
   assign luma_exit_ok = ~luma_out_valid | ~luma_out_tile | ~luma_out_sent | (luma_half == 2'd2) |
                         (luma_write & (luma_half == 2'd1));
   assign chroma_exit_ok = ~chroma_out_valid | ~chroma_out_tile | ~chroma_out_sent | (chroma_half == 2'd2) |
