@@ -95,8 +95,7 @@ module olf #(
   logic        mb_take;
   logic        mb_take_store;
   logic        mb_start;
-  logic        mb_begin;
-  logic        err_first;
+  logic [1:0]  framing_error;
 
   olf_in u_in (
     .clk           (clk),
@@ -121,8 +120,7 @@ module olf #(
     .mb_take       (mb_take),
     .mb_take_store (mb_take_store),
     .mb_start      (mb_start),
-    .mb_begin      (mb_begin),
-    .err_first     (err_first)
+    .framing_error (framing_error)
   );
 
   // Current stores. The entry reads of the filter role go ahead of the write-back's reads, and the exit
@@ -410,8 +408,7 @@ module olf #(
     .mb_take           (mb_take),
     .mb_take_store     (mb_take_store),
     .mb_start          (mb_start),
-    .err_first         (err_first),
-    .mb_begin          (mb_begin),
+    .framing_error     (framing_error),
     .ent_re            (ent_re),
     .ent_store         (ent_store),
     .ent_raddr         (ent_raddr),

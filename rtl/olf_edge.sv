@@ -22,8 +22,7 @@ module olf_edge #(
   output logic                 mb_take,
   output logic                 mb_take_store,
   output logic                 mb_start,
-  input  logic                 err_first,
-  input  logic                 mb_begin,
+  input  logic [1:0]           framing_error,
 
   // Current stores: entry reads and exit writes
   output logic                 ent_re,
@@ -1845,94 +1844,40 @@ module olf_edge #(
     end
   end
 
-  // Input position of the MB being received, for input errors: the MB that the core takes next, moved on
-  // by the MBs that the input has started since. Before the picture's CONFIG copy has arrived the geometry
-  // is unknown, so the moves are kept and made once it is there, one per cycle. A move past the last MB
-  // of the picture waits in the same way for the next picture's geometry.
-  logic [1:0]  started;
-  logic [1:0]  taken;
-  logic [6:0]  take_x;
-  logic [6:0]  take_y;
-  logic        beat0;
-  logic [1:0]  ahead;
-  logic [13:0] take_next;
-  logic        geometry;
-
-  assign beat0 = mb_begin;
-  assign ahead = started + {1'b0, beat0} - 2'd1 - taken;
-  assign geometry = (state != Idle) & (state != Config);
-
-  function automatic logic [13:0] advance(input logic [6:0] mb_x, input logic [6:0] mb_y,
-                                          input logic [6:0] last_x, input logic [6:0] last_y);
-    if (mb_x != last_x) begin
-      return {mb_y, mb_x + 7'd1};
-    end
-    return {(mb_y == last_y) ? 7'd0 : mb_y + 7'd1, 7'd0};
-  endfunction
-
-  assign take_next = advance(take_x, take_y, width_m1, height_m1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      started <= 2'd0;
-      taken <= 2'd0;
-      take_x <= 7'd0;
-      take_y <= 7'd0;
-    end else begin
-      if (beat0) begin
-        started <= started + 2'd1;
-      end
-      if (mb_take) begin
-        taken <= taken + 2'd1;
-      end
-      if (config_taken) begin
-        take_x <= 7'd0;
-        take_y <= 7'd0;
-      end else if (mb_take) begin
-        {take_y, take_x} <= take_next;
-      end
-    end
-  end
-
-  // Events: collected while a transfer is open, sent in the next one. The first error is kept.
+  // Events: collected while a transfer is open, sent in the next one. The first error is kept. An error is
+  // found when the core reaches its macroblock: code 2 at the CONFIG copy, codes 3 and 1 when the step of
+  // the macroblock starts. Code 1 comes from the flag that the input keeps with the store.
   logic        pend_done;
   logic        pend_error;
   logic [1:0]  pend_code;
   logic [6:0]  pend_x;
   logic [6:0]  pend_y;
-  logic [1:0]  pend_moves;
-  logic        pend_hold;
-  logic        moving;
+  logic        framing_now;
   logic        error_now;
   logic [1:0]  error_code;
   logic [6:0]  error_x;
   logic [6:0]  error_y;
-  logic [1:0]  error_moves;
   logic        send;
+
+  assign framing_now = go & need_mb & framing_error[mb_parity];
 
   always_comb begin
     error_now = 1'b1;
     error_code = 2'd1;
-    error_x = take_x;
-    error_y = take_y;
-    error_moves = ahead;
+    error_x = x[6:0];
+    error_y = y[6:0];
     if (first_missing) begin
       error_code = 2'd2;
       error_x = 7'd0;
       error_y = 7'd0;
-      error_moves = 2'd0;
     end else if (first_inside) begin
       error_code = 2'd3;
-      error_x = x[6:0];
-      error_y = y[6:0];
-      error_moves = 2'd0;
-    end else if (!err_first) begin
+    end else if (!framing_now) begin
       error_now = 1'b0;
     end
   end
 
-  assign moving = pend_error & (pend_moves != 2'd0);
-  assign send = ~evt_req & ~evt_ack & (pend_done | pend_error) & ~moving;
+  assign send = ~evt_req & ~evt_ack & (pend_done | pend_error);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1943,8 +1888,6 @@ module olf_edge #(
       pend_code <= 2'd0;
       pend_x <= 7'd0;
       pend_y <= 7'd0;
-      pend_moves <= 2'd0;
-      pend_hold <= 1'b0;
     end else begin
       if (send) begin
         evt_req <= 1'b1;
@@ -1958,17 +1901,8 @@ module olf_edge #(
         pend_code <= error_code;
         pend_x <= error_x;
         pend_y <= error_y;
-        pend_moves <= error_moves;
-      end else if (moving && geometry && !pend_hold) begin
-        {pend_y, pend_x} <= advance(pend_x, pend_y, width_m1, height_m1);
-        pend_moves <= pend_moves - 2'd1;
-        pend_hold <= (pend_x == width_m1) & (pend_y == height_m1);
-      end
-      if (config_taken) begin
-        pend_hold <= 1'b0;
       end
     end
   end
-
 
 endmodule

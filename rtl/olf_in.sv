@@ -1,6 +1,7 @@
 // Pixel input. We count beats, hold one accepted beat and write it as two words into the current store of its
 // macroblock, the stores taking macroblocks in turn. A word waits until the store's previous macroblock has been
-// taken and the write-back has read the tile word it replaces.
+// taken and the write-back has read the tile word it replaces. A misplaced pi_first is flagged with the store, like
+// the side-band word, and reported by the sequencer when it takes the macroblock.
 module olf_in (
   input  logic         clk,
   input  logic         rst,
@@ -29,8 +30,7 @@ module olf_in (
   input  logic         mb_take_store,
   input  logic         mb_start,
 
-  output logic         mb_begin,
-  output logic         err_first
+  output logic [1:0]   framing_error
 );
 
   localparam logic [4:0] LastBeat = 5'd23;
@@ -39,6 +39,7 @@ module olf_in (
   logic [4:0]   beat;
   logic         in_store;
   logic         in_store_next;
+  logic         misplaced;
 
   logic         full;
   logic [4:0]   word_beat;
@@ -55,6 +56,7 @@ module olf_in (
   logic [1:0]   waiting_next;
 
   assign accept = pi_valid & pi_ready;
+  assign misplaced = (beat == 5'd0) ? ~pi_first : pi_first;
 
   // Beat count
   assign in_store_next = (accept && beat == LastBeat) ? ~in_store : in_store;
@@ -63,18 +65,22 @@ module olf_in (
     if (rst) begin
       beat <= 5'd0;
       in_store <= 1'b0;
-      err_first <= 1'b0;
-      mb_begin <= 1'b0;
     end else begin
       if (accept) begin
         beat <= (beat == LastBeat) ? 5'd0 : beat + 5'd1;
       end
       in_store <= in_store_next;
+    end
+  end
 
-      // A misplaced or missing pi_first is only reported. The beat counter alone decides where a
-      // macroblock starts.
-      err_first <= accept & ((beat == 5'd0) ? ~pi_first : pi_first);
-      mb_begin <= accept & (beat == 5'd0);
+  // A misplaced or missing pi_first is only reported. The beat counter alone decides where a macroblock
+  // starts. Beat 0 restarts the flag of its store, which by then the sequencer has read for the macroblock
+  // before, because the store is filled only after that macroblock was taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framing_error <= 2'b00;
+    end else if (accept) begin
+      framing_error[in_store] <= misplaced | (framing_error[in_store] & (beat != 5'd0));
     end
   end
 
