@@ -312,11 +312,15 @@ Input errors
 ~~~~~~~~~~~~
 
 The input counts beats, and the count decides where a macroblock starts. pi_first on a beat other than beat 0 is
-reported (code 1) and otherwise ignored. A beat 0 without pi_first is reported (code 1) and taken as beat 0. The
-core counts macroblocks against the picture size. A first macroblock of a picture without first_of_picture is
-reported (code 2) and still starts the picture. first_of_picture inside a picture is reported (code 3) and
-ignored. Output pixels are not changed by any of these. Macroblock x and y in ERR_INFO are the core's count of the
-macroblock with the error.
+reported (code 1) and otherwise ignored. A beat 0 without pi_first is reported (code 1) and taken as beat 0. A
+macroblock with several such beats gives one code-1 error. The core counts macroblocks against the picture size. A
+first macroblock of a picture without first_of_picture is reported (code 2) and still starts the picture.
+first_of_picture inside a picture is reported (code 3) and ignored. Output pixels are not changed by any of these.
+Macroblock x and y in ERR_INFO are the core's count of the macroblock with the error.
+
+Code 2 is found when the core takes the picture's CONFIG copy, and codes 1 and 3 when the macroblock's step starts.
+ERR_INFO keeps the first error found, and code 3 is kept where codes 3 and 1 are found in the same cycle. No event
+waits for the next CONFIG write.
 
 Where requests meet
 -------------------
