@@ -156,17 +156,21 @@ bound-assertions: $(SIM_DIR)/files.f
 	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/assertions/$$run.log) || exit 1; \
 	done
 
-# The longest macroblock step of each picture structure, from a probe bound into the bench, on the runs that
-# carry the worst patterns. The probe prints after the bench's verdict, so the verdict is found by its line.
+# The longest macroblock step of each picture structure and the longest period between macroblock steps of a
+# row, from a probe bound into the bench, on the runs that carry the worst patterns. The probe prints after the
+# bench's verdict, so the verdict is found by its line, and a run without both figures fails.
 STEP_RUNS ?= patterns sweep pictures workload
+STEP_PROBE ?= tb/step_probe.sv
 .PHONY: step-lengths
 step-lengths: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/steps
 	for run in $(STEP_RUNS); do \
-	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/step_probe.sv --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f $(STEP_PROBE) --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
 	        +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/steps/$$run.log 2>&1; status=$$?; \
-	    echo "$$run: $$(grep -E 'longest_step' $(SIM_DIR)/steps/$$run.log)"; \
-	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/steps/$$run.log || exit 1; \
+	    grep -E '^FIGURE longest_(step|period) ' $(SIM_DIR)/steps/$$run.log | sed "s/^FIGURE /$$run: /"; \
+	    test $$status = 0 && grep -q '^BENCH PASS' $(SIM_DIR)/steps/$$run.log \
+	        && grep -q '^FIGURE longest_step ' $(SIM_DIR)/steps/$$run.log \
+	        && grep -q '^FIGURE longest_period ' $(SIM_DIR)/steps/$$run.log || exit 1; \
 	done
 
 # The row-buffer macros' write address at each second-half load against the cycle before, from a probe bound into
