@@ -55,7 +55,7 @@ def intra_overlap():
 
 
 CASES = {
-    "workload": lambda: [stimulus.workload_picture(31)],
+    "workload": lambda: [stimulus.workload_picture(31), stimulus.field_checkerboard_picture(31)],
     "frame_mixed": frame_mixed,
     "intra_overlap": intra_overlap,
     "field_pair": field_pair,

@@ -177,9 +177,26 @@ def d3_picture(seed):
 
 
 def workload_picture(seed):
-    """Worst edge pattern: P field picture, intra MBs with overlap in a checkerboard with inter 4x4 MBs.
+    """Worst edge pattern for throughput: I frame picture, 120 x 2 MBs, with overlap smoothing on every MB.
 
-    Every block is coded and every MV differs, so every 8x8 edge and every subblock edge of the inter MBs is filtered.
+    Every entering luma and chroma row then holds vertical overlap lines and waits for them before it shifts in,
+    which lengthens both shifts of every step. The filter phases issue the same slots whatever the edges, and
+    a frame picture's phases are the longer ones, so no other pattern gives a longer step at LANES = 8.
+    """
+    rng = random.Random(seed)
+    width, height = 120, 2
+    config = PictureConfig(width, height, PTYPE_I)
+    mbs = [[Sideband(quant=31, overlap=1, first=int(x == 0 and y == 0), blocks=[BlockInfo(intra=1) for _ in range(6)])
+            for x in range(width)] for y in range(height)]
+    return Picture(config, mbs, smooth_planes(rng, width, height, step=6, noise=2, extremes=0.01))
+
+
+def field_checkerboard_picture(seed):
+    """P field picture, 120 x 2 MBs, intra MBs with overlap in a checkerboard with inter 4x4 MBs.
+
+    Every block is coded and every MV differs, so every 8x8 edge and every subblock edge of the inter MBs is filtered,
+    and both overlap directions run. A frame picture has neither horizontal overlap nor, with all MBs intra,
+    subblock edges, so the workload adds this picture for the activity of those passes.
     """
     rng = random.Random(seed)
     width, height = 120, 2
