@@ -19,7 +19,9 @@ module netlist_overlap_monitor;
   // The selects are registered, so a select seen high in cycle n acts on the window at the edge that ends
   // cycle n. They are sampled at the falling edge, away from the edge that changes them. An overlap pass
   // of a plane is followed by that plane's loop-filter passes, whose first read is the one measured.
-  // Cycles in which the other plane holds the issue port are contention and are counted apart.
+  // Cycles in which the other plane holds the issue port are contention and are counted apart. The limit
+  // applies from the overlap write, the quantity of the ordering loop. The distance from the overlap read is
+  // reported only, because a frame step whose one vertical overlap edge is column 16 reads 7 cycles after it.
   longint cycle = 0;
   longint last_read [2] = '{-1, -1};
   longint last_write [2] = '{-1, -1};
@@ -63,7 +65,7 @@ module netlist_overlap_monitor;
           contended[plane]++;
         if (from_read - busy[plane] > free_longest[plane])
           free_longest[plane] = from_read - busy[plane];
-        if (from_write > limit || from_read - busy[plane] > limit) begin
+        if (from_write > limit) begin
           over_limit++;
           if (over_limit <= 5)
             $display("FAIL at %t: %s loop-filter read %0d cycles after the overlap write, %0d after its read (%0d contended)",
