@@ -690,31 +690,35 @@ Phases
 Lanes are issued in slots. A slot gives each lane group one segment (or four overlap lines), so a pass of n segments
 takes ceil(n / GROUPS) slots. An overlap result can be read by a slot issued 4 cycles after its own, a loop-filter
 result by one issued 5 cycles after. Where a pass reads only what the same segment of the pass before wrote, its
-slots follow those of the earlier pass in the same order, and it waits only the difference. The worst pattern is
-intra macroblocks with overlap beside inter macroblocks with 4x4 transforms, so every edge is on and every overlap
-line runs.
+slots follow those of the earlier pass in the same order, and it waits only the difference. The slots of F1 and F2
+come from a table of the picture structure, whatever edges are on, so only the shifts grow with the pattern: an
+entering row with vertical overlap lines waits for their results. The worst pattern is therefore a frame picture with
+overlap on every macroblock, and transform sizes and the intra and inter mix do not change a step's length.
 
 .. list-table::
    :header-rows: 1
 
-   * - part, in cycles at LANES = 8
+   * - part, in cycles at LANES = 8, overlap on every macroblock
      - field picture
      - frame picture
    * - shift by 16, with vertical overlap on entry
-     - about 34
-     - about 34
+     - 43
+     - 38
    * - F1
-     - 27
-     - 28 to 32
+     - 28
+     - 34
    * - shift by 8
-     - about 17
-     - about 17
+     - 17
+     - 17
    * - F2
-     - 27
-     - 28 to 32
-   * - longest step measured (below)
+     - 28
+     - 34
+   * - step, from its start to its end
      - 116
      - 123
+   * - period, from a step's start to the next step's start in the row
+     - 117
+     - 124
 
 For example, a field F1 at LANES = 8 issues the overlap on row 8 in slots 0 and 1, edge 8 in slots 3 and 4, edge 4
 in slots 7 and 8, the vertical 8x8 edges after every horizontal result of rows 0 to 7 is back, and the vertical
@@ -758,33 +762,50 @@ Counts per step on the worst pattern:
      - 24, two store reads each
      - 48 cycles at full rate
 
-The bench's workload (a P field picture 120 macroblocks wide, row-end flushes included) measures cycles_per_mb on
-the RTL at each LANES, and a probe bound into the bench (make step-lengths, on the patterns, sweep, pictures and
-workload runs) gives the longest macroblock step of each picture structure:
+The period is what the input sees: with the input always valid and the output always ready, the first beats of
+consecutive macroblocks of a row are one period apart. Without overlap a frame step takes 116 cycles and a field step
+108, and overlap adds 7 and 8. The chroma band has the lowest issue priority, so overlap on luma entry delays it, but
+at LANES = 8 it ends within the luma band's 123 cycles in a frame picture and sets a field step at most at 117.
+
+A sweep on the RTL confirmed the worst pattern at LANES = 8: picture structure and type, overlap on or off, every
+transform size, intra and inter mixes, field-transformed macroblocks, every macroblock alike in each of the six
+blocks' intra or inter 4x4 coding, every ordered pair of the 32 luma block patterns side by side, and random
+pictures. No frame period was over 124 cycles and no field period over 118 (field pictures with only the lower luma
+blocks intra). The quantizer does not gate overlap in olf, because the side-band flag decides.
+
+The bench's workload is therefore a frame picture of 120 by 2 intra macroblocks with overlap on every one, followed by
+the P field picture of intra macroblocks with overlap in a checkerboard with inter 4x4 macroblocks. The frame picture
+gives cycles_per_mb, the cycles of a whole row with its flush divided by its width. The field picture adds the
+horizontal overlap and subblock edges that the frame picture lacks, for the activity of the power figure. A probe
+bound into the bench (make step-lengths, on the patterns, sweep, pictures and workload runs) gives the longest step
+and period of each picture structure:
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - cycles_per_mb, workload
-     - longest field step
-     - longest frame step
+     - longest period, field (sweep)
+     - longest period, frame (sweep)
    * - 6
-     - 125.81
-     - 128
-     - 139
+     - 140.93
+     - 142
+     - 155
    * - 8
-     - 113.71
-     - 116
-     - 123
+     - 124.79
+     - 118
+     - 124
    * - 12
-     - 113.71
-     - 116
-     - 123
+     - 124.79
+     - 117
+     - 124
 
-At LANES = 6 the frame step is over 128 cycles, because every loop-filter pass then takes twice the slots and the
-four dependent vertical passes in spatial order cannot hide their waits. LANES = 12 gives nothing over 8, because a
-group then still serves two of the four column segments. LANES = 8 is used.
+At LANES = 6 both structures miss 128 cycles, because every loop-filter pass then takes twice the slots and the
+four dependent vertical passes of a frame picture in spatial order cannot hide their waits. The worst pattern
+differs there: with overlap on only some luma blocks the chroma band sets the step, up to 155 cycles in a frame
+picture with field-transformed macroblocks whose upper luma blocks are intra. The requirements accept about 170
+cycles at six lanes. LANES = 12 gives nothing over 8, because a group then still serves two of the four column
+segments. LANES = 8 is used.
 
 The picture-end flush row adds about 2 cycles per macroblock over a 1080-line field.
 
