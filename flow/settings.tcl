@@ -158,6 +158,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set eco_setup_margin 0
 set eco_hold_margin 10
 set eco_hold_rounds 3
-# Hold at each input as the hand-off models see it, without the input drivers (flow/input_hold.tcl)
-set eco_input_hold_margin 5
+# Hold at each input as the hand-off models see it, without the input drivers (flow/input_hold.tcl). With 5 ps here
+# the sign-off read +5.1 ps at FF from pi_side[3] into u_in.side0[3], where the flow read 10 ps; with 10 ps the
+# inputs take 160 delay cells at FF and the worst hold at FF is an inner path again (+7.8 ps).
+set eco_input_hold_margin 10
 set eco_hold_cell HB1xp67_ASAP7_75t_L
