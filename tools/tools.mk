@@ -144,17 +144,30 @@ sim-batch:
 	done < $(SIM_ROWS)
 
 # Bench runs with the properties of tb/olf_assertions.sv bound into the RTL. The sign-off bench may not reach
-# inside the design, so they run here, in four states, and any assertion that fires fails the run.
-ASSERTION_RUNS ?= patterns bus_reset core_reset workload backlog
+# inside the design, so they run here, in four states, and any assertion that fires fails the run. The runs are
+# every plusargs entry of design.json and the backlog run, which the sign-off bench does not carry.
+ASSERTION_EXTRA_RUNS ?= +test=backlog +seed=1
 .PHONY: bound-assertions
 bound-assertions: $(SIM_DIR)/files.f
+	rm -rf $(SIM_DIR)/assertions
 	@mkdir -p $(SIM_DIR)/assertions
-	for run in $(ASSERTION_RUNS); do \
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" \
+	    > $(SIM_DIR)/assertions/runs.txt
+	printf '%s\n' '$(ASSERTION_EXTRA_RUNS)' >> $(SIM_DIR)/assertions/runs.txt
+	@failed=0; while IFS= read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/olf_assertions.sv --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
-	        +test=$$run +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/assertions/$$run.log 2>&1; status=$$?; \
-	    grep -E 'BENCH|Assertion|assert' $(SIM_DIR)/assertions/$$run.log | tail -3; \
-	    test $$status = 0 && $(call bench_passed,$(SIM_DIR)/assertions/$$run.log) || exit 1; \
-	done
+	        $$plusargs $(SIM_PERIOD) < /dev/null > $(SIM_DIR)/assertions/$$name.log 2>&1; status=$$?; \
+	    if test $$status = 0 && $(call bench_passed,$(SIM_DIR)/assertions/$$name.log); then \
+	        echo "bound-assertions $$name: PASS"; \
+	    else \
+	        echo "bound-assertions $$name: FAIL (exit $$status)"; \
+	        grep -E 'ERROR|Assertion|assert|BENCH' $(SIM_DIR)/assertions/$$name.log | head -4; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(SIM_DIR)/assertions/runs.txt; \
+	echo "bound-assertions: $$(wc -l < $(SIM_DIR)/assertions/runs.txt) runs, $$failed failed"; \
+	test $$failed = 0
 
 # The longest macroblock step of each picture structure, from a probe bound into the bench, on the runs that
 # carry the worst patterns. The probe prints after the bench's verdict, so the verdict is found by its line.
