@@ -42,6 +42,7 @@ module olf_tb;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD = 3'b010;
+  localparam real EDGE_LEAD = 0.05;
 
   // Output ready policies
   localparam int READY_ALWAYS = 0;
@@ -77,11 +78,13 @@ module olf_tb;
   end
 
   // hclk runs at 2.5 ns with an odd offset so that its edges drift against clk.
+  localparam real HCLK_PERIOD = 2.5;
+
   initial begin
     #(0.37);
     forever begin
-      #(1.25) hclk = 1'b1;
-      #(1.25) hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
     end
   end
 
@@ -847,10 +850,15 @@ module olf_tb;
     @(batch_finish);
   endtask
 
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
   initial begin
     int address;
     int data;
     int stalls;
+    longint first_address_ps;
     forever begin
       @(batch_start);
       for (int index = 0; index < batch_count; index++) begin
@@ -863,9 +871,15 @@ module olf_tb;
       address = batch_count > 0 ? 0 : -1;
       data = -1;
       stalls = 0;
+
+      // A batch started less than DRIVE_DELAY before an hclk edge has its first address on the bus only after
+      // that edge, so the edge does not end an address phase.
       drive_address(address);
+      first_address_ps = now_ps() + longint'(DRIVE_DELAY * 1000.0 + 0.5);
       while (address >= 0 || data >= 0) begin
         @(posedge hclk);
+        if (now_ps() <= first_address_ps)
+          continue;
         if (hready === 1'b1) begin
           if (data >= 0) begin
             batch_rdata[data] = hrdata_seen;
@@ -1464,6 +1478,15 @@ module olf_tb;
     expect_register(ADDR_IRQ_ENABLE, IRQ_MASK, ALL, "IRQ_ENABLE written with all ones");
     write_register(ADDR_IRQ_ENABLE, 32'h0);
     expect_register(ADDR_IRQ_ENABLE, 32'h0, ALL, "IRQ_ENABLE cleared");
+
+    // Accesses started just before an hclk edge, as from a process on clk
+    @(posedge hclk);
+    #(HCLK_PERIOD - EDGE_LEAD);
+    write_register(ADDR_IRQ_ENABLE, 32'h5);
+    @(posedge hclk);
+    #(HCLK_PERIOD - EDGE_LEAD);
+    expect_register(ADDR_IRQ_ENABLE, 32'h5, ALL, "IRQ_ENABLE written and read from 50 ps before an hclk edge");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
 
     // Writes to read-only registers
     batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_ID, WORD, 32'h0);
