@@ -21,6 +21,10 @@ module olf_tb;
   localparam int BACKLOG_GAP = 2;
   localparam int BACKLOG_STALLS = 32;
   localparam int BACKLOG_HELD = 100;
+  localparam int PICTURE_END_TRIALS = 8;
+  localparam int PICTURE_END_FIRST = 120;
+  localparam int PICTURE_END_STEP = 40;
+  localparam int TILE_GAP = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -49,6 +53,7 @@ module olf_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_SWEEP = 2;
   localparam int READY_BACKLOG = 3;
+  localparam int READY_TILE_GAP = 4;
 
   // Input faults
   localparam int FAULT_FIRST_EXTRA = 1;
@@ -348,6 +353,7 @@ module olf_tb;
   int entry_ready_mode [MAX_ENTRIES];
   bit config_ready [MAX_ENTRIES];
   bit entry_late [MAX_ENTRIES];
+  int entry_hold [MAX_ENTRIES];
 
   task automatic add_entry(input int picture, input bit writes_config, input int ready_mode);
     if (picture < 0) begin
@@ -363,6 +369,7 @@ module olf_tb;
     entry_ready_mode[entry_count] = ready_mode;
     config_ready[entry_count] = 1'b0;
     entry_late[entry_count] = 1'b0;
+    entry_hold[entry_count] = -1;
     entry_count++;
   endtask
 
@@ -379,6 +386,7 @@ module olf_tb;
       "stalls", "sweep", "backlog": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "field_pair";
+        case_name[2] = "small_pictures";
       end
       "pictures", "config_set": begin
         case_name[0] = "field_pair";
@@ -472,6 +480,10 @@ module olf_tb;
   always @(posedge clk)
     test_mode <= #(DRIVE_DELAY) core_reset_in_test_mode && cycle >= core_reset_begin && cycle < core_reset_end + 6;
 
+  // Output held from a picture's last input beat
+  longint hold_begin = 0;
+  longint hold_end = 0;
+
   // Pixel input
   int in_entry = 0;
   int in_beat = 0;
@@ -502,6 +514,10 @@ module olf_tb;
         gate_accept_cycle <= cycle;
       beat++;
       if (beat == picture_in_beats[entry_picture[entry]]) begin
+        if (entry_hold[entry] >= 0) begin
+          hold_begin <= cycle;
+          hold_end <= cycle + entry_hold[entry];
+        end
         entry++;
         beat = 0;
       end
@@ -577,6 +593,23 @@ module olf_tb;
   int backlog_held = 0;
   int backlog_row_end [2] = '{0, 0};
   int backlog_last_row [2] = '{0, 0};
+
+  // Gap before each tile's last beat. po_ready stays low for TILE_GAP cycles once a tile's penultimate beat
+  // is taken, so the tile leaves the queue with its last beat in the output register and the next tile's
+  // first reads wait.
+  longint gap_end = 0;
+
+  function automatic bit tile_final(input int picture, input int beat);
+    logic [191:0] word;
+    logic [191:0] next;
+    if (beat >= picture_out_beats[picture])
+      return 1'b0;
+    if (beat + 1 == picture_out_beats[picture])
+      return 1'b1;
+    word = out_words[picture_out_base[picture] + beat];
+    next = out_words[picture_out_base[picture] + beat + 1];
+    return !next[128] && (word[128] || word[142:130] != next[142:130]);
+  endfunction
 
   function automatic bit in_backlog(input longint at);
     return at >= backlog_begin && at < backlog_end;
@@ -686,6 +719,8 @@ module olf_tb;
         end
 
         beat++;
+        if (entry_ready_mode[entry] == READY_TILE_GAP && tile_final(picture, beat))
+          gap_end <= cycle + TILE_GAP;
         if (beat == picture_out_beats[picture]) begin
           entry++;
           beat = 0;
@@ -701,7 +736,8 @@ module olf_tb;
     out_entry <= entry;
     out_beat <= beat;
 
-    if (core_reset_held(cycle) || (entry == out_gate_entry && beat >= out_gate_beat)) begin
+    if (core_reset_held(cycle) || (entry == out_gate_entry && beat >= out_gate_beat)
+        || (cycle >= hold_begin && cycle < hold_end) || cycle < gap_end) begin
       po_ready <= #(DRIVE_DELAY) 1'b0;
     end else begin
       mode = entry < entry_count ? entry_ready_mode[entry] : READY_ALWAYS;
@@ -1265,6 +1301,34 @@ module olf_tb;
     run_schedule();
     if (tiles < SWEEP_OFFSETS)
       fail($sformatf("backpressure sweep covered %0d tiles, fewer than %0d offsets", tiles, SWEEP_OFFSETS));
+    sweep_picture_end();
+  endtask
+
+  // po_ready falls as a picture's last input beat is taken and rises a hold later, with the next picture
+  // offered at once. From a hold of about 200 cycles the write-back queue fills, and the flush row's first
+  // step starts in the cycle after the head tile leaves, while the rows of the row-end flush have still to
+  // leave into the store of the next tile. The gap before each tile's last beat keeps that tile unread then.
+  task automatic sweep_picture_end();
+    int picture;
+    int first_entry;
+    longint start;
+    picture = first_of("small_pictures");
+    first_entry = entry_count;
+    for (int trial = 0; trial < PICTURE_END_TRIALS; trial++) begin
+      add_entry(picture, 1'b1, READY_TILE_GAP);
+      entry_hold[entry_count - 1] = PICTURE_END_FIRST + trial * PICTURE_END_STEP;
+    end
+    if (failures > 0)
+      return;
+    cycle_limit = cycle + work_cycles() + PICTURE_END_TRIALS * (PICTURE_END_FIRST + PICTURE_END_TRIALS * PICTURE_END_STEP);
+    start = cycle;
+    for (int entry = first_entry; entry < entry_count; entry++) begin
+      configure(entry);
+      take_config(entry, 1'b1);
+    end
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed after the picture-end holds");
+    $display("olf_tb: picture-end holds, %0d pictures in %0d cycles", PICTURE_END_TRIALS, cycle - start);
   endtask
 
   // Output stalls of several hundred cycles, long enough for the input to back up, so that the stores are
