@@ -25,6 +25,10 @@ module olf_tb;
   localparam int PICTURE_END_FIRST = 120;
   localparam int PICTURE_END_STEP = 40;
   localparam int TILE_GAP = 4;
+  localparam int QUEUE_OFFSETS = 8;
+  localparam int QUEUE_TWO_OFFSET = 0;
+  localparam int QUEUE_ONE_OFFSET = 12;
+  localparam int QUEUE_SETTLE = 150;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1164,6 +1168,95 @@ module olf_tb;
     cycle_limit = 3 * work_cycles();
     wait_released();
     run_schedule();
+    stalls_queue();
+  endtask
+
+  // A push and a pop in one cycle. A step is held at its start by its macroblock's last input beat, and the head
+  // tile of the write-back queue, complete in a store that the step does not touch, by the output at its
+  // penultimate beat. The bench lets both go, the output a swept number of cycles after the input. With two
+  // tiles queued the step is the first of a picture's second row and the head the tile before the row-end flush.
+  // With one, the step is the next picture's first and the head the last tile of a picture one macroblock wide.
+  task automatic hold_step_and_head(input int entry, input int in_beat_held, input int out_beat_held);
+    int picture;
+    picture = entry_picture[entry];
+    gate_entry = entry + (in_beat_held >= picture_in_beats[picture] ? 1 : 0);
+    gate_beat = in_beat_held % picture_in_beats[picture];
+    out_gate_entry = entry;
+    out_gate_beat = out_beat_held;
+  endtask
+
+  task automatic release_step_and_head(input int entry, input int offset);
+    while (!(in_entry == gate_entry && in_beat == gate_beat && out_entry == entry && out_beat == out_gate_beat
+             && po_valid === 1'b1))
+      @(posedge clk);
+    repeat (QUEUE_SETTLE)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    gate_beat = picture_in_beats[entry_picture[gate_entry]];
+    repeat (offset)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    out_gate_entry = -1;
+  endtask
+
+  function automatic int tile_end_beat(input int picture, input int tile);
+    int seen;
+    seen = 0;
+    for (int beat = 0; beat < picture_out_beats[picture]; beat++) begin
+      if (tile_final(picture, beat)) begin
+        if (seen == tile)
+          return beat;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic stalls_queue();
+    int wide;
+    int narrow;
+    int first_entry;
+    int entry;
+    wide = first_of("small_pictures") + 5;
+    narrow = first_of("small_pictures") + 1;
+    if (picture_width[wide] < 2 || picture_height[wide] < 2 || macroblocks(narrow) != 1) begin
+      fail("the queue sweep needs a picture of two macroblock rows and columns and one of a single macroblock");
+      return;
+    end
+    first_entry = entry_count;
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++)
+      add_entry(wide, 1'b1, READY_ALWAYS);
+    for (int trial = 0; trial <= QUEUE_OFFSETS; trial++)
+      add_entry(narrow, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    valid_percent = 100;
+    cycle_limit = cycle + 2 * work_cycles();
+
+    // Two tiles queued
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++) begin
+      entry = first_entry + trial;
+      hold_step_and_head(entry, picture_width[wide] * BEATS_PER_MB + BEATS_PER_MB - 1,
+                         tile_end_beat(wide, picture_width[wide] - 1) - 1);
+      configure(entry);
+      take_config(entry, 1'b1);
+      release_step_and_head(entry, QUEUE_TWO_OFFSET + trial);
+    end
+
+    // One tile queued
+    entry = first_entry + QUEUE_OFFSETS;
+    configure(entry);
+    take_config(entry, 1'b1);
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++) begin
+      hold_step_and_head(entry, picture_in_beats[narrow] + BEATS_PER_MB - 1, picture_out_beats[narrow] - 2);
+      configure(entry + 1);
+      release_step_and_head(entry, QUEUE_ONE_OFFSET + trial);
+      take_config(entry + 1, 1'b1);
+      entry++;
+    end
+    gate_entry = -1;
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed after the queue sweep");
   endtask
 
   task automatic test_pictures();
