@@ -84,18 +84,51 @@ module olf_store_assertions (
 
 endmodule
 
-module olf_wb_assertions (
-  input logic clk,
-  input logic rst,
-  input logic push,
-  input logic pop
+module olf_wb_assertions #(
+  parameter int TILE_BITS = 55
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic                 tile_push,
+  input logic                 tile_room,
+  input logic                 push,
+  input logic                 pop,
+  input logic [1:0]           used,
+  input logic [TILE_BITS-1:0] incoming,
+  input logic [TILE_BITS-1:0] head
 );
 
-  // A tile is pushed in the cycle after its step starts, and the queue's head finishes its drain only once the rows
-  // that the step before wrote have been read. The queue's branch for a push and a pop in one cycle is kept for
-  // safety, and this property records that the runs never take it.
-  queue_push_pop_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && pop))
-    else $error("olf_wb: a tile was pushed in the cycle in which the head tile left the queue");
+  // Tiles in push order. The head is compared before this cycle's pop and push are applied, which the
+  // assertions see through their sampled values.
+  logic [TILE_BITS-1:0] kept [4];
+  int kept_count;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      kept_count = 0;
+    end else begin
+      if (pop && kept_count > 0) begin
+        for (int i = 0; i < 3; i++)
+          kept[i] = kept[i + 1];
+        kept_count--;
+      end
+      if (push && kept_count < 4) begin
+        kept[kept_count] = incoming;
+        kept_count++;
+      end
+    end
+  end
+
+  // A step offers its tile only when the queue has room, since a refused push is not repeated.
+  queue_push_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) tile_push |-> tile_room)
+    else $error("olf_wb: a tile was offered with the queue full");
+
+  queue_pop_with_tile: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> used != 2'd0)
+    else $error("olf_wb: a tile left an empty queue");
+
+  queue_pops_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pop |-> kept_count == int'(used) && head == kept[0])
+    else $error("olf_wb: the tile that left the queue was not the oldest one pushed");
 
 endmodule
 
@@ -147,11 +180,18 @@ bind olf olf_store_assertions u_store_assertions (
   .dr_raddr   (dr_raddr)
 );
 
-bind olf_wb olf_wb_assertions u_wb_assertions (
-  .clk  (clk),
-  .rst  (rst),
-  .push (push),
-  .pop  (pop)
+bind olf_wb olf_wb_assertions #(
+  .TILE_BITS ($bits(head))
+) u_wb_assertions (
+  .clk       (clk),
+  .rst       (rst),
+  .tile_push (tile_push),
+  .tile_room (tile_room),
+  .push      (push),
+  .pop       (pop),
+  .used      (used),
+  .incoming  (incoming),
+  .head      (head)
 );
 
 bind olf_regs olf_regs_assertions u_assertions (
