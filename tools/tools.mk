@@ -197,6 +197,24 @@ write-address-probe: $(SIM_DIR)/files.f
 	        && test $$(grep -c '^FIGURE write_address' $(SIM_DIR)/write_address/$$run.log) = 4 || exit 1; \
 	done
 
+# Cycles in which the write-back queue takes a push and a pop at once, from a probe bound into the bench. Each
+# run must take that branch with one and with two tiles queued, since the sign-off's mutants there are caught
+# only by a run that does.
+QUEUE_TEST ?= stalls
+QUEUE_SEEDS ?= 1 2
+.PHONY: queue-probe
+queue-probe: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/queue
+	for seed in $(QUEUE_SEEDS); do \
+	    log=$(SIM_DIR)/queue/$(QUEUE_TEST)_$$seed.log; \
+	    $(POPPY) sim -f $(SIM_DIR)/files.f tb/queue_probe.sv --top $(BENCH_TOP) --seed $(SEED) --threads $(TOOL_THREADS) \
+	        +test=$(QUEUE_TEST) +seed=$$seed $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	    figure=$$(grep -E '^FIGURE queue_push_pop ' $$log); \
+	    echo "$(QUEUE_TEST) seed $$seed: $${figure:-no queue_push_pop figure}"; \
+	    test $$status = 0 && grep -q '^BENCH PASS' $$log \
+	        && echo "$$figure" | awk '{ exit !($$4 > 0 && $$6 > 0) }' || exit 1; \
+	done
+
 # Each unit synthesized alone at the slow corner, for the cell budget per unit. The flat netlist is smaller, since
 # synthesis works across the units there.
 UNITS ?= olf_xpose olf_rowbuf olf_wb olf_lane olf_edge olf_in olf_regs
