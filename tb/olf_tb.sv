@@ -13,7 +13,7 @@ module olf_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int SWEEP_OFFSETS = 144;
   localparam int SWEEP_WINDOWS = 8;
-  localparam int BATCH_SIZE = 24;
+  localparam int BATCH_SIZE = 48;
   localparam int BATCH_LIMIT = 64;
   localparam int BEATS_PER_MB = 24;
   localparam int LATE_DELAY = 400;
@@ -396,7 +396,10 @@ module olf_tb;
         case_name[0] = "field_pair";
         case_name[1] = "geometry_change";
       end
-      "input_errors": case_name[0] = "frame_mixed";
+      "input_errors": begin
+        case_name[0] = "frame_mixed";
+        case_name[1] = "small_pictures";
+      end
       "core_reset", "bus_reset": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "geometry_change";
@@ -1985,6 +1988,156 @@ module olf_tb;
       endcase
     end
     test_clear_meets_error(5);
+    errors_without_config();
+  endtask
+
+  // Input errors in pictures whose CONFIG is written late. Software writes the next CONFIG only once it has
+  // seen picture_done, as a driver that waits for the interrupt does, and the pixel source offers the next
+  // picture at once. Neither the count nor picture_done may wait for that write, and ERR_INFO must name the
+  // core's macroblock of the first error.
+  localparam int DONE_BOUND = 100;
+
+  task automatic expect_done_soon(input int entry, input string label);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    longint start;
+    wait_outputs(entry + 1);
+    start = hcycle;
+    do
+      read_register(ADDR_STATUS, status);
+    while (status[31:16] != 16'(entry + 1) && hcycle < start + DONE_BOUND);
+    read_register(ADDR_IRQ_STATUS, irq_status);
+    if (status[31:16] != 16'(entry + 1) || irq_status[1] !== 1'b1)
+      fail($sformatf("%s: %0d hclk cycles after the last beat, STATUS %08h (expected count %0d), IRQ_STATUS %08h",
+                     label, DONE_BOUND, status, entry + 1, irq_status));
+  endtask
+
+  // The next picture is offered with its CONFIG unwritten, and software waits for picture_done first
+  task automatic late_after_done(input int entry, input bit irq_enabled, input string label);
+    config_ready[entry + 1] = 1'b1;
+    expect_done_soon(entry, label);
+    if (irq_enabled)
+      expect_irq(1'b1, $sformatf("%s: picture_done", label));
+    expect_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("%s: next picture waits for its CONFIG", label));
+    write_register(ADDR_IRQ_STATUS, PICTURE_DONE);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+    take_config(entry + 1, 1'b1);
+  endtask
+
+  // Software clears IRQ_STATUS[2] each time it sees it set, and every ERR_INFO it reads must be the one expected
+  task automatic clear_each_error(input int entry, input logic [31:0] expected, input string label);
+    logic [31:0] status;
+    logic [31:0] info;
+    int seen;
+    longint finish;
+    seen = 0;
+    finish = -1;
+    while (finish < 0 || hcycle < finish) begin
+      read_register(ADDR_IRQ_STATUS, status);
+      if (status[2] === 1'b1) begin
+        read_register(ADDR_ERR_INFO, info);
+        if (info !== expected)
+          fail($sformatf("%s: event %0d reads ERR_INFO %08h, expected %08h", label, seen + 1, info, expected));
+        write_register(ADDR_IRQ_STATUS, INPUT_ERROR);
+        seen++;
+      end
+      if (finish < 0 && out_entry > entry)
+        finish = hcycle + DONE_BOUND;
+    end
+    if (seen == 0)
+      fail($sformatf("%s: no input error seen", label));
+  endtask
+
+  task automatic errors_without_config();
+    int first;
+    int entry;
+    logic [31:0] status;
+    first = first_of("small_pictures");
+    entry = entry_count;
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 1, 1'b0, READY_ALWAYS);
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 4, 1'b0, READY_ALWAYS);
+    add_entry(first + 7, 1'b1, READY_ALWAYS);
+    add_entry(first + 2, 1'b0, READY_ALWAYS);
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 2, 1'b0, READY_ALWAYS);
+    add_entry(first + 7, 1'b1, READY_ALWAYS);
+    add_entry(first + 2, 1'b0, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    if (macroblocks(first + 1) != 1 || macroblocks(first + 2) != 1 || picture_width[first + 4] < 2
+        || picture_height[first + 3] < 2) begin
+      fail("the late CONFIG cases need pictures of one macroblock, of two columns and of two rows");
+      return;
+    end
+    cycle_limit = cycle + 2 * work_cycles();
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    write_register(ADDR_IRQ_ENABLE, PICTURE_DONE);
+
+    // Two errors in one macroblock of the next picture
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 21);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "two errors in the next picture's macroblock");
+    expect_done_soon(entry + 1, "two errors in one macroblock");
+    expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, "two errors in one macroblock");
+    expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "two errors in one macroblock");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // Errors in consecutive macroblocks, two in each, all before the picture's CONFIG is written
+    entry += 2;
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 4);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 10);
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 1, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 1, 17);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "errors in consecutive macroblocks of the next picture");
+    expect_done_soon(entry + 1, "errors in consecutive macroblocks");
+    expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, "errors in consecutive macroblocks");
+    expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "errors in consecutive macroblocks: the first kept");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    repeat (DONE_BOUND)
+      @(posedge hclk);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, "errors in consecutive macroblocks: IRQ_STATUS[2] set once");
+
+    // Errors on both sides of a picture boundary. The next picture's error may arrive before software
+    // clears the first, and is then lost with it.
+    entry += 2;
+    add_fault(entry, FAULT_FIRST_EXTRA, macroblocks(first + 7) - 1, 9);
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "errors across a picture boundary");
+    expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, macroblocks(first + 7) - 1), ALL,
+                    "errors across a picture boundary: the first picture's error");
+    write_register(ADDR_IRQ_STATUS, INPUT_ERROR);
+    expect_done_soon(entry + 1, "errors across a picture boundary");
+    read_register(ADDR_IRQ_STATUS, status);
+    if (status[2] === 1'b1)
+      expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "errors across a picture boundary: the second");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // CONFIG of the next picture written after the first output beat, each error read and cleared as it comes
+    for (int pair = 0; pair < 2; pair++) begin
+      entry += 2;
+      add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+      add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
+      configure(entry);
+      take_config(entry, 1'b1);
+      config_ready[entry + 1] = 1'b1;
+      while (out_entry == entry && out_beat == 0)
+        @(posedge clk);
+      write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+      clear_each_error(entry + 1, error_info(entry + 1, 2'd1, 0),
+                       $sformatf("errors after a %0d x %0d picture", picture_width[entry_picture[entry]],
+                                 picture_height[entry_picture[entry]]));
+      expect_pictures_done(entry + 2, "pictures completed after the errors read one by one");
+      write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    end
   endtask
 
   // hresetn across the configuration handshake. Each trial holds a picture at its first beat, lets it go at a
