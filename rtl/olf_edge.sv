@@ -22,8 +22,7 @@ module olf_edge #(
   output logic                 mb_take,
   output logic                 mb_take_store,
   output logic                 mb_start,
-  input  logic                 err_first,
-  input  logic                 mb_begin,
+  input  logic [1:0]           framing_error,
 
   // Current stores: entry reads and exit writes
   output logic                 ent_re,
@@ -1226,7 +1225,9 @@ module olf_edge #(
   logic       luma_out_valid;
   logic       luma_out_tile;
   logic       luma_out_store;
+  logic       out_newer;
   logic       luma_out_newer;
+  logic       tile_counted;
   logic [1:0] luma_half;
   logic       luma_write;
   logic       luma_exit_ok;
@@ -1246,6 +1247,18 @@ module olf_edge #(
     return (older == 2'd0) | ((older == 2'd1) & (drained > beat));
   endfunction
 
+  // A step's tile is pushed in the cycle after go and shows in pending0/1 one cycle later. It is taken off
+  // the count only from then on, or an older unsent tile in the same store would look sent for a cycle.
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      tile_counted <= 1'b0;
+    end else if (tile_push) begin
+      tile_counted <= 1'b1;
+    end
+  end
+
+  assign out_newer = ~draining & prev_shared & tile_counted;
+
   assign luma_shifting = active & ((luma_phase == 3'd0) | (luma_phase == 3'd2));
   assign chroma_shifting = active & (chroma_phase == 2'd0);
   assign luma_in_row = (luma_phase == 3'd2) ? 5'd16 + luma_count : luma_count;
@@ -1253,7 +1266,7 @@ module olf_edge #(
   assign luma_out_valid = (luma_phase == 3'd2) | prev_valid;
   assign luma_out_tile = luma_out_row < 5'd16;
   assign luma_out_store = (luma_phase == 3'd2) ? step_store : prev_store;
-  assign luma_out_newer = (luma_phase == 3'd0) & ~draining & prev_shared;
+  assign luma_out_newer = (luma_phase == 3'd0) & out_newer;
   assign chroma_out_row = chroma_count[3:0];
   assign chroma_out_valid = prev_valid;
   assign chroma_out_tile = chroma_out_row < 4'd8;
@@ -1274,7 +1287,7 @@ module olf_edge #(
   assign chroma_write = chroma_shifting & chroma_out_valid & chroma_out_tile & chroma_out_sent & (chroma_half != 2'd2) &
                         ~luma_write &
                         store_free(prev_store ? pending1 : pending0, prev_store ? drained1 : drained0,
-                                   ~draining & prev_shared, 5'd16 + {1'b0, chroma_out_row});
+                                   out_newer, 5'd16 + {1'b0, chroma_out_row});
   assign luma_exit_ok = ~luma_out_valid | ~luma_out_tile | ~luma_out_sent | (luma_half == 2'd2) |
                         (luma_write & (luma_half == 2'd1));
   assign chroma_exit_ok = ~chroma_out_valid | ~chroma_out_tile | ~chroma_out_sent | (chroma_half == 2'd2) |
@@ -1831,94 +1844,40 @@ module olf_edge #(
     end
   end
 
-  // Input position of the MB being received, for input errors: the MB that the core takes next, moved on
-  // by the MBs that the input has started since. Before the picture's CONFIG copy has arrived the geometry
-  // is unknown, so the moves are kept and made once it is there, one per cycle. A move past the last MB
-  // of the picture waits in the same way for the next picture's geometry.
-  logic [1:0]  started;
-  logic [1:0]  taken;
-  logic [6:0]  take_x;
-  logic [6:0]  take_y;
-  logic        beat0;
-  logic [1:0]  ahead;
-  logic [13:0] take_next;
-  logic        geometry;
-
-  assign beat0 = mb_begin;
-  assign ahead = started + {1'b0, beat0} - 2'd1 - taken;
-  assign geometry = (state != Idle) & (state != Config);
-
-  function automatic logic [13:0] advance(input logic [6:0] mb_x, input logic [6:0] mb_y,
-                                          input logic [6:0] last_x, input logic [6:0] last_y);
-    if (mb_x != last_x) begin
-      return {mb_y, mb_x + 7'd1};
-    end
-    return {(mb_y == last_y) ? 7'd0 : mb_y + 7'd1, 7'd0};
-  endfunction
-
-  assign take_next = advance(take_x, take_y, width_m1, height_m1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      started <= 2'd0;
-      taken <= 2'd0;
-      take_x <= 7'd0;
-      take_y <= 7'd0;
-    end else begin
-      if (beat0) begin
-        started <= started + 2'd1;
-      end
-      if (mb_take) begin
-        taken <= taken + 2'd1;
-      end
-      if (config_taken) begin
-        take_x <= 7'd0;
-        take_y <= 7'd0;
-      end else if (mb_take) begin
-        {take_y, take_x} <= take_next;
-      end
-    end
-  end
-
-  // Events: collected while a transfer is open, sent in the next one. The first error is kept.
+  // Events: collected while a transfer is open, sent in the next one. The first error is kept. An error is
+  // found when the core reaches its macroblock: code 2 at the CONFIG copy, codes 3 and 1 when the step of
+  // the macroblock starts. Code 1 comes from the flag that the input keeps with the store.
   logic        pend_done;
   logic        pend_error;
   logic [1:0]  pend_code;
   logic [6:0]  pend_x;
   logic [6:0]  pend_y;
-  logic [1:0]  pend_moves;
-  logic        pend_hold;
-  logic        moving;
+  logic        framing_now;
   logic        error_now;
   logic [1:0]  error_code;
   logic [6:0]  error_x;
   logic [6:0]  error_y;
-  logic [1:0]  error_moves;
   logic        send;
+
+  assign framing_now = go & need_mb & framing_error[mb_parity];
 
   always_comb begin
     error_now = 1'b1;
     error_code = 2'd1;
-    error_x = take_x;
-    error_y = take_y;
-    error_moves = ahead;
+    error_x = x[6:0];
+    error_y = y[6:0];
     if (first_missing) begin
       error_code = 2'd2;
       error_x = 7'd0;
       error_y = 7'd0;
-      error_moves = 2'd0;
     end else if (first_inside) begin
       error_code = 2'd3;
-      error_x = x[6:0];
-      error_y = y[6:0];
-      error_moves = 2'd0;
-    end else if (!err_first) begin
+    end else if (!framing_now) begin
       error_now = 1'b0;
     end
   end
 
-  assign moving = pend_error & (pend_moves != 2'd0);
-  assign send = ~evt_req & ~evt_ack & (pend_done | pend_error) & ~moving;
+  assign send = ~evt_req & ~evt_ack & (pend_done | pend_error);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1929,8 +1888,6 @@ module olf_edge #(
       pend_code <= 2'd0;
       pend_x <= 7'd0;
       pend_y <= 7'd0;
-      pend_moves <= 2'd0;
-      pend_hold <= 1'b0;
     end else begin
       if (send) begin
         evt_req <= 1'b1;
@@ -1944,17 +1901,8 @@ module olf_edge #(
         pend_code <= error_code;
         pend_x <= error_x;
         pend_y <= error_y;
-        pend_moves <= error_moves;
-      end else if (moving && geometry && !pend_hold) begin
-        {pend_y, pend_x} <= advance(pend_x, pend_y, width_m1, height_m1);
-        pend_moves <= pend_moves - 2'd1;
-        pend_hold <= (pend_x == width_m1) & (pend_y == height_m1);
-      end
-      if (config_taken) begin
-        pend_hold <= 1'b0;
       end
     end
   end
-
 
 endmodule
