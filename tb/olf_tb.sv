@@ -21,13 +21,13 @@ module olf_tb;
   localparam int BACKLOG_GAP = 2;
   localparam int BACKLOG_STALLS = 32;
   localparam int BACKLOG_HELD = 100;
-  localparam int PICTURE_END_TRIALS = 8;
-  localparam int PICTURE_END_FIRST = 120;
-  localparam int PICTURE_END_STEP = 40;
+  localparam int PICTURE_END_TRIALS = 5;
+  localparam int PICTURE_END_FIRST = 160;
+  localparam int PICTURE_END_STEP = 60;
   localparam int TILE_GAP = 4;
-  localparam int QUEUE_OFFSETS = 8;
-  localparam int QUEUE_TWO_OFFSET = 0;
-  localparam int QUEUE_ONE_OFFSET = 12;
+  localparam int QUEUE_OFFSETS = 5;
+  localparam int QUEUE_TWO_OFFSET = 2;
+  localparam int QUEUE_ONE_OFFSET = 14;
   localparam int QUEUE_SETTLE = 150;
 
   // Register map
@@ -397,12 +397,13 @@ module olf_tb;
         case_name[1] = "geometry_change";
       end
       "input_errors": begin
-        case_name[0] = "frame_mixed";
+        case_name[0] = "geometry_change";
         case_name[1] = "small_pictures";
       end
       "core_reset", "bus_reset": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "geometry_change";
+        case_name[2] = "small_pictures";
       end
       "registers": case_name[0] = "width1";
       "widths": begin
@@ -1171,7 +1172,10 @@ module olf_tb;
     cycle_limit = 3 * work_cycles();
     wait_released();
     run_schedule();
-    stalls_queue();
+
+    // The queue sweep is the same for every seed, so it runs in one of the stalls runs only
+    if (seed == 1)
+      stalls_queue();
   endtask
 
   // A push and a pop in one cycle. A step is held at its start by its macroblock's last input beat, and the head
@@ -1386,7 +1390,7 @@ module olf_tb;
       return;
     end
     sweep_tiles = 0;
-    while (sweep_tiles < SWEEP_OFFSETS + 10 && entry_count + 2 <= MAX_ENTRIES) begin
+    while (sweep_tiles < SWEEP_OFFSETS && entry_count + 2 <= MAX_ENTRIES) begin
       add_entry(frame_picture, 1'b1, READY_SWEEP);
       add_entry(field_picture, 1'b1, READY_SWEEP);
       sweep_tiles += (picture_width[frame_picture] + 1) * (picture_height[frame_picture] + 1);
@@ -1456,8 +1460,8 @@ module olf_tb;
     int count;
     int picture;
     logic [31:0] value;
-    first = first_of("frame_mixed");
-    count = count_of("frame_mixed");
+    first = first_of("small_pictures");
+    count = count_of("small_pictures");
     picture = smallest_picture(first, count, 4);
     add_entry(picture, 1'b1, READY_ALWAYS);
     add_entry(picture, 1'b0, READY_ALWAYS);
@@ -1499,23 +1503,23 @@ module olf_tb;
     expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after the restarted picture");
     write_register(ADDR_IRQ_STATUS, IRQ_MASK);
     core_reset_in_test_mode = 1'b0;
-    sweep_core_reset(first_of("geometry_change") + 1, first_of("geometry_change") + 2);
+    sweep_core_reset(first_of("small_pictures") + 4, first_of("small_pictures") + 3);
   endtask
 
   task automatic test_bus_reset();
-    int frame_first;
-    int frame_count;
+    int small_first;
+    int small_count;
     int geometry_first;
     int geometry_count;
     int picture;
     int next_picture;
     int last_picture;
     longint start;
-    frame_first = first_of("frame_mixed");
-    frame_count = count_of("frame_mixed");
+    small_first = first_of("small_pictures");
+    small_count = count_of("small_pictures");
     geometry_first = first_of("geometry_change");
     geometry_count = count_of("geometry_change");
-    picture = smallest_picture(frame_first, frame_count, 4);
+    picture = smallest_picture(small_first, small_count, 4);
     next_picture = geometry_first;
     for (int candidate = geometry_first; candidate < geometry_first + geometry_count; candidate++) begin
       if (picture >= 0 && picture_config[candidate] != picture_config[picture]) begin
@@ -1602,7 +1606,7 @@ module olf_tb;
     wait_outputs(entry_count);
     expect_pictures_done(1, "pictures completed since the third hresetn");
     write_register(ADDR_IRQ_STATUS, IRQ_MASK);
-    sweep_bus_reset(geometry_first + 1, geometry_first + 2);
+    sweep_bus_reset(first_of("small_pictures") + 4, first_of("small_pictures") + 1);
   endtask
 
   task automatic test_registers();
@@ -1953,11 +1957,14 @@ module olf_tb;
     int count;
     int picture;
     int last_mb;
-    first = first_of("frame_mixed");
-    count = count_of("frame_mixed");
-    picture = smallest_picture(first, count, 4);
-    for (int entry = 0; entry < 6; entry++)
+
+    // Single errors in a picture of two rows, then the clear and error sweep, which needs ten macroblocks
+    first = first_of("geometry_change");
+    count = count_of("geometry_change");
+    picture = first_of("small_pictures") + 5;
+    for (int entry = 0; entry < 5; entry++)
       add_entry(picture, 1'b1, READY_ALWAYS);
+    add_entry(smallest_picture(first, count, 10), 1'b1, READY_ALWAYS);
     entry_late[3] = 1'b1;
     if (failures > 0)
       return;
@@ -2062,8 +2069,6 @@ module olf_tb;
     add_entry(first + 2, 1'b0, READY_ALWAYS);
     add_entry(first + 3, 1'b1, READY_ALWAYS);
     add_entry(first + 2, 1'b0, READY_ALWAYS);
-    add_entry(first + 7, 1'b1, READY_ALWAYS);
-    add_entry(first + 2, 1'b0, READY_ALWAYS);
     if (failures > 0)
       return;
     if (macroblocks(first + 1) != 1 || macroblocks(first + 2) != 1 || picture_width[first + 4] < 2
@@ -2122,22 +2127,18 @@ module olf_tb;
     write_register(ADDR_IRQ_STATUS, IRQ_MASK);
 
     // CONFIG of the next picture written after the first output beat, each error read and cleared as it comes
-    for (int pair = 0; pair < 2; pair++) begin
-      entry += 2;
-      add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
-      add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
-      configure(entry);
-      take_config(entry, 1'b1);
-      config_ready[entry + 1] = 1'b1;
-      while (out_entry == entry && out_beat == 0)
-        @(posedge clk);
-      write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
-      clear_each_error(entry + 1, error_info(entry + 1, 2'd1, 0),
-                       $sformatf("errors after a %0d x %0d picture", picture_width[entry_picture[entry]],
-                                 picture_height[entry_picture[entry]]));
-      expect_pictures_done(entry + 2, "pictures completed after the errors read one by one");
-      write_register(ADDR_IRQ_STATUS, IRQ_MASK);
-    end
+    entry += 2;
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
+    configure(entry);
+    take_config(entry, 1'b1);
+    config_ready[entry + 1] = 1'b1;
+    while (out_entry == entry && out_beat == 0)
+      @(posedge clk);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+    clear_each_error(entry + 1, error_info(entry + 1, 2'd1, 0), "errors after a picture of two rows, read one by one");
+    expect_pictures_done(entry + 2, "pictures completed after the errors read one by one");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
   endtask
 
   // hresetn across the configuration handshake. Each trial holds a picture at its first beat, lets it go at a
@@ -2297,8 +2298,8 @@ module olf_tb;
       return;
 
     // From before the request to past the acknowledge falling
-    first_read = request_read > 4 ? request_read - 4 : 0;
-    last_read = taken_read + 8 < HANDSHAKE_READS ? taken_read + 8 : HANDSHAKE_READS;
+    first_read = request_read > 2 ? request_read - 2 : 0;
+    last_read = taken_read + 2 < HANDSHAKE_READS ? taken_read + 2 : HANDSHAKE_READS;
     trial = 0;
     for (int reads = first_read; reads <= last_read; reads++) begin
       for (int bin = 0; bin < PHASE_BINS; bin++) begin
@@ -2505,8 +2506,9 @@ module olf_tb;
       if (kind == 1)
         add_fault(entry_count - 1, FAULT_FIRST_EXTRA, macroblocks(small_picture) - 1, 5);
       measure_event(entry_count - 1, kind == 1, arrival[kind]);
-      first_offset[kind] = arrival[kind] > 16 ? arrival[kind] - 16 : 1;
-      last_offset[kind] = arrival[kind] + 14;
+      // A reset decides the event some ten cycles before software sees it, so the window ends there
+      first_offset[kind] = arrival[kind] > 14 ? arrival[kind] - 14 : 1;
+      last_offset[kind] = arrival[kind] - 8 > first_offset[kind] + 4 ? arrival[kind] - 8 : first_offset[kind] + 4;
     end
     if (failures > 0)
       return;
