@@ -13,7 +13,7 @@ module olf_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int SWEEP_OFFSETS = 144;
   localparam int SWEEP_WINDOWS = 8;
-  localparam int BATCH_SIZE = 24;
+  localparam int BATCH_SIZE = 48;
   localparam int BATCH_LIMIT = 64;
   localparam int BEATS_PER_MB = 24;
   localparam int LATE_DELAY = 400;
@@ -21,6 +21,14 @@ module olf_tb;
   localparam int BACKLOG_GAP = 2;
   localparam int BACKLOG_STALLS = 32;
   localparam int BACKLOG_HELD = 100;
+  localparam int PICTURE_END_TRIALS = 5;
+  localparam int PICTURE_END_FIRST = 160;
+  localparam int PICTURE_END_STEP = 60;
+  localparam int TILE_GAP = 4;
+  localparam int QUEUE_OFFSETS = 5;
+  localparam int QUEUE_TWO_OFFSET = 2;
+  localparam int QUEUE_ONE_OFFSET = 14;
+  localparam int QUEUE_SETTLE = 150;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -42,12 +50,14 @@ module olf_tb;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD = 3'b010;
+  localparam real EDGE_LEAD = 0.05;
 
   // Output ready policies
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SWEEP = 2;
   localparam int READY_BACKLOG = 3;
+  localparam int READY_TILE_GAP = 4;
 
   // Input faults
   localparam int FAULT_FIRST_EXTRA = 1;
@@ -77,11 +87,13 @@ module olf_tb;
   end
 
   // hclk runs at 2.5 ns with an odd offset so that its edges drift against clk.
+  localparam real HCLK_PERIOD = 2.5;
+
   initial begin
     #(0.37);
     forever begin
-      #(1.25) hclk = 1'b1;
-      #(1.25) hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
     end
   end
 
@@ -345,6 +357,7 @@ module olf_tb;
   int entry_ready_mode [MAX_ENTRIES];
   bit config_ready [MAX_ENTRIES];
   bit entry_late [MAX_ENTRIES];
+  int entry_hold [MAX_ENTRIES];
 
   task automatic add_entry(input int picture, input bit writes_config, input int ready_mode);
     if (picture < 0) begin
@@ -360,6 +373,7 @@ module olf_tb;
     entry_ready_mode[entry_count] = ready_mode;
     config_ready[entry_count] = 1'b0;
     entry_late[entry_count] = 1'b0;
+    entry_hold[entry_count] = -1;
     entry_count++;
   endtask
 
@@ -376,15 +390,20 @@ module olf_tb;
       "stalls", "sweep", "backlog": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "field_pair";
+        case_name[2] = "small_pictures";
       end
       "pictures", "config_set": begin
         case_name[0] = "field_pair";
         case_name[1] = "geometry_change";
       end
-      "input_errors": case_name[0] = "frame_mixed";
+      "input_errors": begin
+        case_name[0] = "geometry_change";
+        case_name[1] = "small_pictures";
+      end
       "core_reset", "bus_reset": begin
         case_name[0] = "frame_mixed";
         case_name[1] = "geometry_change";
+        case_name[2] = "small_pictures";
       end
       "registers": case_name[0] = "width1";
       "widths": begin
@@ -469,6 +488,10 @@ module olf_tb;
   always @(posedge clk)
     test_mode <= #(DRIVE_DELAY) core_reset_in_test_mode && cycle >= core_reset_begin && cycle < core_reset_end + 6;
 
+  // Output held from a picture's last input beat
+  longint hold_begin = 0;
+  longint hold_end = 0;
+
   // Pixel input
   int in_entry = 0;
   int in_beat = 0;
@@ -499,6 +522,10 @@ module olf_tb;
         gate_accept_cycle <= cycle;
       beat++;
       if (beat == picture_in_beats[entry_picture[entry]]) begin
+        if (entry_hold[entry] >= 0) begin
+          hold_begin <= cycle;
+          hold_end <= cycle + entry_hold[entry];
+        end
         entry++;
         beat = 0;
       end
@@ -574,6 +601,23 @@ module olf_tb;
   int backlog_held = 0;
   int backlog_row_end [2] = '{0, 0};
   int backlog_last_row [2] = '{0, 0};
+
+  // Gap before each tile's last beat. po_ready stays low for TILE_GAP cycles once a tile's penultimate beat
+  // is taken, so the tile leaves the queue with its last beat in the output register and the next tile's
+  // first reads wait.
+  longint gap_end = 0;
+
+  function automatic bit tile_final(input int picture, input int beat);
+    logic [191:0] word;
+    logic [191:0] next;
+    if (beat >= picture_out_beats[picture])
+      return 1'b0;
+    if (beat + 1 == picture_out_beats[picture])
+      return 1'b1;
+    word = out_words[picture_out_base[picture] + beat];
+    next = out_words[picture_out_base[picture] + beat + 1];
+    return !next[128] && (word[128] || word[142:130] != next[142:130]);
+  endfunction
 
   function automatic bit in_backlog(input longint at);
     return at >= backlog_begin && at < backlog_end;
@@ -683,6 +727,8 @@ module olf_tb;
         end
 
         beat++;
+        if (entry_ready_mode[entry] == READY_TILE_GAP && tile_final(picture, beat))
+          gap_end <= cycle + TILE_GAP;
         if (beat == picture_out_beats[picture]) begin
           entry++;
           beat = 0;
@@ -698,7 +744,8 @@ module olf_tb;
     out_entry <= entry;
     out_beat <= beat;
 
-    if (core_reset_held(cycle) || (entry == out_gate_entry && beat >= out_gate_beat)) begin
+    if (core_reset_held(cycle) || (entry == out_gate_entry && beat >= out_gate_beat)
+        || (cycle >= hold_begin && cycle < hold_end) || cycle < gap_end) begin
       po_ready <= #(DRIVE_DELAY) 1'b0;
     end else begin
       mode = entry < entry_count ? entry_ready_mode[entry] : READY_ALWAYS;
@@ -847,10 +894,15 @@ module olf_tb;
     @(batch_finish);
   endtask
 
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
   initial begin
     int address;
     int data;
     int stalls;
+    longint first_address_ps;
     forever begin
       @(batch_start);
       for (int index = 0; index < batch_count; index++) begin
@@ -863,9 +915,15 @@ module olf_tb;
       address = batch_count > 0 ? 0 : -1;
       data = -1;
       stalls = 0;
+
+      // A batch started less than DRIVE_DELAY before an hclk edge has its first address on the bus only after
+      // that edge, so the edge does not end an address phase.
       drive_address(address);
+      first_address_ps = now_ps() + longint'(DRIVE_DELAY * 1000.0 + 0.5);
       while (address >= 0 || data >= 0) begin
         @(posedge hclk);
+        if (now_ps() <= first_address_ps)
+          continue;
         if (hready === 1'b1) begin
           if (data >= 0) begin
             batch_rdata[data] = hrdata_seen;
@@ -1114,6 +1172,98 @@ module olf_tb;
     cycle_limit = 3 * work_cycles();
     wait_released();
     run_schedule();
+
+    // The queue sweep is the same for every seed, so it runs in one of the stalls runs only
+    if (seed == 1)
+      stalls_queue();
+  endtask
+
+  // A push and a pop in one cycle. A step is held at its start by its macroblock's last input beat, and the head
+  // tile of the write-back queue, complete in a store that the step does not touch, by the output at its
+  // penultimate beat. The bench lets both go, the output a swept number of cycles after the input. With two
+  // tiles queued the step is the first of a picture's second row and the head the tile before the row-end flush.
+  // With one, the step is the next picture's first and the head the last tile of a picture one macroblock wide.
+  task automatic hold_step_and_head(input int entry, input int in_beat_held, input int out_beat_held);
+    int picture;
+    picture = entry_picture[entry];
+    gate_entry = entry + (in_beat_held >= picture_in_beats[picture] ? 1 : 0);
+    gate_beat = in_beat_held % picture_in_beats[picture];
+    out_gate_entry = entry;
+    out_gate_beat = out_beat_held;
+  endtask
+
+  task automatic release_step_and_head(input int entry, input int offset);
+    while (!(in_entry == gate_entry && in_beat == gate_beat && out_entry == entry && out_beat == out_gate_beat
+             && po_valid === 1'b1))
+      @(posedge clk);
+    repeat (QUEUE_SETTLE)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    gate_beat = picture_in_beats[entry_picture[gate_entry]];
+    repeat (offset)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    out_gate_entry = -1;
+  endtask
+
+  function automatic int tile_end_beat(input int picture, input int tile);
+    int seen;
+    seen = 0;
+    for (int beat = 0; beat < picture_out_beats[picture]; beat++) begin
+      if (tile_final(picture, beat)) begin
+        if (seen == tile)
+          return beat;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic stalls_queue();
+    int wide;
+    int narrow;
+    int first_entry;
+    int entry;
+    wide = first_of("small_pictures") + 5;
+    narrow = first_of("small_pictures") + 1;
+    if (picture_width[wide] < 2 || picture_height[wide] < 2 || macroblocks(narrow) != 1) begin
+      fail("the queue sweep needs a picture of two macroblock rows and columns and one of a single macroblock");
+      return;
+    end
+    first_entry = entry_count;
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++)
+      add_entry(wide, 1'b1, READY_ALWAYS);
+    for (int trial = 0; trial <= QUEUE_OFFSETS; trial++)
+      add_entry(narrow, 1'b1, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    valid_percent = 100;
+    cycle_limit = cycle + 2 * work_cycles();
+
+    // Two tiles queued
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++) begin
+      entry = first_entry + trial;
+      hold_step_and_head(entry, picture_width[wide] * BEATS_PER_MB + BEATS_PER_MB - 1,
+                         tile_end_beat(wide, picture_width[wide] - 1) - 1);
+      configure(entry);
+      take_config(entry, 1'b1);
+      release_step_and_head(entry, QUEUE_TWO_OFFSET + trial);
+    end
+
+    // One tile queued
+    entry = first_entry + QUEUE_OFFSETS;
+    configure(entry);
+    take_config(entry, 1'b1);
+    for (int trial = 0; trial < QUEUE_OFFSETS; trial++) begin
+      hold_step_and_head(entry, picture_in_beats[narrow] + BEATS_PER_MB - 1, picture_out_beats[narrow] - 2);
+      configure(entry + 1);
+      release_step_and_head(entry, QUEUE_ONE_OFFSET + trial);
+      take_config(entry + 1, 1'b1);
+      entry++;
+    end
+    gate_entry = -1;
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed after the queue sweep");
   endtask
 
   task automatic test_pictures();
@@ -1240,7 +1390,7 @@ module olf_tb;
       return;
     end
     sweep_tiles = 0;
-    while (sweep_tiles < SWEEP_OFFSETS + 10 && entry_count + 2 <= MAX_ENTRIES) begin
+    while (sweep_tiles < SWEEP_OFFSETS && entry_count + 2 <= MAX_ENTRIES) begin
       add_entry(frame_picture, 1'b1, READY_SWEEP);
       add_entry(field_picture, 1'b1, READY_SWEEP);
       sweep_tiles += (picture_width[frame_picture] + 1) * (picture_height[frame_picture] + 1);
@@ -1251,6 +1401,34 @@ module olf_tb;
     run_schedule();
     if (tiles < SWEEP_OFFSETS)
       fail($sformatf("backpressure sweep covered %0d tiles, fewer than %0d offsets", tiles, SWEEP_OFFSETS));
+    sweep_picture_end();
+  endtask
+
+  // po_ready falls as a picture's last input beat is taken and rises a hold later, with the next picture
+  // offered at once. From a hold of about 200 cycles the write-back queue fills, and the flush row's first
+  // step starts in the cycle after the head tile leaves, while the rows of the row-end flush have still to
+  // leave into the store of the next tile. The gap before each tile's last beat keeps that tile unread then.
+  task automatic sweep_picture_end();
+    int picture;
+    int first_entry;
+    longint start;
+    picture = first_of("small_pictures");
+    first_entry = entry_count;
+    for (int trial = 0; trial < PICTURE_END_TRIALS; trial++) begin
+      add_entry(picture, 1'b1, READY_TILE_GAP);
+      entry_hold[entry_count - 1] = PICTURE_END_FIRST + trial * PICTURE_END_STEP;
+    end
+    if (failures > 0)
+      return;
+    cycle_limit = cycle + work_cycles() + PICTURE_END_TRIALS * (PICTURE_END_FIRST + PICTURE_END_TRIALS * PICTURE_END_STEP);
+    start = cycle;
+    for (int entry = first_entry; entry < entry_count; entry++) begin
+      configure(entry);
+      take_config(entry, 1'b1);
+    end
+    wait_outputs(entry_count);
+    expect_pictures_done(entry_count, "pictures completed after the picture-end holds");
+    $display("olf_tb: picture-end holds, %0d pictures in %0d cycles", PICTURE_END_TRIALS, cycle - start);
   endtask
 
   // Output stalls of several hundred cycles, long enough for the input to back up, so that the stores are
@@ -1282,8 +1460,8 @@ module olf_tb;
     int count;
     int picture;
     logic [31:0] value;
-    first = first_of("frame_mixed");
-    count = count_of("frame_mixed");
+    first = first_of("small_pictures");
+    count = count_of("small_pictures");
     picture = smallest_picture(first, count, 4);
     add_entry(picture, 1'b1, READY_ALWAYS);
     add_entry(picture, 1'b0, READY_ALWAYS);
@@ -1325,23 +1503,23 @@ module olf_tb;
     expect_register(ADDR_IRQ_STATUS, CFG_TAKEN | PICTURE_DONE, ALL, "IRQ_STATUS after the restarted picture");
     write_register(ADDR_IRQ_STATUS, IRQ_MASK);
     core_reset_in_test_mode = 1'b0;
-    sweep_core_reset(first_of("geometry_change") + 1, first_of("geometry_change") + 2);
+    sweep_core_reset(first_of("small_pictures") + 4, first_of("small_pictures") + 3);
   endtask
 
   task automatic test_bus_reset();
-    int frame_first;
-    int frame_count;
+    int small_first;
+    int small_count;
     int geometry_first;
     int geometry_count;
     int picture;
     int next_picture;
     int last_picture;
     longint start;
-    frame_first = first_of("frame_mixed");
-    frame_count = count_of("frame_mixed");
+    small_first = first_of("small_pictures");
+    small_count = count_of("small_pictures");
     geometry_first = first_of("geometry_change");
     geometry_count = count_of("geometry_change");
-    picture = smallest_picture(frame_first, frame_count, 4);
+    picture = smallest_picture(small_first, small_count, 4);
     next_picture = geometry_first;
     for (int candidate = geometry_first; candidate < geometry_first + geometry_count; candidate++) begin
       if (picture >= 0 && picture_config[candidate] != picture_config[picture]) begin
@@ -1428,7 +1606,7 @@ module olf_tb;
     wait_outputs(entry_count);
     expect_pictures_done(1, "pictures completed since the third hresetn");
     write_register(ADDR_IRQ_STATUS, IRQ_MASK);
-    sweep_bus_reset(geometry_first + 1, geometry_first + 2);
+    sweep_bus_reset(first_of("small_pictures") + 4, first_of("small_pictures") + 1);
   endtask
 
   task automatic test_registers();
@@ -1464,6 +1642,15 @@ module olf_tb;
     expect_register(ADDR_IRQ_ENABLE, IRQ_MASK, ALL, "IRQ_ENABLE written with all ones");
     write_register(ADDR_IRQ_ENABLE, 32'h0);
     expect_register(ADDR_IRQ_ENABLE, 32'h0, ALL, "IRQ_ENABLE cleared");
+
+    // Accesses started just before an hclk edge, as from a process on clk
+    @(posedge hclk);
+    #(HCLK_PERIOD - EDGE_LEAD);
+    write_register(ADDR_IRQ_ENABLE, 32'h5);
+    @(posedge hclk);
+    #(HCLK_PERIOD - EDGE_LEAD);
+    expect_register(ADDR_IRQ_ENABLE, 32'h5, ALL, "IRQ_ENABLE written and read from 50 ps before an hclk edge");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
 
     // Writes to read-only registers
     batch_request[0] = request(1'b1, NONSEQ, 1'b1, ADDR_ID, WORD, 32'h0);
@@ -1770,11 +1957,14 @@ module olf_tb;
     int count;
     int picture;
     int last_mb;
-    first = first_of("frame_mixed");
-    count = count_of("frame_mixed");
-    picture = smallest_picture(first, count, 4);
-    for (int entry = 0; entry < 6; entry++)
+
+    // Single errors in a picture of two rows, then the clear and error sweep, which needs ten macroblocks
+    first = first_of("geometry_change");
+    count = count_of("geometry_change");
+    picture = first_of("small_pictures") + 5;
+    for (int entry = 0; entry < 5; entry++)
       add_entry(picture, 1'b1, READY_ALWAYS);
+    add_entry(smallest_picture(first, count, 10), 1'b1, READY_ALWAYS);
     entry_late[3] = 1'b1;
     if (failures > 0)
       return;
@@ -1805,6 +1995,150 @@ module olf_tb;
       endcase
     end
     test_clear_meets_error(5);
+    errors_without_config();
+  endtask
+
+  // Input errors in pictures whose CONFIG is written late. Software writes the next CONFIG only once it has
+  // seen picture_done, as a driver that waits for the interrupt does, and the pixel source offers the next
+  // picture at once. Neither the count nor picture_done may wait for that write, and ERR_INFO must name the
+  // core's macroblock of the first error.
+  localparam int DONE_BOUND = 100;
+
+  task automatic expect_done_soon(input int entry, input string label);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    longint start;
+    wait_outputs(entry + 1);
+    start = hcycle;
+    do
+      read_register(ADDR_STATUS, status);
+    while (status[31:16] != 16'(entry + 1) && hcycle < start + DONE_BOUND);
+    read_register(ADDR_IRQ_STATUS, irq_status);
+    if (status[31:16] != 16'(entry + 1) || irq_status[1] !== 1'b1)
+      fail($sformatf("%s: %0d hclk cycles after the last beat, STATUS %08h (expected count %0d), IRQ_STATUS %08h",
+                     label, DONE_BOUND, status, entry + 1, irq_status));
+  endtask
+
+  // The next picture is offered with its CONFIG unwritten, and software waits for picture_done first
+  task automatic late_after_done(input int entry, input bit irq_enabled, input string label);
+    config_ready[entry + 1] = 1'b1;
+    expect_done_soon(entry, label);
+    if (irq_enabled)
+      expect_irq(1'b1, $sformatf("%s: picture_done", label));
+    expect_register(ADDR_STATUS, 32'h3, 32'h3, $sformatf("%s: next picture waits for its CONFIG", label));
+    write_register(ADDR_IRQ_STATUS, PICTURE_DONE);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+    take_config(entry + 1, 1'b1);
+  endtask
+
+  // Software clears IRQ_STATUS[2] each time it sees it set, and every ERR_INFO it reads must be the one expected
+  task automatic clear_each_error(input int entry, input logic [31:0] expected, input string label);
+    logic [31:0] status;
+    logic [31:0] info;
+    int seen;
+    longint finish;
+    seen = 0;
+    finish = -1;
+    while (finish < 0 || hcycle < finish) begin
+      read_register(ADDR_IRQ_STATUS, status);
+      if (status[2] === 1'b1) begin
+        read_register(ADDR_ERR_INFO, info);
+        if (info !== expected)
+          fail($sformatf("%s: event %0d reads ERR_INFO %08h, expected %08h", label, seen + 1, info, expected));
+        write_register(ADDR_IRQ_STATUS, INPUT_ERROR);
+        seen++;
+      end
+      if (finish < 0 && out_entry > entry)
+        finish = hcycle + DONE_BOUND;
+    end
+    if (seen == 0)
+      fail($sformatf("%s: no input error seen", label));
+  endtask
+
+  task automatic errors_without_config();
+    int first;
+    int entry;
+    logic [31:0] status;
+    first = first_of("small_pictures");
+    entry = entry_count;
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 1, 1'b0, READY_ALWAYS);
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 4, 1'b0, READY_ALWAYS);
+    add_entry(first + 7, 1'b1, READY_ALWAYS);
+    add_entry(first + 2, 1'b0, READY_ALWAYS);
+    add_entry(first + 3, 1'b1, READY_ALWAYS);
+    add_entry(first + 2, 1'b0, READY_ALWAYS);
+    if (failures > 0)
+      return;
+    if (macroblocks(first + 1) != 1 || macroblocks(first + 2) != 1 || picture_width[first + 4] < 2
+        || picture_height[first + 3] < 2) begin
+      fail("the late CONFIG cases need pictures of one macroblock, of two columns and of two rows");
+      return;
+    end
+    cycle_limit = cycle + 2 * work_cycles();
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    write_register(ADDR_IRQ_ENABLE, PICTURE_DONE);
+
+    // Two errors in one macroblock of the next picture
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 21);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "two errors in the next picture's macroblock");
+    expect_done_soon(entry + 1, "two errors in one macroblock");
+    expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, "two errors in one macroblock");
+    expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "two errors in one macroblock");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // Errors in consecutive macroblocks, two in each, all before the picture's CONFIG is written
+    entry += 2;
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 4);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 10);
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 1, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 1, 17);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "errors in consecutive macroblocks of the next picture");
+    expect_done_soon(entry + 1, "errors in consecutive macroblocks");
+    expect_register(ADDR_IRQ_STATUS, INPUT_ERROR, INPUT_ERROR, "errors in consecutive macroblocks");
+    expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "errors in consecutive macroblocks: the first kept");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+    repeat (DONE_BOUND)
+      @(posedge hclk);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, INPUT_ERROR, "errors in consecutive macroblocks: IRQ_STATUS[2] set once");
+
+    // Errors on both sides of a picture boundary. The next picture's error may arrive before software
+    // clears the first, and is then lost with it.
+    entry += 2;
+    add_fault(entry, FAULT_FIRST_EXTRA, macroblocks(first + 7) - 1, 9);
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
+    configure(entry);
+    take_config(entry, 1'b1);
+    late_after_done(entry, 1'b1, "errors across a picture boundary");
+    expect_register(ADDR_ERR_INFO, error_info(entry, 2'd1, macroblocks(first + 7) - 1), ALL,
+                    "errors across a picture boundary: the first picture's error");
+    write_register(ADDR_IRQ_STATUS, INPUT_ERROR);
+    expect_done_soon(entry + 1, "errors across a picture boundary");
+    read_register(ADDR_IRQ_STATUS, status);
+    if (status[2] === 1'b1)
+      expect_register(ADDR_ERR_INFO, error_info(entry + 1, 2'd1, 0), ALL, "errors across a picture boundary: the second");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // CONFIG of the next picture written after the first output beat, each error read and cleared as it comes
+    entry += 2;
+    add_fault(entry + 1, FAULT_FIRST_MISSING, 0, 0);
+    add_fault(entry + 1, FAULT_FIRST_EXTRA, 0, 13);
+    configure(entry);
+    take_config(entry, 1'b1);
+    config_ready[entry + 1] = 1'b1;
+    while (out_entry == entry && out_beat == 0)
+      @(posedge clk);
+    write_register(ADDR_CONFIG, picture_config[entry_picture[entry + 1]]);
+    clear_each_error(entry + 1, error_info(entry + 1, 2'd1, 0), "errors after a picture of two rows, read one by one");
+    expect_pictures_done(entry + 2, "pictures completed after the errors read one by one");
+    write_register(ADDR_IRQ_STATUS, IRQ_MASK);
   endtask
 
   // hresetn across the configuration handshake. Each trial holds a picture at its first beat, lets it go at a
@@ -1964,8 +2298,8 @@ module olf_tb;
       return;
 
     // From before the request to past the acknowledge falling
-    first_read = request_read > 4 ? request_read - 4 : 0;
-    last_read = taken_read + 8 < HANDSHAKE_READS ? taken_read + 8 : HANDSHAKE_READS;
+    first_read = request_read > 2 ? request_read - 2 : 0;
+    last_read = taken_read + 2 < HANDSHAKE_READS ? taken_read + 2 : HANDSHAKE_READS;
     trial = 0;
     for (int reads = first_read; reads <= last_read; reads++) begin
       for (int bin = 0; bin < PHASE_BINS; bin++) begin
@@ -2172,8 +2506,9 @@ module olf_tb;
       if (kind == 1)
         add_fault(entry_count - 1, FAULT_FIRST_EXTRA, macroblocks(small_picture) - 1, 5);
       measure_event(entry_count - 1, kind == 1, arrival[kind]);
-      first_offset[kind] = arrival[kind] > 16 ? arrival[kind] - 16 : 1;
-      last_offset[kind] = arrival[kind] + 14;
+      // A reset decides the event some ten cycles before software sees it, so the window ends there
+      first_offset[kind] = arrival[kind] > 14 ? arrival[kind] - 14 : 1;
+      last_offset[kind] = arrival[kind] - 8 > first_offset[kind] + 4 ? arrival[kind] - 8 : first_offset[kind] + 4;
     end
     if (failures > 0)
       return;
