@@ -314,7 +314,7 @@ placed-vt: $(RESULTS_DIR)/place/olf.odb
 	$(MAKE) --no-print-directory check-vt test-check-vt CHECK_VT_DEF=$(RESULTS_DIR)/place/olf.def
 
 # Every CI step runs, and the summary counts them. A step that cannot run counts as failed.
-CI_STEPS = model-selftest signoff-ci reset-xcheck bound-assertions gate-faults place check-floorplan test-check-floorplan \
+CI_STEPS = model-selftest signoff-ci reset-xcheck bound-assertions queue-probe gate-faults place check-floorplan test-check-floorplan \
     placed-netlist-checks placed-vt equivalence early
 
 ci:
