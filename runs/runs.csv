@@ -148,3 +148,6 @@ route-20 (run s),8d92333,ECO,8,,,+61.5,0,+10.0,13 tracks,0 router violations,run
 route-21 (run t),bb740ec,ECO,8,,,+52.5,0,+10.0,13 tracks,0 router violations,run s with a delay cell at each of 21 register pins that an input reaches with under 5 ps of hold without the input drivers: 342 cells at the ECO; hand-off model sessions' hold +6.13/+9.06/+8.85 ps; layout of the release
 signoff-13,bb740ec (run t),whole sign-off (recorded),8,54451,11461,+56.1,,+8.1,13 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 74.43 mW; clock power 6.91 mW (-15.5% against signoff-9); project checks 17 of 17; clk pair skew 16.8/19.9 ps SS and 14.3/16.8 FF
 signoff-14,ae3d615 (run t),whole sign-off (--release),8,54451,11461,+56.1,,+8.1,13 tracks,0 DRC markers,SIGNOFF PASS under the release bars: 29 passed; lock 3 of 3; record check 17 of 17; project checks 17 of 17; release 1.2
+route-22 (run u),507c5f0,ECO,8,54399,,+50.2,0,+10.0,14 tracks,0 router violations,the RTL with the store-count and input-error mends on release 1.2's flow: 202 cells at the ECO (177 ends, 25 inputs); partial sign-off passed with +54.0 ps setup at SS and +5.1 ps hold at FF (pi_side[3] into u_in.side0[3])
+route-23 (run v),8d2fcaa,ECO,8,54399,,+50.2,0,+10.0,14 tracks,0 router violations,run u with 10 ps of input hold at the ECO: 337 cells (177 ends, 160 inputs); sign-off hold at FF +7.8 ps on an inner path; the record run rebuilt its DEF byte for byte
+signoff-15,6a226c4 (run v),whole sign-off (recorded),8,54399,11419,+53.9,,+7.8,14 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); workload on the I frame picture: 124.79 cycles per macroblock; power 74.06 mW; clock power 6.66 mW; project checks 16 of 17 (check-clock: clk pair skew 20.9/26.4 ps SS and 21.1/26.1 FF); hand-off check passed
