@@ -8,109 +8,121 @@ fabric clock and seven SRAM macros.
 
 ![Routed layout of olf](doc/images/olf_layout.png)
 
-The picture is the routed layout of release 1.2 (run t: the RTL of 3116fbf with the flow of bb740ec, the ECO
-stage's database, which the record run signoff-13 rebuilt byte for byte; made by `make doc-picture
-DOC_PICTURE_DEF=build/olf/eco/olf.def`). The luma row buffers stand in the northwest arm, the chroma row buffers in
-the south arm around their hub channel, the current-macroblock stores on the west edge of the elbow beside the band
-datapath, the flag store on the elbow's south edge, and the northeast quarter is the notch left for the
-motion-compensation reference cache. The global-route congestion map doc/images/olf_congestion.png (made by `make
-groute`; squares in the share of used tracks, edges over the kept reserve in magenta) and the static drop on VSS
-doc/images/olf_ir_vss.png (`make ir-map` on signoff-13) are of run t; the placed design doc/images/olf_placed.png is
-of run n, whose placement runs r and t keep byte for byte.
+The picture is the routed layout of run v (the RTL and flow of commit 6a226c4, the ECO stage's database, which the
+record run signoff-15 built from a clean checkout; made by `make doc-picture DOC_PICTURE_DEF=build/olf/eco/olf.def`).
+The luma row buffers stand in the northwest arm, the chroma row buffers in the south arm around their hub channel,
+the current-macroblock stores on the west edge of the elbow beside the band datapath, the flag store on the elbow's
+south edge, and the northeast quarter is the notch left for the motion-compensation reference cache. The
+global-route congestion map doc/images/olf_congestion.png (made by `make groute`; squares in the share of used
+tracks, edges over the kept reserve in magenta), the static drop on VSS doc/images/olf_ir_vss.png (`make ir-map`)
+and the placed design doc/images/olf_placed.png (`make picture`) are of the same run.
 
 ## Status
 
-Release 1.2 keeps the RTL of release 1.1 (commit 3116fbf) and replaces its clock tree by a designed clock structure
-("Clock structure" in doc/plan.rst): each RTL clock gate is copied once for each group of up to 24 of its registers
-within 40 um and placed at the group's centre, the trunk's head is fixed, and the macros' clock lead is built by
-structure. The layout is run t (flow of commit bb740ec). The record run signoff-13 (`make signoff SIGNOFF_CORES=6
-SIGNOFF_FLAGS=--record` on a clean checkout of bb740ec) ends in SIGNOFF PASS with 27 checks passed (lock not
-applicable, since no locked limits stood beside that checkout) and wrote runs/signoff.csv (commit ec67a21). The
-release run signoff-14 (`--release` on a clean checkout of ae3d615, the locked limits beside it) ends in SIGNOFF
-PASS with 29 checks passed and none open (under "Release 1.2"), and release 1.2 freezes at ae3d615. Of the
-project's own checks of the routed design, 17 of 17 pass, check-clock among them (signoff-13 and signoff-14). The
-figures below are from signoff-13 on run t unless a row names another run;
-runs/release_1_2.rst records the runs of this release. Release 1.1 stays commit 57eaee3 and release 1.0 commit
-016406b.
+The design on main is release 1.2 with three RTL faults mended, a throughput workload on the worst edge pattern,
+and stronger bench checks (runs/mends_after_1_2.rst):
+
+* A leaving row at a picture's end could overwrite a tile that the write-back had not sent while the output was
+  stalled. The exits now count the new step's tile against the store only once the write-back counts it.
+* A code-1 input error is reported with the macroblock that had it, when the core takes that macroblock, so no
+  event waits for another event or for a CONFIG write, and ERR_INFO names a macroblock of the picture.
+* The bound assertion on the write-back queue is replaced by what the queue must keep, and a stalls run takes the
+  queue's branch for a push and a pop in one cycle.
+* The workload is an I frame picture, 120 macroblocks wide, with overlap on every macroblock, followed by the P field
+  checkerboard of release 1.2 for the power figure's activity ("Phases" in doc/plan.rst says how it was found to be
+  the worst pattern).
+* The bench's AHB engine no longer loses a transfer started just before an hclk edge, the bound assertions run with
+  every bench run, and the ECO gives each input 10 ps of hold.
+
+The layout is run v. The record run signoff-15 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` on a clean
+checkout of 6a226c4, 38 minutes) ends in SIGNOFF PASS with 27 checks passed (lock not applicable, since no locked
+limits stood beside that checkout) and wrote runs/signoff.csv. Of the project's own checks of the routed design, 16
+of 17 pass: check-clock fails, with 26.4 ps of pair skew at SS against 20 ps. Deviation D3 is not mended, because
+neither way of mending it fits the memory list (under "Open"). No release run was made of this state, so release
+1.2 (commit ae3d615) stays the last release. Later commits change only documents and CI's steps. The figures below
+are from signoff-15 on run v unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 113.71 on the workload (sign-off bench and routed netlist); longest step 116 cycles (field) and 123 (frame) at LANES = 8 | signoff-13, netlist-throughput; make step-lengths on 3116fbf |
-| overlap write to loop-filter read | at most 6 cycles | 2 cycles from an overlap write to the loop-filter read of that pixel, 5 from the overlap read, on the routed netlist; a pixel smoothed on entry can wait longer for the rest of its line (open) | signoff-13, netlist-throughput |
-| core clock at SS with OCV | 943 ps; release 1.2 no worse than 1.1's +35.8 ps in func and +113.4 ps on the lanes' overlap path | +56.1 ps setup in func, +331.6 ps in shift (TT +153.5 and +507.5, FF +201.5 and +604.7); the lanes' overlap stages +158.9 ps (first) and +127.4 ps (second; 1.1: +113.4 and +134.9) | signoff-13; make overlap-path on its SPEF |
-| hold at SS, TT and FF | met; release 1.2 at most 800 hold cells at the tree and 600 at the ECO | +23.9 ps at SS, +14.7 at TT, +8.1 at FF, in func and shift; 775 hold cells at the tree and 342 delay cells at the ECO | signoff-13, run t |
-| cell count | about 48,000 (ceiling 96,000) | 54,458 instances (54,451 cells) at synthesis at LANES = 8, 64,860 placed cells in the routed design by the sign-off's count; LANES = 6 has a frame step of 139 cycles, over 128 | signoff-13, synth-12 |
-| clock gating | full clock gating | 554 clock gates in the RTL, 15,046 of 17,459 flops behind one; 1,160 gate copies in the layout, at most 24 registers each | synth-12; clock stage of run t |
-| power, workload at TT | cells' share at least 15% below 1.0's 31.7 mW, and release 1.2 no higher than 1.1's 20.2 mW | 74.4 mW, of which the sign-off's macro_power_mw is 55.6 mW (the macros' stated 29 mW added to the SRAM models' own figures): cells 18.8 mW, 41% below 1.0 (1.1: 20.2 mW) (estimate: typical-only SRAM models) | signoff-13 |
-| clock power, workload at TT | release 1.2 at least 15% below 1.1's 8.18 mW (clock_power_mw, signoff-9) | 6.91 mW, 15.5% below | signoff-13 |
-| SLVT share | at most 25% of instances | 3.17% of 64,860 logic instances (taps, fill and decap not counted) | check-vt of signoff-13 |
-| utilization | 53% at first placement | 48.9% of the L core at the floorplan (1.0: 52.2%), in the same outline | floorplan log of run n |
-| outline | square L, notched northeast quarter; die at most 60,635 um2 | S = 246.24 um, die 60,634 um2 by the sign-off's count (L-shaped die 45,476 um2), pins, pin order and macro places those of 1.0 | signoff-13 goals; floorplan log |
-| placement | WNS at SS no worse than -47 ps | +58.9 ps (flow timer, SS with derates and uncertainty) | place of run n, kept by runs r and t |
-| global routing | no overflow | 13 tracks over the kept reserve on 13 edges, all with free tracks (missed; 1.1: 18, 1.0: 10) | groute of run t |
-| detailed routing | no violation | 0 violations by the sign-off's checker and the router; LVS trace passes | signoff-13, run t |
-| DRC | no marker | 0 markers; 138,240 markers in rules that stock blocks break too, not judged | signoff-13 |
-| IR drop, static | at most 3% | 2.36% on VDD, 2.28% on VSS at 74.4 mW (estimate, as power) | signoff-13, ir-map |
-| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 11.5 ps, clock-pin slew 40.8 ps, latency 353 ps at SS, skew 21.6 ps by its count; register pairs of timing paths: clk 16.8 / 19.9 ps at SS and 14.3 / 16.8 ps at FF, hclk at most 1.1 ps | signoff-13, check-clock |
-| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | registers 8 (4,861) or 9 (12,456) cells from the clk pin; insertion 339.2 to 361.4 ps at SS (mean 351.2) and 200.8 to 221.7 ps at FF (mean 210.9); macro clock pins 55 ps ahead at SS, 36 at FF; make test-clock-levels fails a tree deeper than 10 | check-clock of signoff-13; clock stage of run t |
-| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-13 |
-| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 12 and 6; timed in shift by the sign-off with clk and hclk related; from scan_en at SS +6.11 ns setup, at FF hold +210.7 ps into clk and +409.4 ps into hclk registers, so a tester may place hclk's shift edge up to about 409 ps after clk's | signoff-13, make scan-enable-timing on its SPEF |
-| bench coverage | 90% of lines and branches | 99.47% of lines, 99.05% of branches | signoff-13 |
-| mutants | the sign-off's bars | 96.7% caught, control 80.0% | signoff-13 |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 124.79 on the workload's I frame picture (sign-off bench and routed netlist); 124 cycles between consecutive macroblocks of a frame row, 117 of a field row (with overlap on every macroblock) at LANES = 8 | signoff-15, netlist-throughput; make step-lengths on 6a226c4 |
+| overlap write to loop-filter read | at most 6 cycles | 4 cycles from an overlap write to the loop-filter read of that pixel on the routed netlist, 7 from the overlap read in frame pictures (a step whose one vertical overlap edge is column 16) | signoff-15, netlist-throughput |
+| core clock at SS with OCV | 943 ps | +53.9 ps setup in func, +176.6 ps in shift (TT +151.6 and +403.4, FF +202.6 and +530.3) | signoff-15 |
+| hold at SS, TT and FF | met | +24.8 ps at SS, +15.1 at TT, +7.8 at FF, in func and shift; 337 delay cells at the ECO (177 ends, 160 inputs) | signoff-15, run v |
+| cell count | about 48,000 (ceiling 96,000) | 54,399 cells at synthesis at LANES = 8 by the sign-off's count, 64,614 placed cells in the routed design | signoff-15 |
+| clock gating | full clock gating | 554 clock gates in the RTL, copied by location in the layout as in release 1.2 | run v |
+| power, workload at TT | cells' share at least 15% below 1.0's 31.7 mW | 74.1 mW, of which the sign-off's macro_power_mw is 55.6 mW: cells 18.4 mW, 42% below 1.0 (estimate: typical-only SRAM models). The workload changed, so release 1.2's 18.8 mW is not comparable | signoff-15 |
+| clock power, workload at TT | the sign-off's figure | clock_power_mw 6.66 mW (release 1.2: 6.91 mW on the field workload) | signoff-15 |
+| SLVT share | at most 25% of instances | 2.71% of 64,614 logic instances (taps, fill and decap not counted) | check-vt of signoff-15 |
+| outline | square L, notched northeast quarter; die at most 60,635 um2 | S = 246.24 um, die 60,634 um2 by the sign-off's count; pins, pin order and macro places those of 1.0 | signoff-15 goals |
+| global routing | no overflow | 14 tracks over the kept reserve on 14 edges, all with free tracks (missed; release 1.2: 13) | groute of run v |
+| detailed routing | no violation | 0 violations by the sign-off's checker and the router; LVS trace passes | signoff-15, run v |
+| DRC | no marker | 0 markers; 138,427 markers in rules that stock blocks break too, not judged | signoff-15 |
+| IR drop, static | at most 3% | 2.56% on VDD, 2.14% on VSS at 74.1 mW (estimate, as power) | signoff-15, ir-map |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 21.0 ps, clock-pin slew 42.2 ps, latency 358 ps at SS, skew 34.9 ps by its count; register pairs of timing paths: clk 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF, hclk at most 1.1 ps (missed) | signoff-15, check-clock |
+| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | deepest register 9 cells from the clk pin; latency 358 ps at SS and 218 ps at FF by the sign-off | clock stage of run v; signoff-15 |
+| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-15 |
+| scan | every flop but the synchronizers on a chain, shift through every chain | 15 chains of 1,152 and 1,153 flops on clk and one of 136 on hclk, 17,426 flops shifted with no mismatch on the routed netlist | signoff-15, scan-shift |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.52% of branches | signoff-15 |
+| mutants | the sign-off's bars | 96.7% caught, control 90.0%; survivors 9, 93 and 98 | signoff-15 |
 
 ## What is closed and open
 
 Closed: the specification with the band transpose, the clock-gated arrays and the clock structure (doc/plan.rst,
-doc/interface.rst), their reviews (doc/design_review.rst: the gated arrays in G1 to G5, the clock structure in K1 to
-K8), the reference model and its self-test, the RTL at full size and its freeze, the self-checking testbench with
-twelve sign-off runs, the bound assertions, the planted clock-gate faults (make gate-faults: seven, each caught),
-constraints for func and shift with scan_en timed in shift, the seven-layer stack script, synthesis, the layout flow
-to a routed database with an ECO stage and a GDS, detailed routing with no violation, DRC, IR drop, the scan-enable
-tree, the clock structure with its level guard, layout runs that repeat byte for byte, the equivalence check,
-coverage and mutants, the hand-off views with their own check, the lanes' overlap path, the clock pair skew at SS and
-FF, and the project's checks of the layout.
+doc/interface.rst), their reviews (doc/design_review.rst), the reference model and its self-test, the RTL at full
+size, the self-checking testbench with twelve sign-off runs (35 s on the RTL before the new workload, 40.6 s with
+it), the bound assertions in every bench run, the queue probe, the planted clock-gate faults (make gate-faults),
+constraints for func and shift with scan_en timed in shift, the seven-layer stack script, synthesis, the layout
+flow to a routed database with an ECO stage and a GDS, detailed routing with no violation, DRC, IR drop, the
+scan-enable tree, the clock structure with its level guard, layout runs that repeat byte for byte, the equivalence
+check, coverage and mutants, the hand-off views with their own check, tb/run_lanes.sh at LANES = 6 and 12 (every run
+passes), and the project's checks of the layout but check-clock.
 
 Open:
 
-* Global routing: run t ends with 13 tracks over the kept reserve on 13 edges, all with free tracks (1.1: 18). The
-  edges run horizontally (7 on M2, 4 on M4, 2 on M6), most in the elbow's datapath between (98, 62) and (120, 87) um;
-  the tightest area is (80.9, 172.1) um in the west arm. Three attempts on run m's netlist in release 1.1 (more
-  router rounds, a lower routability target, a denser elbow blockage) left 4, 5 and 2 tracks (runs/release_1_1.rst).
-  In release 1.2 the smaller tree took run n's netlist from 18 to 13 tracks; its trial layouts ranged from 4 to 21
-  tracks (runs/release_1_2.rst), and run m's netlist under the released scripts left 3. No run of release 1.2 aimed
-  at the overflow itself. Detailed routing has no violation.
-* Hold margin: the flow's ECO keeps 10 ps of hold in hand by its own extraction, and the sign-off reads +8.1
-  ps at FF. A parent's flat timing can read a block's inner hold a few ps worse than the block alone; the hand-off
-  models carry the ports' figures, not the inner paths, and their sessions read at least +6.1 ps of hold at the
-  inputs.
-* The cell count, 54,458 at synthesis, is 1.13 times the estimate of 48,000: the lanes' read multiplexers are as in
-  1.0 ("Reads" in the plan). LANES = 6 misses the 128-cycle step in frame pictures.
-* tb/run_lanes.sh: every run passes at LANES = 12, and at LANES = 6 every run but input_errors, which fails in the
-  same way on release 1.0's RTL. The run clears the input-error cause after waiting for the core's gate to the pixel
-  source, and at LANES = 6 the previous error is raised after that wait, since a step takes longer. This is a
-  weakness of the bench's timing, not of the design; the bench is locked for releases 1.1 and 1.2.
-* The ordering loop: a pixel smoothed on a vertical edge as its row enters can wait 12 to 48 cycles before a
-  loop-filter line reads it, while the rest of its band arrives. The plan measures the loop as the distance from the
-  last overlap result that a loop-filter phase depends on to that phase's first read (finding T7).
+* Clock pair skew: the register pairs of timing paths read 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF against 20
+  ps, between neighbouring registers of the transpose bands (u_xpose.g_luma_band[6] into [5], and chroma bands 6 and
+  7). Release 1.2 met it (19.9 ps at SS) with the same scripts on its own netlist. No run of this state aimed at it.
+* Deviation D3: in P and B interlaced frame pictures, the field-stride subblock edges at luma line 12 and chroma line
+  4 need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can
+  differ from the standard where A1 is the smaller, and a decoder carries those pixels into every picture predicted
+  from them. An exact filter needs either four more lines per column (131,072 bits, two more 256x256 row buffers,
+  and four more band rows) or A1 itself kept from the row above (5 bits for each of 64 columns and parities per
+  macroblock column, 40,960 bits at 2048 pixels). The four row buffers and the flag store are full at that width,
+  so neither fits the memory list of the requirements. The case d3_pattern checks the deviation's own result.
+* Global routing: run v ends with 14 tracks over the kept reserve on 14 edges, all with free tracks (release 1.2: 13,
+  1.1: 18). Three attempts on run m's netlist in release 1.1 left 4, 5 and 2 tracks (runs/release_1_1.rst). No run
+  since aimed at the overflow itself. Detailed routing has no violation.
+* Hold margin: the ECO keeps 10 ps of hold in hand by its own extraction, and 10 ps at each input without the input
+  drivers, and the sign-off reads +7.8 ps at FF on an inner path. A parent's flat timing can read a block's inner
+  hold a few ps worse than the block alone.
+* The cell count, 54,399 at synthesis, is 1.13 times the estimate of 48,000: the lanes' read multiplexers are as in
+  1.0 ("Reads" in the plan).
+* LANES = 6 misses 128 cycles in both picture structures: 140.93 cycles per macroblock on the workload, and up to
+  155 cycles between macroblocks in frame pictures with overlap on only some luma blocks, where the chroma band sets
+  the step. The requirements accept about 170 cycles at six lanes. The workload is the worst pattern at LANES = 8
+  and 12 only.
+* The ordering loop: in frame pictures a loop-filter read comes 7 cycles after the overlap read of its pixel (4
+  after the write, which the requirement measures), and a pixel smoothed as its row enters can wait 12 to 48 cycles
+  for the rest of its band (finding T7).
 * Deviation D1: overlap smoothing works on clamped 8-bit input, so a sample that reconstruction clipped within two
   pixels of a smoothed edge can give a result that differs from the standard (finding O4). Closing it needs wider input
   samples and more row storage than the interface and memory list give.
-* Deviation D3: in P and B interlaced frame pictures, the field-stride subblock edges at luma line 12 and chroma line 4
-  need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can differ
-  from the standard where A1 is the smaller. The case d3_pattern checks the deviation's own result.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
-* Mutants that survive the bench in signoff-13: 9, 92, 93, 98 and 109 (the numbers follow the RTL). 9 is the
-  first-request synchronizer of the register block left without reset (u_regs.u_cfg_first_sync), not reachable with
-  scan_en low. 98 is the enable tables registered in every run cycle, held by the bound assertion tables_hold. 92 and
-  109 both sit in the write-back queue's branch for a push and a pop in the same cycle with one or two tiles queued
-  (rtl/olf_wb.sv, line 122): a probe bound into the bench counted no cycle with both over the backlog, sweep and
-  stalls runs, and the bound assertion queue_push_pop_apart holds in its five runs; that the cycle cannot occur is not
-  proved, and no test reaches the branch. 93 inverts 'load && half' in the row buffer's write column register
-  (u_rowbuf.write_mbx and write_pair), which then loads in every cycle but that of a line's second half and keeps
-  the address of the cycle before. make write-address-probe counts, on the workload, sweep, pictures, patterns,
-  stalls and backlog runs, every second-half load of the four macros (140 to 726 a macro and run) with the same
-  address as in the cycle before and none right after another, so in those runs the mutant writes to the right
-  place; that the address is stable there for every input is not proved.
+* Mutants that survive the bench in signoff-15: 9, 93 and 98 (the numbers follow the RTL). 9 is the first-request
+  synchronizer of the register block left without reset (u_regs.u_cfg_first_sync), not reachable with scan_en low.
+  98 is the enable tables registered in every run cycle, held by the bound assertion tables_hold. 93 inverts 'load
+  && half' in the row buffer's write column register (u_rowbuf.write_mbx and write_pair), which then loads in every
+  cycle but that of a line's second half and keeps the address of the cycle before; make write-address-probe counts
+  every second-half load of the four macros with the same address as in the cycle before, so in those runs the
+  mutant writes to the right place, and that the address is stable there for every input is not proved.
+* The queue sweep of the seed-1 stalls run reaches the push-and-pop cycle at one offset of each window; make
+  queue-probe (in CI) fails if a change of latency moves it off.
+* The bench's drive delays run one after another in Verilator, so a fault of the bench's own timing can show only in
+  the four-state simulator, which runs the bound assertions and tb/run_lanes.sh.
+* The workload sweep that found the worst pattern ran from scripts outside the repository; make step-lengths reads
+  the committed probe's figures.
+* The twelve bench runs take 40.6 s in the sign-off's bench check with the new workload, over the 40 s within which
+  its gatesim and mutants checks stay practical (signoff-15 still ran in 38 minutes).
 * After hresetn alone, software cannot tell whether the picture that had not yet raised cfg_taken has its copy. The
   interface specification makes it hold the pixel source at a picture boundary until CONFIG is written again, or
   reset the core too.
@@ -216,6 +228,13 @@ in a model's session; `make test-check-handoff` must see it fail on an abstract 
 hclk and on a model session with a negative hold slack. doc/integration.rst describes the views, the pins, the supply
 straps, the notch and the figures that rest on the SRAM models, which are estimates.
 
+On run v, `make handoff check-handoff test-check-handoff` on the clean checkout of 6a226c4 after signoff-15 passed:
+476 pins and 398 supply pins equal to the DEF, 874 of 874 pin shapes read by the parent on M1 to M7, no olf shape in
+the notch or outside the L, every port's figure in the SS, TT and FF models within 0.6 ps of flat timing, and the
+model sessions' worst hold +12.04 ps at SS, +12.38 at TT and +9.97 at FF (setup +54.18, +159.02 and +208.31 ps). All
+three bad views failed. The top module's ports are unchanged, so the abstract's outline, pins and pin order are
+those of 1.0.
+
 For release 1.2, `make handoff check-handoff test-check-handoff` on the release layout (the clean checkout of ae3d615
 after signoff-14) passed, as it had on run t built in a working checkout: 476 pins and 398 supply pins equal
 to the DEF, 874 of 874 pin shapes read by the parent on M1 to M7, no olf shape in the notch or outside the L, no pin
@@ -234,8 +253,8 @@ wires first. Release 1.0 (signoff-6's layout): passed, every port's figure withi
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, the sign-off command's lock, design, bench, mutant and
-coverage checks, the four-state reset simulation, the bench runs with the bound assertions (the backlog run among
-them), the planted clock-gate faults (make gate-faults), synthesis, floorplan and placement with their guards, the floorplan
+coverage checks, the four-state reset simulation, every bench run and the backlog run with the bound assertions,
+the queue probe (make queue-probe), the planted clock-gate faults (make gate-faults), synthesis, floorplan and placement with their guards, the floorplan
 check and its mutation test, scan shift, four-state reset and throughput on the placed netlist with their tests on
 broken netlists, the SLVT share and its test, the equivalence check of the placed netlist and the sign-off command's
 early check, and ends with a line `N passed, M failed`. CI does not route.
@@ -245,17 +264,17 @@ global and detailed routing, fill, the ECO stage, stream), checks the IR feed po
 the routed design, runs `signoff run signoff/olf.toml` and then the project's 17 checks of the routed design (`make
 project-checks`: the routed floorplan, scan shift, four-state reset and throughput on the routed netlist, the GDS,
 the clock pair skew, the SLVT share, the IR map, and the level guards of the scan-enable and clock trees, each with
-its test on a bad input). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The layout takes about
-10 minutes on four to eight threads (flow/settings.tcl pins the thread counts), and two runs give identical DEFs. By
+its test on a bad input). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The layout took about
+2 minutes for run v on four to eight threads (flow/settings.tcl pins the thread counts), and two runs give identical DEFs. By
 default the whole sign-off run takes its checks one at a time (SIGNOFF_CORES = 1): its RTL check reads the design in
 about 18 GB and the mutants check's proofs take up to 28 GB, and side by side they ran out of the machine's 47 GB
-(runs/signoff_band.rst). The record and release runs of 1.1 and 1.2 ran six jobs with 40 GB of swap added to the
-machine, in 40 to 55 minutes. CI's sign-off checks, which leave out the RTL check, run four jobs.
+(runs/signoff_band.rst). The record and release runs of 1.1 and 1.2 and signoff-15 ran six jobs with 40 GB of swap
+added to the machine, in 38 to 55 minutes. CI's sign-off checks, which leave out the RTL check, run four jobs.
 
 Other targets: `make stack` (the seven-layer stack from the installed kit), `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make gds`, `make handoff`, `make check-handoff`, `make ir-map`, `make
 picture`, `make check-floorplan`, `make check-clock`, `make test-clock-levels`, `make equivalence`, `make early`,
-`make bound-assertions`, `make step-lengths`, `make doc-picture`, `make scan-enable-timing` (scan_en's setup and
+`make bound-assertions`, `make queue-probe`, `make step-lengths`, `make doc-picture`, `make scan-enable-timing` (scan_en's setup and
 hold in shift on the last whole sign-off's parasitics), `make overlap-path` (the lanes' overlap stages at SS on the
 same parasitics), `make write-address-probe`. `tb/run_lanes.sh` runs the bench at LANES = 6 and 12. The tools'
 targets and variables are in tools/README.rst.
