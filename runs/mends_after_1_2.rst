@@ -228,8 +228,10 @@ v's DEF byte for byte in 38 minutes:
      - 96.7% / 90.0%
 
 The power figures come from different workloads and do not compare. check-clock's pairs over 20 ps are neighbours
-in the transpose bands. The clock stage's scripts are release 1.2's and the placement is new, and no run of this
-state aimed at the skew or read why the pairs spread, so it stays open.
+in the transpose bands. check-clock reads the registers' insertion from 340.9 to 372.2 ps at SS (31.3 ps, the
+latest in u_xpose.g_held[3]) and 201.9 to 232.4 ps at FF, where run t spread over 22.2 ps at SS. The clock stage's
+scripts are release 1.2's and the placement is new, and no run of this state aimed at the skew or read why the
+registers spread further, so it stays open.
 
 make handoff check-handoff test-check-handoff on the same checkout passed: 476 pins and 398 supply pins equal to the
 DEF, 874 of 874 pin shapes read by the parent, every port's figure in the SS, TT and FF models within 0.6 ps of flat

@@ -59,7 +59,7 @@ are from signoff-15 on run v unless a row names another run.
 | DRC | no marker | 0 markers; 138,427 markers in rules that stock blocks break too, not judged | signoff-15 |
 | IR drop, static | at most 3% | 2.56% on VDD, 2.14% on VSS at 74.1 mW (estimate, as power) | signoff-15, ir-map |
 | clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 21.0 ps, clock-pin slew 42.2 ps, latency 358 ps at SS, skew 34.9 ps by its count; register pairs of timing paths: clk 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF, hclk at most 1.1 ps (missed) | signoff-15, check-clock |
-| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | deepest register 9 cells from the clk pin; latency 358 ps at SS and 218 ps at FF by the sign-off | clock stage of run v; signoff-15 |
+| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | deepest register 9 cells from the clk pin; insertion 340.9 to 372.2 ps at SS (mean 354.5) and 201.9 to 232.4 ps at FF (mean 214.4); macro clock pins 59 ps ahead at SS, 37 at FF | clock stage of run v; check-clock of signoff-15 |
 | M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-15 |
 | scan | every flop but the synchronizers on a chain, shift through every chain | 15 chains of 1,152 and 1,153 flops on clk and one of 136 on hclk, 17,426 flops shifted with no mismatch on the routed netlist | signoff-15, scan-shift |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.52% of branches | signoff-15 |
@@ -81,7 +81,9 @@ Open:
 
 * Clock pair skew: the register pairs of timing paths read 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF against 20
   ps, between neighbouring registers of the transpose bands (u_xpose.g_luma_band[6] into [5], and chroma bands 6 and
-  7). Release 1.2 met it (19.9 ps at SS) with the same scripts on its own netlist. No run of this state aimed at it.
+  7). The registers' insertion spreads over 31.3 ps at SS (340.9 to 372.2 ps, the latest in u_xpose.g_held[3]),
+  against 22.2 ps in release 1.2, which met the target (19.9 ps at SS) with the same scripts on its own netlist. No
+  run of this state aimed at it.
 * Deviation D3: in P and B interlaced frame pictures, the field-stride subblock edges at luma line 12 and chroma line
   4 need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can
   differ from the standard where A1 is the smaller, and a decoder carries those pixels into every picture predicted
