@@ -66,7 +66,7 @@ place: $(RESULTS_DIR)/place/olf.odb
 # Clock tree and global routing
 # A run that has not finished within its time is stopped, since repair that long is no longer converging.
 STAGE_TIMEOUT ?= 3600
-CTS_INPUTS = $(FLOW_COMMON) flow/cts.tcl $(RESULTS_DIR)/place/olf.odb
+CTS_INPUTS = $(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/scan.tcl $(RESULTS_DIR)/place/olf.odb
 GROUTE_INPUTS = $(FLOW_COMMON) flow/groute.tcl $(RESULTS_DIR)/cts/olf.odb
 
 $(RESULTS_DIR)/cts/inputs.sha256: $(RESULTS_DIR)/place/olf.odb FORCE
@@ -198,8 +198,8 @@ test-check-floorplan: $(RESULTS_DIR)/place/olf.odb
 # Sign-off checks that CI runs: the configuration, bench, mutants and coverage, then constraints and taps of the placed design
 SIGNOFF ?= signoff
 # The RTL check's reading of the design takes about 18 GB, and the mutants check's proofs up to 28 GB. Run side by
-# side, at eight jobs (run signoff-2) and at four (signoff-3), they ran out of the machine's 47 GB and the RTL check
-# was killed, so the whole run takes its checks one at a time. The checks that CI runs leave out the RTL check.
+# side at eight jobs and at four, they run out of the machine's 47 GB and the RTL check is killed, so the whole
+# run takes its checks one at a time. The checks that CI runs leave out the RTL check.
 SIGNOFF_CORES ?= 1
 CI_SIGNOFF_CORES ?= 4
 

@@ -9,14 +9,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macro clock buffers
 # Each macro clock pin gets a buffer of its own before the tree is built, on the clock net the pin had, so that the
-# tree builder loads and balances the branch that carries it. Hung on the finished tree, two levels above the
-# nearest register leaf, the buffers made their trunk branches late: release 1.0 read 39.4 ps of pair skew at SS
-# (runs/closure_round2.rst).
-# Each buffer stands on a VDD rail stack's column. Placed against the macro's edge, the two BUFx12 of the west
-# register files shared one rail 3.4 um from its nearest stack, and signoff-5 read 3.61% of drop on VDD there, with
-# every other pin within 2.94% (runs/closure_round2.rst). The builder moves a buffer that is not dont_touch (those
-# of the west register files to x = 11.664 um) and builds a tree of its own on the net behind it, whose BUFx12 then
-# drives the pin from beside the macro, so the buffers are dont_touch and their nets are left out of the tree.
+# tree builder loads and balances the branch that carries it. Buffers hung on the finished tree, two levels above
+# the nearest register leaf, make their trunk branches late.
+# Each buffer stands on a VDD rail stack's column: placed against the macro's edge, two BUFx12 would share one rail
+# far from its nearest stack, the worst spot of the VDD drop map. The builder moves a buffer that is not dont_touch
+# and builds a tree of its own on the net behind it, whose BUFx12 then drives the pin from beside the macro, so the
+# buffers are dont_touch and their nets are left out of the tree.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
 set buffer_width [$macro_buffer_master getWidth]
@@ -91,30 +89,32 @@ foreach macro [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins behind buffers of their own"
 
 # Clock gates by location
-# Placement spreads the registers of one enable toward the lanes that read them. In run n a gated net spanned up
-# to 410 um with five buffer levels below its gate, and the builder delayed every other branch to match. Each gate
-# is therefore copied once for each group of at most cts_gate_flops registers within cts_gate_extent (half the
-# perimeter of their clock pins), and each copy stands at its group's centre with the gate's enable and test
-# enable. Every gated net is then a leaf net that its gate drives alone.
-proc split_by_location {items max_count max_extent min_count} {
+# Placement spreads the registers of one enable toward the lanes that read them, and a gated net that spans the
+# core makes the builder delay every other branch to match. Each gate is therefore copied once for each group of at
+# most cts_gate_flops registers within cts_gate_extent (half the perimeter of their clock pins), and each copy
+# stands at its group's centre with the gate's enable and test enable. Every gated net is then a leaf net that its
+# gate drives alone. A copy of cts_gate_large_flops registers or more is a gate of the DC family, which drives 12 to
+# 24 registers 10 to 14 ps sooner than ICGx5 at SS, so that the copies' own delays differ less.
+proc split_by_location {items max_count max_extent} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set extent [expr {$width + $height}]
-  if {[llength $items] <= $max_count && ($extent <= $max_extent || ([llength $items] <= $min_count && $extent <= 2 * $max_extent))} {
+  if {[llength $items] <= $max_count && $extent <= $max_extent} {
     return [list $items]
   }
   set groups [expr {max(2, int(ceil(double([llength $items]) / $max_count)))}]
   set low_groups [expr {$groups / 2}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set cut [expr {round(double([llength $sorted]) * $low_groups / $groups)}]
-  return [concat [split_by_location [lrange $sorted 0 $cut-1] $max_count $max_extent $min_count] \
-    [split_by_location [lrange $sorted $cut end] $max_count $max_extent $min_count]]
+  return [concat [split_by_location [lrange $sorted 0 $cut-1] $max_count $max_extent] \
+    [split_by_location [lrange $sorted $cut end] $max_count $max_extent]]
 }
 
 set gate_extent_dbu [expr {round($cts_gate_extent * $dbu)}]
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+set large_gate_master [[ord::get_db] findMaster $cts_gate_large_cell]
 set gates [lsort [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]]
@@ -129,15 +129,16 @@ foreach gate $gates {
       lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  set groups [split_by_location $items $cts_gate_flops $gate_extent_dbu $cts_gate_least_flops]
+  set groups [split_by_location $items $cts_gate_flops $gate_extent_dbu]
   set copy 0
   foreach group $groups {
+    set master [expr {[llength $group] >= $cts_gate_large_flops ? $large_gate_master : $gate_master}]
     if {$copy == 0} {
       set driver $gate
       set net $gated_net
-      $gate swapMaster $gate_master
+      $gate swapMaster $master
     } else {
-      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
+      set driver [odb::dbInst_create $block $master "[$gate getName]_copy$copy"]
       set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
       $net setSigType CLOCK
       foreach pin {CLK ENA SE} {
@@ -172,16 +173,15 @@ detailed_placement
 # Clock trees
 # The macro clock nets are left to their buffers, and every other sink of clk (gate copies, free registers and the
 # macro clock buffers' inputs) is one leaf of a single balanced tree. The builder prices the trunk by the layers it
-# will be routed on. With the extraction rules read, its estimates follow extraction: on run o's netlist the routed
-# pair skew at SS fell from 31.3 to 19.6 ps (runs/release_1_2.rst).
+# will be routed on. With the extraction rules read, its estimates follow extraction, and the routed pair skew at SS
+# is about a third lower than without them.
 set_cts_config -skip_nets $macro_clock_nets
 set_extraction_rules_file $stack_dir/rcx_patterns.rules
 
 # Trunk head
 # A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks, and the builder builds the rest
-# of the tree from that buffer's net. Left to choose its own top levels, the builder drove 1 to 12 buffers from its
-# root depending on the placement, and the same settings gave registers 6 levels deep on run n's netlist and 8 on
-# run m's.
+# of the tree from that buffer's net. Left to choose its own top levels, the builder drives 1 to 12 buffers from its
+# root depending on the placement, and the registers' depth then changes from one placement to the next.
 set port_net [[$block findBTerm clk] getNet]
 set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set xs {}
@@ -225,11 +225,11 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf $cts_root_buffer -buf_list 
 report_cts -out_file $stage_dir/cts.rpt
 
 # Lead of the macros
-# Balanced with the registers, the macros' 50 ps input hold failed at 1,044 of their 1,421 input pins, by up to
-# 33 ps at the fast corner. A lead asked of the builder (-latency_as_skew with a latency on the macro pins) made it
-# delay every register branch instead, to 12 to 15 cells from the pin on run m's netlist against 8 on run n's. The
-# lead is therefore built here: each macro clock buffer is fed from the tree net cts_macro_lead_levels above its own, through
-# a small buffer beside that net's driver, so that the long wire to the macro does not load the trunk.
+# The macros' inputs need 50 ps of hold, and balanced with the registers most of their input pins would fail it at
+# the fast corner. A lead asked of the builder (-latency_as_skew with a latency on the macro pins) makes it delay
+# every register branch instead, to 12 to 15 cells from the pin. The lead is therefore built here: each macro clock
+# buffer is fed from the tree net cts_macro_lead_levels above its own, through a small buffer beside that net's
+# driver, so that the long wire to the macro does not load the trunk.
 foreach buffer_name $macro_clock_buffers {
   set buffer [$block findInst $buffer_name]
   set input [$buffer findITerm A]
@@ -256,6 +256,22 @@ foreach buffer_name $macro_clock_buffers {
   set_dont_touch [get_cells $buffer_name]
   puts "cts: $buffer_name fed from [$net getName], $levels levels above its leaf"
 }
+
+# Leaf balance
+# The builder balances the clock at the registers by its own delay model. Timed on global routes, the registers
+# behind one leaf (a gate copy or a buffer that drives registers) still arrive up to about 20 ps from those behind
+# another, and neighbouring registers of the transpose bands sit behind different gate copies. Each leaf therefore
+# takes the cell, and where it stays early a lift cell in front of it, that brings its registers nearest to one
+# target (flow/clock_balance.tcl). The global routes are made again in the global-routing stage.
+dict for {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance_leaves clk $register_masters $cts_balance_families $cts_balance_lift_cells $cts_balance_max_slew \
+  $cts_max_levels $cts_balance_lift_window $cts_balance_step $stage_dir/clock_balance.rpt
+detailed_placement
 
 # Tree structure
 # Cells from the clock port to each register and macro clock pin, counting buffers and gates, with the buffers of

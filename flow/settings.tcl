@@ -18,8 +18,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
 set target_utilization 0.53
-# Empty: S is solved from the netlist for the target utilization. Set, it is the outline side in um. Fixed at RTL
-# freeze (commit 5ee49aa), where the netlist's 10,618.5 um2 of cells and 12,001.3 um2 of macros gave S = 246.24 um.
+# Empty: S is solved from the netlist for the target utilization. Set, it is the outline side in um. It is fixed, so
+# that pins, pin order and macro places stay those that chip integration has; 246.24 um is what the netlist at RTL
+# freeze, 10,618.5 um2 of cells and 12,001.3 um2 of macros, gave at the target utilization.
 set outline_side 246.24
 set site_name asap7sc7p5t
 set core_margin 2.16
@@ -29,7 +30,7 @@ set pin_channel 15.0
 set shared_channel 31.0
 set macro_halo 1.0
 set current_store_gap 16.2
-# The flag store stood in the middle of the elbow, at the peak of the datapath's congestion.
+# The flag store stands south, out of the middle of the elbow, where the datapath's congestion peaks.
 set flag_store_place south
 
 # Taps
@@ -38,10 +39,10 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-# The IR map of signoff-3 put 28 to 46% of the worst drop in the M6 straps and 11 to 20% in M7 (runs/closure.rst).
-# Both straps are at their widest: M7 at its largest allowed width, and M6 because a wider strap comes within 72 nm
-# of the other net's stacks on the rails beside it. Both get a closer pitch. The stacks keep four cuts across the
-# strap, so they block about 13% of M3 and M5 tracks in place of 20%.
+# The M6 and M7 straps carry most of the static drop, so both are at their widest: M7 at its largest allowed width,
+# and M6 because a wider strap comes within 72 nm of the other net's stacks on the rails beside it. The pitch is
+# what keeps the drop within 3%. The stacks keep four cuts across the strap, so they block about 13% of M3 and M5
+# tracks in place of 20%.
 set m6_strap_width 0.288
 set m6_strap_pitch 4.86
 set m7_strap_width 0.544
@@ -69,15 +70,15 @@ set routing_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Global placement. The band datapath fills the elbow, and an elbow blockage of 40% spreads it toward the arms,
 # where the congestion map has free tracks. A target density of 0.45 lies below what the cells need, so the placer
-# raises it to the least it can (GPL-0302); 0.40 placed alike (runs/band_routability.rst).
+# raises it to the least it can (GPL-0302).
 set place_density 0.45
 set routability_max_density 0.99
 # The placer swells cells where the routes crowd until demand is at most this share of capacity. At 1.0 global
-# routing left 2,905 tracks over; at 0.8 and 0.75 a few hundred, mostly in the neck above the near chroma row buffer
-# (runs/band_routability.rst).
+# routing leaves thousands of tracks over, mostly in the neck above the near chroma row buffer.
 set routability_target 0.75
 set place_timing_driven 1
-# Seed 1 left the netlist of 443ee50 with 212,904 tracks of overflow, and the router gave up after one pass.
+# With seed 1 this netlist's global routes overflow by over 200,000 tracks; seed 3 gives a scan_en net over its
+# limits.
 set place_seed 2
 set corner_blockage_size 40.0
 set corner_blockage_density 40
@@ -95,9 +96,8 @@ set scan_out_port scan_out
 set scan_chains {clk 15 hclk 1}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band_height 10.8
-# Planned scan_en tree: largest fanout at the leaves, then at each level above. With the cells of release 1.1
-# spread thinner over the same core, the nets above the leaves of {48 24 8} and {48 16 8} spanned too much wire for
-# their slew limit on the largest buffer, so they drive 12 and 6.
+# Planned scan_en tree: largest fanout at the leaves, then at each level above. The levels above the leaves drive
+# 12 and 6, since wider nets there span too much wire for their slew limit on the largest buffer.
 set scan_enable_fanouts {48 12 6}
 set scan_enable_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set scan_enable_inverter_cell INVx4_ASAP7_75t_L
@@ -111,27 +111,42 @@ set setup_repair_margin 0.0
 set macro_clock_pins {clk rclk wclk}
 set register_masters {^(SDF|DFF)}
 # Every gate of the RTL is copied for each group of at most 24 of its registers within 40 um, and the copy drives
-# them alone. A group of eight or fewer may span twice that, so that scattered registers do not each take a gate.
-# An ICGx5 with 24 clock pins and their wire gave 41 ps of clock-pin slew at TT against the sign-off's 60 ps.
-# Groups of 16 within 30 um on ICGx4 (run q) took 1,329 gates and 7.33 mW of clock power, those of 24 (run r) 1,160
-# gates and 6.91 mW; both meet the pair budget (runs/release_1_2.rst).
+# them alone. An ICGx5 with 24 clock pins and their wire gives about 41 ps of clock-pin slew at TT, within the
+# sign-off's 60 ps. Copies of 12 registers or more are ICGx8DC, whose own delay at that load is nearer to that of an
+# ICGx5 with a few registers.
 set cts_gate_flops 24
 set cts_gate_extent 40.0
 set cts_gate_cell ICGx5_ASAP7_75t_L
-set cts_gate_least_flops 8
+set cts_gate_large_flops 12
+set cts_gate_large_cell ICGx8DC_ASAP7_75t_L
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
-# Fed three tree levels up through a BUFx4, the macro clock pins of run p arrive 54 ps before the registers at SS
-# and 33 ps at FF. Hold repair covers the rest of their inputs' 50 ps.
+# Fed three tree levels up through a BUFx4, the macro clock pins arrive some 55 to 60 ps before the registers at SS
+# and 35 ps at FF. Hold repair covers the rest of their inputs' 50 ps.
 set cts_macro_lead_levels 3
 set cts_macro_feed_buffer BUFx4_ASAP7_75t_L
 set cts_max_skew 20
 # Deepest register in cells from its clock port, counting buffers and gates
 set cts_max_levels 10
-# Double width and spacing on the upper half of the tree's levels, the builder's default. On every level it cut the
-# routed pair skew at SS from 31.3 to 24.8 ps without the extraction rules, and raised it from 21.7 to 24.7 ps with
-# them.
+# Leaf balance after the tree (flow/clock_balance.tcl). A leaf takes a cell of its own family, whose clock inputs
+# load the tree alike (ICGx1 to ICGx5 2.13 fF, the DC gates 5.75 fF, BUFx2 to BUFx5 0.52 to 0.61 fF, BUFx6f, x10
+# and x12 1.16 fF at SS); lift cells may stand in front of an early leaf; a choice may leave at most
+# cts_balance_max_slew ps of clock-pin slew at SS; a lift cell is tried for a leaf that every cell of its family
+# leaves more than cts_balance_lift_window ps below the median; the target is searched in steps of
+# cts_balance_step ps.
+set cts_balance_families {
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+  {BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set cts_balance_lift_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_balance_max_slew 60
+set cts_balance_lift_window 4
+set cts_balance_step 0.5
+# Double width and spacing on the upper half of the tree's levels, the builder's default. With the extraction rules
+# read, a rule on every level gives more routed pair skew at SS, not less.
 set cts_ndr half
 set scan_enable_max_fanout 64
 # Deepest scan_en tree in nets from the port net down, one more than its levels of buffers
@@ -150,16 +165,17 @@ set route_end_iteration 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed design, in ps
-# The sign-off read the hold of an input path 3.3 ps below the flow's own extraction (pi_first into u_in.err_first,
-# -0.4 against +2.9 ps at FF). With 5 ps in hand, run r kept +4.2 ps of hold at FF by the sign-off (signoff-12),
-# where releases 1.0 and 1.1 kept +10.9 and +10.7 ps, and a parent's flat timing can read a block's inner hold a few
-# ps worse than the block alone does. The ECO therefore keeps 10 ps in hand: on run r's routed database (run s)
-# that took one delay cell at each of 321 ends, and setup stayed at +61.5 ps.
+# Setup is repaired to zero slack by the flow's extraction: the core clock's constraints already carry the OCV
+# derates and uncertainty that the sign-off reads.
 set eco_setup_margin 0
+# Hold is kept 10 ps in hand, since the sign-off reads hold up to a few ps below the flow's own extraction, and a
+# parent's flat timing reads a block's inner hold a few ps worse than the block alone does.
 set eco_hold_margin 10
+# Each end below the margin takes one delay cell at its pin a round, for up to three rounds, before repair_timing
+# takes what is left, so that paths that meet hold narrowly are not padded.
 set eco_hold_rounds 3
-# Hold at each input as the hand-off models see it, without the input drivers (flow/input_hold.tcl). With 5 ps here
-# the sign-off read +5.1 ps at FF from pi_side[3] into u_in.side0[3], where the flow read 10 ps; with 10 ps the
-# inputs take 160 delay cells at FF and the worst hold at FF is an inner path again (+7.8 ps).
+# Each input keeps 10 ps of hold as the hand-off models see it, without the input drivers (flow/input_hold.tcl),
+# for the same two reasons as inner paths.
 set eco_input_hold_margin 10
+# The smallest delay cell, so that one cell at an end adds little more than the margin asks.
 set eco_hold_cell HB1xp67_ASAP7_75t_L
