@@ -59,9 +59,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [lle
   remove_fillers
   global_route -start_incremental
   # Hold, end by end
-  # Repair over all ends pads every path that meets hold narrowly: on run oF it put 938 buffers on 12 failing
-  # ends. Each failing end gets one delay cell at its pin instead, for up to eco_hold_rounds rounds, and repair
-  # takes what is left.
+  # Repair over all ends pads every path that meets hold narrowly, hundreds of buffers for a dozen failing ends.
+  # Each failing end gets one delay cell at its pin instead, for up to eco_hold_rounds rounds, and repair takes what
+  # is left.
   for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     set ends [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 \
       -endpoint_path_count 1] {get_property $path endpoint}]

@@ -1,9 +1,8 @@
 # Hold at the inputs as the hand-off models see them, at one corner
 # The hand-off models are written without the input drivers of olf_func.sdc, since the timing-model writer would
 # count the clock port's driver into every arc (flow/handoff). A parent that drives an input with little delay then
-# meets the block's input hold without the drivers that the flow's own timing counts: on run s the SS model's
-# session read -0.66 ps from scan_in[4] into its chain head, where the same session with the drivers read +25.4
-# ps. This script times the routed design as the models are written (the corner's libraries alone, one corner a
+# meets the block's input hold without the drivers that the flow's own timing counts: without them an input's hold
+# reads some 25 ps lower than with them. This script times the routed design as the models are written (the corner's libraries alone, one corner a
 # session, the constraints without set_driving_cell) and lists each register pin that an input reaches with less
 # than eco_input_hold_margin of hold. The ECO stage gives each listed pin a delay cell.
 

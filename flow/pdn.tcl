@@ -44,8 +44,8 @@ pdngen -failed_via_report $stage_dir/failed_vias.rpt
 # m2_end_cap beyond the outer cuts gives each array its cap before the router sees the grid.
 # Each cap end is also an M2 line end, and the technology LEF keeps the corners of other M2 shapes out of the
 # m2_eol_keepout ahead of a line end (LEF58_EOLKEEPOUT). The sign-off's routing check reads that rule between
-# supply and signal shapes, the router does not: it ended signal wires on the rail's track 22 to 30 nm from a cap
-# (127 places in signoff-4). A routing blockage of that length on the rail's track beyond each cap keeps them out.
+# supply and signal shapes, the router does not, and would end signal wires on the rail's track 22 to 30 nm from a
+# cap. A routing blockage of that length on the rail's track beyond each cap keeps them out.
 # The blockages only steer the router; flow/eco.tcl takes them out of the final database.
 set m2 [[ord::get_db_tech] findLayer M2]
 set keepout [expr {round($m2_eol_keepout * $dbu)}]
