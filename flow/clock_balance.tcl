@@ -9,13 +9,15 @@
 # Each leaf is timed with each cell of its family in its place, the cells whose clock input loads the tree alike:
 # the mean late arrival at its registers and the slowest slew there. A leaf that even its slowest cell leaves more
 # than lift_window below the registers' median is also timed with each lift cell in front of its clock input; behind
-# a lift cell it loads only that cell, so it may then take any cell of its kind. A leaf is lifted only while its
-# registers stay within max_levels cells of the clock port. The target is the arrival at which the leaves' means
-# spread least when each leaf takes its option nearest to it, and each leaf then takes that option. A second round
-# times the leaves again with every choice in place, since a lift cell loads the tree above it less than the leaf
-# did, and moves each leaf to the cell of its family nearest to the same target.
+# a lift cell it loads only that cell, so it may then take any cell of its kind. The trial lift is taken out again
+# before the next leaf. A leaf is lifted only while its registers stay within max_levels cells of the clock port.
+# The target is the arrival at which the leaves' means spread least when each leaf takes its option nearest to it,
+# and each leaf then takes that option. The cells are then legalised and routed globally again, and a second round
+# times the leaves with every choice in place, since a lift cell loads the tree above it less than the leaf did and
+# legalising moves it off its leaf: each leaf takes the cell of its family, and a lifted leaf also the lift cell of
+# the lift's family, nearest to the same target.
 #
-# Arrivals are late arrivals at SS, on the parasitics estimated before the call. Returns the changed and new cells.
+# Arrivals are late arrivals at SS, on global routes made before the call. Returns the changed and new cells.
 
 proc clock_balance_depth {iterm} {
   set depth 0
@@ -165,15 +167,24 @@ proc clock_balance_leaves {clock_name register_masters families lift_cells max_s
     set inst [$block findInst $name]
     set input [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? "CLK" : "A"}]
     set cells [clock_balance_kind $families [[$inst getMaster] getName]]
+    set iterm [$inst findITerm $input]
+    set parent [$iterm getNet]
     lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $lift_cells 0] -load_pins [get_pins $name/$input] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_trial \
+      -net_name clock_trial_net
+    set lift [[[$iterm getNet] getFirstOutput] getInst]
     foreach lift_cell $lift_cells {
-      begin_trial
-      insert_buffer -buffer_cell $lift_cell -load_pins [get_pins $name/$input] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_lift \
-        -net_name clock_lift_net
+      replace_cell [get_cells [$lift getName]] [get_lib_cells */$lift_cell]
       dict lappend options $name {*}[clock_balance_options $name $pins $cells $lift_cell $max_slew]
-      end_trial -undo
     }
+
+    # The trial lift goes again, and the leaf is back on its net
+    set lift_net [$iterm getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $lift
+    odb::dbNet_destroy $lift_net
+    $iterm connect $parent
   }
 
   # Target
@@ -228,14 +239,42 @@ proc clock_balance_leaves {clock_name register_masters families lift_cells max_s
       dict set changed $name 1
     }
   }
+  # Second round, on the legalised cells and new global routes. A lifted leaf may also take another lift cell of
+  # the lift cell's family.
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   set resized 0
   dict for {name pins} $leaves {
     set inst [$block findInst $name]
     set cells [dict get $kinds $name]
+    set lift_cells_now {{}}
     if {$name in $lifted_leaves} {
       set cells [clock_balance_kind $families [[$inst getMaster] getName]]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set lift [[[[$inst findITerm $input] getNet] getFirstOutput] getInst]
+      set lift_original [[$lift getMaster] getName]
+      set lift_cells_now [list $lift_original]
+      foreach family $families {
+        if {$lift_original in $family} {
+          set lift_cells_now $family
+        }
+      }
     }
-    set cell [lindex [clock_balance_nearest [clock_balance_options $name $pins $cells {} $max_slew] $best_target] 1]
+    set leaf_options {}
+    foreach lift_cell $lift_cells_now {
+      if {$lift_cell ne ""} {
+        replace_cell [get_cells [$lift getName]] [get_lib_cells */$lift_cell]
+      }
+      lappend leaf_options {*}[clock_balance_options $name $pins $cells $lift_cell $max_slew]
+    }
+    lassign [clock_balance_nearest $leaf_options $best_target] lift_cell cell
+    if {$lift_cell ne ""} {
+      replace_cell [get_cells [$lift getName]] [get_lib_cells */$lift_cell]
+      if {$lift_cell ne $lift_original} {
+        incr resized
+      }
+    }
     if {$cell ne "" && $cell ne [[$inst getMaster] getName]} {
       replace_cell [get_cells $name] [get_lib_cells */$cell]
       dict set changed $name 1
