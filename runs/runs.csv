@@ -151,3 +151,5 @@ signoff-14,ae3d615 (run t),whole sign-off (--release),8,54451,11461,+56.1,,+8.1,
 route-22 (run u),507c5f0,ECO,8,54399,,+50.2,0,+10.0,14 tracks,0 router violations,the RTL with the store-count and input-error mends on release 1.2's flow: 202 cells at the ECO (177 ends, 25 inputs); partial sign-off passed with +54.0 ps setup at SS and +5.1 ps hold at FF (pi_side[3] into u_in.side0[3])
 route-23 (run v),8d2fcaa,ECO,8,54399,,+50.2,0,+10.0,14 tracks,0 router violations,run u with 10 ps of input hold at the ECO: 337 cells (177 ends, 160 inputs); sign-off hold at FF +7.8 ps on an inner path; the record run rebuilt its DEF byte for byte
 signoff-15,6a226c4 (run v),whole sign-off (recorded),8,54399,11419,+53.9,,+7.8,14 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); workload on the I frame picture: 124.79 cycles per macroblock; power 74.06 mW; clock power 6.66 mW; project checks 16 of 17 (check-clock: clk pair skew 20.9/26.4 ps SS and 21.1/26.1 FF); hand-off check passed
+route-24 (run w),a991fc1,ECO,8,54399,,+61.0,0,+10.0,7 tracks,0 router violations,leaf balance of the clock stage (1239 gate copies of which 564 DC; 22 lift cells); ECO 507 cells (429 ends; 74 inputs); clk pair skew 17.8/13.9 ps SS and 12.4/12.5 FF
+signoff-16,a991fc1 (run w),whole sign-off (recorded),8,54399,11724,+66.4,,+3.9,7 tracks,0 DRC markers,SIGNOFF PASS: 27 passed (lock not applicable); power 76.15 mW; clock power 8.68 mW (+2.0 against signoff-15); project checks 17 of 17; clk pair skew 17.8/13.9 ps SS and 12.4/12.5 FF
