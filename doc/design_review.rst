@@ -590,3 +590,70 @@ builder choose the whole trunk, and claimed that routing adds 5 to 10 ps to the 
      - The released script has no buffer below a gate and keeps the builder's default routing rule (upper half of
        the levels), and the note describes the script as released.
      - flow/cts.tcl read against the note
+
+Review of the leaf balance
+--------------------------
+
+The clock structure's leaf balance, the DC gates for large copies and the end of the doubled extent for small
+groups changed "Clock structure" in the plan. One reader who had no part in that change got the requirements and
+the plan with the changed section, and reported two moderate and five minor faults in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The note said the balance picks a leaf's cell by arrival alone. An early leaf takes its weakest cell, and a
+       weak cell on a large load (BUFx2 on 24 registers, ICGx1 on 11) would give 60 to 90 ps of clock-pin slew
+       against the 60 ps limit, and push the gate's own delay past the 40 ps of the enable budget.
+     - moderate
+     - The balance offers a cell only while the slowest clock-pin slew behind it stays within 60 ps at SS (or the
+       slew of the cell in place, where higher); the note now says so. Setup, the gates' enables included, is
+       timed and repaired after the balance.
+     - the sign-off's clocks check (clock-pin slew 39.7 ps at TT, signoff-16) and slack check (gating setup)
+   * - L2
+     - The macro lead costs setup that no budget names: a macro input is captured up to 80 ps ahead of its
+       launching register at SS, and the macro needs 50 ps of setup, so a register-to-macro path has about 700 ps
+       derated against the 796 ps of a register-to-register stage.
+     - moderate
+     - The lead is release 1.2's and unchanged in size. The note now gives the macro-input budget. Every macro input
+       is timed by the sign-off at SS with the lead.
+     - the sign-off's setup at SS (+66.4 ps worst over all paths, signoff-16)
+   * - L3
+     - The budget's 10 ps for the derate on unshared branches covers about 100 ps of unshared tree; two registers
+       that part near the trunk's top share far less and see more.
+     - minor
+     - No change. The 10 ps is the note's allowance for neighbouring registers, which part at the leaves. The
+       sign-off applies the full derates with pessimism removal on every path.
+     - the sign-off's slack check at every corner
+   * - L4
+     - "Clock gating" said row-to-row shifts stay on one gated net, but the clock stage splits every gate of more
+       than 24 flops by location, so a shift can cross copies and see up to the pair budget of skew.
+     - minor
+     - "Clock gating" now says so; hold repair pads those shifts at the clock stage and the ECO.
+     - the sign-off's hold at SS, TT and FF
+   * - L5
+     - The power paragraph gave 2.3 fF per copy's clock pin, where the DC gates load 5.75 fF.
+     - minor
+     - The note gives each family's load.
+     - doc/plan.rst read against the libraries
+   * - L6
+     - Figures that did not add up: the ECO's cells against its ends and inputs, release 1.1's buffer split against
+       its total, run o's share, the BUFx12 and BUFx8 power against the whole clock power, "more" buffers where run w
+       has fewer, and clock powers on different workloads side by side.
+     - minor
+     - Corrected in the note: the ECO count includes the cells that repair resized, release 1.1's split is given in
+       mW only, and clock powers are compared on one workload or named with theirs.
+     - doc/plan.rst read against runs/clock_leaf_balance.rst and signoff-16
+   * - L7
+     - The note said the chains are stitched by leaf buffer, but the gate copies hang from trunk buffers, and it did
+       not say where the chains are stitched again.
+     - minor
+     - The note now says that the clock stage stitches the chains again after the balance, by the tree or lift
+       buffer that drives each copy.
+     - flow/cts.tcl and flow/scan.tcl read against the note

@@ -501,9 +501,10 @@ hold multiplexer. A gate opens in the cycle before the edge that writes its regi
 a flop is the choice among its write sources. A lane can write only some band positions (those that a loop-filter
 or overlap result of some slot lands on), and each of those has a gate of its own. The other positions are written
 by shifts alone. They share a gate per column and block of eight rows (four in the wide columns, whose pixels have
-10 bits), so most shifts from one row into the next stay on one gated net of the clock tree. Such a shift runs from
-flop to flop with no cell between, and across two gated nets it would need a hold delay. For the same reason the
-carry has a gate per column. Every gate clocks 8 to 64 flops, about the load of a leaf buffer of the tree.
+10 bits), so in the RTL most shifts from one row into the next stay behind one gate. Such a shift runs from flop to
+flop with no cell between, and across two gated nets it needs a hold delay. For the same reason the carry has a gate
+per column. Every gate clocks 8 to 64 flops. The clock stage copies gates of more than 24 flops by location (see
+"Clock structure"), so a shift can still cross from one copy to another, and hold repair pads those shifts.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +566,7 @@ The array registers have no reset, as in release 1.0, and the bench's runs with 
 with them.
 
 These are the gates of the RTL, one for each enable. The clock stage copies each of them for every group of its
-registers that placement puts together, so that no gated net in the layout drives more than 16 registers (see
+registers that placement puts together, so that no gated net in the layout drives more than 24 registers (see
 "Clock structure").
 
 Stored polarity
@@ -1029,9 +1030,10 @@ The tree has three kinds of leaves under one balanced trunk:
      - count
      - driver
    * - gated net
-     - about 1,160
-     - a copy of its RTL gate (ICGx5) at the centre of at most 24 registers within 40 um, driving them with no
-       buffer between
+     - about 1,240
+     - a copy of its RTL gate at the centre of at most 24 registers within 40 um, driving them with no buffer
+       between: ICGx1 to ICGx5 for fewer than 12 registers, a gate of the DC family for 12 or more; where the copy
+       would be early even as the slowest of its family, a lift buffer stands in front of it
    * - free registers
      - 2,271 registers
      - leaf buffers of the tree
@@ -1044,43 +1046,64 @@ Gates
 
 The RTL keeps one gate per enable, and an enable's registers are wherever placement puts them. In release 1.1 a
 gated net spanned up to 410 um (the lane read gate, 576 registers of all eight lanes), the builder put up to five
-buffer levels below a gate, and it delayed every other branch to match. We now bound every gated net to 24 registers
-within 40 um, measured as half the perimeter of their clock pins. A group of eight registers or fewer may span 80 um,
-so that a few scattered registers do not each get a gate of their own. The clock stage copies each gate once for
-each such group, cutting its registers in two across the wider side until every group fits, and places each copy at
-its group's centre. The copies share the gate's enable and test enable, so they open and close together and the
-netlist's function does not change. The sign-off's equivalence checks compare the routed netlist, copies and all,
-with the RTL.
+buffer levels below a gate, and it delayed every other branch to match. We bound every gated net to 24 registers
+within 40 um, measured as half the perimeter of their clock pins. The clock stage copies each gate once for each
+such group, cutting its registers in two across the wider side until every group fits, and places each copy at
+its group's centre. A few scattered registers therefore each get a copy of their own. The copies share the gate's
+enable and test enable, so they open and close together and the netlist's function does not change. The
+sign-off's equivalence checks compare the routed netlist, copies and all, with the RTL.
 
-The copies are ICGx5. At SS an ICGx5 driving 24 clock pins (11 fF) and about 8 fF of wire switches in about 50
-ps, so no gate needs a buffer below it, and the sign-off reads 41 ps of clock-pin slew at TT against its 60 ps.
-Smaller groups (16 registers within 30 um on ICGx4) met the pair budget as well but took 1,329 gates and more clock
-power (run q). The lane read gate falls into about 40 copies, most of them inside one lane, so it needs no
-split in the RTL. A gate per lane in the RTL would still leave each lane's 72 registers spread as placement puts
-them, and in a trial of release 1.1 it moved the placement so far that the scan_en inverter for the macro write
-enables broke its slew limit. With the copies made at the clock stage, the netlist and placement are those of
-release 1.1, where that inverter meets its limit. If a later RTL change moves it past the limit again, the fix is an
-inverter at each macro, fed from the nearest scan_en leaf, in place of one inverter for all seven.
+A copy's own delay, from its clock pin to its registers, follows its load. At SS an ICGx5 reaches one to three
+registers in 23 to 29 ps and 16 to 24 registers in 37 to 45 ps, and a group of eight registers spread over 70 um in
+up to 52 ps. The builder balances the tree at the registers through the copies, but only as far as its own delay
+model goes, so copies of 12 registers or more are gates of the DC family (ICGx8DC when made), which reach 12 to 24
+registers 10 to 14 ps sooner than ICGx5, and no group may exceed the 40 um. At SS an ICGx5 driving 24 clock pins
+and their wire switches in about 50 ps, so no gate needs a buffer below it, and the sign-off reads about 40 ps of
+clock-pin slew at TT against its 60 ps. The lane read gate falls into about 40 copies, most of them inside one
+lane, so it needs no split in the RTL. A gate per lane in the RTL would still leave each lane's 72 registers spread
+as placement puts them, and in a trial of release 1.1 it moved the placement so far that the scan_en inverter for
+the macro write enables broke its slew limit. With the copies made at the clock stage, the netlist and placement
+are those of release 1.1, where that inverter meets its limit. If a later RTL change moves it past the limit again,
+the fix is an inverter at each macro, fed from the nearest scan_en leaf, in place of one inverter for all seven.
 
 Each copy widens the enable's net. The lane read gate's enable reaches about 40 gates across the elbow, and it
-arrives at the clock stage with a long wire (629 ps at SS on run o before repair). Setup repair at the clock stage
-buffers these nets like any other, and the gates' own setup is checked with the registers' afterwards. The enable
-budget of "Clock gating" (741 ps derated) holds for the logic, and the buffering takes part of the rest.
+arrives at the clock stage with a long wire (629 ps at SS before repair). Setup repair at the clock stage buffers
+these nets like any other, and the gates' own setup is checked with the registers' afterwards. The enable budget of
+"Clock gating" (741 ps derated) holds for the logic, and the buffering takes part of the rest.
 
 Trunk and levels
 ^^^^^^^^^^^^^^^^
 
 A BUFx12 beside the clk pin drives one BUFx12 at the centroid of the clock sinks, near the inner corner of the L,
 and the builder builds the rest of the tree from that buffer's net over all leaves. Left to choose its own top
-levels, the builder drove anything from 1 to 12 buffers from its root depending on the placement, and the same
-settings put the registers 6 levels deep on run n's netlist and 8 on run m's. With the head fixed the registers
-stand 8 or 9 cells deep on both netlists, and the mean insertion at SS differs by less than 1 ps. Below the head the
-tree branches two to six ways at each level, out to about 250 buffers at its last trunk levels, and
-those drive the leaf buffers of the free registers and the gate copies. The builder reads the extraction rules, so
-that its wire estimates follow extraction and the balance holds after routing. It uses BUFx4 to BUFx12, a 20 ps
-skew limit and double width and spacing on the upper half of the levels (its default). hclk's tree is a BUFx12
-beside its pin and 12 BUFx8 among the 142 registers, 2 cells deep. The builder put 505 buffers into the two trees
-(13 of them hclk's), besides the two head buffers and the nine macro feed buffers.
+levels, the builder drives anything from 1 to 12 buffers from its root depending on the placement, and the
+registers' depth then changes from one placement to the next; with the head fixed the registers stand 8 or 9 cells
+deep. Below the head the tree branches two to six ways at each level, out to about 250 buffers at its last trunk
+levels, and those drive the leaf buffers of the free registers and the gate copies. The builder reads the
+extraction rules, so that its wire estimates follow extraction and the balance holds after routing. It uses BUFx4
+to BUFx12, a 20 ps skew limit and double width and spacing on the upper half of the levels (its default). hclk's
+tree is a BUFx12 beside its pin and BUFx8 among the 142 registers, 2 cells deep.
+
+Leaf balance
+^^^^^^^^^^^^
+
+Timed on global routes, the builder's tree still leaves the registers behind one leaf up to about 20 ps from those
+behind another at SS, and neighbouring registers of the transpose bands often sit behind different gate copies, so
+that a band shift sees the difference. Right after the tree is built (and before hold repair), the clock stage routes
+globally and times every leaf with each cell of its family, the cells whose clock input loads the tree alike
+(ICGx1 to ICGx5 at 2.13 fF, the DC gates at 5.75 fF, BUFx2 to BUFx5, BUFx6f to BUFx12). ICGx1 to ICGx4 reach a
+light load sooner than ICGx5 does, and the weaker DC gates reach a heavy one later than ICGx8DC, so each family
+spans a few ps either way. A leaf that even its slowest cell leaves more than 4 ps below the registers' median is
+also timed behind each lift buffer (BUFx2 to BUFx4, about 20 ps) with every cell of its kind, since it then loads
+only the lift buffer. A cell is offered only while the slowest clock-pin slew behind it stays within 60 ps at SS
+(the sign-off allows 60 ps at TT), or within the slew of the cell in place where that is higher. The target is the
+arrival at which the leaves' means spread least, and each leaf takes its option nearest to it. The cells are then
+legalised and routed globally again, and a second round times the leaves in place and may change a leaf's cell
+within its family and a lift buffer's size. A lift is made only where the registers stay within 10 cells of the
+pin. Setup, the gates' enables included, and hold are timed and repaired after the balance, on the clock as it
+stays. Swapping between families leaf by leaf would move the neighbours' arrival as well (a DC gate loads the tree
+2.7 times more than ICGx5), which is why each leaf keeps to its family unless lifted. flow/clock_balance.tcl writes
+clock_balance.rpt in the stage's folder.
 
 .. list-table::
    :header-rows: 1
@@ -1090,61 +1113,68 @@ beside its pin and 12 BUFx8 among the 142 registers, 2 cells deep. The builder p
      - insertion at SS (ps)
      - insertion at FF (ps)
    * - registers, gated and free
-     - 8 or 9 (9 for 12,456)
-     - 339 to 361, mean 351
-     - 201 to 222, mean 211
+     - 8 or 9 (9 for 43)
+     - 306 to 330, mean 317
+     - 182 to 199, mean 189
    * - macro clock pins
      - 6
-     - 289 to 309, mean 297 (55 ahead)
-     - 170 to 184, mean 175 (36 ahead)
+     - 247 to 274, mean 260 (57 ahead)
+     - 145 to 163, mean 154 (35 ahead)
    * - hclk registers
      - 2
-     - 69
+     - 68
      - 40
 
-These are the routed layout's figures (run r, make check-clock; runs s and t change only the ECO's hold cells). At the clock stage, on estimates with the
-extraction rules, the registers spread over about 20 ps, and routing widens that to about 27 ps.
+These are the routed layout's figures (run w, make check-clock). The same scripts on three other placements of the
+same netlist read pair skews of 13.5 to 18.5 ps at SS (runs/clock_leaf_balance.rst).
 
 Macro lead
 ^^^^^^^^^^
 
-The macros' inputs need 50 ps of hold, and with the macro pins balanced to the registers 1,044 of their 1,421 inputs
-failed it at FF. Release 1.1 asked the builder for an 80 ps lead (a negative latency on each macro pin, built as
+The macros' inputs need 50 ps of hold, and with the macro pins balanced to the registers most of their inputs
+fail it at FF. Release 1.1 asked the builder for an 80 ps lead (a negative latency on each macro pin, built as
 skew), and the builder met it by delaying every register branch: on run m's netlist that gave 12 to 15 cells from
 the pin and 512 ps, against 8 cells and 385 ps on run n's. We now build the lead by structure. Once the tree
 stands, each macro clock buffer is fed from the tree net three levels above its own leaf, through a BUFx4 placed
 beside that net's driver, so that the long wire to the macro loads only the BUFx4. The macro pins then arrive about
-55 ps before the registers at SS and 36 ps at FF. The remaining hold at the macro inputs is met by hold repair at
-the clock stage, and the sign-off checks it at every corner.
+57 ps before the registers at SS and 35 ps at FF. The remaining hold at the macro inputs is met by hold repair at
+the clock stage, and the sign-off checks it at every corner. The lead costs the macro inputs setup: with the
+macros' 50 ps of setup and a lead of up to 80 ps, a path from a register to a macro input has about 700 ps derated
+(943 - 28 - 74 - 50 - 10 - 80), against the 796 ps of a register-to-register stage, and the sign-off times each
+such path at SS.
 
 Hold between gated nets
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 A band shift runs from flop to flop with no cell between, and so does the entry of a row into the band. Where the
 two flops stand on different gate copies, the shift sees the skew between two leaves, up to the 20 ps of the pair
-budget. Hold repair at both corners pads these at the clock stage (775 cells on run r). After routing, the ECO stage
-gives each end that misses the ECO's hold margin one delay cell at its pin. With a margin of 5 ps that took 15 cells
-on run r and left +4.2 ps of hold at FF by the sign-off, against +10.7 ps in release 1.1; with 10 ps it takes 321
-cells on the same routed database (run s) and setup stays where it was. The hand-off models are written without the
-input drivers, and on run s the SS model's session read -0.66 ps of hold from scan_in[4] into its chain head. The
-ECO therefore also gives a delay cell to each register pin that an input reaches with less than 5 ps of hold as the
-models see it (21 pins on run t, the release layout); setup at SS then falls from +61.5 to +52.5 ps in the flow's
-timer, on pi_valid into the input registers. Repair over all ends,
-which pads every path that meets hold narrowly, had put 938 buffers on 12 such ends of run oF. The scan chains
-are stitched leaf by leaf, the flops of one gate copy together and the copies of one leaf buffer next to each other,
-so that a chain hop rarely crosses two leaf buffers.
+budget. Hold repair at both corners pads these at the clock stage (529 cells on run w). After routing, the ECO stage
+gives each end that misses the ECO's hold margin of 10 ps one delay cell at its pin, since the sign-off reads hold a
+few ps below the flow's own extraction. The hand-off models are written without the input drivers, which lowers an
+input's hold by about 25 ps, so the ECO also gives a delay cell to each register pin that an input reaches with less
+than 10 ps of hold as the models see it. On run w that is 429 ends and 74 input pins, with repair's resized cells
+507 cells added or changed in all, and setup stays at +61.0 ps in the flow's timer. Repair over all ends instead
+would pad every path that meets hold narrowly, hundreds of buffers for a dozen failing ends. After the tree is built
+and balanced, the clock stage stitches the scan chains again by clock net: the flops of one gate copy together, and
+the copies under one tree buffer (or one lift buffer) next to each other, so that a chain hop rarely crosses two
+tree buffers.
 
-Against releases 1.0 and 1.1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Against earlier releases
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-The always-running part of the tree drives every gate copy's clock pin (about 2.3 fF each) and the free registers,
-so each copy costs clock power every cycle even while its registers hold. Release 1.1's 788 buffers above its 554
-gates took 5.9 mW, and the 2,404 buffers below them 1.8 mW. On run o, with a copy for every 1 to 16 registers (1,432
-gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 5.7% below release 1.1 in all. On run
-q, with copies of up to 16 registers, the tree took 5.7 mW and the 1,329 copies 1.7 mW, 10.4% below release 1.1.
+The always-running part of the tree drives every gate copy's clock pin (2.13 fF for ICGx1 to ICGx5, 5.75 fF for
+the DC gates) and the free registers, so each copy costs clock power every cycle even while its registers hold.
+Release 1.1's tree took 5.9 mW above its 554 gates and 1.8 mW below them. On run o, with a copy for every 1 to 16
+registers (1,432 gates), the buffers above the gates still took 5.9 mW and the copies 1.7 mW, 7.71 mW in all and
+5.7% below release 1.1. On run q, with copies of up to 16 registers, the tree took 5.7 mW and the 1,329 copies
+1.7 mW, 10.4% below release 1.1.
 Copies of up to 24 registers (run r, 1,160 gates) bring the tree to 5.3 mW and the copies to 1.6 mW, 6.91 mW in all
 and 15.5% below release 1.1. Copies of 32 within 50 um (953 gates) reached 16% but broke the pair budget
-(runs/release_1_2.rst).
+(runs/release_1_2.rst). The DC gates of the present structure load the tree 2.7 times more than ICGx5 each, and the
+builder drives that load with larger buffers (223 BUFx12 and 191 BUFx8 of 422 built, against 152 and 116 of 418 on
+run v). On run w the clock takes 8.68 mW (the sign-off's clock power on the workload), 2.0 mW more than run v on the
+same workload. Without the DC gates the pair budget was missed on one of four placements
+(runs/clock_leaf_balance.rst). Release 1.1's and 1.2's figures below are on the field workload of their time.
 
 .. list-table::
    :header-rows: 1
@@ -1153,30 +1183,37 @@ and 15.5% below release 1.1. Copies of 32 within 50 um (953 gates) reached 16% b
      - release 1.0
      - release 1.1
      - release 1.2 (runs r and t)
+     - run w
    * - clock gates
      - 20
      - 554
      - 554 in the RTL, 1,160 after copying
+     - 554 in the RTL, 1,239 after copying
    * - clk tree buffers
      - not recorded
      - 3,183
      - 503 (492 built, 2 in the head, 9 macro feeds)
+     - 441 (408 built, 2 in the head, 9 macro feeds, 22 lifts)
    * - cells from the clk pin to a register
      - up to 8 buffer levels
      - 13 to 17
+     - 8 or 9
      - 8 or 9
    * - mean insertion at SS
      - 323 ps
      - 540 ps
      - 351 ps
+     - 317 ps
    * - hold cells at the tree and at the ECO
      - 656 and 543
      - 2,226 and 1,142
      - 775 and 342 (15 on run r)
+     - 529 and 507
    * - clock power on the workload at TT
      - not recorded
      - 8.18 mW
-     - 6.91 mW, 15.5% lower
+     - 6.91 mW, 15.5% lower (6.66 mW on run v's workload)
+     - 8.68 mW
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
