@@ -8,8 +8,8 @@ fabric clock and seven SRAM macros.
 
 ![Routed layout of olf](doc/images/olf_layout.png)
 
-The picture is the routed layout of run v (the RTL and flow of commit 6a226c4, the ECO stage's database, which the
-record run signoff-15 built from a clean checkout; made by `make doc-picture DOC_PICTURE_DEF=build/olf/eco/olf.def`).
+The picture is the routed layout of run w (the RTL and flow of commit a991fc1, the ECO stage's database, which the
+record run signoff-16 built from a clean checkout; made by `make doc-picture DOC_PICTURE_DEF=build/olf/eco/olf.def`).
 The luma row buffers stand in the northwest arm, the chroma row buffers in the south arm around their hub channel,
 the current-macroblock stores on the west edge of the elbow beside the band datapath, the flag store on the elbow's
 south edge, and the northeast quarter is the notch left for the motion-compensation reference cache. The
@@ -19,71 +19,55 @@ and the placed design doc/images/olf_placed.png (`make picture`) are of the same
 
 ## Status
 
-The design on main is release 1.2 with three RTL faults mended, a throughput workload on the worst edge pattern,
-and stronger bench checks (runs/mends_after_1_2.rst):
-
-* A leaving row at a picture's end could overwrite a tile that the write-back had not sent while the output was
-  stalled. The exits now count the new step's tile against the store only once the write-back counts it.
-* A code-1 input error is reported with the macroblock that had it, when the core takes that macroblock, so no
-  event waits for another event or for a CONFIG write, and ERR_INFO names a macroblock of the picture.
-* The bound assertion on the write-back queue is replaced by what the queue must keep, and a stalls run takes the
-  queue's branch for a push and a pop in one cycle.
-* The workload is an I frame picture, 120 macroblocks wide, with overlap on every macroblock, followed by the P field
-  checkerboard of release 1.2 for the power figure's activity ("Phases" in doc/plan.rst says how it was found to be
-  the worst pattern).
-* The bench's AHB engine no longer loses a transfer started just before an hclk edge, the bound assertions run with
-  every bench run, and the ECO gives each input 10 ps of hold.
-
-The layout is run v. The record run signoff-15 (`make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` on a clean
-checkout of 6a226c4, 38 minutes) ends in SIGNOFF PASS with 27 checks passed (lock not applicable, since no locked
-limits stood beside that checkout) and wrote runs/signoff.csv. Of the project's own checks of the routed design, 16
-of 17 pass: check-clock fails, with 26.4 ps of pair skew at SS against 20 ps. Deviation D3 is not mended, because
-neither way of mending it fits the memory list (under "Open"). No release run was made of this state, so release
-1.2 (commit ae3d615) stays the last release. Later commits change only documents and CI's steps. The figures below
-are from signoff-15 on run v unless a row names another run.
+olf on main is the RTL of commit 49969fc with the flow of commit a991fc1, laid out as run w. It meets the targets
+below but zero global-route overflow (7 tracks over the kept reserve), its cell count stands at 1.13 times the
+estimate, and deviations D1 and D3 stand (under "Open"). The record run signoff-16 (`make signoff SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--record` on a clean checkout of a991fc1, 51 minutes with the project checks) ends in SIGNOFF PASS
+with 27 checks passed (lock not applicable, since no locked limits stood beside that checkout) and wrote
+runs/signoff.csv, and the project's own checks of the routed design pass 17 of 17. No release run was made of this
+state, so release 1.2 (commit ae3d615) stays the last release; runs/mends_after_1_2.rst and
+runs/clock_leaf_balance.rst record what changed since. The figures below are signoff-16's on run w unless a row
+names another run; later commits change only documents.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, worst edge pattern | at most 128 cycles per macroblock | 124.79 on the workload's I frame picture (sign-off bench and routed netlist); 124 cycles between consecutive macroblocks of a frame row, 117 of a field row (with overlap on every macroblock) at LANES = 8 | signoff-15, netlist-throughput; make step-lengths on 6a226c4 |
-| overlap write to loop-filter read | at most 6 cycles | 4 cycles from an overlap write to the loop-filter read of that pixel on the routed netlist, 7 from the overlap read in frame pictures (a step whose one vertical overlap edge is column 16) | signoff-15, netlist-throughput |
-| core clock at SS with OCV | 943 ps | +53.9 ps setup in func, +176.6 ps in shift (TT +151.6 and +403.4, FF +202.6 and +530.3) | signoff-15 |
-| hold at SS, TT and FF | met | +24.8 ps at SS, +15.1 at TT, +7.8 at FF, in func and shift; 337 delay cells at the ECO (177 ends, 160 inputs) | signoff-15, run v |
-| cell count | about 48,000 (ceiling 96,000) | 54,399 cells at synthesis at LANES = 8 by the sign-off's count, 64,614 placed cells in the routed design | signoff-15 |
-| clock gating | full clock gating | 554 clock gates in the RTL, copied by location in the layout as in release 1.2 | run v |
-| power, workload at TT | cells' share at least 15% below 1.0's 31.7 mW | 74.1 mW, of which the sign-off's macro_power_mw is 55.6 mW: cells 18.4 mW, 42% below 1.0 (estimate: typical-only SRAM models). The workload changed, so release 1.2's 18.8 mW is not comparable | signoff-15 |
-| clock power, workload at TT | the sign-off's figure | clock_power_mw 6.66 mW (release 1.2: 6.91 mW on the field workload) | signoff-15 |
-| SLVT share | at most 25% of instances | 2.71% of 64,614 logic instances (taps, fill and decap not counted) | check-vt of signoff-15 |
-| outline | square L, notched northeast quarter; die at most 60,635 um2 | S = 246.24 um, die 60,634 um2 by the sign-off's count; pins, pin order and macro places those of 1.0 | signoff-15 goals |
-| global routing | no overflow | 14 tracks over the kept reserve on 14 edges, all with free tracks (missed; release 1.2: 13) | groute of run v |
-| detailed routing | no violation | 0 violations by the sign-off's checker and the router; LVS trace passes | signoff-15, run v |
-| DRC | no marker | 0 markers; 138,427 markers in rules that stock blocks break too, not judged | signoff-15 |
-| IR drop, static | at most 3% | 2.56% on VDD, 2.14% on VSS at 74.1 mW (estimate, as power) | signoff-15, ir-map |
-| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 21.0 ps, clock-pin slew 42.2 ps, latency 358 ps at SS, skew 34.9 ps by its count; register pairs of timing paths: clk 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF, hclk at most 1.1 ps (missed) | signoff-15, check-clock |
-| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | deepest register 9 cells from the clk pin; insertion 340.9 to 372.2 ps at SS (mean 354.5) and 201.9 to 232.4 ps at FF (mean 214.4); macro clock pins 59 ps ahead at SS, 37 at FF | clock stage of run v; check-clock of signoff-15 |
-| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-15 |
-| scan | every flop but the synchronizers on a chain, shift through every chain | 15 chains of 1,152 and 1,153 flops on clk and one of 136 on hclk, 17,426 flops shifted with no mismatch on the routed netlist | signoff-15, scan-shift |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.52% of branches | signoff-15 |
-| mutants | the sign-off's bars | 96.7% caught, control 90.0%; survivors 9, 93 and 98 | signoff-15 |
+| throughput, worst edge pattern | at most 128 cycles per macroblock | 124.79 on the workload's I frame picture (sign-off bench and routed netlist); 124 cycles between consecutive macroblocks of a frame row, 117 of a field row (with overlap on every macroblock) at LANES = 8 | signoff-16, netlist-throughput; make step-lengths on 6a226c4 (same RTL) |
+| overlap write to loop-filter read | at most 6 cycles | 4 cycles from an overlap write to the loop-filter read of that pixel on the routed netlist, 7 from the overlap read in frame pictures | signoff-16, netlist-throughput |
+| core clock at SS with OCV | 943 ps | +66.4 ps setup in func (po_ready into u_current0's read enable), +214.5 ps in shift (TT +154.9 and +427.9, FF +203.4 and +551.4) | signoff-16 |
+| hold at SS, TT and FF | met | +27.1 ps at SS, +16.5 at TT, +3.9 at FF (a row buffer word into u_rowbuf_luma_p1's write data), in func and shift; 507 cells at the ECO (429 ends, 74 inputs, and resized cells) | signoff-16, run w |
+| cell count | about 48,000 (ceiling 96,000) | 54,399 cells at synthesis at LANES = 8 by the sign-off's count, 64,523 placed cells in the routed design | signoff-16 |
+| clock gating | full clock gating | 554 clock gates in the RTL, 1,239 copies by location in the layout (675 of ICGx1 to ICGx5, 564 of the DC family), 22 of them behind a lift buffer | run w |
+| power, workload at TT | cells' share at least 15% below 1.0's 31.7 mW | 76.2 mW, of which the sign-off's macro_power_mw is 55.6 mW: cells 20.5 mW, 35% below 1.0 (estimate: typical-only SRAM models) | signoff-16 |
+| clock power, workload at TT | the sign-off's figure | clock_power_mw 8.68 mW, 2.0 mW above run v (6.66 mW) on the same workload: the DC gates load the tree more (plan, "Against earlier releases") | signoff-16 |
+| SLVT share | at most 25% of instances | 3.86% of 64,523 logic instances (taps, fill and decap not counted) | check-vt of signoff-16 |
+| outline | square L, notched northeast quarter; die at most 60,635 um2 | S = 246.24 um, die 60,634 um2 by the sign-off's count; pins, pin order and macro places those of 1.0 | signoff-16 goals |
+| global routing | no overflow | 7 tracks over the kept reserve on 7 edges, all with free tracks (missed; run v: 14, release 1.2: 13) | groute of run w |
+| detailed routing | no violation | 0 violations by the sign-off's checker and the router; LVS trace passes | signoff-16, run w |
+| DRC | no marker | 0 markers; 137,970 markers in rules that stock blocks break too, not judged | signoff-16 |
+| IR drop, static | at most 3% | 2.26% on VDD, 2.17% on VSS at 76.2 mW (estimate, as power) | signoff-16, ir-map |
+| clock | the sign-off's bars; 20 ps between launching and capturing registers | sign-off: port skew 14.7 ps, clock-pin slew 39.7 ps at TT, latency 320 ps at SS, skew 26.1 ps by its count; register pairs of timing paths: clk 17.8 / 13.9 ps at SS and 12.4 / 12.5 ps at FF (early / late capture), hclk at most 1.7 ps | signoff-16, check-clock |
+| clock tree | at most 380 ps mean insertion at SS, no register more than 10 cells from the clk pin | deepest register 9 cells from the clk pin (43 registers); insertion 305.7 to 330.2 ps at SS (mean 317.1) and 181.5 to 199.4 ps at FF (mean 189.2); macro clock pins 57 ps ahead at SS, 35 at FF | clock stage of run w; check-clock of signoff-16 |
+| M6 and M7 strap tracks | at most 20% and 30% | 18.9% and 28.3% | check-routed-floorplan of signoff-16 |
+| scan | every flop but the synchronizers on a chain, shift through every chain | 15 chains of 1,152 and 1,153 flops on clk and one of 136 on hclk, 17,426 flops shifted with no mismatch on the routed netlist | signoff-16, scan-shift |
+| scan enable | a planned tree of bounded depth, timed in shift | 5 buffer levels (6 nets from the port), fanouts 48, 12 and 6; timed in shift by the sign-off with clk and hclk related; from scan_en at SS +6.13 ns setup, at FF hold +206.0 ps into clk and +384.2 ps into hclk registers | signoff-16, make scan-enable-timing on its SPEF |
+| the lanes' overlap path | no worse than release 1.1 (+113.4 ps at SS) | +264.9 ps (first stage) and +132.4 ps (second; 1.1: +113.4 and +134.9) at SS | make overlap-path on signoff-16's SPEF |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.52% of branches | signoff-16 |
+| mutants | the sign-off's bars | 96.7% caught, control 90.0%; survivors 9, 93 and 98 | signoff-16 |
 
 ## What is closed and open
 
 Closed: the specification with the band transpose, the clock-gated arrays and the clock structure (doc/plan.rst,
 doc/interface.rst), their reviews (doc/design_review.rst), the reference model and its self-test, the RTL at full
-size, the self-checking testbench with twelve sign-off runs (35 s on the RTL before the new workload, 40.6 s with
-it), the bound assertions in every bench run, the queue probe, the planted clock-gate faults (make gate-faults),
-constraints for func and shift with scan_en timed in shift, the seven-layer stack script, synthesis, the layout
-flow to a routed database with an ECO stage and a GDS, detailed routing with no violation, DRC, IR drop, the
-scan-enable tree, the clock structure with its level guard, layout runs that repeat byte for byte, the equivalence
+size, the self-checking testbench with twelve sign-off runs (36.8 s together in signoff-16), the bound assertions in
+every bench run, the queue probe, the planted clock-gate faults (make gate-faults), constraints for func and shift
+with scan_en timed in shift, the seven-layer stack script, synthesis, the layout flow to a routed database with an
+ECO stage and a GDS, detailed routing with no violation, DRC, IR drop, the scan-enable tree, the clock structure
+with its leaf balance and level guard, the clock pair skew, layout runs that repeat byte for byte, the equivalence
 check, coverage and mutants, the hand-off views with their own check, tb/run_lanes.sh at LANES = 6 and 12 (every run
-passes), and the project's checks of the layout but check-clock.
+passes), and the project's 17 checks of the layout.
 
 Open:
 
-* Clock pair skew: the register pairs of timing paths read 20.9 / 26.4 ps at SS and 21.1 / 26.1 ps at FF against 20
-  ps, between neighbouring registers of the transpose bands (u_xpose.g_luma_band[6] into [5], and chroma bands 6 and
-  7). The registers' insertion spreads over 31.3 ps at SS (340.9 to 372.2 ps, the latest in u_xpose.g_held[3]),
-  against 22.2 ps in release 1.2, which met the target (19.9 ps at SS) with the same scripts on its own netlist. No
-  run of this state aimed at it.
 * Deviation D3: in P and B interlaced frame pictures, the field-stride subblock edges at luma line 12 and chroma line
   4 need twelve open lines, and the row buffers hold eight. olf filters them with A1 taken equal to A2, which can
   differ from the standard where A1 is the smaller, and a decoder carries those pixels into every picture predicted
@@ -91,12 +75,18 @@ Open:
   and four more band rows) or A1 itself kept from the row above (5 bits for each of 64 columns and parities per
   macroblock column, 40,960 bits at 2048 pixels). The four row buffers and the flag store are full at that width,
   so neither fits the memory list of the requirements. The case d3_pattern checks the deviation's own result.
-* Global routing: run v ends with 14 tracks over the kept reserve on 14 edges, all with free tracks (release 1.2: 13,
-  1.1: 18). Three attempts on run m's netlist in release 1.1 left 4, 5 and 2 tracks (runs/release_1_1.rst). No run
-  since aimed at the overflow itself. Detailed routing has no violation.
+* Global routing: run w ends with 7 tracks over the kept reserve on 7 edges, all with free tracks (run v: 14,
+  release 1.2: 13). No run aimed at the overflow itself. Detailed routing has no violation.
+* Clock pair skew on other placements: the same scripts on placement seeds 4, 5 and 6 of the same netlist read 18.3,
+  14.3 and 18.5 ps at SS, and the forms of the balance tried on the way moved single placements by up to 4 ps, so
+  the margin to 20 ps is a few ps, not a guarantee (runs/clock_leaf_balance.rst). The balance times the leaves on
+  global routes, which follow the extraction at the leaves but less well above them.
+* Clock power: the DC gates that drive the large gate copies load the tree 2.7 times more than ICGx5, and the clock
+  takes 8.68 mW against run v's 6.66 mW on the same workload. Without them the pair budget was missed on one of four
+  placements.
 * Hold margin: the ECO keeps 10 ps of hold in hand by its own extraction, and 10 ps at each input without the input
-  drivers, and the sign-off reads +7.8 ps at FF on an inner path. A parent's flat timing can read a block's inner
-  hold a few ps worse than the block alone.
+  drivers, and the sign-off reads +3.9 ps at FF on a row buffer's write data input. A parent's flat timing can read
+  a block's inner hold a few ps worse than the block alone.
 * The cell count, 54,399 at synthesis, is 1.13 times the estimate of 48,000: the lanes' read multiplexers are as in
   1.0 ("Reads" in the plan).
 * LANES = 6 misses 128 cycles in both picture structures: 140.93 cycles per macroblock on the workload, and up to
@@ -110,21 +100,22 @@ Open:
   pixels of a smoothed edge can give a result that differs from the standard (finding O4). Closing it needs wider input
   samples and more row storage than the interface and memory list give.
 * The filter rules were checked against the project's reference model only, not against conformance bitstreams.
-* Mutants that survive the bench in signoff-15: 9, 93 and 98 (the numbers follow the RTL). 9 is the first-request
+* Mutants that survive the bench in signoff-16: 9, 93 and 98 (the numbers follow the RTL). 9 is the first-request
   synchronizer of the register block left without reset (u_regs.u_cfg_first_sync), not reachable with scan_en low.
   98 is the enable tables registered in every run cycle, held by the bound assertion tables_hold. 93 inverts 'load
   && half' in the row buffer's write column register (u_rowbuf.write_mbx and write_pair), which then loads in every
-  cycle but that of a line's second half and keeps the address of the cycle before; make write-address-probe counts
-  every second-half load of the four macros with the same address as in the cycle before, so in those runs the
-  mutant writes to the right place, and that the address is stable there for every input is not proved.
+  cycle but that of a line's second half and keeps the address of the cycle before; make write-address-probe (run
+  again on a991fc1, same RTL: every second-half load of the four macros has the address of the cycle before in all
+  twelve runs) counts those loads, so in those runs the mutant writes to the right place, and that the address is
+  stable there for every input is not proved.
 * The queue sweep of the seed-1 stalls run reaches the push-and-pop cycle at one offset of each window; make
   queue-probe (in CI) fails if a change of latency moves it off.
 * The bench's drive delays run one after another in Verilator, so a fault of the bench's own timing can show only in
   the four-state simulator, which runs the bound assertions and tb/run_lanes.sh.
 * The workload sweep that found the worst pattern ran from scripts outside the repository; make step-lengths reads
   the committed probe's figures.
-* The twelve bench runs take 40.6 s in the sign-off's bench check with the new workload, over the 40 s within which
-  its gatesim and mutants checks stay practical (signoff-15 still ran in 38 minutes).
+* The twelve bench runs took 36.8 s together in signoff-16 and 40.6 s in signoff-15 on the same bench, near the 40
+  s within which the sign-off's gatesim and mutants checks stay practical; the time follows the machine's load.
 * After hresetn alone, software cannot tell whether the picture that had not yet raised cfg_taken has its copy. The
   interface specification makes it hold the pixel source at a picture boundary until CONFIG is written again, or
   reset the core too.
@@ -230,12 +221,12 @@ in a model's session; `make test-check-handoff` must see it fail on an abstract 
 hclk and on a model session with a negative hold slack. doc/integration.rst describes the views, the pins, the supply
 straps, the notch and the figures that rest on the SRAM models, which are estimates.
 
-On run v, `make handoff check-handoff test-check-handoff` on the clean checkout of 6a226c4 after signoff-15 passed:
+On run w, `make handoff check-handoff test-check-handoff` on the clean checkout of a991fc1 after signoff-16 passed:
 476 pins and 398 supply pins equal to the DEF, 874 of 874 pin shapes read by the parent on M1 to M7, no olf shape in
-the notch or outside the L, every port's figure in the SS, TT and FF models within 0.6 ps of flat timing, and the
-model sessions' worst hold +12.04 ps at SS, +12.38 at TT and +9.97 at FF (setup +54.18, +159.02 and +208.31 ps). All
-three bad views failed. The top module's ports are unchanged, so the abstract's outline, pins and pin order are
-those of 1.0.
+the notch or outside the L, every port's figure in the SS, TT and FF models within 0.7 ps of flat timing, and the
+model sessions' worst hold +18.80 ps at SS, +16.40 at TT and +10.01 at FF (setup +61.00, +160.05 and +208.49 ps). All
+three bad views failed. Each model is written in a session of its own corner. The top module's ports are unchanged,
+so the abstract's outline, pins and pin order are those of 1.0.
 
 For release 1.2, `make handoff check-handoff test-check-handoff` on the release layout (the clean checkout of ae3d615
 after signoff-14) passed, as it had on run t built in a working checkout: 476 pins and 398 supply pins equal
@@ -267,11 +258,12 @@ the routed design, runs `signoff run signoff/olf.toml` and then the project's 17
 project-checks`: the routed floorplan, scan shift, four-state reset and throughput on the routed netlist, the GDS,
 the clock pair skew, the SLVT share, the IR map, and the level guards of the scan-enable and clock trees, each with
 its test on a bad input). `make signoff SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. The layout took about
-2 minutes for run v on four to eight threads (flow/settings.tcl pins the thread counts), and two runs give identical DEFs. By
+2 minutes from floorplan to ECO for run w on four to eight threads (flow/settings.tcl pins the thread counts), and two
+runs give identical DEFs. By
 default the whole sign-off run takes its checks one at a time (SIGNOFF_CORES = 1): its RTL check reads the design in
 about 18 GB and the mutants check's proofs take up to 28 GB, and side by side they ran out of the machine's 47 GB
-(runs/signoff_band.rst). The record and release runs of 1.1 and 1.2 and signoff-15 ran six jobs with 40 GB of swap
-added to the machine, in 38 to 55 minutes. CI's sign-off checks, which leave out the RTL check, run four jobs.
+(runs/signoff_band.rst). The record and release runs of 1.1 and 1.2 and signoffs 15 and 16 ran six jobs with 40 GB
+of swap added to the machine, in 38 to 55 minutes. CI's sign-off checks, which leave out the RTL check, run four jobs.
 
 Other targets: `make stack` (the seven-layer stack from the installed kit), `make synth`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco`, `make gds`, `make handoff`, `make check-handoff`, `make ir-map`, `make
